@@ -1,0 +1,27 @@
+{
+  "top": "iommu_ctx_msi",
+  "files": [],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "mgmt_clk", "period_ns": 5.0, "target_ns": 5.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "mgmt_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "iommu_ctx_msi_tb",
+    "files": ["tb/ref_model.sv", "tb/iommu_ctx_msi_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/ref_model.sv",
+  "macros": ["fakeram7_64x256", "fakeram7_64x21", "fakeram7_128x64", "fakeram_256x128", "fakeregfile_64x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/flow.mk", "sdc": ["flow/iommu_ctx_msi/func.sdc", "flow/iommu_ctx_msi/shift.sdc"]},
+  "goal": {"figure": "bench_hit_headers_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
