@@ -1,0 +1,432 @@
+// West input register and slot arbiter. One cycle ahead, the arbiter gives the
+// next slot to one class, in the order fills, invalidations, replays, MRIF queue
+// re-lookups, first-stage results and new headers, and only when every buffer the
+// operation may need downstream has a reserved place. The grant is registered, so
+// agg_hdr_ready and xlt_fsr_ready are flop outputs and an accepted header is never
+// held behind another class.
+module ingress
+  import iommu_ctx_msi_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+
+  // West header channel
+  input  logic agg_hdr_valid,
+  output logic agg_hdr_ready,
+  input  logic [HDR_W-1:0] agg_hdr_data,
+
+  // First-stage results
+  input  logic xlt_fsr_valid,
+  output logic xlt_fsr_ready,
+  // Bits above the GPA are reserved
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [FSR_W-1:0] xlt_fsr_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Fills from the walker
+  input  logic fill_valid,
+  input  logic [1:0] fill_kind,
+  input  logic [DID_W-1:0] fill_device_id,
+  input  logic [PID_W-1:0] fill_process_id,
+  input  logic [PTE_ADDR_W-1:0] fill_pte_addr,
+  input  logic [255:0] fill_data,
+  output logic fill_grant,
+
+  // Walk completion
+  input  logic walk_done_valid,
+  input  logic [1:0] walk_done_kind,
+  input  logic [DID_W-1:0] walk_done_device_id,
+  input  logic [PID_W-1:0] walk_done_process_id,
+  input  logic [PTE_ADDR_W-1:0] walk_done_pte_addr,
+  input  logic walk_done_fault,
+  input  logic [CAUSE_W-1:0] walk_done_cause,
+
+  // Invalidations from the register port
+  input  logic inval_valid,
+  input  logic [3:0] inval_op,
+  input  logic [DID_W-1:0] inval_device_id,
+  input  logic [PID_W-1:0] inval_process_id,
+  input  logic [PTE_ADDR_W-1:0] inval_pte_addr,
+  output logic inval_grant,
+
+  // MRIF queue re-lookups
+  input  logic relookup_valid,
+  input  logic [1:0] relookup_slot,
+  input  logic [PTE_ADDR_W-1:0] relookup_pte_addr,
+  input  logic [IDENTITY_W-1:0] relookup_identity,
+  output logic relookup_grant,
+
+  // Buffer levels downstream
+  input  logic [3:0] msi_fifo_count,
+  input  logic [6:0] mrif_queue_count,
+  input  logic [4:0] candidate_count,
+
+  // Reservation returns
+  input  logic [1:0] release_ctx,
+  input  logic release_fifo_early,
+  input  logic release_queue_early,
+  input  logic release_candidate,
+  input  logic release_fifo_late,
+  input  logic release_queue_late,
+
+  // Slot at edge 0
+  output logic slot_header,
+  output logic slot_fsr,
+  output logic slot_relookup,
+  output logic slot_fill,
+  output logic slot_inval,
+  output logic slot_replay,
+  output logic [HDR_W-1:0] slot_data,
+  output logic [3:0] slot_miss_index,
+  output logic slot_fault,
+  output logic slot_pte_fault,
+  output logic [CAUSE_W-1:0] slot_cause,
+  output logic [4:0] slot_hold,
+  output logic [255:0] fill_station,
+
+  // Miss buffer updates at edge 4 (context) and edge 7 (MSI PTE)
+  input  logic [DID_W-1:0] order_device_id,
+  input  logic order_replay,
+  input  logic [3:0] order_index,
+  output logic [MISS_BUFFER_DEPTH-1:0] order_match,
+  output logic [MISS_BUFFER_DEPTH-1:0] order_older,
+  input  logic ctx_event_valid,
+  input  logic ctx_event_wait,
+  input  logic [1:0] ctx_event_key,
+  input  logic [3:0] ctx_event_index,
+  input  logic [MISS_BUFFER_DEPTH-1:0] ctx_event_blockers,
+  input  logic pte_event_valid,
+  input  logic pte_event_wait,
+  input  logic [3:0] pte_event_index,
+  input  logic [PTE_ADDR_W-1:0] pte_event_addr
+);
+
+  // Bits of slot_hold: the reservations an operation carries downstream
+  localparam int HOLD_CTX = 0;
+  localparam int HOLD_FIFO = 1;
+  localparam int HOLD_QUEUE = 2;
+  localparam int HOLD_CANDIDATE = 3;
+  localparam int HOLD_MISS = 4;
+
+  // Grants for the next slot
+  logic grant_fill;
+  logic grant_inval;
+  logic grant_replay;
+  logic grant_relookup;
+  logic [3:0] grant_replay_index;
+  logic grant_replay_write;
+  logic grant_replay_fsr;
+
+  // Arriving operations
+  logic header_accept;
+  logic fsr_accept;
+  logic header_write;
+
+  assign header_accept = agg_hdr_valid && agg_hdr_ready;
+  assign fsr_accept = xlt_fsr_valid && xlt_fsr_ready;
+  assign header_write = agg_hdr_data[53];
+
+  // Miss buffer
+  logic [3:0] alloc_index;
+  logic [4:0] miss_used;
+  logic replay_ok_read;
+  logic replay_ok_write;
+  logic replay_ok_fsr;
+  logic replay_request;
+  logic [3:0] replay_pick;
+  logic replay_pick_write;
+  logic replay_pick_fsr;
+  logic [HDR_W-1:0] replay_data;
+  logic replay_fsr;
+  logic replay_fault;
+  logic replay_pte_fault;
+  logic [CAUSE_W-1:0] replay_cause;
+  logic [HDR_W-1:0] fsr_slot_data;
+
+  // A first-stage result keeps index, fault and GPA where a header keeps tag and address
+  assign fsr_slot_data = {46'd0, xlt_fsr_data[52:5], 49'd0, xlt_fsr_data[4:0]};
+
+  miss_buffer u_miss_buffer (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .alloc_valid(header_accept || fsr_accept),
+    .alloc_fsr(fsr_accept),
+    .alloc_data(fsr_accept ? fsr_slot_data : agg_hdr_data),
+    .alloc_index(alloc_index),
+    .used(miss_used),
+    .replay_request(replay_request),
+    .replay_pick(replay_pick),
+    .replay_pick_write(replay_pick_write),
+    .replay_pick_fsr(replay_pick_fsr),
+    .replay_grant(grant_replay),
+    .replay_grant_index(grant_replay_index),
+    .read_index(grant_replay_index),
+    .read_data(replay_data),
+    .read_fsr(replay_fsr),
+    .read_fault(replay_fault),
+    .read_pte_fault(replay_pte_fault),
+    .read_cause(replay_cause),
+    .walk_done_valid(walk_done_valid),
+    .walk_done_kind(walk_done_kind),
+    .walk_done_device_id(walk_done_device_id),
+    .walk_done_process_id(walk_done_process_id),
+    .walk_done_pte_addr(walk_done_pte_addr),
+    .walk_done_fault(walk_done_fault),
+    .walk_done_cause(walk_done_cause),
+    .order_device_id(order_device_id),
+    .order_replay(order_replay),
+    .order_index(order_index),
+    .order_match(order_match),
+    .order_older(order_older),
+    .ctx_event_valid(ctx_event_valid),
+    .ctx_event_wait(ctx_event_wait),
+    .ctx_event_key(ctx_event_key),
+    .ctx_event_index(ctx_event_index),
+    .ctx_event_blockers(ctx_event_blockers),
+    .pte_event_valid(pte_event_valid),
+    .pte_event_wait(pte_event_wait),
+    .pte_event_index(pte_event_index),
+    .pte_event_addr(pte_event_addr)
+  );
+
+  // Reservations held by operations in flight
+  logic [3:0] ctx_used;
+  logic [3:0] fifo_used;
+  logic [3:0] queue_used;
+  logic [4:0] candidate_used;
+
+  // What the slot already granted for the next edge may take. A granted header
+  // or result slot is counted as used even if nothing arrives, so that the late
+  // channel valids stay out of the replay choice.
+  logic pending_ctx;
+  logic pending_fifo;
+  logic pending_queue;
+  logic pending_candidate;
+  logic pending_miss;
+
+  assign pending_ctx = agg_hdr_ready || (grant_replay && !grant_replay_fsr);
+  assign pending_fifo = agg_hdr_ready || xlt_fsr_ready || grant_relookup
+                        || (grant_replay && (grant_replay_write || grant_replay_fsr));
+  assign pending_queue = agg_hdr_ready || xlt_fsr_ready
+                         || (grant_replay && (grant_replay_write || grant_replay_fsr));
+  assign pending_candidate = agg_hdr_ready || (grant_replay && grant_replay_write);
+  assign pending_miss = agg_hdr_ready || xlt_fsr_ready;
+
+  // Room for one more operation after that one
+  logic room_ctx;
+  logic room_fifo;
+  logic room_queue;
+  logic room_candidate;
+  logic room_miss;
+  logic [4:0] fifo_total;
+  logic [7:0] queue_total;
+  logic [5:0] candidate_total;
+
+  // The pending slot selects between two compares of the same sum
+  assign fifo_total = 5'(fifo_used) + 5'(msi_fifo_count);
+  assign queue_total = 8'(queue_used) + 8'(mrif_queue_count);
+  assign candidate_total = 6'(candidate_used) + 6'(candidate_count);
+  assign room_ctx = pending_ctx ? ctx_used < 4'(CTX_STORE_DEPTH - 1)
+                                : ctx_used < 4'(CTX_STORE_DEPTH);
+  assign room_fifo = pending_fifo ? fifo_total < 5'(MSI_FIFO_DEPTH - 1)
+                                  : fifo_total < 5'(MSI_FIFO_DEPTH);
+  assign room_queue = pending_queue ? queue_total < 8'(MRIF_QUEUE_DEPTH - 1)
+                                    : queue_total < 8'(MRIF_QUEUE_DEPTH);
+  assign room_candidate = pending_candidate ? candidate_total < 6'(FSR_TABLE_DEPTH - 1)
+                                        : candidate_total < 6'(FSR_TABLE_DEPTH);
+  assign room_miss = pending_miss ? miss_used < 5'(MISS_BUFFER_DEPTH - 1)
+                                  : miss_used < 5'(MISS_BUFFER_DEPTH);
+
+  // New headers leave 4 entries to first-stage results. Otherwise write headers
+  // waiting for a candidate entry could fill the buffer while the results that
+  // free those entries wait for a place in it.
+  localparam int HEADER_MISS_LIMIT = MISS_BUFFER_DEPTH - 4;
+
+  logic room_miss_header;
+
+  assign room_miss_header = pending_miss ? miss_used < 5'(HEADER_MISS_LIMIT - 1)
+                                         : miss_used < 5'(HEADER_MISS_LIMIT);
+
+  assign replay_ok_read = room_ctx;
+  assign replay_ok_write = room_ctx && room_fifo && room_queue && room_candidate;
+  assign replay_ok_fsr = room_fifo && room_queue;
+
+  // A header that waits unaccepted shows whether it is a write; otherwise assume one
+  logic next_header_read;
+
+  assign next_header_read = agg_hdr_valid && !agg_hdr_ready && !header_write;
+
+  // Fills come at most once every 8 slots, because they share one fill station register
+  logic [3:0] fill_spacing;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_spacing <= '0;
+    end else if (grant_fill) begin
+      fill_spacing <= 4'd6;
+    end else if (fill_spacing != '0) begin
+      fill_spacing <= fill_spacing - 4'd1;
+    end
+  end
+
+  // Arbiter
+  logic want_fill;
+  logic want_inval;
+  logic want_replay;
+  logic want_relookup;
+  logic want_fsr;
+  logic want_header;
+
+  assign want_fill = fill_valid && !grant_fill && fill_spacing == '0;
+  assign want_inval = inval_valid && !grant_inval;
+  assign want_replay = replay_request
+                       && (replay_pick_fsr ? replay_ok_fsr
+                           : (replay_pick_write ? replay_ok_write : replay_ok_read));
+  assign want_relookup = relookup_valid && !grant_relookup && room_fifo;
+
+  // A result just accepted gives the next slot to a waiting header, so that
+  // neither channel starves the other.
+  assign want_fsr = xlt_fsr_valid && !(fsr_accept && agg_hdr_valid) && room_miss && room_fifo
+                    && room_queue;
+  assign want_header = room_ctx && room_miss_header
+                       && (next_header_read || (room_fifo && room_queue && room_candidate));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_fill <= 1'b0;
+      grant_inval <= 1'b0;
+      grant_replay <= 1'b0;
+      grant_relookup <= 1'b0;
+      xlt_fsr_ready <= 1'b0;
+      agg_hdr_ready <= 1'b0;
+    end else begin
+      grant_fill <= want_fill;
+      grant_inval <= !want_fill && want_inval;
+      grant_replay <= !want_fill && !want_inval && want_replay;
+      grant_relookup <= !want_fill && !want_inval && !want_replay && want_relookup;
+      xlt_fsr_ready <= !want_fill && !want_inval && !want_replay && !want_relookup && want_fsr;
+      agg_hdr_ready <= !want_fill && !want_inval && !want_replay && !want_relookup && !want_fsr
+                       && want_header;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    grant_replay_index <= replay_pick;
+    grant_replay_write <= replay_pick_write;
+    grant_replay_fsr <= replay_pick_fsr;
+  end
+
+  assign fill_grant = grant_fill;
+  assign inval_grant = grant_inval;
+  assign relookup_grant = grant_relookup;
+
+  // Edge 0: ingress register
+  logic take_header;
+  logic take_fsr;
+  logic [4:0] hold;
+
+  assign take_header = header_accept || (grant_replay && !replay_fsr);
+  assign take_fsr = fsr_accept || (grant_replay && replay_fsr);
+
+  always_comb begin
+    hold = '0;
+    if (take_header) begin
+      hold[HOLD_CTX] = 1'b1;
+      hold[HOLD_MISS] = 1'b1;
+      if (grant_replay ? replay_data[53] : header_write) begin
+        hold[HOLD_FIFO] = 1'b1;
+        hold[HOLD_QUEUE] = 1'b1;
+        hold[HOLD_CANDIDATE] = 1'b1;
+      end
+    end
+    if (take_fsr) begin
+      hold[HOLD_FIFO] = 1'b1;
+      hold[HOLD_QUEUE] = 1'b1;
+      hold[HOLD_MISS] = 1'b1;
+    end
+    if (grant_relookup) begin
+      hold[HOLD_FIFO] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_header <= 1'b0;
+      slot_fsr <= 1'b0;
+      slot_relookup <= 1'b0;
+      slot_fill <= 1'b0;
+      slot_inval <= 1'b0;
+      slot_replay <= 1'b0;
+      slot_hold <= '0;
+    end else begin
+      slot_header <= take_header;
+      slot_fsr <= take_fsr;
+      slot_relookup <= grant_relookup;
+      slot_fill <= grant_fill;
+      slot_inval <= grant_inval;
+      slot_replay <= grant_replay;
+      slot_hold <= hold;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slot_miss_index <= grant_replay ? grant_replay_index : alloc_index;
+    slot_fault <= grant_replay && replay_fault;
+    slot_pte_fault <= grant_replay && replay_pte_fault;
+    slot_cause <= replay_cause;
+    if (grant_replay) begin
+      slot_data <= replay_data;
+    end else if (fsr_accept) begin
+      slot_data <= fsr_slot_data;
+    end else if (grant_relookup) begin
+      slot_data <= {21'd0, relookup_identity, relookup_pte_addr, 70'd0, relookup_slot};
+    end else if (grant_fill) begin
+      slot_data <= {32'd0, fill_pte_addr, 21'd0, fill_process_id, 1'b1, fill_device_id,
+                    4'd0, fill_kind};
+    end else if (grant_inval) begin
+      slot_data <= {32'd0, inval_pte_addr, 21'd0, inval_process_id, 1'b1, inval_device_id,
+                    2'd0, inval_op};
+    end else begin
+      slot_data <= agg_hdr_data;
+    end
+  end
+
+  // Fill station register, read at edge 3 or edge 8 of the fill's slot
+  logic station_clk;
+
+  clock_gate u_station_gate (
+    .clk(clk),
+    .enable(grant_fill),
+    .scan_en(scan_en),
+    .gclk(station_clk)
+  );
+
+  always_ff @(posedge station_clk) begin
+    fill_station <= fill_data;
+  end
+
+  // Reservation counters. A context leaving north returns its place late in the
+  // cycle (xlt_ctx_ready), so it selects between two precomputed sums.
+  logic [3:0] ctx_base;
+
+  assign ctx_base = ctx_used + 4'(hold[HOLD_CTX]) - 4'(release_ctx[0]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ctx_used <= '0;
+      fifo_used <= '0;
+      queue_used <= '0;
+      candidate_used <= '0;
+    end else begin
+      ctx_used <= release_ctx[1] ? ctx_base - 4'd1 : ctx_base;
+      fifo_used <= fifo_used + 4'(hold[HOLD_FIFO]) - 4'(release_fifo_early)
+                   - 4'(release_fifo_late);
+      queue_used <= queue_used + 4'(hold[HOLD_QUEUE]) - 4'(release_queue_early)
+                    - 4'(release_queue_late);
+      candidate_used <= candidate_used + 5'(hold[HOLD_CANDIDATE]) - 5'(release_candidate);
+    end
+  end
+
+endmodule

@@ -1,0 +1,319 @@
+// Miss buffer of 16 entries in arrival order. Every header and first-stage result
+// takes an entry when it is granted and gives it back at edge 4 or edge 7 unless it
+// missed. A waiting entry becomes ready on a walk_done for its key, and ready
+// entries are replayed oldest first, never ahead of an older entry of the same
+// device that waits on the context path. Entries of one device may replay back to
+// back, because each replay checks again at edge 4 that no older one went back.
+module miss_buffer
+  import iommu_ctx_msi_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+
+  // Allocation at edge 0
+  input  logic alloc_valid,
+  input  logic alloc_fsr,
+  input  logic [HDR_W-1:0] alloc_data,
+  output logic [3:0] alloc_index,
+  output logic [4:0] used,
+
+  // Replay selection
+  output logic replay_request,
+  output logic [3:0] replay_pick,
+  output logic replay_pick_write,
+  output logic replay_pick_fsr,
+  input  logic replay_grant,
+  input  logic [3:0] replay_grant_index,
+
+  // Entry read for a replay at edge 0
+  input  logic [3:0] read_index,
+  output logic [HDR_W-1:0] read_data,
+  output logic read_fsr,
+  output logic read_fault,
+  output logic read_pte_fault,
+  output logic [CAUSE_W-1:0] read_cause,
+
+  // Walk completion
+  input  logic walk_done_valid,
+  input  logic [1:0] walk_done_kind,
+  input  logic [DID_W-1:0] walk_done_device_id,
+  input  logic [PID_W-1:0] walk_done_process_id,
+  input  logic [PTE_ADDR_W-1:0] walk_done_pte_addr,
+  input  logic walk_done_fault,
+  input  logic [CAUSE_W-1:0] walk_done_cause,
+
+  // Updates from edge 4 and edge 7
+  input  logic [DID_W-1:0] order_device_id,
+  input  logic order_replay,
+  input  logic [3:0] order_index,
+  output logic [MISS_BUFFER_DEPTH-1:0] order_match,
+  output logic [MISS_BUFFER_DEPTH-1:0] order_older,
+  input  logic ctx_event_valid,
+  input  logic ctx_event_wait,
+  input  logic [1:0] ctx_event_key,
+  input  logic [3:0] ctx_event_index,
+  input  logic [MISS_BUFFER_DEPTH-1:0] ctx_event_blockers,
+  input  logic pte_event_valid,
+  input  logic pte_event_wait,
+  input  logic [3:0] pte_event_index,
+  input  logic [PTE_ADDR_W-1:0] pte_event_addr
+);
+
+  localparam int DEPTH = MISS_BUFFER_DEPTH;
+  localparam logic [1:0] KEY_DC = 2'd0;
+  localparam logic [1:0] KEY_PC = 2'd1;
+  localparam logic [1:0] KEY_PTE = 2'd2;
+
+  // Entry state
+  logic [DEPTH-1:0] valid;
+  logic [DEPTH-1:0] pending;
+  logic [DEPTH-1:0] waiting;
+  logic [DEPTH-1:0] ordered;
+  logic [DEPTH-1:0] is_fsr;
+  logic [DEPTH-1:0] older [DEPTH];
+  logic [DEPTH-1:0] blockers [DEPTH];
+
+  // Entry payload
+  logic [HDR_W-1:0] data [DEPTH];
+  logic [1:0] key_kind [DEPTH];
+  logic [PTE_ADDR_W-1:0] key_addr [DEPTH];
+  logic [DEPTH-1:0] fault;
+  logic [CAUSE_W-1:0] cause [DEPTH];
+
+  // Free entry for the next allocation
+  always_comb begin
+    alloc_index = '0;
+    for (int entry = DEPTH - 1; entry >= 0; entry--) begin
+      if (!valid[entry]) begin
+        alloc_index = 4'(entry);
+      end
+    end
+  end
+
+  // Key compare against walk_done for every entry and both events
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic key_match(input logic [1:0] kind, input logic [HDR_W-1:0] header,
+                                     input logic [PTE_ADDR_W-1:0] addr);
+    logic [PID_W-1:0] process_id;
+    process_id = header[30] ? header[50:31] : '0;
+    case (kind)
+      KEY_DC: key_match = walk_done_kind == 2'd0 && header[29:6] == walk_done_device_id;
+      KEY_PC: key_match = walk_done_kind == 2'd1 && header[29:6] == walk_done_device_id
+                          && process_id == walk_done_process_id;
+      KEY_PTE: key_match = walk_done_kind == 2'd2 && addr == walk_done_pte_addr;
+      default: key_match = 1'b0;
+    endcase
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  logic [DEPTH-1:0] done_match;
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_match
+    assign done_match[entry] = walk_done_valid && valid[entry] && pending[entry] && waiting[entry]
+                               && key_match(key_kind[entry], data[entry], key_addr[entry]);
+  end
+
+  logic ctx_event_done;
+  logic pte_event_done;
+
+  assign ctx_event_done = walk_done_valid
+                          && key_match(ctx_event_key, data[ctx_event_index], '0);
+  assign pte_event_done = walk_done_valid
+                          && key_match(KEY_PTE, '0, pte_event_addr);
+
+  // Ordering check for the header at edge 3. A new header looks at every entry
+  // of its device, including replays in flight. A replay looks only at older
+  // entries back in the buffer, because those in flight ahead of it leave first.
+  assign order_older = older[order_index];
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_order
+    assign order_match[entry] = valid[entry] && ordered[entry]
+                                && (!order_replay || (pending[entry] && order_older[entry]))
+                                && data[entry][29:6] == order_device_id;
+  end
+
+  // Replay choice: ready and unblocked, oldest first. Room downstream is checked
+  // afterwards for the chosen entry only, which keeps the counters off this path.
+  logic [DEPTH-1:0] entry_write;
+  logic [DEPTH-1:0] eligible;
+  logic [DEPTH-1:0] oldest;
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_eligible
+    assign entry_write[entry] = data[entry][53];
+    assign eligible[entry] = valid[entry] && pending[entry] && !waiting[entry]
+                             && !(replay_grant && replay_grant_index == 4'(entry))
+                             && (blockers[entry] & valid & pending) == '0;
+    assign oldest[entry] = eligible[entry] && (older[entry] & eligible) == '0;
+  end
+
+  always_comb begin
+    replay_pick = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (oldest[entry]) begin
+        replay_pick = replay_pick | 4'(entry);
+      end
+    end
+  end
+
+  assign replay_request = |eligible;
+  assign replay_pick_write = |(oldest & entry_write & ~is_fsr);
+  assign replay_pick_fsr = |(oldest & is_fsr);
+
+  // Entry read for the slot register
+  assign read_data = data[read_index];
+  assign read_fsr = is_fsr[read_index];
+  assign read_fault = fault[read_index] && key_kind[read_index] != KEY_PTE;
+  assign read_pte_fault = fault[read_index] && key_kind[read_index] == KEY_PTE;
+  assign read_cause = cause[read_index];
+
+  // Per-entry strobes
+  logic [DEPTH-1:0] alloc_hit;
+  logic [DEPTH-1:0] ctx_hit;
+  logic [DEPTH-1:0] pte_hit;
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_strobe
+    assign alloc_hit[entry] = alloc_valid && alloc_index == 4'(entry);
+    assign ctx_hit[entry] = ctx_event_valid && ctx_event_index == 4'(entry);
+    assign pte_hit[entry] = pte_event_valid && pte_event_index == 4'(entry);
+  end
+
+  // State
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid <= '0;
+      pending <= '0;
+      waiting <= '0;
+      ordered <= '0;
+    end else begin
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        if (alloc_hit[entry]) begin
+          valid[entry] <= 1'b1;
+          pending[entry] <= 1'b0;
+          waiting[entry] <= 1'b0;
+          ordered[entry] <= 1'b0;
+        end else if (ctx_hit[entry]) begin
+          valid[entry] <= ctx_event_wait;
+          pending[entry] <= 1'b1;
+          waiting[entry] <= ctx_event_key != 2'd3 && !ctx_event_done;
+          ordered[entry] <= 1'b1;
+        end else if (pte_hit[entry]) begin
+          valid[entry] <= pte_event_wait;
+          pending[entry] <= 1'b1;
+          waiting[entry] <= !pte_event_done;
+          ordered[entry] <= 1'b0;
+        end else begin
+          if (replay_grant && replay_grant_index == 4'(entry)) begin
+            pending[entry] <= 1'b0;
+          end
+          if (done_match[entry]) begin
+            waiting[entry] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      used <= '0;
+    end else begin
+      used <= used + 5'(alloc_valid)
+            - 5'(ctx_event_valid && !ctx_event_wait)
+            - 5'(pte_event_valid && !pte_event_wait);
+    end
+  end
+
+  // Age and blocker matrices. A reused entry is younger than every other, so its
+  // column is cleared. An entry that now waits only for its MSI PTE no longer
+  // holds back later headers of its device.
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      for (int other = 0; other < DEPTH; other++) begin
+        if (alloc_hit[entry]) begin
+          older[entry][other] <= valid[other];
+          blockers[entry][other] <= 1'b0;
+        end else if (ctx_hit[entry]) begin
+          older[entry][other] <= older[entry][other] && !alloc_hit[other];
+          blockers[entry][other] <= ((ordered[entry] && blockers[entry][other])
+                                     || ctx_event_blockers[other])
+                                    && !alloc_hit[other] && !pte_hit[other];
+        end else begin
+          older[entry][other] <= older[entry][other] && !alloc_hit[other];
+          blockers[entry][other] <= blockers[entry][other] && !alloc_hit[other] && !pte_hit[other];
+        end
+      end
+    end
+  end
+
+  // Payload, gated per entry and field group
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_payload
+    logic header_clk;
+    logic address_clk;
+    logic state_enable;
+    logic state_clk;
+    logic [HDR_W-1:0] entry_data;
+    logic entry_fsr;
+    logic [1:0] entry_key_kind;
+    logic [PTE_ADDR_W-1:0] entry_key_addr;
+    logic entry_fault;
+    logic [CAUSE_W-1:0] entry_cause;
+
+    clock_gate u_header_gate (
+      .clk(clk),
+      .enable(alloc_hit[entry]),
+      .scan_en(scan_en),
+      .gclk(header_clk)
+    );
+
+    always_ff @(posedge header_clk) begin
+      entry_data <= alloc_data;
+      entry_fsr <= alloc_fsr;
+    end
+
+    clock_gate u_address_gate (
+      .clk(clk),
+      .enable(pte_hit[entry]),
+      .scan_en(scan_en),
+      .gclk(address_clk)
+    );
+
+    always_ff @(posedge address_clk) begin
+      entry_key_addr <= pte_event_addr;
+    end
+
+    assign state_enable = alloc_hit[entry] || ctx_hit[entry] || pte_hit[entry] || done_match[entry];
+
+    clock_gate u_state_gate (
+      .clk(clk),
+      .enable(state_enable),
+      .scan_en(scan_en),
+      .gclk(state_clk)
+    );
+
+    always_ff @(posedge state_clk) begin
+      if (alloc_hit[entry]) begin
+        entry_fault <= 1'b0;
+      end else if (ctx_hit[entry]) begin
+        entry_key_kind <= ctx_event_key;
+        entry_fault <= ctx_event_done && walk_done_fault;
+        entry_cause <= walk_done_cause;
+      end else if (pte_hit[entry]) begin
+        entry_key_kind <= KEY_PTE;
+        entry_fault <= pte_event_done && walk_done_fault;
+        entry_cause <= walk_done_cause;
+      end else begin
+        entry_fault <= walk_done_fault;
+        entry_cause <= walk_done_cause;
+      end
+    end
+
+    assign data[entry] = entry_data;
+    assign is_fsr[entry] = entry_fsr;
+    assign key_kind[entry] = entry_key_kind;
+    assign key_addr[entry] = entry_key_addr;
+    assign fault[entry] = entry_fault;
+    assign cause[entry] = entry_cause;
+  end
+
+endmodule
