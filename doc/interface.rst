@@ -36,8 +36,10 @@ Clocks and resets
      - Twelve scan chains. ``scan_out`` is 0 in functional operation of the RTL.
 
 Both clocks must run while their reset is asserted, and a reset must be held
-for at least 4 cycles of its own clock. Each reset takes effect two cycles after
-the pin falls and ends two cycles after it rises (synchronizer delay).
+for at least 4 cycles of its own clock. The core reset takes effect three cycles
+after ``rst_n`` falls and ends three cycles after it rises (two synchronizer
+stages and one distribution register). The management reset takes effect two
+cycles after ``mgmt_rst_n`` falls and ends two cycles after it rises.
 
 Channels on ``clk``
 -------------------

@@ -51,10 +51,17 @@ module dc_cache
   logic [WAYS-1:0] next_victim;
   logic [WAYS-1:0] victim;
 
-  // The victim is chosen from the waiting fill's key in the cycle of its grant
-  // and held at edge 0, which keeps the set mux off the tag macro enables.
-  assign set_valid = valid[fill_set];
-  assign set_plru = plru[fill_set];
+  // The victim is chosen in the cycle of the grant and held at edge 0, which keeps
+  // the set mux off the tag macro enables. The walker holds its fill key until the
+  // grant, so the set is registered first to keep the walker's key mux off this path.
+  logic [5:0] victim_set;
+
+  always_ff @(posedge clk) begin
+    victim_set <= fill_set;
+  end
+
+  assign set_valid = valid[victim_set];
+  assign set_plru = plru[victim_set];
 
   // Lowest invalid way, else the tree's choice
   always_comb begin
@@ -198,11 +205,30 @@ module dc_cache
     s2_victim <= s1_victim;
   end
 
-  // Valid bits at edge 2
+  // Invalidation compare, registered
+  logic s2_inval;
+  logic [WAYS-1:0] s2_inval_match;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s2_inval <= 1'b0;
+    end else begin
+      s2_inval <= s1_inval;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s2_inval_match <= tag_match;
+  end
+
+  // Valid bits: a fill sets its way at edge 2, and an invalidation clears the
+  // matching ways at edge 3 from the registered compare. A lookup granted just
+  // after the invalidation may still hit the old entry, which is harmless because
+  // the invalidation is acknowledged much later.
   logic valid_enable;
   logic valid_clk;
 
-  assign valid_enable = !rst_n || s1_fill || s1_inval || s1_inval_all;
+  assign valid_enable = !rst_n || s1_fill || s2_inval || s1_inval_all;
 
   clock_gate u_valid_gate (
     .clk(clk),
@@ -215,10 +241,9 @@ module dc_cache
     for (int set = 0; set < SETS; set++) begin
       if (!rst_n || s1_inval_all) begin
         valid[set] <= '0;
-      end else if (s1_fill && s1_index == 6'(set)) begin
-        valid[set] <= valid[set] | s1_victim;
-      end else if (s1_inval && s1_index == 6'(set)) begin
-        valid[set] <= valid[set] & ~tag_match;
+      end else begin
+        valid[set] <= (valid[set] & ~((s2_inval && s2_index == 6'(set)) ? s2_inval_match : '0))
+                      | ((s1_fill && s1_index == 6'(set)) ? s1_victim : '0);
       end
     end
   end

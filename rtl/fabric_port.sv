@@ -1,7 +1,8 @@
 // East fabric port. One request register drives fab_req, loaded at most once a
 // cycle while a credit is held: interrupt-file writes first (from the MSI write
 // FIFO, or straight from msi_write_req when the FIFO is empty), then the tracker
-// and the walker in turn. Responses are registered at the pins and routed by tag.
+// and the walker in turn from their holding registers. Responses are registered
+// at the pins and routed by tag.
 // After a core reset the port stays quiet for FAB_QUIET_CYCLES, ignoring the
 // fabric, because answers to requests sent before the reset may still arrive.
 module fabric_port
@@ -72,12 +73,10 @@ module fabric_port
   logic [CREDIT_W-1:0] credits;
   logic send;
 
+  // Quiet is set from the first reset edge, so the credit register clears
+  // before the reset ends and needs no reset of its own.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      credit_return <= 1'b0;
-    end else begin
-      credit_return <= fab_req_credit & ~quiet;
-    end
+    credit_return <= fab_req_credit & ~quiet;
   end
 
   always_ff @(posedge clk) begin
@@ -149,26 +148,71 @@ module fabric_port
 
   assert property (@(posedge clk) disable iff (!rst_n) fifo_push |-> fifo_pop || fifo_count < (FIFO_PTR_W + 1)'(MSI_FIFO_DEPTH));
 
-  // Request arbiter
+  // Tracker and walker holding registers. Each takes its source's request while
+  // it is empty, so both readies come from flops and never wait for
+  // msi_write_valid, which arrives late from the MSI PTE cache.
+  logic tracker_held;
+  logic walker_held;
+  logic tracker_take;
+  logic walker_take;
+  logic [FAB_REQ_W-1:0] tracker_hold;
+  logic [FAB_REQ_W-1:0] walker_hold;
+  logic tracker_hold_gclk;
+  logic walker_hold_gclk;
   logic can_send;
   logic msi_bypass;
   logic tracker_turn;
   logic grant_tracker;
   logic grant_walker;
 
+  assign tracker_req_ready = !tracker_held;
+  assign walker_req_ready = !walker_held;
+  assign tracker_take = tracker_req_valid && !tracker_held;
+  assign walker_take = walker_req_valid && !walker_held;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tracker_held <= 1'b0;
+      walker_held <= 1'b0;
+    end else begin
+      tracker_held <= tracker_held ? !grant_tracker : tracker_req_valid;
+      walker_held <= walker_held ? !grant_walker : walker_req_valid;
+    end
+  end
+
+  clock_gate u_tracker_hold_gate (
+    .clk(clk),
+    .enable(tracker_take),
+    .scan_en(scan_en),
+    .gclk(tracker_hold_gclk)
+  );
+
+  clock_gate u_walker_hold_gate (
+    .clk(clk),
+    .enable(walker_take),
+    .scan_en(scan_en),
+    .gclk(walker_hold_gclk)
+  );
+
+  always_ff @(posedge tracker_hold_gclk) begin
+    tracker_hold <= tracker_req;
+  end
+
+  always_ff @(posedge walker_hold_gclk) begin
+    walker_hold <= walker_req;
+  end
+
+  // Request arbiter
   assign can_send = !quiet && credits != '0;
   assign fifo_pop = can_send && !fifo_empty;
   assign msi_bypass = can_send && fifo_empty && msi_write_valid;
   assign fifo_push = msi_write_valid && !msi_bypass;
 
-  assign grant_tracker = can_send && fifo_empty && !msi_write_valid && tracker_req_valid
-                         && (tracker_turn || !walker_req_valid);
-  assign grant_walker = can_send && fifo_empty && !msi_write_valid && walker_req_valid
-                        && (!tracker_turn || !tracker_req_valid);
+  assign grant_tracker = can_send && fifo_empty && !msi_write_valid && tracker_held
+                         && (tracker_turn || !walker_held);
+  assign grant_walker = can_send && fifo_empty && !msi_write_valid && walker_held
+                        && (!tracker_turn || !tracker_held);
   assign send = fifo_pop || msi_bypass || grant_tracker || grant_walker;
-
-  assign tracker_req_ready = grant_tracker;
-  assign walker_req_ready = grant_walker;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -186,11 +230,13 @@ module fabric_port
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fab_req_valid <= 1'b0;
-      request_is_msi <= 1'b0;
     end else begin
       fab_req_valid <= send;
-      request_is_msi <= fifo_pop || msi_bypass;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    request_is_msi <= fifo_pop || msi_bypass;
   end
 
   logic request_gclk;
@@ -208,9 +254,9 @@ module fabric_port
     end else if (msi_bypass) begin
       fab_req_data <= msi_write_req;
     end else if (grant_tracker) begin
-      fab_req_data <= tracker_req;
+      fab_req_data <= tracker_hold;
     end else begin
-      fab_req_data <= walker_req;
+      fab_req_data <= walker_hold;
     end
   end
 
@@ -223,21 +269,17 @@ module fabric_port
     end
   end
 
-  // Response register
-  logic response_valid;
-  logic [7:0] response_tag;
+  // Response register, routed by tag on the way in: walker 0x00-0x0f, tracker
+  // 0x40-0x57. The valids need no reset, since quiet holds them at 0 from the
+  // second reset edge until the restart period ends.
+  logic [4:0] response_tag;
   logic [1:0] response_status;
-  logic [FAB_RSP_W-1:0] response_data;
+  logic response_gclk;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      response_valid <= 1'b0;
-    end else begin
-      response_valid <= fab_rsp_valid & ~quiet;
-    end
+    walker_rsp_valid <= fab_rsp_valid && !quiet && fab_rsp_tag[7:4] == 4'h0;
+    tracker_rsp_valid <= fab_rsp_valid && !quiet && fab_rsp_tag[7:5] == 3'b010 && fab_rsp_tag[4:3] != 2'b11;
   end
-
-  logic response_gclk;
 
   clock_gate u_response_gate (
     .clk(clk),
@@ -247,18 +289,13 @@ module fabric_port
   );
 
   always_ff @(posedge response_gclk) begin
-    response_tag <= fab_rsp_tag;
+    response_tag <= fab_rsp_tag[4:0];
     response_status <= fab_rsp_status;
-    response_data <= fab_rsp_data;
+    walker_rsp_data <= fab_rsp_data;
   end
 
-  // Routing by tag: walker 0x00-0x0f, tracker 0x40-0x57
-  assign walker_rsp_valid = response_valid && response_tag[7:4] == 4'h0;
   assign walker_rsp_tag = response_tag[3:0];
   assign walker_rsp_status = response_status;
-  assign walker_rsp_data = response_data;
-
-  assign tracker_rsp_valid = response_valid && response_tag[7:5] == 3'b010 && response_tag[4:3] != 2'b11;
   assign tracker_rsp_entry = response_tag[4:0];
   assign tracker_rsp_status = response_status;
 

@@ -3,7 +3,8 @@
 // re-lookups, first-stage results and new headers, and only when every buffer the
 // operation may need downstream has a reserved place. The grant is registered, so
 // agg_hdr_ready and xlt_fsr_ready are flop outputs and an accepted header is never
-// held behind another class.
+// held behind another class. A first-stage result goes through a port register
+// first, so xlt_fsr_ready reserves the slot after next.
 module ingress
   import iommu_ctx_msi_pkg::*;
 (
@@ -118,16 +119,45 @@ module ingress
   logic grant_replay_write;
   logic grant_replay_fsr;
 
-  // Arriving operations
+  // Arriving headers
   logic header_accept;
-  logic fsr_accept;
   logic header_write;
 
   assign header_accept = agg_hdr_valid && agg_hdr_ready;
-  assign fsr_accept = xlt_fsr_valid && xlt_fsr_ready;
   assign header_write = agg_hdr_data[53];
 
-  // Miss buffer
+  // First-stage result port register. The north inputs arrive late in the cycle,
+  // so they go straight into flops, and the arbiter sees xlt_fsr_valid one cycle
+  // late. A result slot is reserved on that copy, and it stays empty when the
+  // channel has nothing more to send.
+  logic fsr_seen;
+  logic fsr_port_valid;
+  logic [52:0] fsr_port_data;
+  logic fsr_port_clk;
+
+  always_ff @(posedge clk) begin
+    fsr_seen <= xlt_fsr_valid;
+    fsr_port_valid <= xlt_fsr_valid && xlt_fsr_ready;
+  end
+
+  clock_gate u_fsr_port_gate (
+    .clk(clk),
+    .enable(xlt_fsr_ready),
+    .scan_en(scan_en),
+    .gclk(fsr_port_clk)
+  );
+
+  always_ff @(posedge fsr_port_clk) begin
+    fsr_port_data <= xlt_fsr_data[52:0];
+  end
+
+  // A first-stage result keeps index, fault and GPA where a header keeps tag and address
+  logic [HDR_W-1:0] fsr_slot_data;
+
+  assign fsr_slot_data = {46'd0, fsr_port_data[52:5], 49'd0, fsr_port_data[4:0]};
+
+  // Miss buffer, written at edge 1 from the slot register
+  logic slot_alloc;
   logic [3:0] alloc_index;
   logic [4:0] miss_used;
   logic replay_ok_read;
@@ -142,19 +172,16 @@ module ingress
   logic replay_fault;
   logic replay_pte_fault;
   logic [CAUSE_W-1:0] replay_cause;
-  logic [HDR_W-1:0] fsr_slot_data;
-
-  // A first-stage result keeps index, fault and GPA where a header keeps tag and address
-  assign fsr_slot_data = {46'd0, xlt_fsr_data[52:5], 49'd0, xlt_fsr_data[4:0]};
 
   miss_buffer u_miss_buffer (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .alloc_valid(header_accept || fsr_accept),
-    .alloc_fsr(fsr_accept),
-    .alloc_data(fsr_accept ? fsr_slot_data : agg_hdr_data),
     .alloc_index(alloc_index),
+    .alloc_valid(slot_alloc),
+    .alloc_entry(slot_miss_index),
+    .alloc_fsr(slot_fsr),
+    .alloc_data(slot_data),
     .used(miss_used),
     .replay_request(replay_request),
     .replay_pick(replay_pick),
@@ -197,57 +224,65 @@ module ingress
   logic [3:0] queue_used;
   logic [4:0] candidate_used;
 
-  // What the slot already granted for the next edge may take. A granted header
-  // or result slot is counted as used even if nothing arrives, so that the late
-  // channel valids stay out of the replay choice.
-  logic pending_ctx;
-  logic pending_fifo;
-  logic pending_queue;
-  logic pending_candidate;
-  logic pending_miss;
+  // Places not yet in the counters: the operation in the slot register (its
+  // hold is counted at edge 1), the one entering the slot register at the next
+  // edge, and a result slot reserved for the edge after. A granted header or
+  // result slot is counted as used even if nothing arrives, so that the late
+  // channel valids stay out of this logic.
+  logic entering_ctx;
+  logic entering_fifo;
+  logic entering_queue;
+  logic entering_candidate;
+  logic entering_miss;
 
-  assign pending_ctx = agg_hdr_ready || (grant_replay && !grant_replay_fsr);
-  assign pending_fifo = agg_hdr_ready || xlt_fsr_ready || grant_relookup
-                        || (grant_replay && (grant_replay_write || grant_replay_fsr));
-  assign pending_queue = agg_hdr_ready || xlt_fsr_ready
+  assign entering_ctx = agg_hdr_ready || (grant_replay && !grant_replay_fsr);
+  assign entering_fifo = agg_hdr_ready || fsr_port_valid || grant_relookup
                          || (grant_replay && (grant_replay_write || grant_replay_fsr));
-  assign pending_candidate = agg_hdr_ready || (grant_replay && grant_replay_write);
-  assign pending_miss = agg_hdr_ready || xlt_fsr_ready;
+  assign entering_queue = agg_hdr_ready || fsr_port_valid
+                          || (grant_replay && (grant_replay_write || grant_replay_fsr));
+  assign entering_candidate = agg_hdr_ready || (grant_replay && grant_replay_write);
+  assign entering_miss = agg_hdr_ready || fsr_port_valid;
 
-  // Room for one more operation after that one
+  logic [3:0] ctx_total;
+  logic [4:0] fifo_total;
+  logic [7:0] queue_total;
+  logic [5:0] candidate_total;
+  logic [4:0] miss_total;
+
+  assign ctx_total = ctx_used + 4'(slot_hold[HOLD_CTX]) + 4'(entering_ctx);
+  assign fifo_total = 5'(fifo_used) + 5'(msi_fifo_count) + 5'(slot_hold[HOLD_FIFO])
+                      + 5'(entering_fifo) + 5'(xlt_fsr_ready);
+  assign queue_total = 8'(queue_used) + 8'(mrif_queue_count) + 8'(slot_hold[HOLD_QUEUE])
+                       + 8'(entering_queue) + 8'(xlt_fsr_ready);
+  assign candidate_total = 6'(candidate_used) + 6'(candidate_count)
+                           + 6'(slot_hold[HOLD_CANDIDATE]) + 6'(entering_candidate);
+  assign miss_total = miss_used + 5'(slot_alloc) + 5'(entering_miss) + 5'(xlt_fsr_ready);
+
+  // Room for one more operation in the next slot
   logic room_ctx;
   logic room_fifo;
   logic room_queue;
   logic room_candidate;
-  logic room_miss;
-  logic [4:0] fifo_total;
-  logic [7:0] queue_total;
-  logic [5:0] candidate_total;
-
-  // The pending slot selects between two compares of the same sum
-  assign fifo_total = 5'(fifo_used) + 5'(msi_fifo_count);
-  assign queue_total = 8'(queue_used) + 8'(mrif_queue_count);
-  assign candidate_total = 6'(candidate_used) + 6'(candidate_count);
-  assign room_ctx = pending_ctx ? ctx_used < 4'(CTX_STORE_DEPTH - 1)
-                                : ctx_used < 4'(CTX_STORE_DEPTH);
-  assign room_fifo = pending_fifo ? fifo_total < 5'(MSI_FIFO_DEPTH - 1)
-                                  : fifo_total < 5'(MSI_FIFO_DEPTH);
-  assign room_queue = pending_queue ? queue_total < 8'(MRIF_QUEUE_DEPTH - 1)
-                                    : queue_total < 8'(MRIF_QUEUE_DEPTH);
-  assign room_candidate = pending_candidate ? candidate_total < 6'(FSR_TABLE_DEPTH - 1)
-                                        : candidate_total < 6'(FSR_TABLE_DEPTH);
-  assign room_miss = pending_miss ? miss_used < 5'(MISS_BUFFER_DEPTH - 1)
-                                  : miss_used < 5'(MISS_BUFFER_DEPTH);
+  logic room_miss_header;
 
   // New headers leave 4 entries to first-stage results. Otherwise write headers
   // waiting for a candidate entry could fill the buffer while the results that
   // free those entries wait for a place in it.
   localparam int HEADER_MISS_LIMIT = MISS_BUFFER_DEPTH - 4;
 
-  logic room_miss_header;
+  assign room_ctx = ctx_total < 4'(CTX_STORE_DEPTH);
+  assign room_fifo = fifo_total < 5'(MSI_FIFO_DEPTH);
+  assign room_queue = queue_total < 8'(MRIF_QUEUE_DEPTH);
+  assign room_candidate = candidate_total < 6'(FSR_TABLE_DEPTH);
+  assign room_miss_header = miss_total < 5'(HEADER_MISS_LIMIT);
 
-  assign room_miss_header = pending_miss ? miss_used < 5'(HEADER_MISS_LIMIT - 1)
-                                         : miss_used < 5'(HEADER_MISS_LIMIT);
+  // A result reserves the slot after next, and the next slot may be granted to
+  // another operation at the same edge, so a result needs room for two.
+  logic room_fsr;
+
+  assign room_fsr = miss_total < 5'(MISS_BUFFER_DEPTH - 1)
+                    && fifo_total < 5'(MSI_FIFO_DEPTH - 1)
+                    && queue_total < 8'(MRIF_QUEUE_DEPTH - 1);
 
   assign replay_ok_read = room_ctx;
   assign replay_ok_write = room_ctx && room_fifo && room_queue && room_candidate;
@@ -271,25 +306,28 @@ module ingress
     end
   end
 
-  // Arbiter
+  // Arbiter. The next slot is taken when a result was given it a cycle ago.
+  logic slot_free;
   logic want_fill;
   logic want_inval;
   logic want_replay;
   logic want_relookup;
   logic want_fsr;
   logic want_header;
+  logic want_own;
 
+  assign slot_free = !xlt_fsr_ready;
   assign want_fill = fill_valid && !grant_fill && fill_spacing == '0;
   assign want_inval = inval_valid && !grant_inval;
   assign want_replay = replay_request
                        && (replay_pick_fsr ? replay_ok_fsr
                            : (replay_pick_write ? replay_ok_write : replay_ok_read));
   assign want_relookup = relookup_valid && !grant_relookup && room_fifo;
+  assign want_own = want_fill || want_inval || want_replay || want_relookup;
 
-  // A result just accepted gives the next slot to a waiting header, so that
-  // neither channel starves the other.
-  assign want_fsr = xlt_fsr_valid && !(fsr_accept && agg_hdr_valid) && room_miss && room_fifo
-                    && room_queue;
+  // A result slot just given leaves the slot after it to a waiting header, so
+  // that neither channel starves the other.
+  assign want_fsr = fsr_seen && !(xlt_fsr_ready && agg_hdr_valid) && room_fsr;
   assign want_header = room_ctx && room_miss_header
                        && (next_header_read || (room_fifo && room_queue && room_candidate));
 
@@ -302,13 +340,12 @@ module ingress
       xlt_fsr_ready <= 1'b0;
       agg_hdr_ready <= 1'b0;
     end else begin
-      grant_fill <= want_fill;
-      grant_inval <= !want_fill && want_inval;
-      grant_replay <= !want_fill && !want_inval && want_replay;
-      grant_relookup <= !want_fill && !want_inval && !want_replay && want_relookup;
-      xlt_fsr_ready <= !want_fill && !want_inval && !want_replay && !want_relookup && want_fsr;
-      agg_hdr_ready <= !want_fill && !want_inval && !want_replay && !want_relookup && !want_fsr
-                       && want_header;
+      grant_fill <= slot_free && want_fill;
+      grant_inval <= slot_free && !want_fill && want_inval;
+      grant_replay <= slot_free && !want_fill && !want_inval && want_replay;
+      grant_relookup <= slot_free && !want_fill && !want_inval && !want_replay && want_relookup;
+      xlt_fsr_ready <= !want_own && want_fsr;
+      agg_hdr_ready <= slot_free && !want_own && want_header;
     end
   end
 
@@ -328,7 +365,7 @@ module ingress
   logic [4:0] hold;
 
   assign take_header = header_accept || (grant_replay && !replay_fsr);
-  assign take_fsr = fsr_accept || (grant_replay && replay_fsr);
+  assign take_fsr = fsr_port_valid || (grant_replay && replay_fsr);
 
   always_comb begin
     hold = '0;
@@ -359,6 +396,7 @@ module ingress
       slot_fill <= 1'b0;
       slot_inval <= 1'b0;
       slot_replay <= 1'b0;
+      slot_alloc <= 1'b0;
       slot_hold <= '0;
     end else begin
       slot_header <= take_header;
@@ -367,7 +405,28 @@ module ingress
       slot_fill <= grant_fill;
       slot_inval <= grant_inval;
       slot_replay <= grant_replay;
+      slot_alloc <= header_accept || fsr_port_valid;
       slot_hold <= hold;
+    end
+  end
+
+  // The header word passes one 2:1 mux, because agg_hdr_data arrives late. A
+  // header slot is never given to another class.
+  logic [HDR_W-1:0] own_data;
+
+  always_comb begin
+    if (grant_replay) begin
+      own_data = replay_data;
+    end else if (fsr_port_valid) begin
+      own_data = fsr_slot_data;
+    end else if (grant_relookup) begin
+      own_data = {21'd0, relookup_identity, relookup_pte_addr, 70'd0, relookup_slot};
+    end else if (grant_fill) begin
+      own_data = {32'd0, fill_pte_addr, 21'd0, fill_process_id, 1'b1, fill_device_id,
+                  4'd0, fill_kind};
+    end else begin
+      own_data = {32'd0, inval_pte_addr, 21'd0, inval_process_id, 1'b1, inval_device_id,
+                  2'd0, inval_op};
     end
   end
 
@@ -376,21 +435,7 @@ module ingress
     slot_fault <= grant_replay && replay_fault;
     slot_pte_fault <= grant_replay && replay_pte_fault;
     slot_cause <= replay_cause;
-    if (grant_replay) begin
-      slot_data <= replay_data;
-    end else if (fsr_accept) begin
-      slot_data <= fsr_slot_data;
-    end else if (grant_relookup) begin
-      slot_data <= {21'd0, relookup_identity, relookup_pte_addr, 70'd0, relookup_slot};
-    end else if (grant_fill) begin
-      slot_data <= {32'd0, fill_pte_addr, 21'd0, fill_process_id, 1'b1, fill_device_id,
-                    4'd0, fill_kind};
-    end else if (grant_inval) begin
-      slot_data <= {32'd0, inval_pte_addr, 21'd0, inval_process_id, 1'b1, inval_device_id,
-                    2'd0, inval_op};
-    end else begin
-      slot_data <= agg_hdr_data;
-    end
+    slot_data <= agg_hdr_ready ? agg_hdr_data : own_data;
   end
 
   // Fill station register, read at edge 3 or edge 8 of the fill's slot
@@ -407,11 +452,12 @@ module ingress
     fill_station <= fill_data;
   end
 
-  // Reservation counters. A context leaving north returns its place late in the
-  // cycle (xlt_ctx_ready), so it selects between two precomputed sums.
+  // Reservation counters, counted at edge 1 from the slot register. A context
+  // leaving north returns its place late in the cycle (xlt_ctx_ready), so it
+  // selects between two precomputed sums.
   logic [3:0] ctx_base;
 
-  assign ctx_base = ctx_used + 4'(hold[HOLD_CTX]) - 4'(release_ctx[0]);
+  assign ctx_base = ctx_used + 4'(slot_hold[HOLD_CTX]) - 4'(release_ctx[0]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -421,11 +467,11 @@ module ingress
       candidate_used <= '0;
     end else begin
       ctx_used <= release_ctx[1] ? ctx_base - 4'd1 : ctx_base;
-      fifo_used <= fifo_used + 4'(hold[HOLD_FIFO]) - 4'(release_fifo_early)
+      fifo_used <= fifo_used + 4'(slot_hold[HOLD_FIFO]) - 4'(release_fifo_early)
                    - 4'(release_fifo_late);
-      queue_used <= queue_used + 4'(hold[HOLD_QUEUE]) - 4'(release_queue_early)
+      queue_used <= queue_used + 4'(slot_hold[HOLD_QUEUE]) - 4'(release_queue_early)
                     - 4'(release_queue_late);
-      candidate_used <= candidate_used + 5'(hold[HOLD_CANDIDATE]) - 5'(release_candidate);
+      candidate_used <= candidate_used + 5'(slot_hold[HOLD_CANDIDATE]) - 5'(release_candidate);
     end
   end
 

@@ -1,6 +1,6 @@
 // Miss buffer of 16 entries in arrival order. Every header and first-stage result
-// takes an entry when it is granted and gives it back at edge 4 or edge 7 unless it
-// missed. A waiting entry becomes ready on a walk_done for its key, and ready
+// is given an entry in its slot register and writes it at edge 1, and gives it back
+// at edge 4 or edge 7 unless it missed. A waiting entry becomes ready on a walk_done for its key, and ready
 // entries are replayed oldest first, never ahead of an older entry of the same
 // device that waits on the context path. Entries of one device may replay back to
 // back, because each replay checks again at edge 4 that no older one went back.
@@ -11,11 +11,12 @@ module miss_buffer
   input  logic rst_n,
   input  logic scan_en,
 
-  // Allocation at edge 0
+  // Entry for the next slot, and allocation from the slot register at edge 1
+  output logic [3:0] alloc_index,
   input  logic alloc_valid,
+  input  logic [3:0] alloc_entry,
   input  logic alloc_fsr,
   input  logic [HDR_W-1:0] alloc_data,
-  output logic [3:0] alloc_index,
   output logic [4:0] used,
 
   // Replay selection
@@ -81,11 +82,13 @@ module miss_buffer
   logic [DEPTH-1:0] fault;
   logic [CAUSE_W-1:0] cause [DEPTH];
 
-  // Free entry for the next allocation
+  // Free entry for the next slot, other than the one being written now
+  logic [DEPTH-1:0] alloc_hit;
+
   always_comb begin
     alloc_index = '0;
     for (int entry = DEPTH - 1; entry >= 0; entry--) begin
-      if (!valid[entry]) begin
+      if (!valid[entry] && !alloc_hit[entry]) begin
         alloc_index = 4'(entry);
       end
     end
@@ -168,12 +171,11 @@ module miss_buffer
   assign read_cause = cause[read_index];
 
   // Per-entry strobes
-  logic [DEPTH-1:0] alloc_hit;
   logic [DEPTH-1:0] ctx_hit;
   logic [DEPTH-1:0] pte_hit;
 
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_strobe
-    assign alloc_hit[entry] = alloc_valid && alloc_index == 4'(entry);
+    assign alloc_hit[entry] = alloc_valid && alloc_entry == 4'(entry);
     assign ctx_hit[entry] = ctx_event_valid && ctx_event_index == 4'(entry);
     assign pte_hit[entry] = pte_event_valid && pte_event_index == 4'(entry);
   end

@@ -443,7 +443,12 @@ module mrif_queue
 
   // A marked head word carries its mark into the tracker, so the drain sees no gap
   assign tracker_alloc_mark = mrif_drain_mark || mark_active;
-  assign mrif_drained = !mark_active && tracker_drained;
+
+  // Registered, because the register port that waits for it is at the far end
+  // of the die. It therefore shows a mark two cycles after the mark pulse.
+  always_ff @(posedge clk) begin
+    mrif_drained <= !mark_active && tracker_drained;
+  end
 
   // Invariants
   logic [SLOTS-1:0] slot_issued;

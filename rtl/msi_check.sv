@@ -304,50 +304,92 @@ module msi_check
     end
   end
 
-  // G-stage request register. Verdicts and walker beats take turns by message,
-  // and the two beats of a walker request always go out back to back.
-  logic load;
+  // G-stage request output with a skid register. Verdicts and walker beats take
+  // turns by message, and the two beats of a walker request always go out back
+  // to back. A message is taken only while the skid register is empty, so the
+  // walker and the verdict FIFO never see xlt_gst_req_ready, which arrives late
+  // and only selects the next state of the two registers.
+  logic space;
   logic pair_open;
   logic walker_turn;
   logic take_walker;
   logic take_verdict;
+  logic take;
+  logic [GST_W-1:0] message;
+  logic skid_valid;
+  logic [GST_W-1:0] skid_data;
 
-  assign load = !xlt_gst_req_valid || xlt_gst_req_ready;
-  assign take_walker = gst_beat_valid && (pair_open || walker_turn || verdict_count == '0);
-  assign take_verdict = !pair_open && verdict_count != '0 && !(gst_beat_valid && walker_turn);
-  assign gst_beat_ready = load && take_walker;
-  assign verdict_pop = load && take_verdict;
+  assign space = !skid_valid;
+  assign take_walker = space && gst_beat_valid
+                       && (pair_open || walker_turn || verdict_count == '0);
+  assign take_verdict = space && !pair_open && verdict_count != '0
+                        && !(gst_beat_valid && walker_turn);
+  assign take = take_walker || take_verdict;
+  assign gst_beat_ready = take_walker;
+  assign verdict_pop = take_verdict;
+  assign message = take_walker ? gst_beat_data
+                               : {57'd0, verdict_fifo[verdict_head][4],
+                                  verdict_fifo[verdict_head][3:0], GST_VERDICT};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pair_open <= 1'b0;
+      walker_turn <= 1'b0;
+    end else if (take_walker) begin
+      pair_open <= !gst_beat_last;
+      walker_turn <= !gst_beat_last;
+    end else if (take_verdict) begin
+      walker_turn <= 1'b1;
+    end
+  end
+
+  // Next states with and without a transfer on the channel
+  logic out_valid_move;
+  logic out_valid_hold;
+  logic [GST_W-1:0] out_data_move;
+  logic [GST_W-1:0] out_data_hold;
+  logic skid_valid_hold;
+
+  assign out_valid_move = skid_valid || take;
+  assign out_valid_hold = xlt_gst_req_valid || take;
+  assign out_data_move = skid_valid ? skid_data : message;
+  assign out_data_hold = xlt_gst_req_valid ? xlt_gst_req_data : message;
+  assign skid_valid_hold = skid_valid || (xlt_gst_req_valid && take);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       xlt_gst_req_valid <= 1'b0;
-      pair_open <= 1'b0;
-      walker_turn <= 1'b0;
-      verdict_accept <= 1'b0;
+      skid_valid <= 1'b0;
     end else begin
-      verdict_accept <= 1'b0;
-      if (load) begin
-        xlt_gst_req_valid <= take_walker || take_verdict;
-        if (take_walker) begin
-          pair_open <= !gst_beat_last;
-          walker_turn <= !gst_beat_last;
-        end else if (take_verdict) begin
-          walker_turn <= 1'b1;
-        end
-      end
-      if (xlt_gst_req_valid && xlt_gst_req_ready && xlt_gst_req_data[1:0] == GST_VERDICT) begin
-        verdict_accept <= 1'b1;
-      end
+      xlt_gst_req_valid <= xlt_gst_req_ready ? out_valid_move : out_valid_hold;
+      skid_valid <= xlt_gst_req_ready ? 1'b0 : skid_valid_hold;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load && take_walker) begin
-      xlt_gst_req_data <= gst_beat_data;
-    end else if (load && take_verdict) begin
-      xlt_gst_req_data <= {57'd0, verdict_fifo[verdict_head][4], verdict_fifo[verdict_head][3:0],
-                           GST_VERDICT};
+    xlt_gst_req_data <= xlt_gst_req_ready ? out_data_move : out_data_hold;
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      skid_data <= message;
     end
+  end
+
+  // Verdict leaving on the channel
+  logic out_verdict;
+
+  assign out_verdict = xlt_gst_req_valid && xlt_gst_req_data[1:0] == GST_VERDICT;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      verdict_accept <= 1'b0;
+    end else begin
+      verdict_accept <= out_verdict && xlt_gst_req_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     accepted_index <= xlt_gst_req_data[5:2];
   end
 

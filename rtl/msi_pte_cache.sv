@@ -211,7 +211,6 @@ module msi_pte_cache
 
   assign s6_valid = valid[s6_index];
   logic [1:0] tag_match;
-  logic [1:0] hit_way;
 
   // Parallel-prefix adder for the page part, the low 8 bits of I pass through
   function automatic logic [35:0] prefix_add(input logic [35:0] a, input logic [35:0] b);
@@ -262,17 +261,23 @@ module msi_pte_cache
                         && sum_matches(addend_a, addend_b, tag_rdata[0][36:1]);
   assign tag_match[1] = s6_valid[1] && tag_rdata[1][0] == low_tag_bit
                         && sum_matches(addend_a, addend_b, tag_rdata[1][36:1]);
-  assign hit_way = tag_match[0] ? 2'b01 : {tag_match[1], 1'b0};
 
   logic lookup6;
 
   assign lookup6 = (s6_msi && !s6_fault) || s6_relookup;
 
-  // Valid bits at edge 7
+  // Valid bits: a fill sets its way at edge 7, and an address invalidation clears
+  // the matching ways at edge 8 from the registered compare. A lookup granted
+  // just after the invalidation may still hit the old entry, which is harmless
+  // because the invalidation is acknowledged much later.
+  logic s7_inval_address;
+  logic [1:0] s7_match;
+  logic [6:0] s7_index;
+  logic [1:0] s7_victim;
   logic valid_enable;
   logic valid_clk;
 
-  assign valid_enable = !rst_n || s6_fill || s6_inval_address || s6_inval_all;
+  assign valid_enable = !rst_n || s6_fill || s7_inval_address || s6_inval_all;
 
   clock_gate u_valid_gate (
     .clk(clk),
@@ -285,15 +290,16 @@ module msi_pte_cache
     for (int set = 0; set < SETS; set++) begin
       if (!rst_n || s6_inval_all) begin
         valid[set] <= '0;
-      end else if (s6_fill && s6_index == 7'(set)) begin
-        valid[set] <= valid[set] | s6_victim;
-      end else if (s6_inval_address && s6_index == 7'(set)) begin
-        valid[set] <= valid[set] & ~tag_match;
+      end else begin
+        valid[set] <= (valid[set] & ~((s7_inval_address && s7_index == 7'(set)) ? s7_match : 2'b00))
+                      | ((s6_fill && s6_index == 7'(set)) ? s6_victim : 2'b00);
       end
     end
   end
 
-  // Edge 7 register
+  // Edge 7 register. The compare is registered as it is, and the hit, the way,
+  // the walk request and the miss-buffer update are decoded from it after the edge.
+  logic s7_lookup;
   logic s7_msi;
   logic s7_relookup;
   logic s7_fill;
@@ -310,7 +316,7 @@ module msi_pte_cache
   logic s7_fault;
   logic [CAUSE_W-1:0] s7_cause;
   logic [1:0] s7_relookup_slot;
-  logic [6:0] s7_index;
+  logic s7_lookup_msi;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -319,8 +325,8 @@ module msi_pte_cache
       s7_fill <= 1'b0;
       s7_inval <= 1'b0;
       s7_hold <= '0;
-      s7_hit <= 1'b0;
-      pte_walk_valid <= 1'b0;
+      s7_lookup <= 1'b0;
+      s7_inval_address <= 1'b0;
       pte_event_valid <= 1'b0;
     end else begin
       s7_msi <= s6_msi;
@@ -328,15 +334,16 @@ module msi_pte_cache
       s7_fill <= s6_fill;
       s7_inval <= s6_inval;
       s7_hold <= s6_hold;
-      s7_hit <= lookup6 && |tag_match;
-      pte_walk_valid <= lookup6 && !(|tag_match);
+      s7_lookup <= lookup6;
+      s7_inval_address <= s6_inval_address;
       pte_event_valid <= s6_hold[HOLD_MISS];
     end
   end
 
   // An MSI that missed waits in the miss buffer; everything else returns its entry
   always_ff @(posedge clk) begin
-    s7_way <= s6_fill ? s6_victim : hit_way;
+    s7_match <= tag_match;
+    s7_victim <= s6_victim;
     s7_addr <= address6;
     s7_wdata <= s6_wdata;
     s7_offset <= s6_offset;
@@ -347,9 +354,14 @@ module msi_pte_cache
     s7_cause <= s6_cause;
     s7_relookup_slot <= s6_relookup_slot;
     s7_index <= s6_index;
-    pte_event_wait <= s6_msi && !s6_fault && !(|tag_match);
+    s7_lookup_msi <= s6_msi && !s6_fault;
     pte_event_index <= s6_miss_index;
   end
+
+  assign s7_hit = s7_lookup && |s7_match;
+  assign s7_way = s7_fill ? s7_victim : (s7_match[0] ? 2'b01 : {s7_match[1], 1'b0});
+  assign pte_walk_valid = s7_lookup && !(|s7_match);
+  assign pte_event_wait = s7_lookup_msi && !(|s7_match);
 
   assign pte_walk_addr = s7_addr;
   assign pte_event_addr = s7_addr;

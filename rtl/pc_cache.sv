@@ -53,8 +53,16 @@ module pc_cache
   logic [1:0] fill_set_valid;
   logic [1:0] victim;
 
-  // The victim is chosen from the waiting fill's key in the cycle of its grant
-  assign fill_set_valid = valid[fill_set];
+  // The victim is chosen in the cycle of the grant. The walker holds its fill key
+  // until the grant, so the set is registered first to keep the walker's key mux
+  // off this path.
+  logic [6:0] victim_set;
+
+  always_ff @(posedge clk) begin
+    victim_set <= fill_set;
+  end
+
+  assign fill_set_valid = valid[victim_set];
 
   always_ff @(posedge clk) begin
     if (!fill_set_valid[0]) begin
@@ -62,7 +70,7 @@ module pc_cache
     end else if (!fill_set_valid[1]) begin
       victim <= 2'b10;
     end else begin
-      victim <= lru[fill_set] ? 2'b10 : 2'b01;
+      victim <= lru[victim_set] ? 2'b10 : 2'b01;
     end
   end
 
@@ -152,11 +160,30 @@ module pc_cache
     s2_victim <= s1_victim;
   end
 
-  // Valid bits at edge 2
+  // Invalidation compare, registered
+  logic s2_inval;
+  logic [1:0] s2_inval_match;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s2_inval <= 1'b0;
+    end else begin
+      s2_inval <= s1_inval;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s2_inval_match <= tag_match;
+  end
+
+  // Valid bits: a fill sets its way at edge 2, and an invalidation clears the
+  // matching ways at edge 3 from the registered compare. A lookup granted just
+  // after the invalidation may still hit the old entry, which is harmless because
+  // the invalidation is acknowledged much later.
   logic valid_enable;
   logic valid_clk;
 
-  assign valid_enable = !rst_n || s1_fill || s1_inval || s1_inval_all;
+  assign valid_enable = !rst_n || s1_fill || s2_inval || s1_inval_all;
 
   clock_gate u_valid_gate (
     .clk(clk),
@@ -169,10 +196,9 @@ module pc_cache
     for (int set = 0; set < SETS; set++) begin
       if (!rst_n || s1_inval_all) begin
         valid[set] <= '0;
-      end else if (s1_fill && s1_index == 7'(set)) begin
-        valid[set] <= valid[set] | s1_victim;
-      end else if (s1_inval && s1_index == 7'(set)) begin
-        valid[set] <= valid[set] & ~tag_match;
+      end else begin
+        valid[set] <= (valid[set] & ~((s2_inval && s2_index == 7'(set)) ? s2_inval_match : 2'b00))
+                      | ((s1_fill && s1_index == 7'(set)) ? s1_victim : 2'b00);
       end
     end
   end

@@ -81,6 +81,20 @@ module reg_port
     .core_rdata(core_rdata)
   );
 
+  // Each side's reset state is registered in its own domain before it crosses,
+  // so that the crossing starts at a flop beside its synchronizer and not at the
+  // end of a reset tree.
+  logic core_running;
+  logic mgmt_running;
+
+  always_ff @(posedge clk) begin
+    core_running <= rst_n;
+  end
+
+  always_ff @(posedge mgmt_clk) begin
+    mgmt_running <= mgmt_rst_n;
+  end
+
   // Into the core domain
   sync_2ff u_req_sync (
     .clk(clk),
@@ -90,7 +104,7 @@ module reg_port
 
   sync_2ff u_mgmt_running_sync (
     .clk(clk),
-    .d(mgmt_rst_n),
+    .d(mgmt_running),
     .q(mgmt_running_sync)
   );
 
@@ -103,7 +117,7 @@ module reg_port
 
   sync_2ff u_core_running_sync (
     .clk(mgmt_clk),
-    .d(rst_n),
+    .d(core_running),
     .q(core_running_sync)
   );
 

@@ -77,7 +77,7 @@ module reg_port_core
   logic req_dropped;
   logic [3:0] edge_count;
   logic tags_seen;
-  logic drain_settle;
+  logic [1:0] drain_settle;
   logic [FSR_TABLE_DEPTH-1:0] fsr_pending;
   logic ack_q;
 
@@ -95,7 +95,7 @@ module reg_port_core
   assign ddtp_legal = mgmt_wdata[3:0] <= DDTP_3LVL;
 
   // Invalidation done: snapshot entries freed, MRIF units drained, tags clear
-  assign complete = state == INV_DRAIN && !drain_settle && fsr_pending == '0 && mrif_drained && tags_seen;
+  assign complete = state == INV_DRAIN && drain_settle == '0 && fsr_pending == '0 && mrif_drained && tags_seen;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -106,7 +106,7 @@ module reg_port_core
       req_dropped <= 1'b0;
       edge_count <= '0;
       tags_seen <= 1'b0;
-      drain_settle <= 1'b0;
+      drain_settle <= '0;
       fsr_pending <= '0;
     end else begin
       mrif_drain_mark <= 1'b0;
@@ -142,13 +142,13 @@ module reg_port_core
           if (edge_count == DRAIN_EDGE) begin
             fsr_pending <= fsr_live;
             mrif_drain_mark <= 1'b1;
-            drain_settle <= 1'b1;
+            drain_settle <= 2'b11;
             state <= INV_DRAIN;
           end
         end
         INV_DRAIN: begin
-          // mrif_drained reflects the mark one cycle after the pulse
-          drain_settle <= 1'b0;
+          // mrif_drained reflects the mark two cycles after the pulse
+          drain_settle <= drain_settle >> 1;
           fsr_pending <= fsr_pending & fsr_live;
           if (complete) begin
             if (mgmt_req_sync && !req_dropped) begin

@@ -407,51 +407,37 @@ module walker
     end
   end
 
-  // Read responses
-  logic [WALK_W-1:0] response_walk;
-  logic response_half;
-  logic [1:0] response_kind;
-  logic [1:0] response_level;
+  // Response stage. The doubleword, the half and the fill format are selected
+  // here and registered, and each walk decodes the registered response itself,
+  // because the select and the fault rank behind a tag mux took more than a cycle.
+  logic [WALK_W-1:0] rsp_tag_walk;
+  logic rsp_tag_half;
+  logic [WALKS-1:0] walk_is_dc;
+  logic [WALKS-1:0] walk_upper_half;
+  logic [1:0] walk_entry_select [WALKS];
+  logic select_dc;
+  logic select_upper;
+  logic [1:0] entry_select;
   // verilator lint_off UNUSEDSIGNAL
-  logic [KEY_W-1:0] response_key;
   logic [63:0] entry;
   // verilator lint_on UNUSEDSIGNAL
-  logic response_leaf;
-  logic response_ok;
-  logic [1:0] entry_select;
   logic [127:0] half_data;
-  logic [2:0] response_rank;
-  logic [CAUSE_W-1:0] response_cause;
-  logic response_descend;
   logic [127:0] dc_low;
   logic [115:0] dc_high;
   logic dc_low_misconfig;
   logic dc_high_misconfig;
   logic pc_misconfig;
 
-  assign response_walk = walker_rsp_tag[3:1];
-  assign response_half = walker_rsp_tag[0];
-  assign response_kind = walk_kind[response_walk];
-  assign response_level = walk_level[response_walk];
-  assign response_key = walk_key[response_walk];
-  assign response_leaf = response_level == 2'd0;
-  assign response_ok = walker_rsp_status == FAB_OK;
-
-  // Doubleword of a directory entry within the 32-byte read
-  always_comb begin
-    case ({response_kind == KIND_PC, response_level[1]})
-      2'b00: entry_select = response_key[7:6];
-      2'b01: entry_select = response_key[16:15];
-      2'b10: entry_select = response_key[33:32];
-      default: entry_select = response_key[42:41];
-    endcase
-  end
+  assign rsp_tag_walk = walker_rsp_tag[3:1];
+  assign rsp_tag_half = walker_rsp_tag[0];
+  assign select_dc = walk_is_dc[rsp_tag_walk];
+  assign select_upper = walk_upper_half[rsp_tag_walk];
+  assign entry_select = walk_entry_select[rsp_tag_walk];
 
   assign entry = walker_rsp_data[64 * entry_select +: 64];
 
   // Process contexts and MSI PTEs are 16 bytes, half of the read
-  assign half_data = (response_kind == KIND_PC ? response_key[24] : response_key[0])
-                     ? walker_rsp_data[255:128] : walker_rsp_data[127:0];
+  assign half_data = select_upper ? walker_rsp_data[255:128] : walker_rsp_data[127:0];
 
   // Device context, packed as in the DC data word
   assign dc_low = {walker_rsp_data[227:192], walker_rsp_data[255:252], walker_rsp_data[159:140],
@@ -468,45 +454,45 @@ module walker
   assign dc_high_misconfig = walker_rsp_data[63:61] != 3'b000 || |walker_rsp_data[43:36];
   assign pc_misconfig = !atp_mode_ok(half_data[127:124]) || |half_data[107:100];
 
-  always_comb begin
-    response_rank = RANK_NONE;
-    response_cause = '0;
-    response_descend = 1'b0;
-    if (!response_ok) begin
-      response_rank = (response_kind == KIND_DC && response_leaf && response_half) ? RANK_ERROR_HIGH : RANK_ERROR;
-      case (response_kind)
-        KIND_DC: response_cause = walker_rsp_status == FAB_CORRUPT ? CAUSE_DDT_CORRUPT : CAUSE_DDT_LOAD;
-        KIND_PC: response_cause = walker_rsp_status == FAB_CORRUPT ? CAUSE_PDT_CORRUPT : CAUSE_PDT_LOAD;
-        default: response_cause = walker_rsp_status == FAB_CORRUPT ? CAUSE_MSIPT_CORRUPT : CAUSE_MSIPT_LOAD;
-      endcase
-    end else if (!response_leaf) begin
-      if (!entry[0]) begin
-        response_rank = RANK_INVALID;
-      end else if (|entry[53:46]) begin
-        response_rank = RANK_MISCONFIG;
-      end else begin
-        response_descend = 1'b1;
-      end
-      response_cause = response_kind == KIND_PC
-                       ? (entry[0] ? CAUSE_PDT_MISCONFIG : CAUSE_PDT_INVALID)
-                       : (entry[0] ? CAUSE_DDT_MISCONFIG : CAUSE_DDT_INVALID);
-    end else if (response_kind == KIND_DC) begin
-      if (!response_half && !walker_rsp_data[TC_V]) begin
-        response_rank = RANK_INVALID;
-        response_cause = CAUSE_DDT_INVALID;
-      end else if (response_half ? dc_high_misconfig : dc_low_misconfig) begin
-        response_rank = RANK_MISCONFIG;
-        response_cause = CAUSE_DDT_MISCONFIG;
-      end
-    end else if (response_kind == KIND_PC) begin
-      if (!half_data[0]) begin
-        response_rank = RANK_INVALID;
-        response_cause = CAUSE_PDT_INVALID;
-      end else if (pc_misconfig) begin
-        response_rank = RANK_MISCONFIG;
-        response_cause = CAUSE_PDT_MISCONFIG;
-      end
+  logic response_valid;
+  logic [WALK_W-1:0] response_walk;
+  logic response_half;
+  logic response_ok;
+  logic response_corrupt;
+  logic response_entry_valid;
+  logic response_entry_reserved;
+  logic [PPN_W-1:0] response_entry_ppn;
+  logic response_context_valid;
+  logic response_misconfig;
+  logic [127:0] response_fill;
+  logic response_gclk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      response_valid <= 1'b0;
+    end else begin
+      response_valid <= walker_rsp_valid;
     end
+  end
+
+  clock_gate u_response_gate (
+    .clk(clk),
+    .enable(walker_rsp_valid),
+    .scan_en(scan_en),
+    .gclk(response_gclk)
+  );
+
+  always_ff @(posedge response_gclk) begin
+    response_walk <= rsp_tag_walk;
+    response_half <= rsp_tag_half;
+    response_ok <= walker_rsp_status == FAB_OK;
+    response_corrupt <= walker_rsp_status == FAB_CORRUPT;
+    response_entry_valid <= entry[0];
+    response_entry_reserved <= |entry[53:46];
+    response_entry_ppn <= entry[45:10];
+    response_context_valid <= select_dc ? walker_rsp_data[TC_V] : half_data[0];
+    response_misconfig <= select_dc ? (rsp_tag_half ? dc_high_misconfig : dc_low_misconfig) : pc_misconfig;
+    response_fill <= select_dc ? (rsp_tag_half ? {12'd0, dc_high} : dc_low) : half_data;
   end
 
   // G-stage response register
@@ -609,44 +595,62 @@ module walker
   assign walker_req = {64'd0, 1'b0, 8'd0, request_page, request_index, 2'b00,
                        TAG_CLASS_WALKER, 2'b00, request_walk, request_half, FAB_READ};
 
-  // G-stage beats: {walk, iohgatp}, then {walk, guest page}, never split
+  // G-stage beats: {walk, iohgatp}, then {walk, guest page}, never split. A walk
+  // is chosen only while no walk is selected, so the walks never see
+  // gst_beat_ready, and the beat register just holds or loads the next beat.
   logic [WALKS-1:0] want_gst;
-  logic beat_first;
-  logic beat_second;
-  logic [WALK_W-1:0] beat_walk;
   logic [WALK_W-1:0] gst_walk;
-  logic [GSTAGE_W-1:0] gst_fields;
+  logic gst_choose;
+  logic gst_advance;
+  logic gst_selected;
+  logic gst_second;
+  logic [WALK_W-1:0] beat_walk;
+  logic [GST_W-1:0] next_beat;
 
   for (genvar w = 0; w < WALKS; w++) begin : g_want_gst
     assign want_gst[w] = walk_busy[w] && !walk_stale[w] && walk_gst_pend[w];
   end
 
   assign gst_walk = lowest(want_gst);
-  assign gst_fields = walk_gstage[gst_walk];
-  assign beat_first = |want_gst && (!gst_beat_valid || (gst_beat_ready && gst_beat_last));
-  assign beat_second = gst_beat_valid && !gst_beat_last && gst_beat_ready;
+  assign gst_choose = |want_gst && !gst_selected;
+  assign gst_advance = !gst_beat_valid || gst_beat_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      gst_beat_valid <= 1'b0;
-      gst_beat_last <= 1'b0;
-    end else if (beat_first) begin
-      gst_beat_valid <= 1'b1;
-      gst_beat_last <= 1'b0;
-    end else if (beat_second) begin
-      gst_beat_last <= 1'b1;
-    end else if (gst_beat_ready) begin
-      gst_beat_valid <= 1'b0;
-      gst_beat_last <= 1'b0;
+      gst_selected <= 1'b0;
+      gst_second <= 1'b0;
+    end else if (gst_choose) begin
+      gst_selected <= 1'b1;
+      gst_second <= 1'b0;
+    end else if (gst_selected && gst_advance) begin
+      gst_selected <= !gst_second;
+      gst_second <= !gst_second;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (beat_first) begin
+    if (gst_choose) begin
       beat_walk <= gst_walk;
-      gst_beat_data <= {gst_fields, 3'd0, gst_walk, GST_BEAT_IOHGATP};
-    end else if (beat_second) begin
-      gst_beat_data <= {20'd0, 2'b00, walk_ppn[beat_walk], 1'b0, beat_walk, GST_BEAT_PAGE};
+    end
+  end
+
+  // The walk's iohgatp and guest page stay put while it waits for its response.
+  assign next_beat = gst_second
+                     ? {20'd0, 2'b00, walk_ppn[beat_walk], 1'b0, beat_walk, GST_BEAT_PAGE}
+                     : {walk_gstage[beat_walk], 3'd0, beat_walk, GST_BEAT_IOHGATP};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gst_beat_valid <= 1'b0;
+    end else if (gst_advance) begin
+      gst_beat_valid <= gst_selected;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (gst_advance) begin
+      gst_beat_last <= gst_second;
+      gst_beat_data <= next_beat;
     end
   end
 
@@ -751,10 +755,10 @@ module walker
     logic fill_high_write;
 
     assign allocate_here = allocate && free_walk == WALK_W'(w);
-    assign response_here = walker_rsp_valid && response_walk == WALK_W'(w) && outst[response_half];
+    assign response_here = response_valid && response_walk == WALK_W'(w) && outst[response_half];
     assign gst_here = gst_response_valid && gst_response_walk == WALK_W'(w) && gst_wait;
     assign issue_here = issue && issue_walk == WALK_W'(w);
-    assign beat_here = beat_first && gst_walk == WALK_W'(w);
+    assign beat_here = gst_choose && gst_walk == WALK_W'(w);
     assign install_here = complete && complete_walk == WALK_W'(w) && complete_install;
     assign free_here = (complete && complete_walk == WALK_W'(w) && !complete_install)
                        || (fill_valid && fill_grant && out_walk[w]);
@@ -776,6 +780,68 @@ module walker
         default: inval_match = 1'b0;
       endcase
     end
+
+    // Response decode
+    logic leaf;
+    logic response_descend;
+    logic [2:0] response_rank;
+    logic [CAUSE_W-1:0] response_cause;
+
+    assign leaf = level == 2'd0;
+
+    always_comb begin
+      response_rank = RANK_NONE;
+      response_cause = '0;
+      response_descend = 1'b0;
+      if (!response_ok) begin
+        response_rank = (kind == KIND_DC && leaf && response_half) ? RANK_ERROR_HIGH : RANK_ERROR;
+        case (kind)
+          KIND_DC: response_cause = response_corrupt ? CAUSE_DDT_CORRUPT : CAUSE_DDT_LOAD;
+          KIND_PC: response_cause = response_corrupt ? CAUSE_PDT_CORRUPT : CAUSE_PDT_LOAD;
+          default: response_cause = response_corrupt ? CAUSE_MSIPT_CORRUPT : CAUSE_MSIPT_LOAD;
+        endcase
+      end else if (!leaf) begin
+        if (!response_entry_valid) begin
+          response_rank = RANK_INVALID;
+        end else if (response_entry_reserved) begin
+          response_rank = RANK_MISCONFIG;
+        end else begin
+          response_descend = 1'b1;
+        end
+        response_cause = kind == KIND_PC
+                         ? (response_entry_valid ? CAUSE_PDT_MISCONFIG : CAUSE_PDT_INVALID)
+                         : (response_entry_valid ? CAUSE_DDT_MISCONFIG : CAUSE_DDT_INVALID);
+      end else if (kind == KIND_DC) begin
+        if (!response_half && !response_context_valid) begin
+          response_rank = RANK_INVALID;
+          response_cause = CAUSE_DDT_INVALID;
+        end else if (response_misconfig) begin
+          response_rank = RANK_MISCONFIG;
+          response_cause = CAUSE_DDT_MISCONFIG;
+        end
+      end else if (kind == KIND_PC) begin
+        if (!response_context_valid) begin
+          response_rank = RANK_INVALID;
+          response_cause = CAUSE_PDT_INVALID;
+        end else if (response_misconfig) begin
+          response_rank = RANK_MISCONFIG;
+          response_cause = CAUSE_PDT_MISCONFIG;
+        end
+      end
+    end
+
+    // Doubleword and half of the next response, by kind and level
+    always_comb begin
+      case ({kind == KIND_PC, level[1]})
+        2'b00: walk_entry_select[w] = key[7:6];
+        2'b01: walk_entry_select[w] = key[16:15];
+        2'b10: walk_entry_select[w] = key[33:32];
+        default: walk_entry_select[w] = key[42:41];
+      endcase
+    end
+
+    assign walk_is_dc[w] = kind == KIND_DC;
+    assign walk_upper_half[w] = kind == KIND_PC ? key[24] : key[0];
 
     // Control
     always_ff @(posedge clk) begin
@@ -878,13 +944,13 @@ module walker
       end else if (gst_here) begin
         ppn <= gst_response_ppn;
       end else begin
-        ppn <= entry[45:10];
+        ppn <= response_entry_ppn;
       end
     end
 
     // Fill buffer
-    assign fill_low_write = response_here && response_leaf && response_ok && !(kind == KIND_DC && response_half);
-    assign fill_high_write = response_here && response_leaf && response_ok && kind == KIND_DC && response_half;
+    assign fill_low_write = response_here && leaf && response_ok && !(kind == KIND_DC && response_half);
+    assign fill_high_write = response_here && leaf && response_ok && kind == KIND_DC && response_half;
 
     clock_gate u_fill_low_gate (
       .clk(clk),
@@ -901,11 +967,11 @@ module walker
     );
 
     always_ff @(posedge fill_low_gclk) begin
-      fill_low <= kind == KIND_DC ? dc_low : half_data;
+      fill_low <= response_fill;
     end
 
     always_ff @(posedge fill_high_gclk) begin
-      fill_high <= dc_high;
+      fill_high <= response_fill[115:0];
     end
 
     assign walk_busy[w] = busy;
@@ -924,13 +990,9 @@ module walker
                           && (stale || (pend == 2'b00 && !gst_pend));
   end
 
-  // Walks in progress
+  // Walks in progress, 0 from the second reset edge
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      walks_busy <= '0;
-    end else begin
-      walks_busy <= 4'($countones(walk_busy));
-    end
+    walks_busy <= 4'($countones(walk_busy));
   end
 
   // An invalidation is never granted while a fill is offered, so an offered fill
