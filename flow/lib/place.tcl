@@ -1,0 +1,56 @@
+# Placement stage: global placement, scan stitching, port buffers, repair, detailed placement
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/lib/scan.tcl
+source $flow_dir/lib/checks.tcl
+
+load_design $build_dir/2_floorplan.odb
+set_dont_use_cells
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+
+# Global placement
+# Timing-driven placement is off: at 116,000 instances its rebuffering pass
+# alone ran past ten minutes, more than CI allows for the whole flow.
+global_placement -density $place_density
+
+# Scan chains by location
+scan_stitch $build_dir/scan_chains.txt
+global_connect
+
+# Port buffers
+# buffer_ports leaves out inputs under case analysis, so scan_en gets its buffer by hand.
+buffer_ports -inputs -outputs
+set scan_enable_port [$block findBTerm scan_en]
+set port_box [$scan_enable_port getBBox]
+insert_buffer -net [get_nets [[$scan_enable_port getNet] getName]] -buffer_cell BUFx4_ASAP7_75t_R \
+  -buffer_name scan_en_input_buffer -location [list [expr {[$port_box xMin] / $dbu}] [expr {[$port_box yMax] / $dbu + 2.0}]]
+
+# Repair and legalization
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+global_connect
+
+# Checks
+check_placement -verbose -report_file_name $report_dir/place_check_placement.rpt
+check_macros
+check_supply_pins
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $report_dir/place_grid_$net.rpt
+}
+check_constraints place
+
+# Reports
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report_dir/place_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $report_dir/place_hold.rpt
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_design_area
+report_cell_usage -file $report_dir/place_cells.rpt
+report_vt_mix
+
+write_db $build_dir/3_place.odb

@@ -1,0 +1,226 @@
+# Scan insertion on the database: flop swap, then chains stitched by location
+
+proc scan_swap_flops {} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set scan_enable [[$block findBTerm scan_en] getNet]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive vt]} continue
+    set name [$inst getName]
+    set nets {}
+    foreach pin {D CLK QN} {
+      dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set scan_inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] $name]
+    dict for {pin net} $nets {
+      if {$net ne "NULL"} {
+        [$scan_inst findITerm $pin] connect $net
+      }
+    }
+    [$scan_inst findITerm SE] connect $scan_enable
+    incr count
+  }
+  puts "Scan: $count flops swapped to SDFH"
+}
+
+# Port name of the clock that reaches a clock pin through buffers, inverters and gates.
+proc scan_clock_root {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set next "NULL"
+    foreach candidate [$net getITerms] {
+      if {![$candidate isOutputSignal]} continue
+      set inst [$candidate getInst]
+      foreach pin {CLK A} {
+        set input [$inst findITerm $pin]
+        if {$input ne "NULL"} {
+          set next [$input getNet]
+          break
+        }
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+proc scan_location {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# One chain through a band of flops: east along its lower half, back west along its upper half.
+proc scan_band_order {flops} {
+  set placed {}
+  foreach inst $flops {
+    lappend placed [list $inst {*}[scan_location $inst]]
+  }
+  set placed [lsort -integer -index 2 $placed]
+  set half [expr {[llength $placed] / 2}]
+  set lower [lsort -integer -index 1 [lrange $placed 0 [expr {$half - 1}]]]
+  set upper [lsort -integer -decreasing -index 1 [lrange $placed $half end]]
+  return [lmap entry [concat $lower $upper] {lindex $entry 0}]
+}
+
+proc scan_net {block name} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+  }
+  return $net
+}
+
+proc scan_output_net {block inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [scan_net $block scan_[$inst getName]_$pin]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# The scan_out ports are tied low in the RTL: take their drivers off first.
+proc scan_free_port_net {block port} {
+  set net [[$block findBTerm $port] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    $iterm disconnect
+    set used 0
+    foreach other [$inst getITerms] {
+      if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+        set used 1
+      }
+    }
+    if {!$used} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  return $net
+}
+
+proc scan_place_near {inst anchor} {
+  lassign [scan_location $anchor] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+proc scan_stitch {chain_file} {
+  global scan_chains scan_core_chains lockup_cell sync_first_stage_pattern vt_list
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+
+  # Flops by domain
+  set core_flops {}
+  set mgmt_flops {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    switch [scan_clock_root [$inst findITerm CLK]] {
+      clk {lappend core_flops $inst}
+      mgmt_clk {lappend mgmt_flops $inst}
+      default {fail "scan flop [$inst getName] has no clock from clk or mgmt_clk"}
+    }
+  }
+  set total [expr {[llength $core_flops] + [llength $mgmt_flops]}]
+  set base [expr {$total / $scan_chains}]
+  set extra [expr {$total % $scan_chains}]
+  set sizes {}
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    lappend sizes [expr {$base + ($chain >= $scan_chains - $extra ? 1 : 0)}]
+  }
+  set head [expr {[lindex $sizes end] - [llength $mgmt_flops]}]
+  if {$head < 0} {
+    fail "the management domain has more flops ([llength $mgmt_flops]) than one chain holds"
+  }
+
+  # Bands of the core domain from south to north, the southmost behind the management flops
+  set by_height [lsort -integer -index 2 [lmap inst $core_flops {list $inst {*}[scan_location $inst]}]]
+  set by_height [lmap entry $by_height {lindex $entry 0}]
+  set chains [dict create]
+  set mgmt_order [lmap entry [lsort -integer -index 1 [lmap inst $mgmt_flops {list $inst {*}[scan_location $inst]}]] {lindex $entry 0}]
+  dict set chains [expr {$scan_chains - 1}] [list $mgmt_order [scan_band_order [lrange $by_height 0 [expr {$head - 1}]]]]
+  set start $head
+  for {set chain [expr {$scan_core_chains - 1}]} {$chain >= 0} {incr chain -1} {
+    set length [lindex $sizes $chain]
+    dict set chains $chain [list {} [scan_band_order [lrange $by_height $start [expr {$start + $length - 1}]]]]
+    incr start $length
+  }
+
+  # Stitching
+  set scan_enable [[$block findBTerm scan_en] getNet]
+  set buffer_master [$db findMaster BUFx2_ASAP7_75t_[string map {VT ""} [lindex $vt_list 0]]]
+  set handle [open $chain_file w]
+  puts $handle "# chain scan_in scan_out length, then its stages from scan_in; SDFH has only QN, so every stage inverts"
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    lassign [dict get $chains $chain] mgmt_part core_part
+
+    # A chain must not end on a synchronizer's first stage.
+    set last [lindex $core_part end]
+    if {[regexp $sync_first_stage_pattern [$last getName]]} {
+      set index [expr {[llength $core_part] - 2}]
+      while {$index >= 0 && [regexp $sync_first_stage_pattern [[lindex $core_part $index] getName]]} {
+        incr index -1
+      }
+      if {$index < 0} {
+        fail "chain $chain holds only synchronizer first stages"
+      }
+      set swap [lindex $core_part $index]
+      lset core_part $index $last
+      lset core_part end $swap
+    }
+
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set stages {}
+    foreach inst $mgmt_part {
+      [$inst findITerm SI] connect $net
+      set net [scan_output_net $block $inst QN]
+      lappend stages [string map {\\ ""} [$inst getName]]
+    }
+    if {[llength $mgmt_part] > 0} {
+      set latch [odb::dbInst_create $block [$db findMaster $lockup_cell] scan_lockup_$chain]
+      [$latch findITerm D] connect $net
+      [$latch findITerm CLK] connect [[[lindex $mgmt_part end] findITerm CLK] getNet]
+      set net [scan_net $block scan_lockup_${chain}_q]
+      [$latch findITerm Q] connect $net
+      scan_place_near $latch [lindex $mgmt_part end]
+      lappend stages "lockup [$latch getName]"
+    }
+    foreach inst $core_part {
+      [$inst findITerm SI] connect $net
+      set net [scan_output_net $block $inst QN]
+      lappend stages [string map {\\ ""} [$inst getName]]
+    }
+    set port_net [scan_free_port_net $block "scan_out\[$chain\]"]
+    set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$chain]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    scan_place_near $buffer [lindex $core_part end]
+
+    set flops [expr {[llength $mgmt_part] + [llength $core_part]}]
+    puts $handle "chain $chain scan_in\[$chain\] scan_out\[$chain\] $flops"
+    puts $handle [join $stages "\n"]
+  }
+  close $handle
+
+  # Tie cells left without loads
+  foreach inst [$block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    set loads 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL"} {
+        incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+      }
+    }
+    if {$loads == 0} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  puts "Scan: $total flops in $scan_chains chains of $base to [lindex $sizes end] ([llength $mgmt_flops] on mgmt_clk at the head of chain [expr {$scan_chains - 1}])"
+}
