@@ -259,7 +259,8 @@ G-stage response (``xlt_gst_rsp_data``)
      - 0
 
 At most one G-stage request per walk is outstanding, and responses may return in
-any order. ``xlt_gst_rsp_ready`` is 1 whenever the core is out of reset.
+any order. ``xlt_gst_rsp_ready`` is 0 during the core reset and in the first
+cycle after it ends, and 1 at every other time.
 
 Fabric request (``fab_req_data``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -331,7 +332,7 @@ Register port (``mgmt_clk``)
      - Rises when the access is complete, falls after ``reg_req`` has fallen
    * - ``reg_rdata[63:0]``
      - out
-     - Read data, valid while ``reg_ack`` is 1; 0 otherwise
+     - Read data, valid while ``reg_ack`` is 1 after a read; 0 otherwise, and 0 for a write
 
 The handshake is four-phase. A new access may start only once ``reg_ack`` has
 fallen. A read of an unmapped address returns 0 and a write to one is ignored;
@@ -351,7 +352,7 @@ both are acknowledged.
    * - 0x008
      - ``DDTP``
      - read, write
-     - [3:0] MODE (0 Off, 1 Bare, 2 1LVL, 3 2LVL, 4 3LVL), [45:10] PPN[35:0]; other bits read 0. Reset value 0 (Off).
+     - [3:0] MODE (0 Off, 1 Bare, 2 1LVL, 3 2LVL, 4 3LVL), [45:10] PPN[35:0]; other bits read 0. Reset value 0 (Off). A write with MODE above 4 is ignored and acknowledged.
    * - 0x010
      - ``INVAL``
      - write
@@ -363,7 +364,7 @@ both are acknowledged.
    * - 0x020
      - ``FAULT_RECORD``
      - read
-     - The latest such fault: [11:0] cause, [35:12] device ID (0 for an MSI that waited in the MRIF queue), [63] valid
+     - The latest such fault: [11:0] cause, [35:12] device ID (0 for an MSI that waited in the MRIF queue), [63] valid. Of faults in the same cycle it keeps an MRIF atomic's, then a queued MSI's, then one from the MSI path, and ``FAULT_COUNT`` counts them all.
    * - 0x028
      - ``STATUS``
      - read
@@ -389,6 +390,8 @@ Invalidation operations (``INVAL[3:0]``):
    * - 5
      - All MSI PTEs
 
+A write to ``INVAL`` with an operation of 6 to 15 is acknowledged and has no effect.
+
 A write to ``INVAL`` is acknowledged only when the operation has taken effect:
 the matching entries are invalid, every walk in progress that it matches is
 marked stale (its result is not installed, and its requests look up again), and
@@ -401,6 +404,15 @@ A write to ``DDTP`` takes effect for headers accepted after its acknowledge.
 Software changes ``DDTP`` only while no header is in flight and invalidates all
 device contexts after the change; results for headers in flight during a change
 are undefined.
+
+Software that moves a device to another MSI page table must invalidate the
+device's context (operation 0 or 1) before it invalidates the PTEs of the old
+table (operation 4 or 5), and may reuse the old table's page only after the PTE
+command is acknowledged. In the other order, an MSI that arrives after the PTE
+invalidation has taken effect but before its acknowledge can still find the old
+msiptp in the cached device context, read the old table again and use it after
+the acknowledge, because the PTE command does not wait for requests that
+arrive after its write.
 
 Operation
 ---------
@@ -435,7 +447,7 @@ A header faults, and goes north with ``fault`` set, when:
    * - 259
      - The device context is misconfigured: a reserved mode, or a PPN with bits set above bit 35
    * - 260
-     - The device ID is wider than the directory mode allows, or ``pid_valid`` is set while DC.tc.PDTV is 0
+     - The device ID is wider than the directory mode allows, the process ID is wider than DC.fsc.MODE (PD8 or PD17) allows, or ``pid_valid`` is set while DC.tc.PDTV is 0
    * - 265, 269
      - A process-directory read returned access fault, or data corruption
    * - 266
@@ -453,8 +465,8 @@ MSI path
 A write is an MSI candidate when its device context has msiptp.MODE Flat. For a
 header without a process context whose first stage is Bare, its address is
 guest-physical, and the MSI check is done here at once: the address is in the
-device's MSI window when ``(gpa[49:12] & ~mask) == (pattern & ~mask)``, with
-mask and pattern from DC.msi_addr_mask and DC.msi_addr_pattern bits 37:0. The
+device's MSI window when its bits 63:50 are 0 and
+``(gpa[49:12] & ~mask) == (pattern & ~mask)``, with mask and pattern from DC.msi_addr_mask and DC.msi_addr_pattern bits 37:0. The
 interrupt-file number ``I`` packs the bits of ``gpa[49:12]`` at the positions where
 ``mask`` is 1, lowest first. The MSI PTE is read at system-physical address
 ``msiptp.PPN * 4096 + I * 16`` (bits above 47 dropped). A write outside the

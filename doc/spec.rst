@@ -10,11 +10,15 @@ context attached. A write that falls in its device's MSI window is translated
 here instead, and leaves on the east edge as an interrupt-file write, or as an
 atomic OR on a memory-resident interrupt file (MRIF) followed by a notice MSI.
 Misses are walked over the same east fabric port. The block is built in ASAP7
-at 1.0 GHz, flat, with 18 SRAM macros and about 50,000 standard cells.
+at 1.0 GHz, flat, with 18 SRAM macros. The plan counted on about 50,000
+standard cells. The first synthesis gave 97,176 logic cells with 16 tracker
+entries (run 1, first placement), and ``MRIF_TRACKER_ENTRIES`` was then set
+to 8.
 
 What is seen at the ports and registers, with every field map, is in the
 Interface specification. This document describes how the block does it, for
-the people who design, verify and lay it out.
+the people who design, verify and lay it out. The buses over 64 bits and the
+north pin order for the neighbours are in the Integration notes.
 
 Units
 -----
@@ -26,35 +30,35 @@ Units
      - Module
      - Job
    * - ingress
-     - ``ingress``
-     - West input register, the slot arbiter, reservation counters, miss buffer and replays
+     - ``ingress``, ``miss_buffer``
+     - West input register, first-stage result port register, the slot arbiter, reservation counters, fill station, miss buffer and replays
    * - device-context cache
      - ``dc_cache``
-     - 4 ways, 64 sets, tags and data in SRAM, valid bits and pseudo-LRU in flops
+     - 4 ways, 64 sets, tags and data in SRAM, valid bits and tree pseudo-LRU in flops
    * - process-context cache
      - ``pc_cache``
      - 2 ways, 128 sets
    * - lookup
-     - ``lookup``
-     - Hit and miss decision, way mux station, context assembly, context store and north output
+     - ``lookup``, ``context_store``
+     - Hit and miss decision, ordering check, station register, context assembly, the 8-place context store and north output
    * - MSI check
-     - ``msi_check``
-     - Window compare, interrupt-file number, first-stage candidate table, verdicts
+     - ``msi_check``, ``interrupt_file_number``
+     - Window compare, interrupt-file number, first-stage candidate table, verdicts, the G-stage request output
    * - MSI PTE cache
      - ``msi_pte_cache``
      - 2 ways, 128 sets, PTE decode and the MSI-path outcome
    * - walker
-     - ``walker``
-     - 8 walks of the device directory, process directory and MSI page table, fill buffers, G-stage requests
+     - ``walker``, ``walk_queue``
+     - 8 walks of the device directory, process directory and MSI page table, the 24-place request queue, fill buffers, G-stage beats
    * - fabric port
      - ``fabric_port``
      - East request arbiter with credits, MSI write FIFO, response routing by tag, restart after reset
-   * - MRIF tracker
-     - ``mrif_tracker``
-     - ``MRIF_TRACKER_ENTRIES`` entries, each one MRIF update from atomic OR to notice
    * - MRIF queue
      - ``mrif_queue``
      - 64 MSIs waiting for a tracker entry, in the two-port macro, with a pre-lookup buffer of 4
+   * - MRIF tracker
+     - ``mrif_tracker``
+     - ``MRIF_TRACKER_ENTRIES`` entries (default 8), each one MRIF update from atomic OR to notice
    * - register port
      - ``reg_port``, ``reg_port_mgmt``, ``reg_port_core``
      - Management side, request and acknowledge crossing, registers, invalidation sequencing
@@ -62,11 +66,12 @@ Units
      - ``feedthrough``
      - Three registers, north to east
    * - wrappers
-     - ``sram_sp_64x256``, ``sram_sp_64x21``, ``sram_sp_128x64``, ``sram_sp_256x128``, ``sram_2p_64x64``, ``clock_gate``, ``sync_2ff``, ``reset_sync``
-     - One wrapper for each SRAM type, the clock gate, the two-flop synchronizer, the reset synchronizer
+     - ``sram_sp_64x256``, ``sram_sp_64x21``, ``sram_sp_128x64``, ``sram_sp_256x128``, ``sram_2p_64x64``, ``clock_gate``, ``sync_2ff``, ``reset_sync``, ``reset_stage``
+     - One wrapper for each SRAM type, the clock gate, the two-flop synchronizer, the reset synchronizer and the per-unit reset register
 
-The top module ``iommu_ctx_msi`` only instantiates units. One module per file,
-in ``rtl/``, with the shared field maps in ``iommu_ctx_msi_pkg``.
+The top module ``iommu_ctx_msi`` only instantiates units and the reset
+registers. One module per file, in ``rtl/``, with the shared field maps in
+``iommu_ctx_msi_pkg``.
 
 Memories
 --------
@@ -144,6 +149,10 @@ The packed device context in one DC data word:
    * - [255:244]
      - 0
 
+The walker packs bits [127:0] from the first 32 bytes of the extended device
+context and bits [243:128] from the second 32 bytes, so a fill needs no
+reformatting on the way to the macros.
+
 Every wrapper has one-cycle read latency: the word at the address captured at
 edge N is on ``rdata`` after edge N. ``rdata`` is only used in the cycle after a
 read. A write does not change ``rdata``. On the two-port macro a read of the
@@ -153,72 +162,73 @@ model for several macros, so the project keeps behavioural models in ``sram/``.
 Slot pipeline
 -------------
 
-The pipeline is free-running: it never stalls. At every edge the arbiter in the
-ingress gives the next slot to one operation, and the operation moves one stage
-per cycle. Each stage of a slot owns fixed SRAM accesses, so a fill or an
-invalidation in one slot cannot disturb the lookups of the slots around it.
+The pipeline is free-running: it never stalls. In the cycle before every edge
+the arbiter in the ingress registers a grant for the next slot, and at edge 0
+the slot register takes that operation, which then moves one stage per cycle.
+Each stage of a slot owns fixed SRAM accesses, so a fill or an invalidation in
+one slot cannot disturb the lookups of the slots around it.
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge after grant
+   * - Edge of the slot
      - Header (context path)
      - MSI path
      - Fill
      - Invalidation
    * - 0
-     - ingress register
+     - slot register (a header is accepted at this edge); miss-buffer entry chosen
      - same
-     - ingress register, victim way chosen from the valid and LRU flops
-     - ingress register
+     - slot register and fill station register; victim way held, chosen from the registered fill set
+     - slot register
    * - 1
-     - DC and PC tag macros capture the index; valid bits sampled
+     - DC and PC tag macros capture the index; valid bits sampled; miss-buffer entry written
      - same
      - DC or PC tag write
      - DC or PC tag read
    * - 2
-     - tag compare, hit register
+     - tag compare, hit way register
      - same
      - valid bit set
-     - compare, valid bits of matching ways cleared; "all" clears the cache's valid bits
+     - compare registered; "all" clears the cache's valid bits
    * - 3
-     - DC and PC data macros of the hit way capture the index
+     - DC and PC data macros of the hit way capture the index; LRU update
      - same
      - DC or PC data write
-     -
+     - valid bits of the matching ways cleared
    * - 4
-     - station register above the DC data row; miss decision, walk request, ordering check
-     - same
+     - station register above the DC data row with the hit-or-wait decision; walk request and miss-buffer update leave it
+     - same; a first-stage result's candidate entry registered
      -
      -
    * - 5
-     - north context register, into the context store
-     - window compare and interrupt-file number register
+     - north context register or context store; miss-buffer entry returned
+     - window compare and interrupt-file number (split across this edge); MSI PTE operation register; unused reservations returned
      -
      -
    * - 6
      - translation block samples (latency 6 of 7)
-     - MSI PTE tag macros capture the index
+     - MSI PTE tag macros capture I[6:0]; a first-stage verdict is written
      - MSI PTE tag write
      - MSI PTE tag read
    * - 7
      -
-     - tag compare, hit register; PTE miss: walk request
+     - PTE address add and tag compare, registered; a miss sends its walk request after this edge
      - valid bit set
-     - compare and clear
+     - compare registered; "all" clears the valid bits
    * - 8
      -
-     - MSI PTE data macro reads word {set, way}
+     - MSI PTE data macro reads word {set, way}; LRU update; miss-buffer entry of a direct-path MSI returned
      - MSI PTE data write
-     -
+     - matching valid bits cleared; ``inval_tags_done``
    * - 9
      -
-     - PTE register, decode
+     - PTE register with the decoded outcome
      -
      -
    * - 10
      -
-     - east request register drives ``fab_req``; MRIF updates go to the tracker or queue
+     - east request register drives ``fab_req``; an MRIF update enters the tracker or the queue; FIFO and queue reservations returned
      -
      -
    * - 11
@@ -228,16 +238,27 @@ invalidation in one slot cannot disturb the lookups of the slots around it.
      -
 
 The proof that the fixed edges need no interlock is short. A lookup in slot s
-reads tags at s+1 and data at s+3, and a fill in slot t writes them at t+1 and
-t+3. If s < t the lookup reads the old tag and the old data, and if s > t it
-reads the new tag and the new data, so it always sees one whole entry. The same
-holds at s+6 and s+8 for the MSI PTE cache. Valid bits are sampled at the tag
-edge for the same reason.
+reads tags and samples the valid bits at s+1 and reads data at s+3, and a fill
+in slot t writes the tag at t+1, sets the valid bit at t+2 and writes the data
+at t+3. If s < t the lookup reads the old tag and the old data. If s > t it
+reads the new tag and the new data, and it sees the new valid bit from s = t+2
+on. In slot t+1 it sees the new tag with the old valid bit, which is either a
+miss or a hit on the whole new entry, because the old valid bit belongs to the
+way being replaced. So a lookup always sees one whole entry. The MSI PTE cache
+works the same way at s+6 and s+8, except that it reads the valid bits in the
+compare cycle after edge 6, so a fill in the slot just before is already
+visible.
 
-Two fills hold one 256-bit fill station register between them, loaded from the
-walker's fill buffer at the edge after the grant and read at edge 3 (DC, PC) or
-edge 8 (MSI PTE). The arbiter therefore grants a fill at most once every 8
-slots. Fills are rare, so this costs nothing measurable.
+An invalidation clears valid bits from a registered compare, one edge later
+than a fill sets them. Lookups in up to two slots after a DC or PC invalidation,
+and in up to one slot after an MSI PTE invalidation, can still hit the old entry.
+This is harmless because the command is acknowledged only after its drain
+(see Register port to the other units), far later than those lookups.
+
+Two fills share one 256-bit fill station register, which is loaded at edge 0
+of the fill's slot and read at edge 3 (DC, PC) or edge 8 (MSI PTE). The arbiter
+therefore grants a fill at most once every 8 slots. Fills are rare, so this
+costs nothing measurable.
 
 Duplicate entries are allowed. Two walks of one key can both install it (a
 header that missed while the first walk was being installed). A lookup that
@@ -247,17 +268,35 @@ Arbiter and reservations
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The arbiter serves, in this order: fills, invalidations, replays of the miss
-buffer, MRIF queue re-lookups, first-stage results, and new headers. It decides
-one cycle ahead, so ``agg_hdr_ready`` and ``xlt_fsr_ready`` are registers: ready for
-the next edge is 1 only if no higher class has a request now and every
-reservation below has room. A header is accepted exactly when it is granted, so
-its latency never includes a wait behind a replay or a fill.
+buffer, MRIF queue re-lookups, first-stage results, and new headers. Its
+grants are flops, so ``fill_grant``, ``inval_grant`` and ``relookup_grant`` are
+high in the cycle before edge 0 of their slot, and ``agg_hdr_ready`` is the grant
+of the next slot to a header. A header is accepted exactly when it is granted,
+so its latency never includes a wait behind a replay or a fill.
+
+First-stage results arrive late in the cycle, so they go into a port register
+first. The arbiter sees ``xlt_fsr_valid`` through a flop (``fsr_seen``), and
+``xlt_fsr_ready`` reserves the slot after next. A result accepted at an edge
+enters the slot register one edge later, and the arbiter gives no other grant
+for that slot. Both readies may be high in one cycle: the header takes the
+next slot and the result the one after. After a result slot has been given
+while a header waits, ``xlt_fsr_ready`` stays low for one cycle so that the
+header gets the next slot and neither channel starves the other. When the
+translation block stops sending, up to two reserved result slots go out empty.
 
 An operation is granted only when every buffer it may need downstream has a
-reserved place. Each reservation is returned as soon as the operation is known
-not to need it. Each buffer is at least as deep as its reservation loop, which
-runs from the edge that reserves to the edge at which the ingress sees the
-return.
+reserved place. The counters are conservative. The slot being granted counts
+as using everything its class may need, whether or not a transfer arrives, so
+the late channel valids stay out of the arbiter. A header that waits unaccepted
+is checked without the write reservations when it shows that it is a read, and
+is assumed to be a write otherwise. While the MSI write FIFO, the MRIF queue or
+the candidate table is full (for example in the restart period after a core
+reset), reads are therefore accepted at most every other cycle.
+
+Each reservation is returned as soon as the operation is known not to need it.
+Each buffer is at least as deep as its reservation loop, which runs from the
+edge that reserves to the edge at which the ingress counters see the return.
+The table gives that edge.
 
 .. list-table::
    :header-rows: 1
@@ -268,24 +307,31 @@ return.
      - Returned
    * - context store
      - 8
-     - every header and replay
+     - every header and header replay
      - when its context leaves on ``xlt_ctx``, or at edge 5 when it does not go north
    * - MSI write FIFO in the fabric port
      - 13
-     - every write header or replay, every first-stage result and re-lookup
-     - at edge 9 unless it becomes an interrupt-file write, which then holds a FIFO place until sent
+     - every write header or replay, every first-stage result or result replay, every re-lookup
+     - at edge 6 when it leaves the MSI path, else at edge 10, where an interrupt-file write is counted by ``msi_fifo_count`` instead until it has left the request register
    * - MRIF queue word
      - 64
-     - every write header or replay and every first-stage result
-     - at edge 5 when outside the MSI path, at edge 9 unless the PTE is MRIF mode, else when the word leaves the queue (or at once when the MSI takes a tracker entry directly)
+     - every write header or replay, every first-stage result or result replay
+     - at edge 6 when it leaves the MSI path, else at edge 10, where an MRIF update written into the queue is counted by ``mrif_queue_count`` instead
    * - first-stage candidate entry
      - 16
      - every write header or replay
-     - at edge 5 unless the write becomes a candidate, else when its verdict is accepted
-   * - miss buffer place
+     - at edge 6, where a write that became a candidate is counted by ``candidate_count`` instead until its entry is freed
+   * - miss-buffer entry
      - 16
-     - every header, first-stage result, and re-lookup-free op that can miss
-     - at edge 8 unless it missed; a replay keeps the place it has
+     - every header and first-stage result (a replay keeps the entry it has)
+     - at edge 5 on the context path, at edge 8 for a direct-path MSI (in the window or not) and for a first-stage result, unless it waits
+
+New headers may be granted only while fewer than 12 miss-buffer entries are in
+use or reserved. The other 4 are kept for first-stage results, because without
+them write headers that wait for a candidate entry could fill the buffer while
+the results that would free those candidate entries wait for a place in it.
+A result needs room for two entries when it is granted, since it reserves the
+slot after next while the next slot may go to another operation.
 
 A first-stage result needs no context place, so ``xlt_fsr_ready`` never depends on
 ``xlt_ctx_ready``, and the verdict FIFO has one place for each of the 16 indexes,
@@ -294,20 +340,41 @@ so verdicts never wait on the context channel either.
 Miss buffer and replays
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-An operation that misses at edge 4 (device or process context) or at edge 7 (MSI
-PTE) is written into the miss buffer with the key it waits for (kind and device
-ID, device ID and process ID, or PTE address) and a walk request goes to the
-walker. The walker answers with a broadcast ``walk_done`` that carries the kind and
-key, a fault flag and cause, and whether the walk was stale. Every entry that
-waits for that key becomes ready. Ready entries are replayed oldest first, and
-an entry is never replayed while an older entry of the same device is still in
-the buffer, so headers of one device leave in arrival order. A replay that
-misses again keeps its place. A replay of a faulted walk goes north faulted (or,
-for a PTE walk, is discarded with the fault recorded).
+Every header and first-stage result writes a miss-buffer entry at edge 1, with
+its header word, and gives it back unless it has to wait. At edge 4 (device or
+process context) or edge 7 (MSI PTE) the decision is registered, and in the
+next cycle the entry is either released or keeps waiting with the key it waits
+for (kind and device ID, device ID and process ID, or PTE address), and a walk
+request goes to the walker. The walker answers with a broadcast ``walk_done``
+that carries the kind and key and a fault flag with its cause. Every entry
+that waits for that key becomes ready, including one whose decision is being
+recorded in the same cycle as the ``walk_done``.
 
-To keep arrival order, a header whose device already has entries in the miss
-buffer joins them even when it hits. It is written with no key and becomes ready
-at once, but waits behind the older entries of its device.
+Replays are picked from the ready entries, oldest first, and room downstream is
+checked for the picked entry only, which keeps the counters off the picking
+logic. A replay that misses again waits again in the same entry. A replay of a
+faulted context walk goes north faulted with the walk's cause, still in its
+device's order. A replay of a faulted PTE walk does no lookup and is discarded
+at edge 9 with the walk's cause on ``pte_fault``. A stale walk ends with no
+fault, so its entries replay and walk again.
+
+Headers of one device leave in arrival order. The rules as built are these:
+
+* A new header joins the buffer behind every entry of its device that waits on
+  the context path, including replays already in the pipeline and the header
+  one stage ahead that is about to wait. It is written with no key and is ready
+  at once, but it is not replayed while any of those older entries is still in
+  the buffer waiting for its own replay.
+* A replay is held back only by older entries of its device that are still in
+  the buffer. At its own decision it checks again and waits again if an older
+  one went back in, so entries of one device can replay back to back.
+* An entry that waits only for its MSI PTE holds back nobody. An interrupt-file
+  write that misses its PTE can therefore be passed by later ones.
+* A header in flight as a replay counts as waiting until its own decision, so
+  a younger header of its device joins behind it.
+
+With ``DDTP`` Off or Bare the decision sends every header north at once without
+the ordering check, since software changes ``DDTP`` only with no header in flight.
 
 A walk covers one key: a device context, one process context, or one MSI PTE.
 After a device context is installed, the replay of a header with a process ID
@@ -317,45 +384,223 @@ may then miss the process context and walk again. This costs one replay (about
 First-stage candidates
 ~~~~~~~~~~~~~~~~~~~~~~
 
-At edge 5, a write that is an MSI candidate but not on the direct path takes an
-entry of the 16-entry candidate table, which stores its MSI window (mask,
-pattern), msiptp PPN, ``wdata``, device ID and header address bits 11:2. It goes
-north with ``fsr_wanted`` and the index. When its first-stage result is granted,
-the window is checked at edge 5 of that slot against the stored entry (no second
-DC lookup), a verdict is written to the verdict FIFO, and a result in the window
-continues on the MSI path at edge 6. The entry is freed when its verdict is
-accepted on ``xlt_gst_req``.
+A write whose device context has msiptp.MODE Flat is an MSI candidate. It is on
+the direct path when its first stage is Bare and it has no process context.
+The direct path checks the window at once, and a header is in the window only
+if its address bits 63:50 are 0.
+
+Every other candidate takes an entry of the 16-entry candidate table at edge 5,
+as its context enters the north register. The entry stores its MSI window
+(mask, pattern), msiptp PPN, ``wdata``, device ID and header address bits 11:2.
+The context goes north with ``fsr_wanted`` and the index. When its first-stage
+result is granted, its entry is registered at edge 4, the window is compared at
+edge 5 (no second DC lookup), and the verdict is written into the verdict FIFO at
+edge 6. A result in the window and without ``fault`` continues on the MSI path
+from edge 5. A result whose PTE then misses waits in the miss buffer, and its
+replay goes straight to the MSI path, since its verdict has been sent.
+
+The entry is freed once its verdict has been accepted on ``xlt_gst_req`` and, if
+the write was taken, its MSI has reached edge 9 with a PTE hit or a fault. The
+index is reused only after that.
+
+Verdicts and walker requests share the G-stage request channel. They take
+turns by message, and the two beats of a walker request always go out back to
+back. The channel has an output register and one skid register, and a message
+is taken only while the skid register is empty, so ``xlt_gst_req_ready`` (which
+arrives late) only selects between the next states of those two registers.
+
+MSI path outcomes
+~~~~~~~~~~~~~~~~~
+
+The interrupt-file number is split across edge 5: each 8-bit block of the GPA
+bits under the mask is packed before the edge, with the count of mask bits
+below it, and the blocks are placed after it. Only I[6:0] is needed by edge 6,
+as the PTE tag index. The PTE address (msiptp.PPN times 4096 plus I times 16)
+is added in the cycle after edge 6 and the tag is compared against the two
+addends without waiting for the carry, so the compare is registered at edge 7.
+
+The PTE register at edge 9 holds one of four outcomes: an MRIF update, an
+interrupt-file write, a discard with a fault (``pte_fault``, recorded in
+``FAULT_RECORD``) or a discard without one. An interrupt-file write leaves the
+request register at edge 10 through the empty MSI write FIFO when a credit is
+held. The MSI write FIFO and queue reservations are returned as the operation
+leaves edge 9.
 
 MRIF path
 ~~~~~~~~~
 
-An MSI whose PTE is in MRIF mode takes a tracker entry at edge 10 when one is
-free and the queue is empty, and otherwise waits in the queue. The queue word
-holds the PTE address and the identity, so no cache line is pinned. The queue
-looks up the PTE again for up to four words ahead of time (the pre-lookup
-buffer): each re-lookup is an arbiter class and its result comes back at edge 9.
-A word leaves the queue, in queue order, only once its re-lookup has hit and a
-tracker entry is free for it, so a later MSI to the same MRIF never overtakes
-it. A re-lookup that misses starts the PTE walk; the younger re-lookups are
-dropped and redone from that word when ``walk_done`` for its PTE address arrives.
-Any MSI PTE invalidation empties the pre-lookup buffer. A re-lookup that finds
-a flat PTE sends the identity as an interrupt-file write to that PTE's address;
-one that finds an invalid or misconfigured PTE, or whose walk faulted, records
-the fault and removes the word.
+An MSI whose PTE is in MRIF mode is handed to the MRIF queue at edge 10. It goes
+straight to the tracker when the queue is empty and the tracker has a free
+entry, and is otherwise written into the queue. The queue word holds the PTE
+address and the identity, so no cache line is pinned, and words leave only
+from the head, in queue order.
+
+The oldest four words are copied from the two-port macro into the pre-lookup
+buffer, each into the place numbered by its queue position modulo 4. Each place
+asks for a re-lookup of its word's PTE through the arbiter, oldest first, and
+the answer comes back at edge 9 of the re-lookup's slot. The outcomes are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Re-lookup result
+     - What happens to the word
+   * - MRIF-mode PTE hit
+     - Holds the MRIF address, notice PPN and NID, and leaves the head for a tracker entry once one is free
+   * - flat PTE hit
+     - The MSI PTE cache sends the interrupt-file write itself (the identity zero-extended, at page offset 0, byte enables 0x0f), and the word leaves when it is the head
+   * - invalid or misconfigured PTE
+     - The word leaves as a fault when it is the head, and the fault is sent on ``queue_fault`` as it leaves
+   * - miss, with no walk of its PTE ended since the grant
+     - The word waits for the walk, which the miss has started. Younger re-lookups in flight are marked so that their results are dropped, and younger MRIF hits go back to be looked up again.
+   * - miss, with a walk of its PTE ended since the grant
+     - Looked up again at once, because that walk may already have installed the PTE
+   * - walk of a waiting word ends
+     - With a fault, the word leaves as a fault with the walk's cause. Otherwise it is looked up again (a stale walk ends the same way).
+
+Results that were marked for dropping are redone only for MRIF hits and misses.
+A flat result has already sent its write, and a discard does not depend on
+order. No re-lookup is sent for a word while an older word waits for a walk,
+so the queue never starts a second walk behind its head. Every MSI PTE
+invalidation, at its grant, sends the MRIF hits back to be looked up again and
+marks the re-lookups in flight. A word that waits for a walk keeps waiting,
+because the walk is marked stale by the same invalidation.
 
 A tracker entry issues the atomic OR, waits for its acknowledge, then issues the
-notice and frees itself. A new MSI to an MRIF with live entries chains behind the
-youngest live entry of that MRIF. It is merged into that entry (its bit ORed into
-the operand) only when that entry has not yet issued its atomic and targets the
-same doubleword; otherwise it takes an entry of its own and waits for its
-predecessor's acknowledge. An atomic with an error status frees its entry without
-a notice, records the fault and releases its successor.
+notice and frees itself. Allocation takes two stages (a compare against the
+youngest live entry of every MRIF, then merge or allocate), so an update handed
+over at edge 10 is written into its entry at edge 12. Issue takes two more
+(pick an entry, then load the request register), so the atomic is in the
+tracker's request register at edge 14 at the earliest and, through the fabric
+port's holding register, on ``fab_req`` at edge 16. Notices are picked ahead
+of atomics, the lowest entry first. An entry is freed when its notice enters
+the request register.
 
-With 16 entries and a 150-cycle atomic round trip, an entry is busy for the round
-trip plus its own cycles (issue, notice, refill from the pre-lookup buffer), so
-the block reaches one update per (150 + overhead) / 16 cycles when at least 16
-MRIFs are in flight. The specification holds entries times cycles per update to
-at most 170, which leaves 20 cycles of the block's own per entry.
+The merge and predecessor rules:
+
+* A new update to an MRIF with live entries compares against the youngest live
+  entry of that MRIF only. It is merged into that entry (its bit ORed into the
+  operand) when that entry targets the same doubleword and has not yet been
+  picked for issue. The merged entry keeps the notice address, NID and device ID
+  of its first MSI, and sends one notice and at most one fault record.
+* Otherwise it takes an entry of its own. That entry waits only if the youngest
+  live entry of its MRIF has not yet been acknowledged, and it then keeps a
+  pointer to it. Every acknowledge, ok or error, releases the entries that point
+  to it.
+* An update that a waiting entry can absorb still needs the tracker to have a
+  free entry when it is handed over (``tracker_alloc_ready`` counts free entries
+  less the updates in the two stages), and the place is given back when it
+  merges. This is stricter than the rule of the MRIF model, which needs no free
+  entry for an absorbed MSI, and costs only rate.
+* An atomic with an error status frees its entry without a notice and records
+  fault 264 for status 1 or 271 for status 2 and 3.
+
+With 8 entries and a 150-cycle atomic round trip the tracker's own testbench
+gave 18.97 cycles per update (run 1, first placement), against 21.25 allowed by
+the specification's bound of entries times cycles per update of at most 170.
+The rate holds when the workload goes round robin over at least twice
+``MRIF_TRACKER_ENTRIES`` MRIFs.
+
+Walker
+~~~~~~
+
+A walk request from the lookup (at edge 4) or from the MSI PTE cache (after
+edge 7) goes through a request register and a staging register. In the staging
+cycle it is compared with the walks in progress, the request queue, the held
+request and the request staged just before, and a duplicate is dropped. The
+others enter the 24-place request queue in arrival order (a context request
+first when both kinds arrive in one cycle). The head of the queue moves into the
+held register, which takes the lowest free walk of 8. The queue and the held
+register cost about 4 cycles, so a device-context miss decided at edge 4 has
+its first read on ``fab_req`` at edge 12 when a walk is free and the port is idle.
+A queued process-context request carries the 94 bits of the device context
+that it needs (pdtp mode and PPN, iohgatp).
+
+Each walk reads 32-byte blocks over the fabric port with tag {walk, half}. A
+device-context leaf is always read as both halves, and a process context or MSI
+PTE as the half of a block that holds it. Responses pass the fabric port's
+response register and then the walker's own response register, where the
+doubleword, the half and the fill format are selected, so they take effect in
+the walk one cycle later. A walk owns a 244-bit fill buffer, so every read it
+has in flight has room for its answer.
+
+A walk faults on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Cause
+   * - ``DDTP`` Off, Bare or reserved when a device-context walk starts
+     - 256
+   * - device ID wider than the ``DDTP`` mode allows (1LVL bits 23:6, 2LVL bits 23:15)
+     - 260
+   * - process ID wider than the pdtp mode allows (PD8 bits 19:8, PD17 bits 19:17)
+     - 260
+   * - non-leaf entry with V = 0
+     - 258 or 266
+   * - non-leaf entry with bits 53:46 set, which is a PPN above bit 35 (the other reserved bits are not checked)
+     - 259 or 267
+   * - device context with V = 0 (first half)
+     - 258
+   * - device context with a reserved iohgatp, fsc or pdtp mode or msiptp mode above 1, or any of the three PPNs above bit 35, whatever the mode
+     - 259
+   * - process context with V = 0, a reserved fsc mode, or its PPN above bit 35
+     - 266 or 267
+   * - read answered with status 1 or 3 (access fault), for the device directory, process directory or MSI page table
+     - 257, 265, 261
+   * - read answered with status 2 (data corruption), likewise
+     - 268, 269, 270
+   * - G-stage response with ``fault``
+     - 21
+
+The first three are found as the walk starts, and the walk then reads nothing.
+A PTE walk checks only the read status. It installs the PTE as read, V = 0
+included, and the MSI PTE cache decodes it on every hit, so a queued word that
+finds it leaves as a fault. A pdtp mode of 0 is walked as PD8, which cannot
+happen because a process context applies only when DC.fsc.MODE is not Bare.
+Bits of tc above bit 11 and of the mask and pattern above bit 37 are not
+checked. When both halves of a device
+context fault, the walk keeps the highest-ranked fault: a read error of the
+first half, then a read error of the second half, then V = 0, then a
+misconfiguration.
+
+A process-directory walk of a device whose iohgatp.MODE is not Bare sends a
+G-stage request for each table page before reading it. The beats come from
+registers, with one idle cycle between two walks' requests. The page beat
+carries GPA bits 49:48 as 0, which loses nothing because a pdtp or non-leaf PPN
+with bits above 35 has already faulted as misconfigured. ``xlt_gst_rsp_ready`` is
+a flop that is 0 in the first cycle after the reset ends and 1 from then on.
+Responses go through a register before they reach their walk.
+
+An invalidation marks walks stale in the cycle of ``inval_grant``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Marked stale
+   * - 0, 1 (device contexts)
+     - walks of device and process contexts of that device (or of every device), and every queued or held process-context request
+   * - 2, 3 (process contexts)
+     - walks of that process context (or of every one), and every queued or held process-context request
+   * - 4, 5 (MSI PTEs)
+     - walks of that PTE address (or of every PTE)
+
+A queued device-context or PTE request reads memory later than the command, so
+it needs no mark. A queued process-context request carries pdtp and iohgatp as
+they were read from the device context, so every context invalidation marks it.
+A stale walk sends no more reads, waits for the answers it has out, and then
+ends without a fault and installs nothing. Stale overrides a fault.
+
+A finished walk goes into one completion register that drives both the fill
+(``fill_*``) and ``walk_done``. A walk that installs offers its fill, and its
+``walk_done`` is sent in the cycle of ``fill_grant``. A walk that faults or is stale
+sends ``walk_done`` at once. While a fill is offered other completions wait, and
+the completion register is not loaded while ``inval_valid`` is high, so a fill is
+never offered with a stale mark pending. The arbiter, for its part, must never
+grant an invalidation while a fill is offered, so that an offered fill cannot
+turn stale (the walker checks this with an assertion).
 
 Unit interfaces
 ---------------
@@ -363,8 +608,65 @@ Unit interfaces
 Signals between units, named as at the unit's ports. All are on ``clk`` and
 synchronous. "Pulse" means one cycle. Directions are from the unit named first.
 
-ingress, caches, lookup, MSI check and MSI PTE cache to the walker
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Ingress to the caches, lookup and MSI check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slot register and the stage registers after it are passed on as buses.
+Every stage carries the operation kind, the 148-bit slot word, the miss-buffer
+index, the replay fault flags and cause, and the 5 reservation bits that the
+operation still holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``slot_header``, ``slot_fsr``, ``slot_relookup``, ``slot_fill``, ``slot_inval``, ``slot_replay``
+     - 1 each
+     - Kind of the operation in the slot register (edge 0); a header replay is also ``slot_header``
+   * - ``slot_data``
+     - 148
+     - The header, or the result, re-lookup, fill or invalidation key packed in the header's fields
+   * - ``slot_miss_index``, ``slot_fault``, ``slot_pte_fault``, ``slot_cause``
+     - 4, 1, 1, 12
+     - Miss-buffer entry, and the fault of a replayed walk
+   * - ``slot_hold``
+     - 5
+     - Reservations held: context, MSI write FIFO, MRIF queue, candidate, miss buffer
+   * - ``fill_station``
+     - 256
+     - Fill station register, loaded at edge 0 of a fill
+   * - ``s3_*``, ``s4_*``, ``p5_*``
+     -
+     - The same operation after edges 3, 4 and 5, with the station fields (window, msiptp PPN, direct or candidate) and at edge 5 the interrupt-file number and PTE address
+   * - ``order_device_id``, ``order_replay``, ``order_index``, ``order_match``, ``order_older``
+     - 24, 1, 4, 16, 16
+     - Ordering check in the cycle before edge 4 against the miss buffer's entries
+   * - ``ctx_event_valid``, ``ctx_event_wait``, ``ctx_event_key``, ``ctx_event_index``, ``ctx_event_blockers``
+     - 1, 1, 2, 4, 16
+     - Pulse after edge 4: release or keep the entry, with its key and the older entries of its device
+   * - ``pte_event_valid``, ``pte_event_wait``, ``pte_event_index``, ``pte_event_addr``
+     - 1, 1, 4, 44
+     - Pulse after edge 7 from the MSI PTE cache: release or keep the entry of a direct-path MSI or result
+   * - ``release_ctx``
+     - 2
+     - From the lookup: a context left on ``xlt_ctx``, a context place not used
+   * - ``release_fifo_early``, ``release_queue_early``, ``release_candidate``
+     - 1 each
+     - From the MSI check after edge 5
+   * - ``release_fifo_late``, ``release_queue_late``
+     - 1 each
+     - From the MSI PTE cache after edge 9
+   * - ``candidate_count``
+     - 5
+     - From the MSI check, registered: candidate entries in use
+   * - ``candidate_free_index``, ``direct_in_window``
+     - 4, 1
+     - From the MSI check to the lookup at edge 4 to 5: the index for a new candidate, and a direct-path write that stays here
+
+Lookup, MSI PTE cache and walker
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -374,7 +676,7 @@ ingress, caches, lookup, MSI check and MSI PTE cache to the walker
      - Meaning
    * - ``ctx_walk_valid``
      - 1
-     - Pulse at edge 4: walk the key below (joined to a walk in progress of the same key)
+     - Pulse after edge 4: walk the key below
    * - ``ctx_walk_kind``
      - 1
      - 0 device context, 1 process context
@@ -383,16 +685,16 @@ ingress, caches, lookup, MSI check and MSI PTE cache to the walker
      - Key
    * - ``ctx_walk_dc``
      - 256
-     - For a process-context walk: the packed device context from the station register
+     - The station register's device context; the walker keeps 94 bits of it for a process-context walk
    * - ``pte_walk_valid``
      - 1
-     - Pulse at edge 7: walk the MSI PTE at ``pte_walk_addr``
+     - Pulse after edge 7 from the registered compare: walk the MSI PTE at ``pte_walk_addr`` (MSIs, results and re-lookups)
    * - ``pte_walk_addr``
      - 44
      - PTE address bits 47:4
    * - ``walk_done_valid``
      - 1
-     - Pulse from the walker: a walk ended, or its fill was granted
+     - Pulse from the walker: a walk ended with a fault or stale, or its fill was granted
    * - ``walk_done_kind``
      - 2
      - 0 device context, 1 process context, 2 MSI PTE
@@ -401,7 +703,7 @@ ingress, caches, lookup, MSI check and MSI PTE cache to the walker
      - Key of the walk
    * - ``walk_done_fault``, ``walk_done_cause``
      - 1, 12
-     - The walk faulted and installed nothing
+     - The walk faulted and installed nothing; 0 for a stale walk
    * - ``fill_valid``
      - 1
      - The walker has a fill waiting; held until ``fill_grant``
@@ -410,21 +712,50 @@ ingress, caches, lookup, MSI check and MSI PTE cache to the walker
      - 0 DC, 1 PC, 2 MSI PTE
    * - ``fill_device_id``, ``fill_process_id``, ``fill_pte_addr``
      - 24, 20, 44
-     - Key to install
+     - Key to install, held until the grant; the caches register the set every cycle to choose the victim
    * - ``fill_data``
      - 256
-     - DC word, or PC / PTE in bits [127:0]; held until the edge after ``fill_grant``
+     - DC word, or PC or PTE in bits [127:0]; taken into the fill station at edge 0
    * - ``fill_grant``
      - 1
-     - Pulse from the ingress: the fill has its slot; ``fill_data`` is taken at the next edge
+     - Pulse from the ingress in the cycle before the fill's edge 0
    * - ``walks_busy``
      - 4
      - Walks in progress, for ``STATUS``
+   * - ``gst_beat_valid``, ``gst_beat_data``, ``gst_beat_last``, ``gst_beat_ready``
+     - 1, 64, 1, 1
+     - Walker to the MSI check: G-stage request beats, valid and ready; ``gst_beat_last`` marks the page beat
+   * - ``xlt_gst_rsp_*``
+     -
+     - The G-stage response goes straight from the north pins to the walker
 
-The walker accepts every walk request. It keeps requests that find no free walk
-in a FIFO (at most one per distinct key, 24 places) and dedups new requests
-against walks in progress and the FIFO. ``walk_done`` for a walk that installs is
-sent in the cycle of its ``fill_grant``.
+Walker and its request queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The walker writes the 24-place ``walk_queue`` from its staging register and
+reads it into the held register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``ctx_write``, ``ctx_kind``, ``ctx_key``, ``ctx_payload``, ``ctx_stale``
+     - 1, 2, 44, 94, 1
+     - A context request that is no duplicate, written first; the payload is used by process-context requests only
+   * - ``pte_write``, ``pte_key``
+     - 1, 44
+     - A PTE request that is no duplicate, written after a context request of the same cycle
+   * - ``match_ctx_kind``, ``match_ctx_key``, ``match_pte_key``, ``match_ctx``, ``match_pte``
+     - 2, 44, 44, 1, 1
+     - Key compare of the request register against every queued request
+   * - ``mark_pc_stale``
+     - 1
+     - A device or process context invalidation granted: mark every queued process-context request
+   * - ``pop``, ``head_valid``, ``head_kind``, ``head_key``, ``head_payload``, ``head_stale``
+     - 1, 1, 2, 44, 94, 1
+     - The oldest request, taken into the held register
 
 MSI PTE cache to the fabric port and the MRIF units
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -437,16 +768,16 @@ MSI PTE cache to the fabric port and the MRIF units
      - Meaning
    * - ``msi_write_valid``
      - 1
-     - Pulse at edge 9 (from the PTE register): an interrupt-file write
+     - Pulse after edge 9 (from the PTE register): an interrupt-file write
    * - ``msi_write_req``
      - 128
      - The fabric request, formatted (``fab_req_t``, opcode 2, tag 0)
    * - ``msi_fifo_count``
      - 4
-     - From the fabric port: requests in the MSI write FIFO and its output register
+     - From the fabric port, registered: interrupt-file writes in the FIFO and the request register (at most 14)
    * - ``mrif_msi_valid``
      - 1
-     - Pulse at edge 9: an MRIF update
+     - Pulse after edge 9: an MRIF update, to the MRIF queue
    * - ``mrif_msi_pte_addr``, ``mrif_msi_identity``
      - 44, 11
      - Its queue word
@@ -458,7 +789,7 @@ MSI PTE cache to the fabric port and the MRIF units
      - For a fault record
    * - ``mrif_queue_count``
      - 7
-     - From the MRIF queue: words in the queue, including the pre-lookup buffer
+     - From the MRIF queue, registered: words in the queue, the pre-lookup buffer included
    * - ``relookup_valid``
      - 1
      - From the MRIF queue: a re-lookup waiting; held until ``relookup_grant``
@@ -470,25 +801,56 @@ MSI PTE cache to the fabric port and the MRIF units
      - Pulse from the ingress
    * - ``relookup_done_valid``
      - 1
-     - Pulse at edge 9 of the re-lookup's slot
+     - Pulse after edge 9 of the re-lookup's slot
    * - ``relookup_done_slot``, ``relookup_done_hit``
      - 2, 1
-     - Which one, and whether the PTE hit
+     - Which place, and whether the PTE hit
    * - ``relookup_done_mode``
      - 2
-     - 0 MRIF, 1 flat, 2 discard with fault, 3 discard without fault
+     - 0 MRIF, 1 flat, 2 discard with fault, 3 discard without fault; meaningful only on a hit
    * - ``relookup_done_cause``
      - 12
      - For mode 2
-   * - ``relookup_done_mrif_addr``, ``relookup_done_nppn``, ``relookup_done_nid``, ``relookup_done_flat_ppn``
-     - 39, 36, 11, 36
+   * - ``relookup_done_mrif_addr``, ``relookup_done_nppn``, ``relookup_done_nid``
+     - 39, 36, 11
      - From the PTE
    * - ``pte_fault_valid``, ``pte_fault_cause``, ``pte_fault_device_id``
      - 1, 12, 24
      - Pulse from the MSI PTE cache: a discarded MSI
+   * - ``candidate_done_valid``, ``candidate_done_index``
+     - 1, 4
+     - To the MSI check after edge 9: a taken first-stage MSI has left the MSI path
 
 A re-lookup that finds a flat PTE is turned into an interrupt-file write by the
 MSI PTE cache itself, on ``msi_write_valid``, since it holds a FIFO reservation.
+
+MRIF queue and tracker
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``tracker_alloc_valid``
+     - 1
+     - An update for the tracker, straight from the MSI PTE cache or from the head word
+   * - ``tracker_alloc_mrif_addr``, ``tracker_alloc_identity``, ``tracker_alloc_nppn``, ``tracker_alloc_nid``, ``tracker_alloc_device_id``
+     - 39, 11, 36, 11, 24
+     - The update; a head word has device ID 0
+   * - ``tracker_alloc_mark``
+     - 1
+     - The update is older than the drain mark
+   * - ``tracker_alloc_ready``
+     - 1
+     - Registered: a free entry after the updates already in the allocation stages
+   * - ``tracker_drained``
+     - 1
+     - No marked update in the allocation stages and no marked live entry
+   * - ``tracker_busy``
+     - 5
+     - Busy entries, for ``STATUS``
 
 Fabric port, walker and tracker
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -501,24 +863,30 @@ Fabric port, walker and tracker
      - Meaning
    * - ``walker_req_valid``, ``walker_req``, ``walker_req_ready``
      - 1, 128, 1
-     - Walker reads (opcode 0, tag {0, walk, half}); valid/ready
+     - Walker reads (opcode 0, tag {0, walk, half}); valid/ready, ready from a flop
    * - ``tracker_req_valid``, ``tracker_req``, ``tracker_req_ready``
      - 1, 128, 1
-     - Tracker atomics (tag 0x40 + entry) and notices (tag 0); valid/ready
+     - Tracker atomics (tag 0x40 + entry) and notices (tag 0); valid/ready, ready from a flop
    * - ``walker_rsp_valid``, ``walker_rsp_tag``, ``walker_rsp_status``, ``walker_rsp_data``
      - 1, 4, 2, 256
      - Pulse: a read response, from the response register
    * - ``tracker_rsp_valid``, ``tracker_rsp_entry``, ``tracker_rsp_status``
      - 1, 5, 2
-     - Pulse: an atomic acknowledge
+     - Pulse: an atomic acknowledge, from the response register
    * - ``fabric_quiet``
      - 1
-     - The fabric port is in its restart period after a core reset
+     - The fabric port is in its restart period after a core reset (not connected)
 
-The fabric port sends at most one request per cycle, in this order: the MSI write
-FIFO, the tracker, the walker, with the tracker and walker taking turns when the
-FIFO is empty. The MSI write FIFO is bypassed when it is empty and a credit is
-held, so an interrupt-file write leaves at edge 10.
+The fabric port sends at most one request per cycle. Interrupt-file writes go
+first, from the MSI write FIFO or, when the FIFO is empty and a credit is held,
+straight into the request register, so an interrupt-file write leaves at edge
+10. The tracker and the walker each have a holding register, and they take
+turns when no interrupt-file write is waiting. The holding registers make both
+readies flops that never wait for ``msi_write_valid``, at the cost of one cycle
+of latency and at most one request from each source every two cycles. A credit
+returned on ``fab_req_credit`` is counted one cycle later. Responses are routed
+by tag before the response register: 0x00 to 0x0f to the walker, 0x40 to 0x57
+to the tracker (entry = tag bits 4:0). A response with any other tag is dropped.
 
 Register port to the other units
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -531,7 +899,7 @@ Register port to the other units
      - Meaning
    * - ``ddtp_mode``, ``ddtp_ppn``
      - 4, 36
-     - The ``DDTP`` register
+     - The ``DDTP`` register; the lookup reads the mode in the cycle before edge 4
    * - ``inval_valid``
      - 1
      - Held until ``inval_grant``: an invalidation for the ingress
@@ -540,36 +908,78 @@ Register port to the other units
      - As in ``INVAL``
    * - ``inval_grant``
      - 1
-     - Pulse from the ingress. The walker sees the same ``inval_*`` and ``inval_grant``
-       and marks matching walks stale in that cycle; queued walk requests are not marked,
-       since they read memory later.
+     - Pulse from the ingress. The walker and the MRIF queue see the same ``inval_*``
+       and ``inval_grant`` and mark their work in that cycle.
    * - ``inval_tags_done``
      - 1
-     - Pulse from the ingress at edge 8 of the invalidation's slot: tags are clear
+     - Pulse from the MSI PTE cache after edge 8 of the invalidation's slot, for all six operations
    * - ``fsr_live``
      - 16
      - From the MSI check: candidate entries in use
    * - ``mrif_drain_mark``, ``mrif_drained``
      - 1, 1
-     - To and from the MRIF queue and tracker: pulse to mark every queued word and live
-       entry; ``mrif_drained`` is 1 once every marked one has completed
+     - To the MRIF queue and tracker: pulse to mark every queued word and live entry.
+       ``mrif_drained`` is a flop that is 1 once every marked one has completed.
    * - ``pte_fault_*``, ``queue_fault_*``, ``tracker_fault_*``
      - 1, 12, 24 each
      - ``_valid``, ``_cause``, ``_device_id``: discarded MSIs, from the MSI PTE cache, the MRIF
        queue and the tracker. A word in the MRIF queue does not keep its device ID, so the
-       queue reports device ID 0.
+       queue, and the tracker for an entry taken from the queue, report device ID 0.
+   * - ``walks_busy``, ``mrif_queue_count``, ``tracker_busy``
+     - 4, 7, 5
+     - For ``STATUS``
 
-The invalidation sequence in the core side of the register port: ``inval_valid``
-until the grant; ``inval_tags_done`` at edge 8 of its slot. At edge 12 every
-MSI-path operation granted before it has reached edge 10, so the register port
-then snapshots ``fsr_live`` and pulses ``mrif_drain_mark``. It acknowledges once
-every snapshot candidate entry has been freed and ``mrif_drained`` is 1. Later
-traffic can only add work that is not waited for, so the acknowledge cannot be
-held off for ever.
+The invalidation sequence in the core side of the register port is:
+
+1. ``inval_valid`` until the grant. The tags are cleared in the invalidation's
+   slot, and ``inval_tags_done`` follows edge 8 of it.
+2. At edge 12 after the grant every MSI-path operation granted before it has
+   handed its MRIF update to the queue or tracker (edge 10). The register port
+   then snapshots ``fsr_live`` and pulses ``mrif_drain_mark``. The mark also covers a
+   word written into the queue in the cycle of the pulse.
+3. ``mrif_drained`` is registered at the far end of the die, so it shows the mark
+   two cycles after the pulse, and the register port waits those two cycles
+   before it looks at it.
+4. The command is acknowledged once every snapshot candidate entry has been
+   freed, ``mrif_drained`` is 1 and ``inval_tags_done`` has been seen.
+
+Later traffic can only add work that is not waited for, so the acknowledge
+cannot be held off for ever. An MSI that waits in the miss buffer for its PTE
+walk at the time of the mark is not waited for. It looks up its PTE again after
+the walk, so it uses the tables as they are then.
 
 A candidate entry is freed only when its verdict has been accepted and its MSI
-has left the MSI path (reached edge 10, or been discarded). A first-stage result
-whose PTE misses is replayed from the miss buffer and needs the entry again.
+has left the MSI path (reached edge 9 with a hit, or been discarded). A
+first-stage result whose PTE misses is replayed from the miss buffer and needs
+the entry again.
+
+Other register behaviour that the testbench relies on:
+
+* A write to ``INVAL`` with an operation of 6 to 15 is acknowledged and has no
+  effect. A write to ``DDTP`` with MODE above 4 is ignored.
+* ``FAULT_COUNT`` is cleared one cycle after its write. Faults that arrive in one
+  cycle are all counted, and ``FAULT_RECORD`` keeps the tracker's ahead of the
+  queue's and the queue's ahead of the MSI PTE cache's.
+* ``reg_wdata[63:48]`` is not read, since no writable field lies above bit 47.
+
+Reset registers
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``core_rst_n``
+     - 1
+     - Output of the core ``reset_sync``, two ``clk`` cycles after ``rst_n``
+   * - ``ingress_rst_n``, ``dc_cache_rst_n``, ``pc_cache_rst_n``, ``lookup_rst_n``, ``msi_check_rst_n``, ``msi_pte_cache_rst_n``, ``walker_rst_n``, ``fabric_port_rst_n``, ``mrif_queue_rst_n``, ``mrif_tracker_rst_n``, ``reg_port_rst_n``
+     - 1 each
+     - One ``reset_stage`` flop per unit after ``core_rst_n``, so every unit's reset tree starts at its own register
+   * - ``mgmt_core_rst_n``
+     - 1
+     - Output of the management ``reset_sync``, to the management side of the register port
 
 Clocks, resets and modes
 ------------------------
@@ -577,29 +987,416 @@ Clocks, resets and modes
 ``clk`` clocks every unit but the management side of the register port, which
 is on ``mgmt_clk`` (under 100 flops). Registers are grouped behind clock gates by
 enable (context store entries, candidate table entries, miss buffer entries,
-fill buffers, tracker entries). Each clock gate is the ``clock_gate`` wrapper
-around ICGx1 with ``scan_en`` on its SE pin.
+fill buffers, tracker entries, port and holding registers). Each clock gate is
+the ``clock_gate`` wrapper around ICGx1 with ``scan_en`` on its SE pin.
 
-Flops reset synchronously, because ASAP7's scan flops have no reset pin. Each
-reset pin feeds its own domain's ``reset_sync`` (two flops). Each domain's reset
-state is synchronized into the other with ``sync_2ff``. Data paths whose
-registers need no reset (SRAM data, payloads qualified by a valid bit that is
-reset) have none.
+Flops reset synchronously, because ASAP7's scan flops have no reset pin, so both
+clocks must run during reset. ``rst_n`` feeds the core ``reset_sync`` (two flops),
+which drives one ``reset_stage`` flop per unit, so that each unit's reset tree
+starts at its own register. The core reset therefore takes effect and ends
+three cycles after the pin. The feedthrough has no reset. ``mgmt_rst_n`` feeds
+the management ``reset_sync`` alone (two cycles). Data paths whose registers need
+no reset (SRAM data, payloads qualified by a valid bit that is reset) have none.
 
 The register port is a four-phase handshake across the clocks. The management
-side registers the request, address, write flag and data, and raises its
-request flag only while its synchronized acknowledge is low and the core is out
-of reset. The core side synchronizes the request flag with two flops, performs
-the access, and raises its acknowledge, which the management side synchronizes
-back. Address, write data and read data are held stable by the handshake and
-sampled only after the synchronized flag, so they need no synchronizer; their
-paths have a 1.0 ns maximum delay in the constraints. The core raises its
+side holds the request flag, the write bit, the 12-bit address and one 48-bit
+data register, which carries the write data to the core and takes the read data
+back. Read bit 63 travels in bit 47, because bits 62:46 of every register read
+0. The management side raises its request flag only while its synchronized
+acknowledge is low and the core is out of reset. The core side synchronizes the
+flag with two flops, starts an access only while the management side is out of
+reset, performs it, and raises its acknowledge, which the management side
+synchronizes back. The core's read-data register is loaded at the start of every
+access and has no reset, so it stays valid through a core reset until the
+management side has sampled it. ``reg_rdata`` is 0 for a write.
+
+Each side's reset state is registered in its own domain (``core_running``,
+``mgmt_running``) before it crosses through ``sync_2ff``, so the crossing starts
+at a flop beside its synchronizer and not at the end of a reset tree. Address,
+write data and read data are held stable by the handshake and sampled only after
+the synchronized flag, so they need no synchronizer. The core raises its
 acknowledge only while the request that started the access is still high, and
-returns to idle without one if the request falls. The management side ignores
-acknowledge and read data while the core is in reset and repeats a pending
-access once the core leaves reset.
+an access whose request falls completes and returns to idle without one. The
+management side withdraws its flag while the core is in reset, ignores
+acknowledge and read data, and repeats the pending access once the core runs
+again and its acknowledge has fallen.
 
 Modes are ``func`` and ``shift`` (scan shift, both clocks at 10 ns). Scan is full
-scan in 12 chains, stitched by placement inside each domain after global
-placement. The management domain's flops head chain 11 behind a lockup latch.
-No chain ends on a synchronizer's first stage.
+scan in 12 chains, described under Clock tree and scan.
+
+Floorplan
+---------
+
+The core is 5:2, long side west to east, and sized so that the routed database
+sits at 46% utilization (cells, taps and macros over the core, fill and decap
+left out), judged within one point. The figures below are those that the
+block's flow setup computes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Source
+   * - macro area
+     - 10,999 um2
+     - the 18 macros' LEF sizes (below)
+   * - placed standard cells
+     - 18,374 um2
+     - run 1, first placement (29,373 um2 of design area less the macros)
+   * - routed cell area
+     - 19,300 um2
+     - the placed cells plus about 5% for the clock tree and hold repair
+   * - core area
+     - 65,867 um2
+     - (10,999 + 19,300) / 0.46
+   * - core
+     - 405.918 x 162.270 um
+     - 601 rows of 0.270 um, then 7,517 sites of 0.054 um for the area at 5:2
+   * - die
+     - 410.238 x 166.590 um
+     - a margin of 8 rows (2.16 um) on every side
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (um2)
+   * - fakeram7_64x21
+     - 5.510 x 11.200
+     - 4
+     - 247
+   * - fakeram7_64x256
+     - 33.250 x 46.800
+     - 4
+     - 6,224
+   * - fakeram7_128x64
+     - 16.720 x 21.600
+     - 8
+     - 2,889
+   * - fakeram_256x128
+     - 16.720 x 84.000
+     - 1
+     - 1,404
+   * - fakeregfile_64x64
+     - 8.360 x 28.000
+     - 1
+     - 234
+
+The plan's first core (346 x 138 um, from an estimate of 11,000 um2 of routed
+cells) placed at 61% in run 1, because the cell area came out at almost twice
+the estimate. For a check on the new size, run 1's placed cells on the new core
+give (10,999 + 18,374) / 65,867 = 44.6%, which leaves the 5% growth to reach
+46%. Run 1 was synthesized with 16 tracker entries and before the timing fixes
+that added port, holding and reset registers, so the next placement will
+correct the estimate. The placement check accepts 39.3% to 47.0% before
+routing, where the lower bound assumes the largest growth of 24% still to come.
+
+Macro row
+~~~~~~~~~
+
+The macros stand in one row along the south edge, flush with the core's south
+edge, in data-flow order from west to east. Every macro has its pins on one
+vertical edge on M4, which faces west when the macro is unrotated (R0). The row
+starts 40 um from the core's west edge, which leaves the south-west corner to
+the ingress, the miss buffer and the register port. Each column that faces
+west has an 8 um pin channel on its west side, and each column that faces east
+has one on its east side. The positions follow from the flow's arithmetic and
+do not depend on the core width, since the row is anchored at the west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Orientation
+     - x (um)
+     - Top (um)
+     - Faces
+   * - DC tags, four stacked
+     - R0
+     - 50.17 to 55.68
+     - 47.4
+     - west, to the slot register and the ingress
+   * - DC data 0 to 3, one column each
+     - R0
+     - 63.72, 104.98, 146.23, 187.49, each 33.25 wide
+     - 49.0
+     - west, into its own pin channel; the read goes up to the station register above the row
+   * - PC tag 0 with data 0 and 1
+     - R0
+     - 228.74 to 245.46
+     - 67.0
+     - west, to the lookup
+   * - PC tag 1 with data 2 and 3
+     - R0
+     - 253.48 to 270.20
+     - 67.0
+     - west, to the lookup
+   * - MSI PTE tags, two stacked
+     - R0
+     - 278.21 to 294.93
+     - 45.4
+     - west, to the MSI check and interrupt-file number
+   * - MSI PTE data
+     - MY
+     - 294.95 to 311.67
+     - 86.2
+     - east, to the PTE register and the fabric port
+   * - MRIF queue
+     - MY
+     - 319.68 to 328.04
+     - 30.2
+     - east, to the queue logic and the tracker
+
+The MSI PTE tags and data stand back to back, their pins facing away from each
+other, so they need no channel between them. That leaves 72.0 um east of the
+row for the walker, the tracker and the fabric port. A channel shut in between
+two columns gets a soft placement blockage, so only repair buffers go there.
+The band north of the row holds the logic, flowing west to east: ingress and
+miss buffer at the west edge, the lookup stations and the north context
+registers above the DC data, the MSI check and MSI PTE control in the middle,
+and the walker, tracker and fabric port at the east edge. The tallest column
+(MSI PTE data) leaves 78 um of band above it, and the DC data leave 115 um.
+
+Pins
+~~~~
+
+Pins are on M5 and M7 on the north and south edges and on M4 and M6 on the west
+and east edges. The placer orders the pins inside each group. The groups, with
+their spans on the resized die:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Group
+     - Span (um)
+     - Why there
+   * - north
+     - ``xlt_fsr_*``
+     - 0 to 63.72 (west of DC data 0)
+     - above the ingress, which takes the results
+   * - north
+     - ``xlt_ctx_*``
+     - 63.72 to 220.74 (over DC data 0 to 3)
+     - above the context store, at the shortest distance from the DC data
+   * - north
+     - ``xlt_gst_req_*``, ``xlt_gst_rsp_*``
+     - 312.24 to 365.04 (132 pins at 0.4 um)
+     - above the walker and the MSI check's output register
+   * - north
+     - ``xlt_ft_*``
+     - 365.04 to 410.24 (113 pins at 0.4 um)
+     - at the east end, the shortest way to the east edge
+   * - east
+     - ``fab_ft_*``
+     - 129.68 to 166.59
+     - the north end, next to the feedthrough input
+   * - east
+     - ``fab_req_*``
+     - 87.21 to 129.68
+     - beside the request register
+   * - east
+     - ``fab_rsp_*``
+     - 0 to 87.21
+     - beside the response register and the walker
+   * - west
+     - ``agg_hdr_*``
+     - the whole edge
+     - into the slot register
+   * - south
+     - ``reg_*``, ``scan_*``, ``mgmt_clk``, ``mgmt_rst_n``
+     - 0 to 42.17
+     - west of the macro row, beside the management domain
+   * - south
+     - ``clk``, ``rst_n``
+     - 181.48 to 185.49
+     - the pin channel between DC data 2 and 3, nearest the middle of the row
+
+The east groups share the edge in proportion to their pin counts (113, 130 and
+267). The floorplan step writes the north order for the translation team (see
+the Integration notes, section North-edge pin order).
+
+Power grid
+----------
+
+The grid is one voltage domain (VDD, VSS) with its pins on M9:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - M1, M2
+     - 0.018
+     - every row
+     - rails along the cell rows
+   * - M5
+     - 0.12
+     - 10.8
+     - light straps, from the rails up; over every macro 2.16 to reach its M4 supply pins
+   * - M6
+     - 0.16
+     - 5.4
+     - light straps
+   * - M7
+     - 0.544
+     - 21.6
+     - straps
+   * - M8, M9
+     - 1.6
+     - 25.0
+     - mesh; each rail has a strap every 25 um
+
+The M2 rails connect straight to M5. The narrowest macros (5.5 um) would miss
+the core's M5 pitch, so every macro gets its own M5 straps at 2.16 um inside a
+1 um halo. The default via arrays between M6 and M7 and between M8 and M9 break
+the deck's cut spacing, so their cut pitch is set by hand (0.078 um and
+0.114 um). The platform gives M8 and M9 no resistance, which stops the grid
+analysis, so the flow sets their resistance by hand.
+
+For static IR drop the grid is fed at points on the M9 straps, one for each bump
+of a 50 um array for each rail, not along whole straps. The VSS array is offset
+by half a pitch in both directions, and every point moves to the nearest M9
+strap of its net. On the resized die that gives 3 rows of 8 points for each
+rail. The floorplan step writes the points for the IR analysis into the build
+directory. Each macro's read power is added from the specification's limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Read power (mW)
+     - Count
+     - Total (mW)
+   * - fakeram7_64x256
+     - 2.0
+     - 4
+     - 8.0
+   * - fakeram_256x128
+     - 2.0
+     - 1
+     - 2.0
+   * - fakeram7_128x64
+     - 1.0
+     - 8
+     - 8.0
+   * - fakeram7_64x21, fakeregfile_64x64
+     - 0.5
+     - 5
+     - 2.5
+
+The limit is 2% per rail. The block is flat, so that limit is its own and is
+not shared with a lower level. The static IR analysis has not been run yet: it
+needs the routed database and the activity of the sustained workload. The
+design review left one risk for it, the local power density over the PC and MSI
+PTE columns, which is to be checked by region.
+
+Clock tree and scan
+-------------------
+
+The clock-tree stage is not built yet. What follows is the plan for it, with the
+settings that the flow already applies.
+
+``clk`` enters at the south edge through the pin channel nearest the middle of
+the macro row (between DC data 2 and 3) and is built as one tree. Registers are
+grouped behind clock gates by enable. The SRAM clock pins are taken off the tree
+while it is synthesized and hung on the register tree afterwards. Clock nets are estimated
+on M5 (the flow already sets the clock wire RC to M5) and are routed on M5 to
+M7. ``mgmt_clk`` clocks only the register port's management side and gets a small
+tree of its own in the south-west corner, beside its pins.
+
+Until that stage exists the clocks are ideal, so every timing figure in the run
+table is from before clock-tree synthesis, and its hold figures mean little.
+
+Scan is full scan in 12 chains. The floorplan step swaps every flop for the
+scan flop of the same drive and threshold (SDFH, which has only QN, so every
+stage inverts) and ties SE to ``scan_en``. After global placement the chains are
+stitched by location inside each domain:
+
+* Flops are split by the clock that reaches them, ``clk`` or ``mgmt_clk``, and the
+  chains are balanced to within one flop. With run 1's 26,703 flops that is
+  chains of 2,225 and 2,226.
+* Chain 11 is headed by the management domain's flops, then a lockup latch
+  (DLLx1) on ``mgmt_clk``, then the southmost core flops. Chains 10 down to 0
+  take the core flops in bands from south to north. Each chain runs east along
+  the lower half of its band and back west along the upper half.
+* No chain ends on a synchronizer's first stage. If one would, that flop changes
+  places with the nearest earlier flop that is not a first stage.
+* Each ``scan_out`` gets a buffer beside the last flop of its chain, and the tie
+  cells that held ``scan_out`` low in the RTL are removed. ``scan_en`` gets its own
+  BUFx4 at its pin, because the port buffering leaves out inputs under case
+  analysis.
+
+The flow writes the chains, stage by stage, into the build directory for the
+scan shift simulation, which has not been written yet.
+
+Constraints
+-----------
+
+The constraints are in ps and fF, one file per mode, arranged by clock and by
+interface. Both modes apply 5% early and late derates on cells and nets, and 10%
+on the SRAM macros, which have a typical view only. Port delays are given
+against the clock's mean arrival at the registers, from the sign-off command's
+clock-arrival procedure, so a port budget does not change when the tree's
+insertion delay does. Every output has a load of 4 fF and every input is driven
+by BUFx2.
+
+Functional mode (``func``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock or interface
+     - Constraint
+     - Reason
+   * - ``clk``, ``mgmt_clk``
+     - 1000 ps and 5000 ps, uncertainty 30 ps setup, 8 ps hold
+     - the targets
+   * - ``scan_en``
+     - case 0
+     - held low outside scan shift
+   * - west, ``agg_hdr_*``
+     - 450 ps in and out
+     - the aggregator's budget
+   * - north, ``xlt_*`` including ``xlt_ft_*`` in
+     - 650 ps in and out
+     - the translation block compares its IOTLB tags in the same cycle
+   * - east, ``fab_*`` including ``fab_ft_*`` out
+     - 400 ps in and out
+     - the fabric stop's budget
+   * - south, ``reg_*``
+     - 2000 ps in and out, on ``mgmt_clk``
+     - the register port's budget
+   * - ``rst_n``, ``scan_en``, ``scan_in[10:0]``, ``scan_out``
+     - 500 ps, on ``clk``
+     - chains 0 to 10 start and every chain ends in the core domain
+   * - ``mgmt_rst_n``, ``scan_in[11]``
+     - 500 ps, on ``mgmt_clk``
+     - chain 11 starts in the management domain
+
+The exceptions, each with its reason:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Reason
+   * - ``set_max_delay 1000`` from ``mgmt_clk`` to ``clk`` and from ``clk`` to ``mgmt_clk``, ignoring clock latency
+     - The two clocks are asynchronous. The request, acknowledge and reset-state handshakes cross through two-flop synchronizers, and the address and data buses are stable while the synchronized handshake qualifies them. One core period bounds each crossing so that the data arrive before the flag that qualifies them.
+   * - ``set_false_path -hold`` in both directions between the clocks
+     - There is no hold relation between asynchronous clocks. The crossings are timed for setup only, by the bound above.
+
+Scan shift mode (``shift``): both clocks are 10,000 ps from one tester source,
+so the two domains are timed as synchronous and the lockup latch covers their
+skew. ``scan_en`` is case 1. Every port has 4000 ps (40% of the period) on the
+tester side, on the clock of its domain (the management side's inputs, outputs
+and ``scan_in[11]`` on ``mgmt_clk``, all others on ``clk``). Shift has no exceptions.
+
+The flow fails a stage on an unconstrained endpoint and on a constraint that
+matches no object. Before stitching, the scan inputs of the flops are the only
+endpoints left unconstrained.

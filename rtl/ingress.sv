@@ -318,7 +318,10 @@ module ingress
 
   assign slot_free = !xlt_fsr_ready;
   assign want_fill = fill_valid && !grant_fill && fill_spacing == '0;
-  assign want_inval = inval_valid && !grant_inval;
+  // An invalidation waits while a fill is offered, even one held back by the
+  // fill spacing: the walker cannot withdraw a fill once it is offered, so a
+  // walk that the invalidation made stale would still be installed.
+  assign want_inval = inval_valid && !grant_inval && !fill_valid;
   assign want_replay = replay_request
                        && (replay_pick_fsr ? replay_ok_fsr
                            : (replay_pick_write ? replay_ok_write : replay_ok_read));

@@ -1,0 +1,31 @@
+Runs
+====
+
+One row per run that decided something. Timing is at the slow corner (SS,
+0.63 V, 100 C) with 5% OCV, 10% on the SRAMs and 30 ps setup uncertainty;
+before clock tree synthesis the clocks are ideal. Figures that rest on the
+SRAMs' typical-only timing are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells (logic / all)
+     - Utilization
+   * - 1, first placement
+     - 54ae6b5
+     - global and detailed placement
+     - -578
+     - -1,681
+     - +12 (ideal clocks)
+     - not routed
+     - not routed
+     - 97,176 / 110,346
+     - 61%
