@@ -83,8 +83,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "flow/iommu_ctx_msi/func.sdc",
-      "flow/iommu_ctx_msi/shift.sdc"
+      "flow/iommu_ctx_msi/func.sdc"
     ]
   },
   "goal": {

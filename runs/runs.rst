@@ -29,3 +29,13 @@ SRAMs' typical-only timing are estimates.
      - not routed
      - 97,176 / 110,346
      - 61%
+   * - 2, timing fixes, resized core
+     - addf16f
+     - global and detailed placement
+     - -186
+     - -52.7
+     - +13 (ideal clocks)
+     - not routed
+     - not routed
+     - 92,881 / 104,957
+     - 43.3%
