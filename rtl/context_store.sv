@@ -1,5 +1,8 @@
-// North context store. Its head is the output register, which is loaded directly
-// when the seven gated places behind it are empty.
+// North context store. Two output registers take turns driving xlt_ctx_data
+// through a 2:1 mux after the flops, and six gated places queue behind them.
+// xlt_ctx_ready only moves the two valid flags and the select: a register that
+// was consumed is empty for one cycle and is then refilled from the places or
+// the push, so the store still sends one context per cycle.
 module context_store
   import iommu_ctx_msi_pkg::*;
 (
@@ -7,6 +10,7 @@ module context_store
   input  logic rst_n,
   input  logic scan_en,
 
+  input  logic push_write,
   input  logic push_valid,
   input  logic [CTX_W-1:0] push_data,
 
@@ -16,87 +20,121 @@ module context_store
   output logic leave
 );
 
-  localparam int PLACES = CTX_STORE_DEPTH - 1;
+  localparam int PLACES = CTX_STORE_DEPTH - 2;
+  localparam int SELECT_COPIES = 8;
+  localparam int SLICE_W = CTX_W / SELECT_COPIES;
+  localparam logic [2:0] FULL = 3'(PLACES);
 
   logic [2:0] head;
   logic [2:0] tail;
-  logic [3:0] count;
+  logic [2:0] count;
   logic [CTX_W-1:0] places [PLACES];
-  logic pop;
-
-  assign pop = xlt_ctx_valid && xlt_ctx_ready;
-  assign leave = pop;
 
   function automatic logic [2:0] next_place(input logic [2:0] place);
     next_place = (place == 3'(PLACES - 1)) ? 3'd0 : place + 3'd1;
   endfunction
 
-  // xlt_ctx_ready arrives late, so every register here is loaded through one 2:1
-  // mux between its next state with a pop and its next state without one. Both
-  // are computed from flops and the push.
-  logic empty;
-  logic direct_pop;
-  logic direct_hold;
-  logic take_pop;
-  logic take_hold;
+  // Output registers. select names the older one, which drives the port.
+  logic valid_a;
+  logic valid_b;
+  logic select;
+  logic [CTX_W-1:0] data_a;
+  logic [CTX_W-1:0] data_b;
+  logic pop;
 
-  assign empty = count == '0;
-  assign direct_pop = push_valid && empty;
-  assign direct_hold = push_valid && empty && !xlt_ctx_valid;
-  assign take_pop = !empty;
-  assign take_hold = !xlt_ctx_valid && !empty;
+  assign xlt_ctx_valid = valid_a || valid_b;
+  assign pop = xlt_ctx_valid && xlt_ctx_ready;
+  assign leave = pop;
 
-  // Output register
-  logic valid_pop;
-  logic valid_hold;
+  // Refill. An empty register loads from the places, or from the push when the
+  // places are empty. Its enable uses push_write, so the late push decision
+  // reaches only the flags and pointers. When both are empty
+  // the places are empty too, and the register named by select takes the push.
+  logic any_empty;
+  logic fill_a;
+  logic fill_b;
+  logic from_place;
+  logic direct;
+  logic [CTX_W-1:0] refill_data;
 
-  assign valid_pop = push_valid || !empty;
-  assign valid_hold = xlt_ctx_valid || direct_hold || !empty;
+  assign any_empty = !valid_a || !valid_b;
+  assign from_place = count != '0;
+  assign refill_data = from_place ? places[head] : push_data;
+  assign fill_a = !valid_a && (from_place || push_valid) && (valid_b || !select);
+  assign fill_b = !valid_b && (from_place || push_valid) && (valid_a || select);
+  assign direct = push_valid && !from_place && any_empty;
+
+  logic load;
+  logic clk_a;
+  logic clk_b;
+
+  assign load = from_place || push_write;
+
+  clock_gate u_gate_a (
+    .clk(clk),
+    .enable(!valid_a && load),
+    .scan_en(scan_en),
+    .gclk(clk_a)
+  );
+
+  clock_gate u_gate_b (
+    .clk(clk),
+    .enable(!valid_b && load),
+    .scan_en(scan_en),
+    .gclk(clk_b)
+  );
+
+  always_ff @(posedge clk_a) begin
+    data_a <= refill_data;
+  end
+
+  always_ff @(posedge clk_b) begin
+    data_b <= refill_data;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      xlt_ctx_valid <= 1'b0;
+      valid_a <= 1'b0;
+      valid_b <= 1'b0;
+      select <= 1'b0;
     end else begin
-      xlt_ctx_valid <= xlt_ctx_ready ? valid_pop : valid_hold;
+      valid_a <= (valid_a && !(pop && !select)) || fill_a;
+      valid_b <= (valid_b && !(pop && select)) || fill_b;
+      select <= select ^ pop;
     end
   end
 
-  logic [CTX_W-1:0] data_pop;
-  logic [CTX_W-1:0] data_hold;
+  // Output mux. The select has one copy for every 40 bits, placed beside its
+  // slice of the pins, to keep a buffer tree across the whole channel out of
+  // the output budget. Each copy toggles on its own output, so synthesis
+  // cannot merge the copies.
+  for (genvar copy = 0; copy < SELECT_COPIES; copy++) begin : g_select
+    logic select_copy;
 
-  assign data_pop = direct_pop ? push_data : (take_pop ? places[head] : xlt_ctx_data);
-  assign data_hold = direct_hold ? push_data : (take_hold ? places[head] : xlt_ctx_data);
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        select_copy <= 1'b0;
+      end else begin
+        select_copy <= select_copy ^ pop;
+      end
+    end
 
-  always_ff @(posedge clk) begin
-    xlt_ctx_data <= xlt_ctx_ready ? data_pop : data_hold;
+    assign xlt_ctx_data[copy*SLICE_W +: SLICE_W] = select_copy ? data_b[copy*SLICE_W +: SLICE_W]
+                                                               : data_a[copy*SLICE_W +: SLICE_W];
   end
 
-  // Places behind it. The push is written at the tail even when it goes to the
-  // output register, which keeps xlt_ctx_ready off the place enables, and the
-  // tail only moves when the place is kept.
-  logic [2:0] head_pop;
-  logic [2:0] head_hold;
-  logic [2:0] tail_pop;
-  logic [2:0] tail_hold;
-  logic [3:0] count_pop;
-  logic [3:0] count_hold;
-
-  assign head_pop = take_pop ? next_place(head) : head;
-  assign head_hold = take_hold ? next_place(head) : head;
-  assign tail_pop = (push_valid && !direct_pop) ? next_place(tail) : tail;
-  assign tail_hold = (push_valid && !direct_hold) ? next_place(tail) : tail;
-  assign count_pop = count + 4'(push_valid && !direct_pop) - 4'(take_pop);
-  assign count_hold = count + 4'(push_valid && !direct_hold) - 4'(take_hold);
-
+  // Places. push_write comes from the station register without the late window
+  // compare, so the tail place is written for every context that may go north
+  // and the tail moves only for one that is kept there.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head <= '0;
       tail <= '0;
       count <= '0;
     end else begin
-      head <= xlt_ctx_ready ? head_pop : head_hold;
-      tail <= xlt_ctx_ready ? tail_pop : tail_hold;
-      count <= xlt_ctx_ready ? count_pop : count_hold;
+      head <= (from_place && any_empty) ? next_place(head) : head;
+      tail <= (push_valid && !direct) ? next_place(tail) : tail;
+      count <= count + 3'(push_valid && !direct) - 3'(from_place && any_empty);
     end
   end
 
@@ -105,7 +143,7 @@ module context_store
     logic place_clk;
     logic [CTX_W-1:0] place_data;
 
-    assign place_enable = push_valid && tail == 3'(place);
+    assign place_enable = push_write && tail == 3'(place);
 
     clock_gate u_gate (
       .clk(clk),
@@ -121,9 +159,11 @@ module context_store
     assign places[place] = place_data;
   end
 
-  // The ingress reserves a place for every context before it is granted
-  localparam logic [3:0] FULL = 4'(PLACES);
-
-  assert property (@(posedge clk) disable iff (!rst_n) !(push_valid && count == FULL));
+  // The ingress reserves room for every context before it is granted, so the
+  // tail place is free whenever a context may be written there
+  assert property (@(posedge clk) disable iff (!rst_n) !(push_write && count == FULL && !any_empty));
+  assert property (@(posedge clk) disable iff (!rst_n) !(push_valid && !push_write));
+  assert property (@(posedge clk) disable iff (!rst_n) !(from_place && !valid_a && !valid_b));
+  assert property (@(posedge clk) disable iff (!rst_n) !(valid_a != valid_b && valid_b != select));
 
 endmodule

@@ -24,8 +24,21 @@ module dc_cache
 
   // Lookup results
   output logic dc_hit,
-  output logic [255:0] dc_word
+  output logic [255:0] dc_word,
+  output logic dc_pdtv,
+  output logic dc_dpe,
+  output logic dc_fsc_bare,
+  output logic dc_msi_flat
 );
+
+  // Local reset register, placed beside the flops that it resets
+  logic unit_rst_n;
+
+  reset_stage u_reset_stage (
+    .clk(clk),
+    .rst_n_in(rst_n),
+    .rst_n(unit_rst_n)
+  );
 
   localparam int WAYS = 4;
   localparam int SETS = 64;
@@ -141,7 +154,7 @@ module dc_cache
   logic [WAYS-1:0] s1_victim;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       s1_lookup <= 1'b0;
       s1_fill <= 1'b0;
       s1_inval <= 1'b0;
@@ -190,7 +203,7 @@ module dc_cache
   logic [WAYS-1:0] s2_victim;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       s2_lookup <= 1'b0;
       s2_fill <= 1'b0;
     end else begin
@@ -210,7 +223,7 @@ module dc_cache
   logic [WAYS-1:0] s2_inval_match;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       s2_inval <= 1'b0;
     end else begin
       s2_inval <= s1_inval;
@@ -228,7 +241,7 @@ module dc_cache
   logic valid_enable;
   logic valid_clk;
 
-  assign valid_enable = !rst_n || s1_fill || s2_inval || s1_inval_all;
+  assign valid_enable = !unit_rst_n || s1_fill || s2_inval || s1_inval_all;
 
   clock_gate u_valid_gate (
     .clk(clk),
@@ -239,7 +252,7 @@ module dc_cache
 
   always_ff @(posedge valid_clk) begin
     for (int set = 0; set < SETS; set++) begin
-      if (!rst_n || s1_inval_all) begin
+      if (!unit_rst_n || s1_inval_all) begin
         valid[set] <= '0;
       end else begin
         valid[set] <= (valid[set] & ~((s2_inval && s2_index == 6'(set)) ? s2_inval_match : '0))
@@ -265,11 +278,11 @@ module dc_cache
     end
   end
 
+  // No reset: the tree is read only when all four ways are valid. Every way has
+  // then been filled since the reset, and those four touches write all three bits.
   always_ff @(posedge clk) begin
     for (int set = 0; set < SETS; set++) begin
-      if (!rst_n) begin
-        plru[set] <= '0;
-      end else if (|touch_way && s2_index == 6'(set)) begin
+      if (|touch_way && s2_index == 6'(set)) begin
         plru[set] <= touch_plru;
       end
     end
@@ -319,14 +332,24 @@ module dc_cache
     .rdata(data_rdata[3])
   );
 
+  // The way select of the 256-bit mux has a large load, so the hit flag and the
+  // way number for the decoded fields below come from flops of their own.
   logic [WAYS-1:0] s3_hit_way;
+  logic s3_hit;
+  logic [1:0] s3_hit_number;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       s3_hit_way <= '0;
+      s3_hit <= 1'b0;
     end else begin
       s3_hit_way <= s2_lookup ? s2_hit_way : '0;
+      s3_hit <= s2_lookup && |s2_hit_way;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    s3_hit_number <= {s2_hit_way[3] || s2_hit_way[2], s2_hit_way[3] || s2_hit_way[1]};
   end
 
   // Way mux
@@ -337,6 +360,21 @@ module dc_cache
     end
   end
 
-  assign dc_hit = |s3_hit_way;
+  assign dc_hit = s3_hit;
+
+  // Fields for the hit-or-wait decision, decoded in every way ahead of a small mux
+  logic [3:0] way_fields [WAYS];
+
+  for (genvar way = 0; way < WAYS; way++) begin : g_fields
+    /* verilator lint_off UNUSEDSIGNAL */
+    dc_word_t word;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign word = data_rdata[way];
+    assign way_fields[way] = {word.tc[TC_PDTV], word.tc[TC_DPE], word.fsc_mode == ATP_BARE,
+                              word.msiptp_mode == MSIPTP_FLAT};
+  end
+
+  assign {dc_pdtv, dc_dpe, dc_fsc_bare, dc_msi_flat} = way_fields[s3_hit_number];
 
 endmodule

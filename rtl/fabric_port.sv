@@ -50,12 +50,21 @@ module fabric_port
   localparam int CREDIT_W = $clog2(FAB_CREDITS + 1);
   localparam int QUIET_W = $clog2(FAB_QUIET_CYCLES);
 
+  // Reset register
+  logic port_rst_n;
+
+  reset_stage u_reset (
+    .clk(clk),
+    .rst_n_in(rst_n),
+    .rst_n(port_rst_n)
+  );
+
   // Restart period
   logic quiet;
   logic [QUIET_W-1:0] quiet_count;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       quiet <= 1'b1;
       quiet_count <= '0;
     end else if (quiet) begin
@@ -80,14 +89,14 @@ module fabric_port
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || quiet) begin
+    if (!port_rst_n || quiet) begin
       credits <= CREDIT_W'(FAB_CREDITS);
     end else begin
       credits <= credits - CREDIT_W'(send) + CREDIT_W'(credit_return);
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n || quiet)
+  assert property (@(posedge clk) disable iff (!port_rst_n || quiet)
     (CREDIT_W + 1)'(credits) + (CREDIT_W + 1)'(credit_return) - (CREDIT_W + 1)'(send) <= (CREDIT_W + 1)'(FAB_CREDITS));
 
   // MSI write FIFO
@@ -131,7 +140,7 @@ module fabric_port
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       fifo_head <= '0;
       fifo_tail <= '0;
       fifo_count <= '0;
@@ -146,7 +155,7 @@ module fabric_port
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) fifo_push |-> fifo_pop || fifo_count < (FIFO_PTR_W + 1)'(MSI_FIFO_DEPTH));
+  assert property (@(posedge clk) disable iff (!port_rst_n) fifo_push |-> fifo_pop || fifo_count < (FIFO_PTR_W + 1)'(MSI_FIFO_DEPTH));
 
   // Tracker and walker holding registers. Each takes its source's request while
   // it is empty, so both readies come from flops and never wait for
@@ -171,7 +180,7 @@ module fabric_port
   assign walker_take = walker_req_valid && !walker_held;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       tracker_held <= 1'b0;
       walker_held <= 1'b0;
     end else begin
@@ -215,7 +224,7 @@ module fabric_port
   assign send = fifo_pop || msi_bypass || grant_tracker || grant_walker;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       tracker_turn <= 1'b1;
     end else if (grant_tracker) begin
       tracker_turn <= 1'b0;
@@ -228,7 +237,7 @@ module fabric_port
   logic request_is_msi;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       fab_req_valid <= 1'b0;
     end else begin
       fab_req_valid <= send;
@@ -262,7 +271,7 @@ module fabric_port
 
   // Interrupt-file writes held, FIFO and request register
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       msi_fifo_count <= '0;
     end else begin
       msi_fifo_count <= msi_fifo_count + 4'(msi_write_valid) - 4'(request_is_msi);

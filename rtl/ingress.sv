@@ -103,6 +103,15 @@ module ingress
   input  logic [PTE_ADDR_W-1:0] pte_event_addr
 );
 
+  // Local reset register, placed beside the flops that it resets
+  logic unit_rst_n;
+
+  reset_stage u_reset_stage (
+    .clk(clk),
+    .rst_n_in(rst_n),
+    .rst_n(unit_rst_n)
+  );
+
   // Bits of slot_hold: the reservations an operation carries downstream
   localparam int HOLD_CTX = 0;
   localparam int HOLD_FIFO = 1;
@@ -175,7 +184,7 @@ module ingress
 
   miss_buffer u_miss_buffer (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(unit_rst_n),
     .scan_en(scan_en),
     .alloc_index(alloc_index),
     .alloc_valid(slot_alloc),
@@ -297,7 +306,7 @@ module ingress
   logic [3:0] fill_spacing;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       fill_spacing <= '0;
     end else if (grant_fill) begin
       fill_spacing <= 4'd6;
@@ -335,7 +344,7 @@ module ingress
                        && (next_header_read || (room_fifo && room_queue && room_candidate));
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       grant_fill <= 1'b0;
       grant_inval <= 1'b0;
       grant_replay <= 1'b0;
@@ -392,7 +401,7 @@ module ingress
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       slot_header <= 1'b0;
       slot_fsr <= 1'b0;
       slot_relookup <= 1'b0;
@@ -463,7 +472,7 @@ module ingress
   assign ctx_base = ctx_used + 4'(slot_hold[HOLD_CTX]) - 4'(release_ctx[0]);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       ctx_used <= '0;
       fifo_used <= '0;
       queue_used <= '0;

@@ -57,7 +57,8 @@ module iommu_ctx_msi
   output logic [REG_DATA_W-1:0] reg_rdata
 );
 
-  // Reset synchronizers
+  // Reset synchronizers. Every unit takes core_rst_n into its own reset_stage
+  // flops, one for each group of reset flops, placed beside that group.
   logic core_rst_n;
   logic mgmt_core_rst_n;
 
@@ -71,87 +72,6 @@ module iommu_ctx_msi
     .clk(mgmt_clk),
     .rst_n_pin(mgmt_rst_n),
     .rst_n(mgmt_core_rst_n)
-  );
-
-  // Reset distribution, one flop per unit so that each unit's reset tree starts
-  // at its own register. The feedthrough has no reset, and the management domain
-  // keeps its synchronizer alone.
-  logic ingress_rst_n;
-  logic dc_cache_rst_n;
-  logic pc_cache_rst_n;
-  logic lookup_rst_n;
-  logic msi_check_rst_n;
-  logic msi_pte_cache_rst_n;
-  logic walker_rst_n;
-  logic fabric_port_rst_n;
-  logic mrif_queue_rst_n;
-  logic mrif_tracker_rst_n;
-  logic reg_port_rst_n;
-
-  reset_stage u_reset_stage_ingress (
-    .clk(clk),
-    .rst_n_in(core_rst_n),
-    .rst_n(ingress_rst_n)
-  );
-
-  reset_stage u_reset_stage_dc_cache (
-    .clk(clk),
-    .rst_n_in(core_rst_n),
-    .rst_n(dc_cache_rst_n)
-  );
-
-  reset_stage u_reset_stage_pc_cache (
-    .clk(clk),
-    .rst_n_in(core_rst_n),
-    .rst_n(pc_cache_rst_n)
-  );
-
-  reset_stage u_reset_stage_lookup (
-    .clk(clk),
-    .rst_n_in(core_rst_n),
-    .rst_n(lookup_rst_n)
-  );
-
-  reset_stage u_reset_stage_msi_check (
-    .clk(clk),
-    .rst_n_in(core_rst_n),
-    .rst_n(msi_check_rst_n)
-  );
-
-  reset_stage u_reset_stage_msi_pte_cache (
-    .clk(clk),
-    .rst_n_in(core_rst_n),
-    .rst_n(msi_pte_cache_rst_n)
-  );
-
-  reset_stage u_reset_stage_walker (
-    .clk(clk),
-    .rst_n_in(core_rst_n),
-    .rst_n(walker_rst_n)
-  );
-
-  reset_stage u_reset_stage_fabric_port (
-    .clk(clk),
-    .rst_n_in(core_rst_n),
-    .rst_n(fabric_port_rst_n)
-  );
-
-  reset_stage u_reset_stage_mrif_queue (
-    .clk(clk),
-    .rst_n_in(core_rst_n),
-    .rst_n(mrif_queue_rst_n)
-  );
-
-  reset_stage u_reset_stage_mrif_tracker (
-    .clk(clk),
-    .rst_n_in(core_rst_n),
-    .rst_n(mrif_tracker_rst_n)
-  );
-
-  reset_stage u_reset_stage_reg_port (
-    .clk(clk),
-    .rst_n_in(core_rst_n),
-    .rst_n(reg_port_rst_n)
   );
 
   // The flow stitches the chains after placement
@@ -276,6 +196,10 @@ module iommu_ctx_msi
   logic [255:0] fill_station;
   logic dc_hit;
   logic [255:0] dc_word;
+  logic dc_pdtv;
+  logic dc_dpe;
+  logic dc_fsc_bare;
+  logic dc_msi_flat;
   logic pc_hit;
   logic [127:0] pc_word;
   logic [DID_W-1:0] order_device_id;
@@ -343,7 +267,7 @@ module iommu_ctx_msi
   // Units
   ingress u_ingress (
     .clk(clk),
-    .rst_n(ingress_rst_n),
+    .rst_n(core_rst_n),
     .scan_en(scan_en),
     .agg_hdr_valid(agg_hdr_valid),
     .agg_hdr_ready(agg_hdr_ready),
@@ -416,7 +340,7 @@ module iommu_ctx_msi
 
   dc_cache u_dc_cache (
     .clk(clk),
-    .rst_n(dc_cache_rst_n),
+    .rst_n(core_rst_n),
     .scan_en(scan_en),
     .slot_header(slot_header),
     .slot_fill(slot_fill),
@@ -425,12 +349,16 @@ module iommu_ctx_msi
     .fill_station(fill_station),
     .fill_set(fill_device_id[5:0]),
     .dc_hit(dc_hit),
-    .dc_word(dc_word)
+    .dc_word(dc_word),
+    .dc_pdtv(dc_pdtv),
+    .dc_dpe(dc_dpe),
+    .dc_fsc_bare(dc_fsc_bare),
+    .dc_msi_flat(dc_msi_flat)
   );
 
   pc_cache u_pc_cache (
     .clk(clk),
-    .rst_n(pc_cache_rst_n),
+    .rst_n(core_rst_n),
     .scan_en(scan_en),
     .slot_header(slot_header),
     .slot_fill(slot_fill),
@@ -444,7 +372,7 @@ module iommu_ctx_msi
 
   lookup u_lookup (
     .clk(clk),
-    .rst_n(lookup_rst_n),
+    .rst_n(core_rst_n),
     .scan_en(scan_en),
     .ddtp_mode(ddtp_mode),
     .slot_header(slot_header),
@@ -461,6 +389,10 @@ module iommu_ctx_msi
     .slot_hold(slot_hold),
     .dc_hit(dc_hit),
     .dc_word(dc_word),
+    .dc_pdtv(dc_pdtv),
+    .dc_dpe(dc_dpe),
+    .dc_fsc_bare(dc_fsc_bare),
+    .dc_msi_flat(dc_msi_flat),
     .pc_hit(pc_hit),
     .pc_word(pc_word),
     .order_device_id(order_device_id),
@@ -505,7 +437,7 @@ module iommu_ctx_msi
 
   msi_check u_msi_check (
     .clk(clk),
-    .rst_n(msi_check_rst_n),
+    .rst_n(core_rst_n),
     .scan_en(scan_en),
     .s3_fsr(s3_fsr),
     .s3_fsr_index(s3_fsr_index),
@@ -562,7 +494,7 @@ module iommu_ctx_msi
 
   msi_pte_cache u_msi_pte_cache (
     .clk(clk),
-    .rst_n(msi_pte_cache_rst_n),
+    .rst_n(core_rst_n),
     .scan_en(scan_en),
     .p5_msi(p5_msi),
     .p5_relookup(p5_relookup),
@@ -618,7 +550,7 @@ module iommu_ctx_msi
 
   walker u_walker (
     .clk(clk),
-    .rst_n(walker_rst_n),
+    .rst_n(core_rst_n),
     .scan_en(scan_en),
     .ctx_walk_valid(ctx_walk_valid),
     .ctx_walk_kind(ctx_walk_kind),
@@ -668,7 +600,7 @@ module iommu_ctx_msi
 
   fabric_port u_fabric_port (
     .clk(clk),
-    .rst_n(fabric_port_rst_n),
+    .rst_n(core_rst_n),
     .scan_en(scan_en),
     .fab_req_valid(fab_req_valid),
     .fab_req_data(fab_req_data),
@@ -700,7 +632,7 @@ module iommu_ctx_msi
 
   mrif_queue u_mrif_queue (
     .clk(clk),
-    .rst_n(mrif_queue_rst_n),
+    .rst_n(core_rst_n),
     .scan_en(scan_en),
     .mrif_msi_valid(mrif_msi_valid),
     .mrif_msi_pte_addr(mrif_msi_pte_addr),
@@ -750,7 +682,7 @@ module iommu_ctx_msi
     .MRIF_TRACKER_ENTRIES(MRIF_TRACKER_ENTRIES)
   ) u_mrif_tracker (
     .clk(clk),
-    .rst_n(mrif_tracker_rst_n),
+    .rst_n(core_rst_n),
     .scan_en(scan_en),
     .tracker_alloc_valid(tracker_alloc_valid),
     .tracker_alloc_mrif_addr(tracker_alloc_mrif_addr),
@@ -778,7 +710,7 @@ module iommu_ctx_msi
     .MRIF_TRACKER_ENTRIES(MRIF_TRACKER_ENTRIES)
   ) u_reg_port (
     .clk(clk),
-    .rst_n(reg_port_rst_n),
+    .rst_n(core_rst_n),
     .mgmt_clk(mgmt_clk),
     .mgmt_rst_n(mgmt_core_rst_n),
     .scan_en(scan_en),

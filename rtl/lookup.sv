@@ -29,6 +29,10 @@ module lookup
   // Cache results
   input  logic dc_hit,
   input  logic [255:0] dc_word,
+  input  logic dc_pdtv,
+  input  logic dc_dpe,
+  input  logic dc_fsc_bare,
+  input  logic dc_msi_flat,
   input  logic pc_hit,
   input  logic [127:0] pc_word,
 
@@ -79,6 +83,15 @@ module lookup
   output logic [1:0] release_ctx
 );
 
+  // Local reset register, placed beside the flops that it resets
+  logic unit_rst_n;
+
+  reset_stage u_reset_stage (
+    .clk(clk),
+    .rst_n_in(rst_n),
+    .rst_n(unit_rst_n)
+  );
+
   localparam int HOLD_CTX = 0;
   localparam int HOLD_MISS = 4;
   localparam logic [1:0] KEY_DC = 2'd0;
@@ -96,7 +109,7 @@ module lookup
                       slot_header, slot_fsr, slot_relookup, slot_fill, slot_inval, slot_replay};
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       kind[1] <= '0;
       kind[2] <= '0;
       kind[3] <= '0;
@@ -128,9 +141,9 @@ module lookup
   assign {s3_data, s3_miss_index, s3_fault, s3_pte_fault, s3_cause, s3_hold} = descriptor[3][DESCRIPTOR_W-1:6];
   assign s3_fsr_index = s3_data[3:0];
 
-  // Edge 3 to 4: decision on the contexts read from the hit ways
+  // Edge 3 to 4: decision on the contexts read from the hit ways. The DC fields
+  // come decoded from the cache, ahead of its way mux.
   /* verilator lint_off UNUSEDSIGNAL */
-  dc_word_t dc;
   header_t header;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [PID_W-1:0] process_id;
@@ -141,12 +154,10 @@ module lookup
   logic s4_header;
   logic s4_wait;
 
-  assign dc = dc_word;
   assign header = s3_data;
   assign process_id = header.pid_valid ? header.process_id : '0;
-  assign pc_applies = dc.tc[TC_PDTV] && dc.fsc_mode != PDTP_BARE
-                      && (header.pid_valid || dc.tc[TC_DPE]);
-  assign first_stage_bare = dc.tc[TC_PDTV] ? !pc_applies : dc.fsc_mode == ATP_BARE;
+  assign pc_applies = dc_pdtv && !dc_fsc_bare && (header.pid_valid || dc_dpe);
+  assign first_stage_bare = dc_pdtv ? !pc_applies : dc_fsc_bare;
 
   // A header joins the miss buffer behind older headers of its device, including
   // the one whose update is still on its way there from the station register.
@@ -158,6 +169,49 @@ module lookup
                         && (!s3_replay || order_older[s4_miss_index]);
   assign order_join = |order_match || order_bypass;
 
+  // Outcome decided without the DC fields: DDTP, ordering, a carried fault or a
+  // DC miss. Only the short late part below waits for the decoded fields.
+  logic early_done;
+  logic early_north;
+  logic early_wait;
+  logic [1:0] early_key;
+  logic early_fault;
+  logic [CAUSE_W-1:0] early_cause;
+  logic early_zero;
+
+  always_comb begin
+    early_done = 1'b1;
+    early_north = 1'b0;
+    early_wait = 1'b0;
+    early_key = KEY_NONE;
+    early_fault = 1'b0;
+    early_cause = '0;
+    early_zero = 1'b0;
+    if (ddtp_mode == DDTP_OFF) begin
+      early_north = 1'b1;
+      early_fault = 1'b1;
+      early_cause = CAUSE_ALL_DISALLOWED;
+    end else if (ddtp_mode == DDTP_BARE) begin
+      early_north = 1'b1;
+      early_zero = 1'b1;
+    end else if (order_join) begin
+      early_wait = 1'b1;
+    end else if (s3_fault) begin
+      early_north = 1'b1;
+      early_fault = 1'b1;
+      early_cause = s3_cause;
+    end else if (!dc_hit) begin
+      early_wait = 1'b1;
+      early_key = KEY_DC;
+    end else begin
+      early_done = 1'b0;
+    end
+  end
+
+  // DC hit: process-ID check, PC lookup and MSI path
+  logic ttyp_fault;
+  logic pc_wait;
+  logic msi_write;
   logic go_north;
   logic go_wait;
   logic [1:0] wait_key;
@@ -167,46 +221,18 @@ module lookup
   logic is_direct;
   logic is_candidate;
 
-  always_comb begin
-    go_north = 1'b0;
-    go_wait = 1'b0;
-    wait_key = KEY_NONE;
-    out_fault = 1'b0;
-    out_cause = '0;
-    zero_context = 1'b0;
-    is_direct = 1'b0;
-    is_candidate = 1'b0;
-    if (ddtp_mode == DDTP_OFF) begin
-      go_north = 1'b1;
-      out_fault = 1'b1;
-      out_cause = CAUSE_ALL_DISALLOWED;
-    end else if (ddtp_mode == DDTP_BARE) begin
-      go_north = 1'b1;
-      zero_context = 1'b1;
-    end else if (order_join) begin
-      go_wait = 1'b1;
-    end else if (s3_fault) begin
-      go_north = 1'b1;
-      out_fault = 1'b1;
-      out_cause = s3_cause;
-    end else if (!dc_hit) begin
-      go_wait = 1'b1;
-      wait_key = KEY_DC;
-    end else if (header.pid_valid && !dc.tc[TC_PDTV]) begin
-      go_north = 1'b1;
-      out_fault = 1'b1;
-      out_cause = CAUSE_TTYP_DISALLOWED;
-    end else if (pc_applies && !pc_hit) begin
-      go_wait = 1'b1;
-      wait_key = KEY_PC;
-    end else begin
-      go_north = 1'b1;
-      if (header.write && dc.msiptp_mode == MSIPTP_FLAT) begin
-        is_direct = first_stage_bare;
-        is_candidate = !first_stage_bare;
-      end
-    end
-  end
+  assign ttyp_fault = header.pid_valid && !dc_pdtv;
+  assign pc_wait = pc_applies && !pc_hit;
+  assign msi_write = !early_done && !ttyp_fault && !pc_wait && header.write && dc_msi_flat;
+
+  assign go_north = early_done ? early_north : !pc_wait;
+  assign go_wait = early_done ? early_wait : pc_wait;
+  assign wait_key = early_done ? early_key : (pc_wait ? KEY_PC : KEY_NONE);
+  assign out_fault = early_done ? early_fault : ttyp_fault;
+  assign out_cause = early_done ? early_cause : (ttyp_fault ? CAUSE_TTYP_DISALLOWED : '0);
+  assign zero_context = early_zero;
+  assign is_direct = msi_write && first_stage_bare;
+  assign is_candidate = msi_write && !first_stage_bare;
 
   // Edge 4: station register
   logic [255:0] s4_dc;
@@ -219,7 +245,7 @@ module lookup
   logic [3:0] s4_hold_in;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       s4_header <= 1'b0;
       s4_fsr <= 1'b0;
       s4_relookup <= 1'b0;
@@ -262,7 +288,7 @@ module lookup
 
   // Miss-buffer update and walk request, both from the station register
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       ctx_event_valid <= 1'b0;
       ctx_walk_valid <= 1'b0;
     end else begin
@@ -337,13 +363,14 @@ module lookup
   logic skip;
   logic leave;
 
-  assign push = s4_north && !(s4_direct && direct_in_window);
+  assign push = s4_north && !direct_in_window;
   assign skip = s4_header && s4_hold_in[HOLD_CTX] && !push;
 
   context_store u_context_store (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(unit_rst_n),
     .scan_en(scan_en),
+    .push_write(s4_north),
     .push_valid(push),
     .push_data(north_context),
     .xlt_ctx_valid(xlt_ctx_valid),

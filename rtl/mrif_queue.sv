@@ -64,6 +64,15 @@ module mrif_queue
   input  logic tracker_drained
 );
 
+  // Reset register
+  logic queue_rst_n;
+
+  reset_stage u_reset (
+    .clk(clk),
+    .rst_n_in(rst_n),
+    .rst_n(queue_rst_n)
+  );
+
   localparam int SLOTS = PRELOOKUP_DEPTH;
 
   typedef enum logic [2:0] {
@@ -134,7 +143,7 @@ module mrif_queue
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!queue_rst_n) begin
       head <= '0;
       tail <= '0;
       read_ptr <= '0;
@@ -227,7 +236,7 @@ module mrif_queue
   assign relookup_load = !relookup_valid || relookup_grant;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!queue_rst_n) begin
       relookup_valid <= 1'b0;
     end else if (relookup_load) begin
       relookup_valid <= issue_found;
@@ -245,7 +254,7 @@ module mrif_queue
 
   // Slot state machines
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!queue_rst_n) begin
       for (int s = 0; s < SLOTS; s++) begin
         slot_state[s] <= EMPTY;
       end
@@ -401,7 +410,7 @@ module mrif_queue
 
   // Fault record when a faulted word leaves
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!queue_rst_n) begin
       queue_fault_valid <= 1'b0;
     end else begin
       queue_fault_valid <= leave && head_state == FAULT;
@@ -426,7 +435,7 @@ module mrif_queue
   assign tail_next = tail + 7'(write_word ? 1 : 0);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!queue_rst_n) begin
       mark_active <= 1'b0;
     end else if (mrif_drain_mark) begin
       mark_active <= tail_next != head_next;
@@ -459,13 +468,13 @@ module mrif_queue
     end
   end
 
-  a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  a_no_overflow: assert property (@(posedge clk) disable iff (!queue_rst_n)
     !write_word || leave || count < 7'(MRIF_QUEUE_DEPTH));
 
-  a_done_for_issued: assert property (@(posedge clk) disable iff (!rst_n)
+  a_done_for_issued: assert property (@(posedge clk) disable iff (!queue_rst_n)
     !relookup_done_valid || slot_issued[relookup_done_slot]);
 
-  a_direct_only_when_ready: assert property (@(posedge clk) disable iff (!rst_n)
+  a_direct_only_when_ready: assert property (@(posedge clk) disable iff (!queue_rst_n)
     !tracker_alloc_valid || tracker_alloc_ready);
 
 endmodule

@@ -40,6 +40,15 @@ module mrif_tracker
   output logic [DID_W-1:0] tracker_fault_device_id
 );
 
+  // Reset register
+  logic tracker_rst_n;
+
+  reset_stage u_reset (
+    .clk(clk),
+    .rst_n_in(rst_n),
+    .rst_n(tracker_rst_n)
+  );
+
   localparam int N = MRIF_TRACKER_ENTRIES;
 
   typedef enum logic [2:0] {
@@ -134,7 +143,7 @@ module mrif_tracker
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!tracker_rst_n) begin
       a_valid <= 1'b0;
       a_mark <= 1'b0;
     end else begin
@@ -196,7 +205,7 @@ module mrif_tracker
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!tracker_rst_n) begin
       b_valid <= 1'b0;
       b_mark <= 1'b0;
     end else begin
@@ -300,7 +309,7 @@ module mrif_tracker
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!tracker_rst_n) begin
       pick_valid <= 1'b0;
     end else if (pick_load) begin
       pick_valid <= pick_any;
@@ -322,7 +331,7 @@ module mrif_tracker
   assign picked_now = (pick_load && pick_any) ? pick_next : '0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!tracker_rst_n) begin
       picked_last <= '0;
     end else begin
       picked_last <= picked_now;
@@ -331,7 +340,7 @@ module mrif_tracker
   assign notice_sent = (consume && pick_notice) ? pick_onehot : '0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!tracker_rst_n) begin
       for (int i = 0; i < N; i++) begin
         state[i] <= FREE;
       end
@@ -381,7 +390,7 @@ module mrif_tracker
 
   // Youngest entry of each MRIF, and drain marks
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!tracker_rst_n) begin
       youngest <= '0;
       mark <= '0;
     end else begin
@@ -505,7 +514,7 @@ module mrif_tracker
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!tracker_rst_n) begin
       out_valid <= 1'b0;
     end else if (consume) begin
       out_valid <= 1'b1;
@@ -532,7 +541,7 @@ module mrif_tracker
   assign credits_next = credits + credits_back - 5'(tracker_alloc_valid ? 1 : 0);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!tracker_rst_n) begin
       credits <= 5'(N);
       alloc_ready <= 1'b1;
       busy <= '0;
@@ -562,7 +571,7 @@ module mrif_tracker
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!tracker_rst_n) begin
       tracker_fault_valid <= 1'b0;
     end else begin
       tracker_fault_valid <= tracker_rsp_valid && rsp_error;
@@ -585,13 +594,13 @@ module mrif_tracker
     end
   end
 
-  a_ack_in_ackwait: assert property (@(posedge clk) disable iff (!rst_n)
+  a_ack_in_ackwait: assert property (@(posedge clk) disable iff (!tracker_rst_n)
     !tracker_rsp_valid || (ack_now & is_ackwait) != '0);
 
-  a_alloc_has_entry: assert property (@(posedge clk) disable iff (!rst_n)
+  a_alloc_has_entry: assert property (@(posedge clk) disable iff (!tracker_rst_n)
     !alloc_new || is_free != '0);
 
-  a_alloc_with_credit: assert property (@(posedge clk) disable iff (!rst_n)
+  a_alloc_with_credit: assert property (@(posedge clk) disable iff (!tracker_rst_n)
     !tracker_alloc_valid || credits != '0);
 
 endmodule

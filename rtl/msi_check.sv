@@ -74,6 +74,15 @@ module msi_check
   output logic gst_beat_ready
 );
 
+  // Local reset register, placed beside the flops that it resets
+  logic unit_rst_n;
+
+  reset_stage u_reset_stage (
+    .clk(clk),
+    .rst_n_in(rst_n),
+    .rst_n(unit_rst_n)
+  );
+
   localparam int DEPTH = FSR_TABLE_DEPTH;
   localparam int HOLD_FIFO = 1;
   localparam int HOLD_QUEUE = 2;
@@ -102,7 +111,7 @@ module msi_check
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       candidate_count <= '0;
     end else begin
       candidate_count <= 5'($countones(fsr_live));
@@ -208,7 +217,7 @@ module msi_check
   logic [3:0] verdict_index;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       p5_msi <= 1'b0;
       p5_relookup <= 1'b0;
       p5_fill <= 1'b0;
@@ -269,7 +278,7 @@ module msi_check
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       verdict_head <= '0;
       verdict_tail <= '0;
       verdict_count <= '0;
@@ -285,7 +294,7 @@ module msi_check
   logic [3:0] accepted_index;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       await_verdict <= '0;
       msi_pending <= '0;
     end else begin
@@ -332,7 +341,7 @@ module msi_check
                                   verdict_fifo[verdict_head][3:0], GST_VERDICT};
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       pair_open <= 1'b0;
       walker_turn <= 1'b0;
     end else if (take_walker) begin
@@ -357,7 +366,7 @@ module msi_check
   assign skid_valid_hold = skid_valid || (xlt_gst_req_valid && take);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       xlt_gst_req_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
@@ -382,7 +391,7 @@ module msi_check
   assign out_verdict = xlt_gst_req_valid && xlt_gst_req_data[1:0] == GST_VERDICT;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       verdict_accept <= 1'b0;
     end else begin
       verdict_accept <= out_verdict && xlt_gst_req_ready;

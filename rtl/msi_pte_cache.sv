@@ -76,6 +76,15 @@ module msi_pte_cache
   output logic inval_tags_done
 );
 
+  // Local reset register, placed beside the flops that it resets
+  logic unit_rst_n;
+
+  reset_stage u_reset_stage (
+    .clk(clk),
+    .rst_n_in(rst_n),
+    .rst_n(unit_rst_n)
+  );
+
   localparam int SETS = 128;
   localparam int HOLD_FIFO = 1;
   localparam int HOLD_QUEUE = 2;
@@ -166,7 +175,7 @@ module msi_pte_cache
   logic [1:0] s6_victim;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       s6_msi <= 1'b0;
       s6_relookup <= 1'b0;
       s6_fill <= 1'b0;
@@ -277,7 +286,7 @@ module msi_pte_cache
   logic valid_enable;
   logic valid_clk;
 
-  assign valid_enable = !rst_n || s6_fill || s7_inval_address || s6_inval_all;
+  assign valid_enable = !unit_rst_n || s6_fill || s7_inval_address || s6_inval_all;
 
   clock_gate u_valid_gate (
     .clk(clk),
@@ -288,7 +297,7 @@ module msi_pte_cache
 
   always_ff @(posedge valid_clk) begin
     for (int set = 0; set < SETS; set++) begin
-      if (!rst_n || s6_inval_all) begin
+      if (!unit_rst_n || s6_inval_all) begin
         valid[set] <= '0;
       end else begin
         valid[set] <= (valid[set] & ~((s7_inval_address && s7_index == 7'(set)) ? s7_match : 2'b00))
@@ -319,7 +328,7 @@ module msi_pte_cache
   logic s7_lookup_msi;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       s7_msi <= 1'b0;
       s7_relookup <= 1'b0;
       s7_fill <= 1'b0;
@@ -371,11 +380,11 @@ module msi_pte_cache
 
   assign touch_way = (s7_fill || s7_hit) ? s7_way : 2'b00;
 
+  // No reset: the bit is read only when both ways are valid, and each way has
+  // been filled since the reset by then, and every fill touches the bit.
   always_ff @(posedge clk) begin
     for (int set = 0; set < SETS; set++) begin
-      if (!rst_n) begin
-        lru[set] <= 1'b0;
-      end else if (|touch_way && s7_index == 7'(set)) begin
+      if (|touch_way && s7_index == 7'(set)) begin
         lru[set] <= touch_way[0];
       end
     end
@@ -408,7 +417,7 @@ module msi_pte_cache
   logic [1:0] s8_relookup_slot;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       s8_msi <= 1'b0;
       s8_relookup <= 1'b0;
       s8_hold <= '0;
@@ -490,7 +499,7 @@ module msi_pte_cache
   logic [4:0] s9_hold;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       msi_write_valid <= 1'b0;
       mrif_msi_valid <= 1'b0;
       relookup_done_valid <= 1'b0;

@@ -26,6 +26,15 @@ module pc_cache
   output logic [127:0] pc_word
 );
 
+  // Local reset register, placed beside the flops that it resets
+  logic unit_rst_n;
+
+  reset_stage u_reset_stage (
+    .clk(clk),
+    .rst_n_in(rst_n),
+    .rst_n(unit_rst_n)
+  );
+
   localparam int SETS = 128;
 
   // Slot decode, a header without a process ID looks up process ID 0
@@ -110,7 +119,7 @@ module pc_cache
   logic [1:0] s1_victim;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       s1_lookup <= 1'b0;
       s1_fill <= 1'b0;
       s1_inval <= 1'b0;
@@ -145,7 +154,7 @@ module pc_cache
   logic [1:0] s2_victim;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       s2_lookup <= 1'b0;
       s2_fill <= 1'b0;
     end else begin
@@ -165,7 +174,7 @@ module pc_cache
   logic [1:0] s2_inval_match;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       s2_inval <= 1'b0;
     end else begin
       s2_inval <= s1_inval;
@@ -183,7 +192,7 @@ module pc_cache
   logic valid_enable;
   logic valid_clk;
 
-  assign valid_enable = !rst_n || s1_fill || s2_inval || s1_inval_all;
+  assign valid_enable = !unit_rst_n || s1_fill || s2_inval || s1_inval_all;
 
   clock_gate u_valid_gate (
     .clk(clk),
@@ -194,7 +203,7 @@ module pc_cache
 
   always_ff @(posedge valid_clk) begin
     for (int set = 0; set < SETS; set++) begin
-      if (!rst_n || s1_inval_all) begin
+      if (!unit_rst_n || s1_inval_all) begin
         valid[set] <= '0;
       end else begin
         valid[set] <= (valid[set] & ~((s2_inval && s2_index == 7'(set)) ? s2_inval_match : 2'b00))
@@ -208,11 +217,11 @@ module pc_cache
 
   assign touch_way = s2_fill ? s2_victim : s2_hit_way;
 
+  // No reset: the bit is read only when both ways are valid, and each way has
+  // been filled since the reset by then, and every fill touches the bit.
   always_ff @(posedge clk) begin
     for (int set = 0; set < SETS; set++) begin
-      if (!rst_n) begin
-        lru[set] <= 1'b0;
-      end else if (|touch_way && s2_index == 7'(set)) begin
+      if (|touch_way && s2_index == 7'(set)) begin
         lru[set] <= touch_way[0];
       end
     end
@@ -263,19 +272,23 @@ module pc_cache
     .rdata(data_rdata[3])
   );
 
+  // The hit flag has a flop of its own to keep it off the way select's load
   logic [1:0] s3_hit_way;
+  logic s3_hit;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       s3_hit_way <= 2'b00;
+      s3_hit <= 1'b0;
     end else begin
       s3_hit_way <= s2_lookup ? s2_hit_way : 2'b00;
+      s3_hit <= s2_lookup && |s2_hit_way;
     end
   end
 
   // Way mux
   assign pc_word = ({data_rdata[1], data_rdata[0]} & {128{s3_hit_way[0]}})
                  | ({data_rdata[3], data_rdata[2]} & {128{s3_hit_way[1]}});
-  assign pc_hit = |s3_hit_way;
+  assign pc_hit = s3_hit;
 
 endmodule

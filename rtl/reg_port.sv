@@ -81,6 +81,15 @@ module reg_port
     .core_rdata(core_rdata)
   );
 
+  // Core reset register
+  logic core_rst_n;
+
+  reset_stage u_core_reset (
+    .clk(clk),
+    .rst_n_in(rst_n),
+    .rst_n(core_rst_n)
+  );
+
   // Each side's reset state is registered in its own domain before it crosses,
   // so that the crossing starts at a flop beside its synchronizer and not at the
   // end of a reset tree.
@@ -88,7 +97,7 @@ module reg_port
   logic mgmt_running;
 
   always_ff @(posedge clk) begin
-    core_running <= rst_n;
+    core_running <= core_rst_n;
   end
 
   always_ff @(posedge mgmt_clk) begin
@@ -125,7 +134,7 @@ module reg_port
     .MRIF_TRACKER_ENTRIES(MRIF_TRACKER_ENTRIES)
   ) u_core (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(core_rst_n),
     .scan_en(scan_en),
     .mgmt_req_sync(mgmt_req_sync),
     .mgmt_running_sync(mgmt_running_sync),

@@ -1,6 +1,7 @@
-// One distribution flop between the core reset synchronizer and a unit. It is
-// a kit cell so that synthesis keeps one flop per unit: inferred copies with
-// the same input are merged into one, which drives the whole die again.
+// One reset distribution flop between the core reset synchronizer and a group
+// of at most about 800 reset flops. It is a kit cell so that synthesis keeps
+// each copy: inferred flops with the same input are merged into one, which
+// then drives the whole die again.
 module reset_stage (
   input  logic clk,
   input  logic rst_n_in,

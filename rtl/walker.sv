@@ -108,6 +108,34 @@ module walker
     return mode == ATP_BARE || mode == ATP_SV39 || mode == ATP_SV48;
   endfunction
 
+  // Reset registers
+  // The walks take their reset in pairs, each from a register of its own, and
+  // the request queue and the rest of the walker from one each, so that no
+  // reset net spans the whole walker.
+  logic control_rst_n;
+  logic queue_rst_n;
+  logic [WALKS/2-1:0] walk_pair_rst_n;
+
+  reset_stage u_control_reset (
+    .clk(clk),
+    .rst_n_in(rst_n),
+    .rst_n(control_rst_n)
+  );
+
+  reset_stage u_queue_reset (
+    .clk(clk),
+    .rst_n_in(rst_n),
+    .rst_n(queue_rst_n)
+  );
+
+  for (genvar p = 0; p < WALKS / 2; p++) begin : g_walk_reset
+    reset_stage u_reset (
+      .clk(clk),
+      .rst_n_in(rst_n),
+      .rst_n(walk_pair_rst_n[p])
+    );
+  end
+
   // Invalidation classes
   logic inval_context;
   logic [KEY_W-1:0] inval_key;
@@ -146,7 +174,7 @@ module walker
   assign request_dc = dc_word_t'(ctx_walk_dc);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!control_rst_n) begin
       request_ctx_valid <= 1'b0;
       request_pte_valid <= 1'b0;
     end else begin
@@ -226,7 +254,7 @@ module walker
   logic staged_pte_gclk;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!control_rst_n) begin
       staged_ctx_valid <= 1'b0;
       staged_pte_valid <= 1'b0;
     end else begin
@@ -278,7 +306,7 @@ module walker
     .PAYLOAD_W(PAYLOAD_W)
   ) u_queue (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(queue_rst_n),
     .scan_en(scan_en),
     .ctx_write(staged_ctx_valid && !staged_ctx_duplicate),
     .ctx_kind({1'b0, staged_ctx_pc}),
@@ -311,7 +339,7 @@ module walker
   assign queue_pop = queue_head_valid && (!held_valid || allocate);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!control_rst_n) begin
       held_valid <= 1'b0;
     end else if (queue_pop) begin
       held_valid <= 1'b1;
@@ -407,9 +435,12 @@ module walker
     end
   end
 
-  // Response stage. The doubleword, the half and the fill format are selected
-  // here and registered, and each walk decodes the registered response itself,
-  // because the select and the fault rank behind a tag mux took more than a cycle.
+  // Response stage. The half, the fill format and the entry's valid and reserved
+  // bits are selected here and registered, and each walk decodes the registered
+  // response itself, because the select and the fault rank behind a tag mux took
+  // more than a cycle. The entry's PPN is registered for all four doublewords and
+  // picked after the register, since a select from the walks through the tag mux
+  // into a wide mux did not fit in the cycle either.
   logic [WALK_W-1:0] rsp_tag_walk;
   logic rsp_tag_half;
   logic [WALKS-1:0] walk_is_dc;
@@ -418,9 +449,9 @@ module walker
   logic select_dc;
   logic select_upper;
   logic [1:0] entry_select;
-  // verilator lint_off UNUSEDSIGNAL
-  logic [63:0] entry;
-  // verilator lint_on UNUSEDSIGNAL
+  logic [3:0] entry_valid;
+  logic [3:0] entry_reserved;
+  logic [PPN_W-1:0] entry_ppn [4];
   logic [127:0] half_data;
   logic [127:0] dc_low;
   logic [115:0] dc_high;
@@ -434,7 +465,11 @@ module walker
   assign select_upper = walk_upper_half[rsp_tag_walk];
   assign entry_select = walk_entry_select[rsp_tag_walk];
 
-  assign entry = walker_rsp_data[64 * entry_select +: 64];
+  for (genvar d = 0; d < 4; d++) begin : g_entry
+    assign entry_valid[d] = walker_rsp_data[64 * d];
+    assign entry_reserved[d] = |walker_rsp_data[64 * d + 46 +: 8];
+    assign entry_ppn[d] = walker_rsp_data[64 * d + 10 +: PPN_W];
+  end
 
   // Process contexts and MSI PTEs are 16 bytes, half of the read
   assign half_data = select_upper ? walker_rsp_data[255:128] : walker_rsp_data[127:0];
@@ -459,6 +494,8 @@ module walker
   logic response_half;
   logic response_ok;
   logic response_corrupt;
+  logic [1:0] response_entry_select;
+  logic [PPN_W-1:0] response_entry_ppn_all [4];
   logic response_entry_valid;
   logic response_entry_reserved;
   logic [PPN_W-1:0] response_entry_ppn;
@@ -468,7 +505,7 @@ module walker
   logic response_gclk;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!control_rst_n) begin
       response_valid <= 1'b0;
     end else begin
       response_valid <= walker_rsp_valid;
@@ -487,13 +524,16 @@ module walker
     response_half <= rsp_tag_half;
     response_ok <= walker_rsp_status == FAB_OK;
     response_corrupt <= walker_rsp_status == FAB_CORRUPT;
-    response_entry_valid <= entry[0];
-    response_entry_reserved <= |entry[53:46];
-    response_entry_ppn <= entry[45:10];
+    response_entry_select <= entry_select;
+    response_entry_valid <= entry_valid[entry_select];
+    response_entry_reserved <= entry_reserved[entry_select];
+    response_entry_ppn_all <= entry_ppn;
     response_context_valid <= select_dc ? walker_rsp_data[TC_V] : half_data[0];
     response_misconfig <= select_dc ? (rsp_tag_half ? dc_high_misconfig : dc_low_misconfig) : pc_misconfig;
     response_fill <= select_dc ? (rsp_tag_half ? {12'd0, dc_high} : dc_low) : half_data;
   end
+
+  assign response_entry_ppn = response_entry_ppn_all[response_entry_select];
 
   // G-stage response register
   logic gst_response_valid;
@@ -503,7 +543,7 @@ module walker
   logic gst_response_gclk;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!control_rst_n) begin
       xlt_gst_rsp_ready <= 1'b0;
       gst_response_valid <= 1'b0;
     end else begin
@@ -574,7 +614,7 @@ module walker
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!control_rst_n) begin
       walker_req_valid <= 1'b0;
     end else if (issue) begin
       walker_req_valid <= 1'b1;
@@ -616,7 +656,7 @@ module walker
   assign gst_advance = !gst_beat_valid || gst_beat_ready;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!control_rst_n) begin
       gst_selected <= 1'b0;
       gst_second <= 1'b0;
     end else if (gst_choose) begin
@@ -640,7 +680,7 @@ module walker
                      : {walk_gstage[beat_walk], 3'd0, beat_walk, GST_BEAT_IOHGATP};
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!control_rst_n) begin
       gst_beat_valid <= 1'b0;
     end else if (gst_advance) begin
       gst_beat_valid <= gst_selected;
@@ -672,7 +712,7 @@ module walker
   assign complete_install = !walk_stale[complete_walk] && walk_rank[complete_walk] == RANK_NONE;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!control_rst_n) begin
       fill_valid <= 1'b0;
       done_pulse <= 1'b0;
     end else begin
@@ -843,27 +883,44 @@ module walker
     assign walk_is_dc[w] = kind == KIND_DC;
     assign walk_upper_half[w] = kind == KIND_PC ? key[24] : key[0];
 
-    // Control
+    // Control. Only busy and the two flags that accept answers are reset: the
+    // others are loaded when the walk is allocated and read only while it is busy.
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!walk_pair_rst_n[w / 2]) begin
         busy <= 1'b0;
-        stale <= 1'b0;
-        offered <= 1'b0;
-        gst_pend <= 1'b0;
         gst_wait <= 1'b0;
-        pend <= 2'b00;
         outst <= 2'b00;
       end else if (allocate_here) begin
         busy <= 1'b1;
-        stale <= start_stale;
-        offered <= 1'b0;
-        gst_pend <= start_gstage && !start_fault;
         gst_wait <= 1'b0;
-        pend <= start_pend;
         outst <= 2'b00;
       end else begin
         if (free_here) begin
           busy <= 1'b0;
+        end
+        if (issue_here) begin
+          outst[issue_half] <= 1'b1;
+        end
+        if (response_here) begin
+          outst[response_half] <= 1'b0;
+        end
+        if (beat_here) begin
+          gst_wait <= 1'b1;
+        end
+        if (gst_here) begin
+          gst_wait <= 1'b0;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (allocate_here) begin
+        stale <= start_stale;
+        offered <= 1'b0;
+        gst_pend <= start_gstage && !start_fault;
+        pend <= start_pend;
+      end else begin
+        if (free_here) begin
           offered <= 1'b0;
         end else if (install_here) begin
           offered <= 1'b1;
@@ -873,22 +930,16 @@ module walker
         end
         if (issue_here) begin
           pend[issue_half] <= 1'b0;
-          outst[issue_half] <= 1'b1;
         end
-        if (response_here) begin
-          outst[response_half] <= 1'b0;
-          if (response_descend) begin
-            gst_pend <= gstage[3:0] != ATP_BARE && kind == KIND_PC;
-            pend[0] <= gstage[3:0] == ATP_BARE || kind != KIND_PC;
-            pend[1] <= kind == KIND_DC && level == 2'd1;
-          end
+        if (response_here && response_descend) begin
+          gst_pend <= gstage[3:0] != ATP_BARE && kind == KIND_PC;
+          pend[0] <= gstage[3:0] == ATP_BARE || kind != KIND_PC;
+          pend[1] <= kind == KIND_DC && level == 2'd1;
         end
         if (beat_here) begin
           gst_pend <= 1'b0;
-          gst_wait <= 1'b1;
         end
         if (gst_here) begin
-          gst_wait <= 1'b0;
           pend[0] <= !gst_response_fault;
         end
       end
@@ -997,8 +1048,8 @@ module walker
 
   // An invalidation is never granted while a fill is offered, so an offered fill
   // cannot turn stale.
-  assert property (@(posedge clk) disable iff (!rst_n) inval_grant |-> !fill_valid);
-  assert property (@(posedge clk) disable iff (!rst_n) walker_req_valid && !walker_req_ready |=> walker_req_valid && $stable(walker_req));
-  assert property (@(posedge clk) disable iff (!rst_n) gst_beat_valid && !gst_beat_ready |=> gst_beat_valid && $stable(gst_beat_data));
+  assert property (@(posedge clk) disable iff (!control_rst_n) inval_grant |-> !fill_valid);
+  assert property (@(posedge clk) disable iff (!control_rst_n) walker_req_valid && !walker_req_ready |=> walker_req_valid && $stable(walker_req));
+  assert property (@(posedge clk) disable iff (!control_rst_n) gst_beat_valid && !gst_beat_ready |=> gst_beat_valid && $stable(gst_beat_data));
 
 endmodule
