@@ -67,7 +67,16 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=walks",
+      "+test=mrif",
+      "+test=inval",
+      "+test=core_reset",
+      "+test=mgmt_reset",
+      "+test=backpressure",
+      "+test=fsr",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/spec.rst",

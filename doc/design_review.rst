@@ -37,7 +37,7 @@ in ``runs/``.
      - A device without process ID but with iosatp on needs its first-stage result, so its MSI takes 18 or more edges; with MSI translation on, each first-stage write took two DC lookups, at most 0.67 headers per cycle.
      - medium
      - The 12-cycle bound applies to headers without process ID whose first stage is Bare. First-stage candidates keep their window and data in a 16-entry table; the result is checked against it without a second lookup.
-     - ``workload`` (first-stage writes in the hit window, their latency printed apart); ``first_stage``
+     - ``workload`` (first-stage writes in the hit window, their latency printed apart); ``fsr``
    * - 5
      - A sustained MRIF workload aimed at one MRIF gives one update per 153 cycles and holds every entry in one chain.
      - medium
@@ -102,7 +102,7 @@ in ``runs/``.
      - A first-stage result taken as an MSI sends no message, so the translation block cannot tell "taken" from "still being checked" and runs out of places.
      - high
      - A verdict for every first-stage result, ``taken`` or not, with its index; the index is reused only after the verdict is accepted.
-     - ``first_stage``
+     - ``fsr``
    * - 18
      - MSIs 5, 6, 70, 7 for one MRIF, where 7 shares a doubleword with 6: merging 7 into the waiting entry for 6 lets it overtake 70.
      - high

@@ -67,7 +67,7 @@ Units
      - Three registers, north to east
    * - wrappers
      - ``sram_sp_64x256``, ``sram_sp_64x21``, ``sram_sp_128x64``, ``sram_sp_256x128``, ``sram_2p_64x64``, ``clock_gate``, ``sync_2ff``, ``reset_sync``, ``reset_stage``
-     - One wrapper for each SRAM type, the clock gate, the two-flop synchronizer, the reset synchronizer and the per-unit reset register
+     - One wrapper for each SRAM type, the clock gate, the two-flop synchronizer, the reset synchronizer and the reset distribution flop
 
 The top module ``iommu_ctx_msi`` only instantiates units and the reset
 registers. One module per file, in ``rtl/``, with the shared field maps in
@@ -336,6 +336,21 @@ slot after next while the next slot may go to another operation.
 A first-stage result needs no context place, so ``xlt_fsr_ready`` never depends on
 ``xlt_ctx_ready``, and the verdict FIFO has one place for each of the 16 indexes,
 so verdicts never wait on the context channel either.
+
+Context store
+~~~~~~~~~~~~~
+
+The store has two output registers, A and B, with a valid flag each, and six
+places behind them, eight contexts in all. A select flop chooses which register
+drives ``xlt_ctx_data`` through a 2:1 mux after the flops. The input
+``xlt_ctx_ready`` arrives 650 ps into the cycle, so it reaches only the two valid
+flags and the select flop (with eight copies of the select, one for each 40
+bits of the mux). A consumed register is refilled at the next edge from the
+places, or straight from the station when the places are empty, so a context
+that finds the store empty enters an output register at edge 5 and is sampled
+at edge 6. The station writes the tail place for every context that may go
+north; the window compare only decides whether the tail moves, which keeps it
+off the 320-bit write path.
 
 Miss buffer and replays
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -974,9 +989,9 @@ Reset registers
    * - ``core_rst_n``
      - 1
      - Output of the core ``reset_sync``, two ``clk`` cycles after ``rst_n``
-   * - ``ingress_rst_n``, ``dc_cache_rst_n``, ``pc_cache_rst_n``, ``lookup_rst_n``, ``msi_check_rst_n``, ``msi_pte_cache_rst_n``, ``walker_rst_n``, ``fabric_port_rst_n``, ``mrif_queue_rst_n``, ``mrif_tracker_rst_n``, ``reg_port_rst_n``
-     - 1 each
-     - One ``reset_stage`` flop per unit after ``core_rst_n``, so every unit's reset tree starts at its own register
+   * - ``rst_n`` of every unit
+     - 1
+     - ``core_rst_n`` itself. Each unit registers it in its own ``reset_stage`` flops, one for each group of at most about 800 reset flops (the walker has one for its control, one for its request queue and one for each pair of walks)
    * - ``mgmt_core_rst_n``
      - 1
      - Output of the management ``reset_sync``, to the management side of the register port
@@ -992,9 +1007,13 @@ the ``clock_gate`` wrapper around ICGx1 with ``scan_en`` on its SE pin.
 
 Flops reset synchronously, because ASAP7's scan flops have no reset pin, so both
 clocks must run during reset. ``rst_n`` feeds the core ``reset_sync`` (two flops),
-which drives one ``reset_stage`` flop per unit, so that each unit's reset tree
-starts at its own register. The core reset therefore takes effect and ends
-three cycles after the pin. The feedthrough has no reset. ``mgmt_rst_n`` feeds
+whose output goes to every unit. Each unit registers it again in its own
+``reset_stage`` flops, one for each group of at most about 800 reset flops, so
+that each reset tree starts at a register near its loads. The distribution
+flop is a kit cell, because synthesis merges inferred flops that share an
+input. The core reset therefore takes effect and ends three cycles after the
+pin in every unit. The pseudo-LRU bits have no reset: they are read only when
+every way of the set is valid, and every fill since the reset has written them. The feedthrough has no reset. ``mgmt_rst_n`` feeds
 the management ``reset_sync`` alone (two cycles). Data paths whose registers need
 no reset (SRAM data, payloads qualified by a valid bit that is reset) have none.
 

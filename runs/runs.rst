@@ -39,3 +39,13 @@ SRAMs' typical-only timing are estimates.
      - not routed
      - 92,881 / 104,957
      - 43.3%
+   * - 3, second RTL round, setup repair at placement
+     - e3bf4bd
+     - global and detailed placement, setup repair
+     - -0.1
+     - -0.0001
+     - +13 (ideal clocks)
+     - not routed
+     - not routed
+     - 92,693 / 104,597
+     - 43.3%

@@ -28,6 +28,11 @@ insert_buffer -net [get_nets [[$scan_enable_port getNet] getName]] -buffer_cell 
 # Repair and legalization
 estimate_parasitics -placement
 repair_design
+
+# Setup repair on placement wires, before the clock tree. The violations left
+# after repair_design are few and local (sizing and buffering of a handful of
+# nets), so all of the negative slack is worked on.
+repair_timing -setup -setup_margin 0 -repair_tns 100
 detailed_placement
 optimize_mirroring
 global_connect

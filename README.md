@@ -9,7 +9,7 @@ memory-resident interrupt file followed by a notice MSI. Misses are walked over
 the coherent fabric port. The block is one flat ASAP7 layout at 1.0 GHz with 18
 SRAM macros.
 
-![Placement of run 2: macro row along the south edge, standard cells above](runs/img/run2_placement.png)
+![Placement of run 3: macro row along the south edge, standard cells above](runs/img/run3_placement.png)
 
 **Status: not signed off.** The RTL, the bench and the flow through placement
 exist; the clock tree, routing and sign-off runs have not been built yet. The
@@ -20,16 +20,16 @@ figures below name the run that made them; runs are recorded in
 
 | Target (the specification's) | Result | Run |
 | --- | --- | --- |
-| Clock 1.0 ns at SS, 0.63 V, 100 C; setup and hold uncertainty 30 and 8 ps | WNS -186 ps, TNS -52.7 ns at placement, ideal clocks | run 2 (placement) |
+| Clock 1.0 ns at SS, 0.63 V, 100 C; setup and hold uncertainty 30 and 8 ps | WNS -0.1 ps at placement, ideal clocks; no clock tree or routing yet | run 3 (placement) |
 | Header to context on a hit, at most 7 cycles | 6 cycles | unit-writer's bench only; the project bench's figure is listed under Open items |
 | Header to interrupt-file write, at most 12 cycles | 11 cycles | unit-writer's bench only |
 | Feedthrough exactly 3 cycles | 3 registers in the RTL | not yet measured by the project bench |
 | One header per cycle on context hits | 1.0 | unit-writer's bench only |
 | One interrupt-file write per cycle on MSI PTE hits | 1.0 | unit-writer's bench only |
 | MRIF updates: entries x cycles per update at most 170 | 8 x 18.97 = 152 | tracker unit bench, round-robin over 16 MRIFs |
-| About 50,000 standard cells | 92,881 logic cells (100,919 with buffers and ties) | run 2 (synthesis) |
-| Utilization 46%, outline about 5:2 | 43.3% at placement (core 405.9 x 162.3 um, 2.5:1) | run 2 (placement) |
-| SLVT at most 32% of cells | 8.9% | run 2 (placement) |
+| About 50,000 standard cells | 92,693 logic cells (100,521 with buffers and ties) | run 3 (synthesis) |
+| Utilization 46%, outline about 5:2 | 43.3% at placement (core 405.9 x 162.3 um, 2.5:1); judged on the routed database | run 3 (placement) |
+| SLVT at most 32% of cells | 8.9% | run 3 (placement) |
 | Signals on M1 to M7, M8 and M9 for power | set in the flow; not routed yet | |
 | Static IR drop 2% per rail | not analysed yet | |
 
@@ -71,7 +71,5 @@ Make `build/` a link to a folder under `/var/cache` before the first run.
   the pipeline needs (context store, MSI write FIFO, candidate table, miss
   buffer, fill buffers, walk-request queue, tracker entries) hold about 25,600
   flops. `MRIF_TRACKER_ENTRIES` is 8, the smallest value accepted.
-- Placed timing misses by 186 ps; the remaining paths and their RTL fixes are
-  in [runs/002_resized_placement.rst](runs/002_resized_placement.rst).
 - The clock tree, routing, GDS, hand-off views, IR drop, coverage and the
   scan-shift and four-state simulations are not built yet.
