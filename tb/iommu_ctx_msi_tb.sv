@@ -1,0 +1,3398 @@
+`timescale 1ns / 1ps
+
+// Self-checking top-level testbench of iommu_ctx_msi
+module iommu_ctx_msi_tb;
+  import ref_model_pkg::*;
+
+  // Clocks and resets
+  real period_ns = 1.0;
+  real mgmt_offset_ns = 1.37;
+  string period_text;
+  logic clk = 1'b0;
+  logic mgmt_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic mgmt_rst_n = 1'b0;
+
+  initial begin
+    if ($value$plusargs("period_ns=%s", period_text)) begin
+      period_ns = period_text.atoreal();
+    end
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    int phase_seed;
+    phase_seed = 1;
+    void'($value$plusargs("seed=%d", phase_seed));
+    mgmt_offset_ns = 0.37 + 0.61 * (phase_seed % 7);
+    #(mgmt_offset_ns);
+    forever #2.5 mgmt_clk = ~mgmt_clk;
+  end
+
+  // Ports
+  logic agg_hdr_valid = 1'b0;
+  logic agg_hdr_ready;
+  logic [147:0] agg_hdr_data = '0;
+  logic xlt_ctx_valid;
+  logic xlt_ctx_ready = 1'b0;
+  logic [319:0] xlt_ctx_data;
+  logic xlt_fsr_valid = 1'b0;
+  logic xlt_fsr_ready;
+  logic [127:0] xlt_fsr_data = '0;
+  logic xlt_gst_req_valid;
+  logic xlt_gst_req_ready = 1'b0;
+  logic [63:0] xlt_gst_req_data;
+  logic xlt_gst_rsp_valid = 1'b0;
+  logic xlt_gst_rsp_ready;
+  logic [63:0] xlt_gst_rsp_data = '0;
+  logic xlt_ft_valid = 1'b0;
+  logic [111:0] xlt_ft_data = '0;
+  logic fab_ft_valid;
+  logic [111:0] fab_ft_data;
+  logic fab_req_valid;
+  logic [127:0] fab_req_data;
+  logic fab_req_credit = 1'b0;
+  logic fab_rsp_valid = 1'b0;
+  logic [7:0] fab_rsp_tag = '0;
+  logic [1:0] fab_rsp_status = '0;
+  logic [255:0] fab_rsp_data = '0;
+  logic reg_req = 1'b0;
+  logic reg_write = 1'b0;
+  logic [11:0] reg_addr = '0;
+  logic [63:0] reg_wdata = '0;
+  logic reg_ack;
+  logic [63:0] reg_rdata;
+  logic scan_en = 1'b0;
+  logic [11:0] scan_in = '0;
+  logic [11:0] scan_out;
+
+  iommu_ctx_msi dut (
+    .clk(clk),
+    .mgmt_clk(mgmt_clk),
+    .rst_n(rst_n),
+    .mgmt_rst_n(mgmt_rst_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .agg_hdr_valid(agg_hdr_valid),
+    .agg_hdr_ready(agg_hdr_ready),
+    .agg_hdr_data(agg_hdr_data),
+    .xlt_ctx_valid(xlt_ctx_valid),
+    .xlt_ctx_ready(xlt_ctx_ready),
+    .xlt_ctx_data(xlt_ctx_data),
+    .xlt_fsr_valid(xlt_fsr_valid),
+    .xlt_fsr_ready(xlt_fsr_ready),
+    .xlt_fsr_data(xlt_fsr_data),
+    .xlt_gst_req_valid(xlt_gst_req_valid),
+    .xlt_gst_req_ready(xlt_gst_req_ready),
+    .xlt_gst_req_data(xlt_gst_req_data),
+    .xlt_gst_rsp_valid(xlt_gst_rsp_valid),
+    .xlt_gst_rsp_ready(xlt_gst_rsp_ready),
+    .xlt_gst_rsp_data(xlt_gst_rsp_data),
+    .xlt_ft_valid(xlt_ft_valid),
+    .xlt_ft_data(xlt_ft_data),
+    .fab_ft_valid(fab_ft_valid),
+    .fab_ft_data(fab_ft_data),
+    .fab_req_valid(fab_req_valid),
+    .fab_req_data(fab_req_data),
+    .fab_req_credit(fab_req_credit),
+    .fab_rsp_valid(fab_rsp_valid),
+    .fab_rsp_tag(fab_rsp_tag),
+    .fab_rsp_status(fab_rsp_status),
+    .fab_rsp_data(fab_rsp_data),
+    .reg_req(reg_req),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata)
+  );
+
+  // Random numbers, independent of the simulator's own generator
+  bit [63:0] rng_state = 64'h2545_f491_4f6c_dd1d;
+
+  function automatic bit [63:0] rand64();
+    rng_state ^= rng_state << 13;
+    rng_state ^= rng_state >> 7;
+    rng_state ^= rng_state << 17;
+    return rng_state;
+  endfunction
+
+  function automatic int rand_range(int low, int high);
+    if (high <= low) begin
+      return low;
+    end
+    return low + int'(rand64() % 64'(high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return int'(rand64() % 64'd100) < percent;
+  endfunction
+
+  // Run control
+  string test_name = "workload";
+  longint cycle = 0;
+  longint mcycle = 0;
+  longint max_cycles = 200000;
+  int errors = 0;
+  int dual_old = 0;
+  int dual_new = 0;
+  bit trace = 0;
+  bit stop_request = 0;
+  longint stop_at = 0;
+
+  function automatic void fail(string text);
+    if (errors < 12) begin
+      $display("BENCH FAIL cycle %0d: %s", cycle, text);
+    end
+    errors++;
+    if (!stop_request) begin
+      stop_request = 1;
+      stop_at = cycle + 20;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (stop_request && cycle >= stop_at) begin
+      $display("BENCH FAIL %0d error(s) in test %s", errors, test_name);
+      $finish;
+    end
+    if (cycle > max_cycles) begin
+      fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, max_cycles));
+    end
+  end
+
+  // Checker records
+  class Expect;
+    int id = 0;
+    bit [147:0] header = '0;
+    bit [23:0] device = '0;
+    longint accepted = 0;
+    bit from_fsr = '0;
+    bit north = '0;
+    Outcome alts [$];
+    bit resolved = '0;
+    bit hit = '0;
+    bit msi_hit = '0;
+    int group = 0;
+  endclass
+
+  class ExpectQueue;
+    Expect items [$];
+  endclass
+
+  class Candidate;
+    bit live = '0;
+    bit owed = '0;
+    Expect header_expect;
+    Outcome alt;
+    longint accepted = 0;
+    int group = 0;
+  endclass
+
+  class AtomicRecord;
+    bit [47:0] base = '0;
+    Expect members [$];
+    bit [35:0] nppn = '0;
+    bit [10:0] nid = '0;
+    bit flushed = '0;
+  endclass
+
+  class Notice;
+    bit [47:0] addr = '0;
+    bit [10:0] nid = '0;
+  endclass
+
+  class FaultCandidate;
+    bit [11:0] cause = '0;
+    bit [23:0] device = '0;
+    bit zero_ok = '0;
+  endclass
+
+  typedef struct {
+    bit [147:0] h;
+    bit hit;
+    bit msi_hit;
+    int group;
+  } hdr_item_t;
+
+  typedef struct {
+    longint due;
+    bit [7:0] tag;
+    bit [1:0] status;
+    bit [255:0] data;
+  } fab_rsp_t;
+
+  typedef struct {
+    longint due;
+    bit [127:0] data;
+  } fsr_item_t;
+
+  typedef struct {
+    longint due;
+    bit [63:0] data;
+  } gst_item_t;
+
+  Model model;
+  int expect_ids = 0;
+
+  ExpectQueue north_q [bit [23:0]];
+  ExpectQueue msi_order_q [bit [23:0]];
+  ExpectQueue mrif_fifo [bit [47:0]];
+  Expect msi_pending [$];
+  Candidate cand [16];
+  bit [4:0] verdict_q [$];
+  AtomicRecord atomic_by_tag [int];
+  bit mrif_busy [bit [47:0]];
+  Notice owed_notices [$];
+  FaultCandidate fault_candidates [$];
+  int fault_min = 0;
+  int fault_max = 0;
+  bit fault_registers_known = 1;
+  bit [63:0] last_fault_record = '0;
+
+  // Neighbour models
+  hdr_item_t hdr_q [$];
+  hdr_item_t hdr_cur;
+  int offer_percent = 100;
+  bit hdr_hold = 0;
+
+  int ctx_ready_percent = 100;
+  bit ctx_ready_force_low = 0;
+  int gst_req_ready_percent = 100;
+  int fsr_latency_min = 4;
+  int fsr_latency_max = 30;
+  bit fsr_hold = 0;
+  int gst_latency_min = 3;
+  int gst_latency_max = 40;
+  fsr_item_t fsr_pending [$];
+  bit [127:0] fsr_cur_data;
+  gst_item_t gst_pending [$];
+  bit [63:0] gst_cur_data;
+  bit gst_partial = 0;
+  bit [2:0] gst_partial_walk;
+  bit [63:0] gst_partial_iohgatp;
+  bit gst_busy [8];
+  bit [38:0] fs_map [bit [73:0]];
+
+  int read_latency_min = 20;
+  int read_latency_max = 60;
+  int atomic_latency_min = 150;
+  int atomic_latency_max = 150;
+  int credit_delay_min = 1;
+  int credit_delay_max = 6;
+  bit credit_hold = 0;
+  fab_rsp_t rsp_pending [$];
+  longint credit_due [$];
+  bit read_busy [16];
+  bit atomic_busy [24];
+  int dut_credits = 16;
+
+  // Reset tracking
+  longint core_fall = 0;
+  longint core_rise = -1;
+  longint quiet_until = 0;
+  bit core_pin_q = 0;
+  bit init_done = 0;
+  longint mgmt_fall = 0;
+  longint mgmt_rise = -1;
+  bit mgmt_pin_q = 0;
+
+  // Measurements
+  longint last_activity = 0;
+  int ctx_latency_max = 0;
+  int msi_latency_max = 0;
+  int fsr_msi_latency_max = 0;
+  int ft_latency = 0;
+  longint group_first [8];
+  longint group_last [8];
+  int group_count [8];
+  longint write_first [8];
+  longint write_last [8];
+  int write_count [8];
+  longint atomic_times [$];
+  bit record_atomics = 0;
+  int atomics_seen = 0;
+  longint first_accept_after_reset = 0;
+  int headers_accepted = 0;
+  int atomics_to [bit [47:0]];
+  int notices_seen = 0;
+  int verdicts_seen = 0;
+  int verdicts_taken = 0;
+  int contexts_seen = 0;
+  int tracker_entries = 16;
+  bit [112:0] ft_history [8];
+  int ft_known = 0;
+
+  // Shadows of what the bench drives
+  bit ctx_hold_q = 0;
+  bit [319:0] ctx_data_q;
+  bit gst_hold_q = 0;
+  bit [63:0] gst_data_q;
+
+  function automatic bit core_zero_window();
+    return (cycle >= core_fall + 3) && (!core_pin_q || cycle <= core_rise + 1);
+  endfunction
+
+  function automatic bit core_quiet();
+    return (cycle >= core_fall + 3) && (!core_pin_q || cycle < core_rise + 512);
+  endfunction
+
+  // Prediction at acceptance
+  function automatic void add_alt(Expect e, Outcome o);
+    foreach (e.alts[i]) begin
+      if (e.alts[i].same(o)) begin
+        return;
+      end
+    end
+    e.alts.push_back(o);
+  endfunction
+
+  function automatic void add_new_alt(Expect e, Outcome o);
+    o.view_new = 1;
+    add_alt(e, o);
+  endfunction
+
+  function automatic bit mrif_alt(Expect e, bit [47:0] base, output Outcome found);
+    found = null;
+    foreach (e.alts[i]) begin
+      if (e.alts[i].kind == K_MRIF && e.alts[i].mrif_base == base) begin
+        found = e.alts[i];
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic bit mrif_mandatory(Expect e, bit [47:0] base);
+    foreach (e.alts[i]) begin
+      if (e.alts[i].kind != K_MRIF || e.alts[i].mrif_base != base) begin
+        return 0;
+      end
+      if (e.alts[i].doubleword != e.alts[0].doubleword || e.alts[i].bit_index != e.alts[0].bit_index) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  function automatic void enter_mrif_fifos(Expect e);
+    foreach (e.alts[i]) begin
+      if (e.alts[i].kind == K_MRIF) begin
+        bit [47:0] base;
+        bit present;
+        base = e.alts[i].mrif_base;
+        if (!mrif_fifo.exists(base)) begin
+          mrif_fifo[base] = new();
+        end
+        present = 0;
+        for (int j = 0; j < mrif_fifo[base].items.size(); j++) begin
+          if (mrif_fifo[base].items[j] == e) begin
+            present = 1;
+          end
+        end
+        if (!present) begin
+          mrif_fifo[base].items.push_back(e);
+        end
+      end
+    end
+  endfunction
+
+  function automatic void leave_mrif_fifos(Expect e);
+    foreach (mrif_fifo[base]) begin
+      for (int j = mrif_fifo[base].items.size() - 1; j >= 0; j--) begin
+        if (mrif_fifo[base].items[j] == e) begin
+          mrif_fifo[base].items.delete(j);
+        end
+      end
+    end
+  endfunction
+
+  function automatic void count_choice(Expect e, Outcome chosen);
+    if (e.alts.size() > 1) begin
+      if (chosen.view_new) begin
+        dual_new++;
+      end else begin
+        dual_old++;
+      end
+    end
+  endfunction
+
+  function automatic void resolve_msi(Expect e);
+    e.resolved = 1;
+    leave_mrif_fifos(e);
+    for (int i = 0; i < msi_pending.size(); i++) begin
+      if (msi_pending[i] == e) begin
+        msi_pending.delete(i);
+        break;
+      end
+    end
+    if (msi_order_q.exists(e.device)) begin
+      for (int i = 0; i < msi_order_q[e.device].items.size(); i++) begin
+        if (msi_order_q[e.device].items[i] == e) begin
+          msi_order_q[e.device].items.delete(i);
+          break;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void register_expect(Expect e);
+    bit any_north;
+    bit any_east;
+    any_north = 0;
+    any_east = 0;
+    foreach (e.alts[i]) begin
+      if (e.alts[i].kind == K_NORTH) begin
+        any_north = 1;
+      end else begin
+        any_east = 1;
+      end
+    end
+    if (any_north && any_east) begin
+      fail($sformatf("bench: header %s has north and east outcomes", hdr_text(e.header)));
+    end
+    e.north = any_north;
+    if (any_north) begin
+      if (!north_q.exists(e.device)) begin
+        north_q[e.device] = new();
+      end
+      north_q[e.device].items.push_back(e);
+    end else begin
+      msi_pending.push_back(e);
+      enter_mrif_fifos(e);
+      if (e.msi_hit) begin
+        if (!msi_order_q.exists(e.device)) begin
+          msi_order_q[e.device] = new();
+        end
+        msi_order_q[e.device].items.push_back(e);
+      end
+    end
+  endfunction
+
+  function automatic void on_header_accept(hdr_item_t item);
+    Expect e;
+    e = new();
+    e.id = expect_ids++;
+    e.header = item.h;
+    e.device = hdr_device(item.h);
+    e.accepted = cycle;
+    e.hit = item.hit;
+    e.msi_hit = item.msi_hit;
+    e.group = item.group;
+    if (model.mem.change_open) begin
+      add_new_alt(e, model.predict(item.h, 0));
+      add_alt(e, model.predict(item.h, 1));
+    end else begin
+      add_alt(e, model.predict(item.h, 0));
+    end
+    register_expect(e);
+    if (item.group > 0 && item.group < 8) begin
+      if (group_count[item.group] == 0) begin
+        group_first[item.group] = cycle;
+      end
+      group_last[item.group] = cycle;
+      group_count[item.group]++;
+    end
+  endfunction
+
+  // A table change: pending requests may also see the new tables
+  function automatic void change_commit();
+    foreach (north_q[device]) begin
+      for (int i = 0; i < north_q[device].items.size(); i++) begin
+        Expect e;
+        e = north_q[device].items[i];
+        add_new_alt(e, model.predict(e.header, 0));
+        register_check_direction(e);
+      end
+    end
+    foreach (msi_pending[i]) begin
+      Expect e;
+      int count;
+      e = msi_pending[i];
+      if (!e.from_fsr) begin
+        add_new_alt(e, model.predict(e.header, 0));
+      end
+      count = e.alts.size();
+      for (int j = 0; j < count; j++) begin
+        if (e.alts[j].has_pte) begin
+          add_new_alt(e, model.pte_outcome(e.alts[j].pte_addr, e.alts[j].gpa, e.alts[j].wdata, 0, 1));
+        end
+      end
+      register_check_direction(e);
+      enter_mrif_fifos(e);
+    end
+  endfunction
+
+  function automatic void register_check_direction(Expect e);
+    foreach (e.alts[i]) begin
+      if ((e.alts[i].kind == K_NORTH) != e.north) begin
+        fail($sformatf("bench: table change moves header %s between north and east", hdr_text(e.header)));
+      end
+    end
+  endfunction
+
+  // North context
+  function automatic void on_context(bit [319:0] data);
+    bit [23:0] device;
+    Expect e;
+    Outcome match;
+    bit [319:0] masked;
+    int latency;
+    device = data[29:6];
+    contexts_seen++;
+    if (!north_q.exists(device) || north_q[device].items.size() == 0) begin
+      fail($sformatf("unexpected context for device %06h: %s", device, hdr_text(data[147:0])));
+      return;
+    end
+    e = north_q[device].items[0];
+    match = null;
+    foreach (e.alts[i]) begin
+      masked = data;
+      if (e.alts[i].fsr_wanted) begin
+        masked[295:292] = 0;
+      end
+      if (masked == e.alts[i].ctx) begin
+        match = e.alts[i];
+      end
+    end
+    if (match == null) begin
+      fail($sformatf("context mismatch for header %s", hdr_text(e.header)));
+      $display("  seen     header %s fault=%0d cause=%0d ctx[319:148]=%h", hdr_text(data[147:0]), data[148],
+               data[160:149], data[319:148]);
+      foreach (e.alts[i]) begin
+        $display("  expected %s", e.alts[i].text());
+      end
+      north_q[device].items.pop_front();
+      return;
+    end
+    north_q[device].items.pop_front();
+    e.resolved = 1;
+    count_choice(e, match);
+    latency = int'(cycle - e.accepted);
+    if (e.hit) begin
+      if (latency > 7) begin
+        fail($sformatf("context latency %0d > 7 for hit header %s", latency, hdr_text(e.header)));
+      end
+      if (latency > ctx_latency_max) begin
+        ctx_latency_max = latency;
+      end
+    end
+    if (match.fsr_wanted) begin
+      int index;
+      index = int'(data[295:292]);
+      if (cand[index].live) begin
+        fail($sformatf("candidate index %0d reused before its verdict was accepted (header %s)", index,
+                       hdr_text(e.header)));
+      end
+      cand[index].live = 1;
+      cand[index].owed = 1;
+      cand[index].header_expect = e;
+      cand[index].alt = match;
+      cand[index].accepted = e.accepted;
+      cand[index].group = e.group;
+      schedule_fsr(index, data);
+    end
+  endfunction
+
+  // Translation block: first-stage result of a candidate
+  function automatic void schedule_fsr(int index, bit [319:0] data);
+    fsr_item_t item;
+    bit [63:0] iova;
+    bit [35:0] fs_ppn;
+    bit [73:0] key;
+    bit [37:0] gpa_page;
+    bit fault;
+    iova = hdr_addr(data[147:0]);
+    fs_ppn = data[256:221];
+    key = {fs_ppn, iova[49:12]};
+    if (fs_map.exists(key)) begin
+      fault = fs_map[key][38];
+      gpa_page = fs_map[key][37:0];
+    end else begin
+      fault = 0;
+      gpa_page = iova[49:12] ^ 38'h15_0000_0000;
+    end
+    item.data = '0;
+    item.data[3:0] = 4'(index);
+    item.data[4] = fault;
+    item.data[52:5] = {gpa_page, iova[11:2]};
+    item.due = cycle + rand_range(fsr_latency_min, fsr_latency_max) - 1;
+    fsr_pending.push_back(item);
+  endfunction
+
+  function automatic void on_fsr_accept(bit [127:0] data);
+    int index;
+    Candidate c;
+    bit taken;
+    bit [49:0] gpa;
+    Expect m;
+    index = int'(data[3:0]);
+    c = cand[index];
+    if (!c.live || !c.owed) begin
+      fail($sformatf("bench: first-stage result for index %0d that owes none", index));
+      return;
+    end
+    c.owed = 0;
+    gpa = {data[52:5], 2'b00};
+    taken = !data[4] && in_window(gpa[49:12], c.alt.mask, c.alt.pattern);
+    verdict_q.push_back({taken, 4'(index)});
+    if (taken) begin
+      m = new();
+      m.id = expect_ids++;
+      m.header = c.header_expect.header;
+      m.device = c.header_expect.device;
+      m.accepted = c.accepted;
+      m.from_fsr = 1;
+      m.group = c.group;
+      if (model.mem.change_open) begin
+        add_new_alt(m, model.msi_outcome(c.alt.msiptp_ppn, c.alt.mask, gpa, hdr_wdata(m.header), 0, 0));
+        add_alt(m, model.msi_outcome(c.alt.msiptp_ppn, c.alt.mask, gpa, hdr_wdata(m.header), 1, 0));
+      end else begin
+        add_alt(m, model.msi_outcome(c.alt.msiptp_ppn, c.alt.mask, gpa, hdr_wdata(m.header), 0, 0));
+      end
+      register_expect(m);
+    end
+  endfunction
+
+  // G-stage requests and verdicts
+  function automatic void on_gst_beat(bit [63:0] data);
+    bit [93:0] key;
+    gst_item_t item;
+    case (data[1:0])
+      2'd0: begin
+        if (gst_partial) begin
+          fail("G-stage request beat 1 follows another beat 1");
+        end
+        gst_partial = 1;
+        gst_partial_walk = data[4:2];
+        gst_partial_iohgatp = {data[11:8], data[27:12], 8'd0, data[63:28]};
+      end
+      2'd1: begin
+        if (!gst_partial) begin
+          fail("G-stage request beat 2 without beat 1");
+          return;
+        end
+        gst_partial = 0;
+        if (data[4:2] != gst_partial_walk) begin
+          fail($sformatf("G-stage request beats carry walks %0d and %0d", gst_partial_walk, data[4:2]));
+        end
+        if (data[5]) begin
+          fail("G-stage request asks for write access");
+        end
+        if (gst_busy[data[4:2]]) begin
+          fail($sformatf("second G-stage request outstanding for walk %0d", data[4:2]));
+        end
+        key = model.gstage_key(gst_partial_iohgatp, data[43:6]);
+        if (!model.gstage.exists(key)) begin
+          fail($sformatf("unexpected G-stage request: iohgatp mode %0d gscid %0h ppn %0h gpa page %0h",
+                         gst_partial_iohgatp[63:60], gst_partial_iohgatp[59:44], gst_partial_iohgatp[35:0],
+                         data[43:6]));
+          return;
+        end
+        gst_busy[data[4:2]] = 1;
+        item.data = '0;
+        item.data[2:0] = data[4:2];
+        item.data[3] = model.gstage[key][36];
+        item.data[39:4] = model.gstage[key][35:0];
+        item.due = cycle + rand_range(gst_latency_min, gst_latency_max) - 1;
+        gst_pending.push_back(item);
+      end
+      2'd2: begin
+        bit [4:0] expected;
+        if (gst_partial) begin
+          fail("verdict between the two beats of a G-stage request");
+          gst_partial = 0;
+        end
+        if (verdict_q.size() == 0) begin
+          fail($sformatf("unexpected verdict index %0d taken %0d", data[5:2], data[6]));
+          return;
+        end
+        expected = verdict_q.pop_front();
+        if (expected[3:0] != data[5:2] || expected[4] != data[6]) begin
+          fail($sformatf("verdict index %0d taken %0d, expected index %0d taken %0d", data[5:2], data[6],
+                         expected[3:0], expected[4]));
+        end
+        cand[expected[3:0]].live = 0;
+        verdicts_seen++;
+        if (data[6]) begin
+          verdicts_taken++;
+        end
+      end
+      default: fail($sformatf("G-stage channel beat of kind 3: %016h", data));
+    endcase
+  endfunction
+
+  // Fabric requests
+  function automatic bit [63:0] lane_mask(bit [7:0] byte_enable);
+    bit [63:0] mask;
+    for (int i = 0; i < 8; i++) begin
+      mask[i*8 +: 8] = {8{byte_enable[i]}};
+    end
+    return mask;
+  endfunction
+
+  function automatic void on_posted_write(bit [44:0] dw_addr, bit [7:0] byte_enable, bit [63:0] data);
+    Expect found;
+    Outcome alt;
+    int latency;
+    found = null;
+    foreach (msi_pending[i]) begin
+      foreach (msi_pending[i].alts[j]) begin
+        alt = msi_pending[i].alts[j];
+        if (alt.kind == K_FLAT && alt.addr[47:3] == dw_addr && alt.byte_enable == byte_enable
+            && (data & lane_mask(byte_enable)) == alt.data) begin
+          found = msi_pending[i];
+          count_choice(found, alt);
+          break;
+        end
+      end
+      if (found != null) begin
+        break;
+      end
+    end
+    if (found != null) begin
+      if (found.msi_hit) begin
+        if (msi_order_q.exists(found.device) && msi_order_q[found.device].items.size() > 0
+            && msi_order_q[found.device].items[0] != found) begin
+          fail($sformatf("interrupt-file write of header %s passes an older hit of its device",
+                         hdr_text(found.header)));
+        end
+        latency = int'(cycle - found.accepted);
+        if (latency > 12) begin
+          fail($sformatf("MSI latency %0d > 12 for header %s", latency, hdr_text(found.header)));
+        end
+        if (latency > msi_latency_max) begin
+          msi_latency_max = latency;
+        end
+      end
+      if (found.from_fsr) begin
+        latency = int'(cycle - found.accepted);
+        if (latency > fsr_msi_latency_max) begin
+          fsr_msi_latency_max = latency;
+        end
+      end
+      if (found.group > 0 && found.group < 8) begin
+        if (write_count[found.group] == 0) begin
+          write_first[found.group] = cycle;
+        end
+        write_last[found.group] = cycle;
+        write_count[found.group]++;
+      end
+      resolve_msi(found);
+      return;
+    end
+    foreach (owed_notices[i]) begin
+      if (owed_notices[i].addr[47:3] == dw_addr && byte_enable == 8'h0f && data[31:0] == {21'd0, owed_notices[i].nid}) begin
+        owed_notices.delete(i);
+        notices_seen++;
+        return;
+      end
+    end
+    foreach (atomic_by_tag[tag]) begin
+      if (!atomic_by_tag[tag].flushed && atomic_by_tag[tag].nppn == dw_addr[44:9] && data[31:0] == {21'd0, atomic_by_tag[tag].nid}) begin
+        fail($sformatf("notice %012h nid %0d issued before its atomic's acknowledge", {dw_addr, 3'b000},
+                       data[10:0]));
+        return;
+      end
+    end
+    fail($sformatf("unexpected posted write addr %012h be %02h data %016h", {dw_addr, 3'b000}, byte_enable,
+                   data));
+  endfunction
+
+  function automatic void on_atomic(bit [44:0] dw_addr, bit [63:0] operand, int tag);
+    bit [47:0] base;
+    int doubleword;
+    Expect group [$];
+    bit [63:0] covered;
+    AtomicRecord record;
+    Outcome alt;
+    base = {dw_addr[44:6], 9'd0};
+    doubleword = int'(dw_addr[5:1]);
+    atomics_seen++;
+    atomics_to[base] = atomics_to.exists(base) ? atomics_to[base] + 1 : 1;
+    if (record_atomics) begin
+      atomic_times.push_back(cycle);
+    end
+    if (dw_addr[0]) begin
+      fail($sformatf("atomic to the enable doubleword %012h", {dw_addr, 3'b000}));
+    end
+    if (!mrif_fifo.exists(base) || mrif_fifo[base].items.size() == 0) begin
+      fail($sformatf("unexpected atomic at %012h operand %016h", {dw_addr, 3'b000}, operand));
+      return;
+    end
+    if (mrif_busy.exists(base)) begin
+      fail($sformatf("atomic to MRIF %012h before the previous one's acknowledge", base));
+    end
+    covered = 0;
+    for (int i = 0; i < mrif_fifo[base].items.size();) begin
+      Expect e;
+      e = mrif_fifo[base].items[i];
+      void'(mrif_alt(e, base, alt));
+      if (alt.doubleword == doubleword && operand[alt.bit_index]) begin
+        group.push_back(e);
+        covered[alt.bit_index] = 1;
+        i++;
+      end else if (!mrif_mandatory(e, base)) begin
+        for (int j = e.alts.size() - 1; j >= 0; j--) begin
+          if (e.alts[j] == alt) begin
+            e.alts.delete(j);
+          end
+        end
+        mrif_fifo[base].items.delete(i);
+      end else begin
+        break;
+      end
+    end
+    if (group.size() == 0 || covered != operand) begin
+      Outcome head;
+      void'(mrif_alt(mrif_fifo[base].items[0], base, head));
+      fail($sformatf("atomic at %012h operand %016h breaks arrival order: oldest waiting update is dw %0d bit %0d (header %s)",
+                     {dw_addr, 3'b000}, operand, head.doubleword, head.bit_index,
+                     hdr_text(mrif_fifo[base].items[0].header)));
+      return;
+    end
+    record = new();
+    record.base = base;
+    void'(mrif_alt(group[0], base, alt));
+    record.nppn = alt.nppn;
+    record.nid = alt.nid;
+    foreach (group[i]) begin
+      Outcome chosen;
+      void'(mrif_alt(group[i], base, chosen));
+      count_choice(group[i], chosen);
+      record.members.push_back(group[i]);
+      if (group[i].msi_hit) begin
+        int latency;
+        latency = int'(cycle - group[i].accepted);
+        if (latency > msi_latency_max) begin
+          msi_latency_max = latency;
+        end
+      end
+      resolve_msi(group[i]);
+    end
+    atomic_by_tag[tag] = record;
+    mrif_busy[base] = 1;
+  endfunction
+
+  function automatic void on_atomic_ack(int tag, bit [1:0] status);
+    AtomicRecord record;
+    Notice n;
+    FaultCandidate f;
+    if (!atomic_by_tag.exists(tag)) begin
+      return;
+    end
+    record = atomic_by_tag[tag];
+    atomic_by_tag.delete(tag);
+    if (record.flushed) begin
+      return;
+    end
+    mrif_busy.delete(record.base);
+    if (status == 0) begin
+      n = new();
+      n.addr = {record.nppn, 12'd0};
+      n.nid = record.nid;
+      owed_notices.push_back(n);
+    end else begin
+      fault_min++;
+      fault_max += record.members.size();
+      foreach (record.members[i]) begin
+        f = new();
+        f.cause = (status == 1) ? CAUSE_MRIF_ACCESS : CAUSE_MRIF_CORRUPT;
+        f.device = record.members[i].device;
+        f.zero_ok = 1;
+        fault_candidates.push_back(f);
+      end
+    end
+  endfunction
+
+  function automatic void on_fab_request(bit [127:0] request);
+    bit [1:0] opcode;
+    bit [7:0] tag;
+    bit [44:0] dw_addr;
+    bit [7:0] byte_enable;
+    bit [63:0] data;
+    fab_rsp_t response;
+    opcode = request[1:0];
+    tag = request[9:2];
+    dw_addr = request[54:10];
+    byte_enable = request[62:55];
+    data = request[127:64];
+    last_activity = cycle;
+    if (core_quiet()) begin
+      fail($sformatf("fabric request %032h during the reset or its restart period", request));
+    end
+    if (dut_credits <= 0) begin
+      fail($sformatf("fabric request without a credit: %032h", request));
+    end
+    dut_credits--;
+    credit_due.push_back(cycle + rand_range(credit_delay_min, credit_delay_max) - 1);
+    if (request[63]) begin
+      fail("fabric request with reserved bit 63 set");
+    end
+    case (opcode)
+      2'd0: begin
+        if (byte_enable != 0 || dw_addr[1:0] != 0 || tag > 8'h0f) begin
+          fail($sformatf("malformed read %032h", request));
+          return;
+        end
+        if (read_busy[tag[3:0]]) begin
+          fail($sformatf("read tag %0d reused before its response", tag));
+        end
+        read_busy[tag[3:0]] = 1;
+        response.tag = tag;
+        response.status = model.mem.read_status({dw_addr, 3'b000}, 0);
+        response.data = model.mem.read_block({dw_addr, 3'b000});
+        response.due = cycle + rand_range(read_latency_min, read_latency_max) - 1;
+        rsp_pending.push_back(response);
+      end
+      2'd1: begin
+        bit [1:0] status;
+        if (byte_enable != 8'hff || tag < 8'h40 || tag > 8'h57) begin
+          fail($sformatf("malformed atomic %032h", request));
+          return;
+        end
+        if (atomic_busy[tag - 8'h40]) begin
+          fail($sformatf("atomic tag %02h reused before its acknowledge", tag));
+        end
+        atomic_busy[tag - 8'h40] = 1;
+        status = model.mem.atomic_error.exists(dw_addr) ? model.mem.atomic_error[dw_addr] : 2'd0;
+        if (status == 0) begin
+          model.mem.atomic_or({dw_addr, 3'b000}, data);
+        end
+        response.tag = tag;
+        response.status = status;
+        response.data = {4{rand64()}};
+        response.due = cycle + rand_range(atomic_latency_min, atomic_latency_max) - 1;
+        rsp_pending.push_back(response);
+        on_atomic(dw_addr, data, int'(tag));
+      end
+      2'd2: begin
+        if (tag != 0) begin
+          fail($sformatf("posted write with tag %02h", tag));
+        end
+        on_posted_write(dw_addr, byte_enable, data);
+      end
+      default: fail($sformatf("fabric request with opcode 3: %032h", request));
+    endcase
+  endfunction
+
+  // Core reset: the block and the translation block lose every request in flight
+  function automatic void flush_core();
+    north_q.delete();
+    msi_order_q.delete();
+    mrif_fifo.delete();
+    msi_pending.delete();
+    for (int i = 0; i < 16; i++) begin
+      cand[i].live = 0;
+      cand[i].owed = 0;
+    end
+    verdict_q.delete();
+    reset_translation_block();
+    foreach (atomic_by_tag[tag]) begin
+      atomic_by_tag[tag].flushed = 1;
+    end
+    mrif_busy.delete();
+    owed_notices.delete();
+    fault_candidates.delete();
+    fault_min = 0;
+    fault_max = 0;
+    fault_registers_known = 0;
+    model.ddtp_mode = DDTP_OFF;
+  endfunction
+
+  function automatic void reset_translation_block();
+    fsr_pending.delete();
+    gst_pending.delete();
+    gst_partial = 0;
+    for (int i = 0; i < 8; i++) begin
+      gst_busy[i] = 0;
+    end
+  endfunction
+
+  // Core-clock monitor and neighbour drivers
+  bit agg_valid_q = 0;
+  bit fsr_valid_q = 0;
+  bit gst_rsp_valid_q = 0;
+  bit fab_rsp_valid_q = 0;
+  bit [7:0] fab_rsp_tag_q;
+  bit [1:0] fab_rsp_status_q;
+  bit hold_old_credits = 0;
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    clock_step();
+  end
+
+  task automatic clock_step();
+    bit pin;
+    bit [112:0] ft_now;
+    pin = rst_n;
+
+    // Core reset pin
+    if (!pin && core_pin_q) begin
+      core_fall = cycle;
+      reset_translation_block();
+      if (trace) $display("%0d core reset pin low", cycle);
+    end
+    if (pin && !core_pin_q) begin
+      core_rise = cycle;
+      quiet_until = cycle + 512;
+      if (trace) $display("%0d core reset pin high", cycle);
+    end
+    if (trace && core_zero_window()) $display("%0d in reset: ready %b%b%b valid %b%b%b", cycle, agg_hdr_ready,
+                                              xlt_fsr_ready, xlt_gst_rsp_ready, xlt_ctx_valid, xlt_gst_req_valid, fab_req_valid);
+    core_pin_q = pin;
+    if (!pin) begin
+      dut_credits = 16;
+    end
+    if (!init_done && pin && core_rise >= 0 && cycle > core_rise + 3) begin
+      init_done = 1;
+    end
+
+    // Feedthrough
+    ft_now = {fab_ft_valid, fab_ft_data};
+    if (ft_known >= 4) begin
+      int delay;
+      delay = 0;
+      for (int d = 1; d < 8; d++) begin
+        if (ft_history[d] == ft_now) begin
+          delay = d;
+          break;
+        end
+      end
+      if (delay != 3) begin
+        fail($sformatf("feedthrough output %029h is not the input of three cycles earlier (delay %0d)", ft_now, delay));
+      end
+      ft_latency = (delay > ft_latency) ? delay : ft_latency;
+    end
+
+    // Unknown values on control outputs
+    if (init_done) begin
+      if ($isunknown({agg_hdr_ready, xlt_ctx_valid, xlt_fsr_ready, xlt_gst_req_valid, xlt_gst_rsp_ready,
+                      fab_req_valid, scan_out})) begin
+        fail("unknown value on a control output");
+      end
+      if (ft_known >= 4 && $isunknown(fab_ft_valid)) begin
+        fail("unknown feedthrough valid");
+      end
+      if (scan_out != 0) begin
+        fail($sformatf("scan_out is %03h in functional operation", scan_out));
+      end
+    end
+
+    // Nothing moves during a core reset
+    if (core_zero_window() && cycle > 4) begin
+      if (agg_hdr_ready || xlt_fsr_ready || xlt_gst_rsp_ready || xlt_ctx_valid || xlt_gst_req_valid
+          || fab_req_valid) begin
+        fail($sformatf("a port is active during core reset: ready %b%b%b valid %b%b%b", agg_hdr_ready,
+                       xlt_fsr_ready, xlt_gst_rsp_ready, xlt_ctx_valid, xlt_gst_req_valid, fab_req_valid));
+      end
+    end else if (init_done && pin && cycle > core_rise + 3 && !xlt_gst_rsp_ready) begin
+      fail("xlt_gst_rsp_ready is low out of reset");
+    end
+
+    // Valid and ready rules on the north outputs
+    if (!core_zero_window() && pin) begin
+      if (ctx_hold_q && (!xlt_ctx_valid || xlt_ctx_data != ctx_data_q)) begin
+        fail("xlt_ctx valid dropped or data changed while ready was low");
+      end
+      if (gst_hold_q && (!xlt_gst_req_valid || xlt_gst_req_data != gst_data_q)) begin
+        fail("xlt_gst_req valid dropped or data changed while ready was low");
+      end
+    end
+    ctx_hold_q = xlt_ctx_valid && !xlt_ctx_ready && pin;
+    ctx_data_q = xlt_ctx_data;
+    gst_hold_q = xlt_gst_req_valid && !xlt_gst_req_ready && pin;
+    gst_data_q = xlt_gst_req_data;
+
+    // Transfers at this edge
+    if (trace) begin
+      if (agg_valid_q && agg_hdr_ready) $display("%0d hdr %s", cycle, hdr_text(hdr_cur.h));
+      if (xlt_ctx_valid && xlt_ctx_ready) $display("%0d ctx %s fault=%0d cause=%0d fsr=%0d/%0d", cycle,
+                                                   hdr_text(xlt_ctx_data[147:0]), xlt_ctx_data[148],
+                                                   xlt_ctx_data[160:149], xlt_ctx_data[291], xlt_ctx_data[295:292]);
+      if (fsr_valid_q && xlt_fsr_ready) $display("%0d fsr %032h", cycle, fsr_cur_data);
+      if (xlt_gst_req_valid && xlt_gst_req_ready) $display("%0d gst_req %016h", cycle, xlt_gst_req_data);
+      if (gst_rsp_valid_q && xlt_gst_rsp_ready) $display("%0d gst_rsp %016h", cycle, gst_cur_data);
+      if (fab_req_valid) $display("%0d fab_req op=%0d tag=%02h addr=%012h be=%02h data=%016h", cycle,
+                                  fab_req_data[1:0], fab_req_data[9:2], {fab_req_data[54:10], 3'b000},
+                                  fab_req_data[62:55], fab_req_data[127:64]);
+      if (fab_rsp_valid_q) $display("%0d fab_rsp tag=%02h status=%0d", cycle, fab_rsp_tag_q, fab_rsp_status_q);
+    end
+    if (agg_valid_q && agg_hdr_ready) begin
+      last_activity = cycle;
+      headers_accepted++;
+      if (core_rise >= 0 && first_accept_after_reset <= core_rise) begin
+        first_accept_after_reset = cycle;
+      end
+      on_header_accept(hdr_cur);
+      agg_valid_q = 0;
+    end
+    if (xlt_ctx_valid && xlt_ctx_ready) begin
+      last_activity = cycle;
+      on_context(xlt_ctx_data);
+    end
+    if (fsr_valid_q && xlt_fsr_ready) begin
+      on_fsr_accept(fsr_cur_data);
+      fsr_valid_q = 0;
+    end
+    if (xlt_gst_req_valid && xlt_gst_req_ready) begin
+      last_activity = cycle;
+      on_gst_beat(xlt_gst_req_data);
+    end
+    if (gst_rsp_valid_q && xlt_gst_rsp_ready) begin
+      gst_busy[gst_cur_data[2:0]] = 0;
+      gst_rsp_valid_q = 0;
+    end
+    if (fab_req_valid) begin
+      on_fab_request(fab_req_data);
+    end
+    if (fab_rsp_valid_q) begin
+      if (fab_rsp_tag_q < 8'h10) begin
+        read_busy[fab_rsp_tag_q[3:0]] = 0;
+      end else begin
+        atomic_busy[fab_rsp_tag_q - 8'h40] = 0;
+        if (!core_quiet()) begin
+          on_atomic_ack(int'(fab_rsp_tag_q), fab_rsp_status_q);
+        end
+      end
+    end
+    if (fab_req_credit) begin
+      if (!core_quiet() && pin) begin
+        dut_credits++;
+        if (dut_credits > 16) begin
+          fail("bench: more than 16 credits returned");
+        end
+      end
+    end
+    if (cycle == core_fall + 2) begin
+      flush_core();
+    end
+
+    drive_next();
+  endtask
+
+  task automatic drive_next();
+    bit pin;
+    pin = rst_n;
+
+    // Aggregator
+    if (!agg_valid_q && !hdr_hold && hdr_q.size() > 0 && chance(offer_percent)) begin
+      hdr_cur = hdr_q.pop_front();
+      agg_valid_q = 1;
+    end
+    agg_hdr_valid <= agg_valid_q;
+    if (agg_valid_q) begin
+      agg_hdr_data <= hdr_cur.h;
+    end else begin
+      agg_hdr_data <= {rand64(), rand64(), rand64()};
+    end
+
+    // Translation block
+    if (!pin) begin
+      xlt_ctx_ready <= 0;
+      xlt_gst_req_ready <= 0;
+      fsr_valid_q = 0;
+      gst_rsp_valid_q = 0;
+    end else begin
+      xlt_ctx_ready <= !ctx_ready_force_low && chance(ctx_ready_percent);
+      xlt_gst_req_ready <= chance(gst_req_ready_percent);
+      if (!fsr_valid_q && !fsr_hold) begin
+        for (int i = 0; i < fsr_pending.size(); i++) begin
+          if (fsr_pending[i].due <= cycle && chance(60)) begin
+            fsr_cur_data = fsr_pending[i].data;
+            fsr_pending.delete(i);
+            fsr_valid_q = 1;
+            break;
+          end
+        end
+      end
+      if (!gst_rsp_valid_q) begin
+        for (int i = 0; i < gst_pending.size(); i++) begin
+          if (gst_pending[i].due <= cycle && chance(60)) begin
+            gst_cur_data = gst_pending[i].data;
+            gst_pending.delete(i);
+            gst_rsp_valid_q = 1;
+            break;
+          end
+        end
+      end
+    end
+    xlt_fsr_valid <= fsr_valid_q;
+    xlt_fsr_data <= fsr_valid_q ? fsr_cur_data : {rand64(), rand64()};
+    xlt_gst_rsp_valid <= gst_rsp_valid_q;
+    xlt_gst_rsp_data <= gst_rsp_valid_q ? gst_cur_data : rand64();
+
+    // Fabric responses, one per cycle, earliest due first
+    fab_rsp_valid_q = 0;
+    begin
+      int best;
+      best = -1;
+      for (int i = 0; i < rsp_pending.size(); i++) begin
+        if (rsp_pending[i].due <= cycle && (best < 0 || rsp_pending[i].due < rsp_pending[best].due)) begin
+          best = i;
+        end
+      end
+      if (best >= 0) begin
+        fab_rsp_valid_q = 1;
+        fab_rsp_tag_q = rsp_pending[best].tag;
+        fab_rsp_status_q = rsp_pending[best].status;
+        fab_rsp_data <= rsp_pending[best].data;
+        rsp_pending.delete(best);
+      end else begin
+        fab_rsp_data <= {4{rand64()}};
+      end
+    end
+    fab_rsp_valid <= fab_rsp_valid_q;
+    fab_rsp_tag <= fab_rsp_valid_q ? fab_rsp_tag_q : 8'(rand64());
+    fab_rsp_status <= fab_rsp_valid_q ? fab_rsp_status_q : 2'(rand64());
+
+    // Credits, one per cycle
+    begin
+      bit give;
+      give = 0;
+      if (!credit_hold) begin
+        for (int i = 0; i < credit_due.size(); i++) begin
+          if (credit_due[i] <= cycle && !(hold_old_credits && (!core_pin_q || cycle < core_rise + 100))) begin
+            credit_due.delete(i);
+            give = 1;
+            break;
+          end
+        end
+      end
+      fab_req_credit <= give;
+    end
+
+    // Feedthrough traffic
+    for (int d = 7; d > 0; d--) begin
+      ft_history[d] = ft_history[d-1];
+    end
+    ft_history[0] = {chance(50), rand64()[47:0], rand64()};
+    xlt_ft_valid <= ft_history[0][112];
+    xlt_ft_data <= ft_history[0][111:0];
+    if (ft_known < 8) begin
+      ft_known++;
+    end
+  endtask
+
+  // Management-clock monitor and register port master
+  localparam int REG_TIMEOUT = 6000;
+  bit ack_q = 0;
+  bit mgmt_init_done = 0;
+  bit reg_go = 0;
+  bit reg_go_write;
+  bit [11:0] reg_go_addr;
+  bit [63:0] reg_go_wdata;
+  bit reg_done = 0;
+  bit [63:0] reg_done_data;
+  bit reg_abort = 0;
+  int reg_state = 0;
+  int reg_wait = 0;
+
+  always @(posedge mgmt_clk) begin
+    bit pin;
+    mcycle = mcycle + 1;
+    pin = mgmt_rst_n;
+    if (!pin && mgmt_pin_q) begin
+      mgmt_fall = mcycle;
+    end
+    if (pin && !mgmt_pin_q) begin
+      mgmt_rise = mcycle;
+    end
+    mgmt_pin_q = pin;
+    if (!mgmt_init_done && pin && mgmt_rise >= 0 && mcycle > mgmt_rise + 3) begin
+      mgmt_init_done = 1;
+    end
+    if (mgmt_init_done) begin
+      if ($isunknown(reg_ack) || (reg_ack && $isunknown(reg_rdata))) begin
+        fail("unknown value on reg_ack or reg_rdata");
+      end
+      if (!reg_ack && reg_rdata != 0) begin
+        fail($sformatf("reg_rdata %016h while reg_ack is low", reg_rdata));
+      end
+      if (reg_ack && !ack_q && !reg_req) begin
+        fail($sformatf("reg_ack rose without a request (mgmt cycle %0d, reset rose at %0d, fell at %0d, master state %0d)", mcycle, mgmt_rise, mgmt_fall, reg_state));
+      end
+      if (mcycle >= mgmt_fall + 3 && (!pin || mcycle <= mgmt_rise + 1) && reg_ack) begin
+        fail("reg_ack is high during management reset");
+      end
+    end
+    ack_q = reg_ack;
+
+    // Four-phase handshake
+    if (reg_abort) begin
+      reg_abort = 0;
+      reg_req <= 0;
+      reg_state = 0;
+      reg_done = 1;
+    end
+    case (reg_state)
+      0: begin
+        if (reg_go && !reg_ack) begin
+          reg_go = 0;
+          reg_write <= reg_go_write;
+          reg_addr <= reg_go_addr;
+          reg_wdata <= reg_go_wdata;
+          reg_req <= 1;
+          reg_state = 1;
+          reg_wait = 0;
+        end
+      end
+      1: begin
+        reg_wait++;
+        if (reg_ack) begin
+          reg_done_data = reg_rdata;
+          reg_req <= 0;
+          reg_state = 2;
+          reg_wait = 0;
+        end else if (reg_wait > REG_TIMEOUT) begin
+          fail($sformatf("no reg_ack for %s of %03h", reg_go_write ? "write" : "read", reg_go_addr));
+          reg_state = 3;
+        end
+      end
+      2: begin
+        reg_wait++;
+        if (!reg_ack) begin
+          reg_state = 0;
+          reg_done = 1;
+          reg_wdata <= rand64();
+        end else if (reg_wait > REG_TIMEOUT) begin
+          fail($sformatf("reg_ack stays high after the request of %03h fell", reg_go_addr));
+          reg_state = 3;
+        end
+      end
+      default: ;
+    endcase
+  end
+
+  task automatic reg_access(bit write, bit [11:0] addr, bit [63:0] wdata, output bit [63:0] rdata);
+    wait (reg_state == 0 && !reg_go);
+    reg_go_write = write;
+    reg_go_addr = addr;
+    reg_go_wdata = wdata;
+    reg_done = 0;
+    reg_go = 1;
+    wait (reg_done || reg_state == 3);
+    rdata = reg_done_data;
+  endtask
+
+  task automatic reg_write_task(bit [11:0] addr, bit [63:0] wdata);
+    bit [63:0] unused;
+    reg_access(1, addr, wdata, unused);
+  endtask
+
+  task automatic reg_read_task(bit [11:0] addr, output bit [63:0] rdata);
+    reg_access(0, addr, '0, rdata);
+  endtask
+
+  task automatic inval(bit [3:0] op, bit [23:0] device, bit [19:0] pid, bit [47:0] pte_addr);
+    bit [63:0] value;
+    value = '0;
+    value[3:0] = op;
+    if (op == 4) begin
+      value[47:4] = pte_addr[47:4];
+    end else begin
+      value[27:4] = device;
+      value[47:28] = pid;
+    end
+    reg_write_task(REG_INVAL, value);
+  endtask
+
+  task automatic inval_all();
+    inval(1, 0, 0, 0);
+    inval(3, 0, 0, 0);
+    inval(5, 0, 0, 0);
+  endtask
+
+  task automatic program_ddtp(bit [3:0] mode, bit [35:0] ppn);
+    bit [63:0] value;
+    reg_write_task(REG_DDTP, {18'd0, ppn, 6'd0, mode});
+    model.ddtp_mode = mode;
+    model.ddtp_ppn = ppn;
+    reg_read_task(REG_DDTP, value);
+    if (value != {18'd0, ppn, 6'd0, mode}) begin
+      fail($sformatf("DDTP reads %016h after writing mode %0d ppn %09h", value, mode, ppn));
+    end
+    inval_all();
+  endtask
+
+  task automatic read_caps();
+    bit [63:0] value;
+    reg_read_task(REG_CAPS, value);
+    if (value[7:0] != 8'h10 || value[23:16] != 8'd16 || value[63:24] != 0) begin
+      fail($sformatf("CAPS reads %016h", value));
+    end
+    tracker_entries = int'(value[15:8]);
+    if (tracker_entries < 8 || tracker_entries > 24) begin
+      fail($sformatf("CAPS gives %0d MRIF tracker entries", tracker_entries));
+      tracker_entries = 16;
+    end
+  endtask
+
+  // Memory image construction
+  bit [35:0] next_page = 36'h0001_0000;
+  bit [35:0] next_guest_page = 36'h0004_0000;
+
+  function automatic bit [35:0] alloc_page();
+    next_page++;
+    return next_page - 1;
+  endfunction
+
+  function automatic bit [47:0] dc_address(bit [23:0] device);
+    bit [8:0] index [3];
+    int levels;
+    bit [47:0] a;
+    bit [47:0] entry_addr;
+    bit [63:0] entry;
+    index[0] = {3'b000, device[5:0]};
+    index[1] = device[14:6];
+    index[2] = device[23:15];
+    levels = (model.ddtp_mode == DDTP_1LVL) ? 1 : (model.ddtp_mode == DDTP_2LVL) ? 2 : 3;
+    a = {model.ddtp_ppn, 12'd0};
+    for (int i = levels - 1; i > 0; i--) begin
+      entry_addr = a + 48'(index[i]) * 8;
+      entry = model.mem.read(entry_addr, 0);
+      if (!entry[0]) begin
+        entry = {18'd0, alloc_page(), 10'd1};
+        model.mem.write(entry_addr, entry);
+      end
+      a = {entry[45:10], 12'd0};
+    end
+    return a + 48'(index[0]) * 64;
+  endfunction
+
+  function automatic void install_dc(bit [23:0] device, dc_t dc);
+    bit [47:0] a;
+    a = dc_address(device);
+    model.mem.write(a, dc.tc);
+    model.mem.write(a + 8, dc.iohgatp);
+    model.mem.write(a + 16, dc.ta);
+    model.mem.write(a + 24, dc.fsc);
+    model.mem.write(a + 32, dc.msiptp);
+    model.mem.write(a + 40, dc.mask);
+    model.mem.write(a + 48, dc.pattern);
+    model.mem.write(a + 56, 0);
+  endfunction
+
+  function automatic dc_t dc_plain(bit [15:0] gscid);
+    dc_t dc;
+    dc = '{default: '0};
+    dc.tc = 64'h1 | (chance(50) ? 64'h2 : 0) | (chance(50) ? 64'h80 : 0) | (chance(50) ? 64'h100 : 0);
+    if (gscid != 0) begin
+      dc.iohgatp = {SV48, gscid, 8'd0, 36'(alloc_page() & ~36'h3)};
+    end
+    dc.ta = {32'd0, 20'(rand64()), 12'd0};
+    return dc;
+  endfunction
+
+  function automatic dc_t dc_msi(bit [15:0] gscid, bit [35:0] table_ppn, bit [37:0] mask, bit [37:0] pattern);
+    dc_t dc;
+    dc = dc_plain(gscid);
+    dc.msiptp = {4'd1, 24'd0, table_ppn};
+    dc.mask = {26'd0, mask};
+    dc.pattern = {26'd0, pattern};
+    return dc;
+  endfunction
+
+  function automatic bit [35:0] table_page(bit [63:0] iohgatp);
+    bit [35:0] guest;
+    bit [35:0] host;
+    if (iohgatp[63:60] == 0) begin
+      return alloc_page();
+    end
+    guest = next_guest_page;
+    next_guest_page++;
+    host = alloc_page();
+    model.gstage[model.gstage_key(iohgatp, {2'b00, guest})] = {1'b0, host};
+    return guest;
+  endfunction
+
+  function automatic bit [47:0] table_spa(bit [63:0] iohgatp, bit [35:0] page);
+    bit [47:0] spa;
+    void'(model.table_address(iohgatp, {page, 12'd0}, spa));
+    return spa;
+  endfunction
+
+  function automatic bit [47:0] pc_address(dc_t dc, bit [19:0] pid);
+    bit [8:0] index [3];
+    int levels;
+    bit [35:0] page;
+    bit [47:0] entry_addr;
+    bit [63:0] entry;
+    index[0] = {1'b0, pid[7:0]};
+    index[1] = pid[16:8];
+    index[2] = {6'd0, pid[19:17]};
+    levels = (dc.fsc[63:60] == PD8) ? 1 : (dc.fsc[63:60] == PD17) ? 2 : 3;
+    page = dc.fsc[35:0];
+    for (int i = levels - 1; i > 0; i--) begin
+      entry_addr = table_spa(dc.iohgatp, page) + 48'(index[i]) * 8;
+      entry = model.mem.read(entry_addr, 0);
+      if (!entry[0]) begin
+        entry = {18'd0, table_page(dc.iohgatp), 10'd1};
+        model.mem.write(entry_addr, entry);
+      end
+      page = entry[45:10];
+    end
+    return table_spa(dc.iohgatp, page) + 48'(index[0]) * 16;
+  endfunction
+
+  function automatic dc_t dc_pdt(bit [15:0] gscid, bit [3:0] pd_mode, bit dpe);
+    dc_t dc;
+    dc = dc_plain(gscid);
+    dc.tc[5] = 1;
+    dc.tc[9] = dpe;
+    dc.fsc = {pd_mode, 24'd0, table_page(dc.iohgatp)};
+    return dc;
+  endfunction
+
+  function automatic void install_pc(dc_t dc, bit [19:0] pid, bit [3:0] fs_mode);
+    bit [47:0] a;
+    bit [63:0] ta;
+    bit [63:0] fsc;
+    a = pc_address(dc, pid);
+    ta = {32'd0, 20'(rand64()), 9'd0, 1'(rand64()), 1'(rand64()), 1'b1};
+    fsc = (fs_mode == 0) ? 64'd0 : {fs_mode, 24'd0, alloc_page()};
+    model.mem.write(a, ta);
+    model.mem.write(a + 8, fsc);
+  endfunction
+
+  // Guest page of interrupt file `file` in a window
+  function automatic bit [37:0] file_page(bit [37:0] mask, bit [37:0] pattern, bit [37:0] file);
+    bit [37:0] page;
+    int k;
+    page = pattern & ~mask;
+    k = 0;
+    for (int i = 0; i < 38; i++) begin
+      if (mask[i]) begin
+        page[i] = file[k];
+        k++;
+      end
+    end
+    return page;
+  endfunction
+
+  function automatic bit [47:0] pte_address(bit [35:0] table_ppn, bit [37:0] file);
+    bit [63:0] wide;
+    wide = {16'd0, table_ppn, 12'd0} + {22'd0, file, 4'd0};
+    return wide[47:0];
+  endfunction
+
+  function automatic void install_flat_pte(bit [35:0] table_ppn, bit [37:0] file, bit [35:0] target_ppn);
+    bit [47:0] a;
+    a = pte_address(table_ppn, file);
+    model.mem.write(a, {10'd0, 8'd0, target_ppn, 7'd0, 2'd3, 1'b1});
+    model.mem.write(a + 8, 0);
+  endfunction
+
+  function automatic void install_mrif_pte(bit [35:0] table_ppn, bit [37:0] file, bit [47:0] mrif_addr,
+                                           bit [35:0] nppn, bit [10:0] nid);
+    bit [47:0] a;
+    a = pte_address(table_ppn, file);
+    model.mem.write(a, {10'd0, 8'd0, mrif_addr[47:9], 4'd0, 2'd1, 1'b1});
+    model.mem.write(a + 8, {3'd0, nid[10], 6'd0, 8'd0, nppn, nid[9:0]});
+  endfunction
+
+  // Header helpers
+  int tag_counter = 0;
+
+  function automatic bit [147:0] header(bit [23:0] device, bit pid_valid, bit [19:0] pid, bit write,
+                                        bit [63:0] addr, bit [31:0] wdata);
+    tag_counter++;
+    return make_header(6'(tag_counter), device, pid_valid, pid, chance(20), !write && chance(10), write,
+                       addr, wdata);
+  endfunction
+
+  function automatic void send(bit [147:0] h, bit hit = 0, bit msi_hit = 0, int group = 0);
+    hdr_item_t item;
+    item.h = h;
+    item.hit = hit;
+    item.msi_hit = msi_hit;
+    item.group = group;
+    hdr_q.push_back(item);
+  endfunction
+
+  function automatic bit [63:0] page_addr(bit [37:0] page, bit [11:0] offset);
+    return {14'd0, page, offset[11:2], 2'b00};
+  endfunction
+
+  function automatic bit [63:0] random_addr();
+    return {rand64()[63:12] & 52'h0_00ff_ffff_ffff, rand64()[11:2], 2'b00};
+  endfunction
+
+  // Waiting
+  task automatic wait_cycles(int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  task automatic wait_sent(int limit = 100000);
+    longint start;
+    start = cycle;
+    while (hdr_q.size() > 0 || agg_valid_q) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("headers not accepted after %0d cycles (%0d waiting)", limit, hdr_q.size()));
+        return;
+      end
+    end
+  endtask
+
+  function automatic int north_waiting();
+    int n;
+    n = 0;
+    foreach (north_q[device]) begin
+      n += north_q[device].items.size();
+    end
+    return n;
+  endfunction
+
+  function automatic int msi_output_waiting();
+    int n;
+    n = 0;
+    foreach (msi_pending[i]) begin
+      foreach (msi_pending[i].alts[j]) begin
+        if (msi_pending[i].alts[j].kind inside {K_FLAT, K_MRIF}) begin
+          bit droppable;
+          droppable = 0;
+          foreach (msi_pending[i].alts[k]) begin
+            if (msi_pending[i].alts[k].kind inside {K_FAULT, K_DROP}) begin
+              droppable = 1;
+            end
+          end
+          if (!droppable) begin
+            n++;
+          end
+          break;
+        end
+      end
+    end
+    return n;
+  endfunction
+
+  function automatic int candidates_live();
+    int n;
+    n = 0;
+    for (int i = 0; i < 16; i++) begin
+      if (cand[i].live) begin
+        n++;
+      end
+    end
+    return n;
+  endfunction
+
+  function automatic int atomics_live();
+    int n;
+    n = 0;
+    foreach (atomic_by_tag[tag]) begin
+      if (!atomic_by_tag[tag].flushed) begin
+        n++;
+      end
+    end
+    return n;
+  endfunction
+
+  function automatic string work_text();
+    return $sformatf("north %0d, MSIs %0d, candidates %0d, verdicts %0d, atomics %0d, notices %0d, fabric %0d, G-stage %0d",
+                     north_waiting(), msi_pending.size(), candidates_live(), verdict_q.size(), atomics_live(),
+                     owed_notices.size(), rsp_pending.size(), gst_pending.size());
+  endfunction
+
+  // Waits until every request has left and the block is idle, then checks the fault registers
+  task automatic drain(string label, int limit = 30000);
+    longint start;
+    bit [63:0] status;
+    start = cycle;
+    wait_sent(limit);
+    forever begin
+      @(posedge clk);
+      if (stop_request) begin
+        return;
+      end
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: requests still outstanding after %0d cycles: %s", label, limit, work_text()));
+        return;
+      end
+      if (north_waiting() == 0 && msi_output_waiting() == 0 && candidates_live() == 0 && verdict_q.size() == 0
+          && atomics_live() == 0 && owed_notices.size() == 0 && rsp_pending.size() == 0 && gst_pending.size() == 0
+          && fsr_pending.size() == 0 && cycle - last_activity > 40) begin
+        reg_read_task(REG_STATUS, status);
+        if (status[15:0] == 0) begin
+          break;
+        end
+        if (cycle - start > limit - 2000) begin
+          $display("  STATUS %016h", status);
+        end
+      end
+    end
+    wait_cycles(100);
+    if (msi_output_waiting() != 0 || north_waiting() != 0 || atomics_live() != 0) begin
+      fail($sformatf("%s: output after the block was idle: %s", label, work_text()));
+    end
+    resolve_discards(label);
+    reg_read_task(REG_STATUS, status);
+    if (status != 0) begin
+      fail($sformatf("%s: STATUS reads %016h when idle", label, status));
+    end
+    check_faults(label);
+  endtask
+
+  function automatic void resolve_discards(string label);
+    while (msi_pending.size() > 0) begin
+      Expect e;
+      bit can_fault;
+      bit can_drop;
+      e = msi_pending[0];
+      can_fault = 0;
+      can_drop = 0;
+      foreach (e.alts[i]) begin
+        if (e.alts[i].kind == K_FAULT) begin
+          FaultCandidate f;
+          can_fault = 1;
+          f = new();
+          f.cause = e.alts[i].cause;
+          f.device = e.device;
+          f.zero_ok = e.alts[i].zero_device_ok;
+          fault_candidates.push_back(f);
+        end
+        if (e.alts[i].kind == K_DROP) begin
+          can_drop = 1;
+        end
+      end
+      if (!can_fault && !can_drop) begin
+        fail($sformatf("%s: MSI of header %s never left (%s)", label, hdr_text(e.header), e.alts[0].text()));
+      end
+      if (e.alts.size() > 1) begin
+        foreach (e.alts[i]) begin
+          if (e.alts[i].kind inside {K_FAULT, K_DROP}) begin
+            count_choice(e, e.alts[i]);
+            break;
+          end
+        end
+      end
+      if (can_fault) begin
+        fault_max++;
+        if (!can_drop) begin
+          fault_min++;
+        end
+      end
+      resolve_msi(e);
+    end
+  endfunction
+
+  task automatic check_faults(string label);
+    bit [63:0] count;
+    bit [63:0] record;
+    bit matched;
+    reg_read_task(REG_FAULT_COUNT, count);
+    reg_read_task(REG_FAULT_RECORD, record);
+    if (fault_registers_known) begin
+      if (count[63:32] != 0 || int'(count[31:0]) < fault_min || int'(count[31:0]) > fault_max) begin
+        fail($sformatf("%s: FAULT_COUNT %0d, expected %0d to %0d", label, count, fault_min, fault_max));
+      end
+      if (fault_candidates.size() > 0) begin
+        matched = 0;
+        foreach (fault_candidates[i]) begin
+          if (record[63] && record[11:0] == fault_candidates[i].cause
+              && (record[35:12] == fault_candidates[i].device || (fault_candidates[i].zero_ok && record[35:12] == 0))) begin
+            matched = 1;
+          end
+        end
+        if (!matched || record[62:36] != 0) begin
+          fail($sformatf("%s: FAULT_RECORD %016h matches no recorded fault (first: cause %0d device %06h)", label,
+                         record, fault_candidates[0].cause, fault_candidates[0].device));
+        end
+      end else if (record != last_fault_record) begin
+        fail($sformatf("%s: FAULT_RECORD changed to %016h without a fault", label, record));
+      end
+    end
+    if (fault_max > 0 || !fault_registers_known) begin
+      reg_write_task(REG_FAULT_COUNT, 0);
+      reg_read_task(REG_FAULT_COUNT, count);
+      if (count != 0) begin
+        fail($sformatf("%s: FAULT_COUNT reads %0d after a clear", label, count));
+      end
+    end
+    reg_read_task(REG_FAULT_RECORD, last_fault_record);
+    fault_registers_known = 1;
+    fault_min = 0;
+    fault_max = 0;
+    fault_candidates.delete();
+  endtask
+
+  // Table changes: the old and the new tables are both allowed until the invalidation is acknowledged
+  function automatic void change_begin();
+    model.mem.begin_change();
+  endfunction
+
+  task automatic change_finish(bit [3:0] op, bit [23:0] device, bit [19:0] pid, bit [47:0] pte_addr);
+    change_commit();
+    inval(op, device, pid, pte_addr);
+    model.mem.end_change();
+  endtask
+
+  // Start of every test
+  task automatic startup();
+    rst_n = 0;
+    mgmt_rst_n = 0;
+    repeat (12) @(posedge clk);
+    #(0.3);
+    mgmt_rst_n = 1;
+    repeat (3) @(posedge clk);
+    #(0.4);
+    rst_n = 1;
+    repeat (20) @(posedge clk);
+    read_caps();
+  endtask
+
+  // Sets up one 3LVL directory with the given devices' contexts
+  bit [35:0] root_ppn;
+
+  task automatic setup_directory(bit [3:0] mode);
+    root_ppn = alloc_page();
+    model.ddtp_mode = mode;
+    model.ddtp_ppn = root_ppn;
+    program_ddtp(mode, root_ppn);
+  endtask
+
+  // Workload
+  typedef struct {
+    bit [23:0] device;
+    bit pid_valid;
+    bit [19:0] pid;
+    int kind;
+    bit [37:0] mask;
+    bit [37:0] pattern;
+    bit [35:0] fs_ppn;
+  } key_t;
+
+  key_t hit_keys [$];
+
+  function automatic bit [63:0] addr_outside(key_t k);
+    bit [63:0] a;
+    a = random_addr();
+    a[49:12] = {14'h0aa, a[35:12]};
+    return a;
+  endfunction
+
+  task automatic test_workload();
+    bit [35:0] table_ppn;
+    bit [23:0] device;
+    dc_t dc;
+    key_t k;
+    key_t miss_keys [$];
+    bit [23:0] msi_devices [$];
+    bit [35:0] msi_tables [$];
+    bit [23:0] mrif_device;
+    bit [35:0] mrif_table;
+    int mrifs;
+    bit [37:0] mask;
+    bit [37:0] pattern;
+    bit [63:0] fs_iova [$];
+    int n;
+    real hit_rate;
+    real msi_rate;
+    real mrif_rate;
+    max_cycles = 60000;
+    read_latency_min = 40;
+    read_latency_max = 120;
+    setup_directory(DDTP_3LVL);
+
+    // Hit devices, one per DC set
+    for (int i = 0; i < 48; i++) begin
+      device = {9'h0a5, 9'(i * 7), 6'(i)};
+      k.device = device;
+      k.pid_valid = 0;
+      k.pid = 0;
+      k.kind = i % 4;
+      k.fs_ppn = 0;
+      case (i % 4)
+        0: begin
+          dc = dc_pdt(16'(100 + i), PD8, 0);
+          install_dc(device, dc);
+          for (int j = 0; j < 2; j++) begin
+            k.pid_valid = 1;
+            k.pid = 20'(i * 2 + j);
+            install_pc(dc, k.pid, (j == 0) ? SV39 : 4'd0);
+            hit_keys.push_back(k);
+          end
+        end
+        1: begin
+          table_ppn = alloc_page();
+          mask = 38'h7;
+          pattern = 38'h3_0000 + 38'(i * 16);
+          dc = dc_msi(16'(200 + i), table_ppn, mask, pattern);
+          dc.fsc = {SV39, 24'd0, alloc_page()};
+          install_dc(device, dc);
+          for (int f = 0; f < 8; f++) begin
+            install_flat_pte(table_ppn, 38'(f), 36'h4_0000 + 36'(i * 8 + f));
+          end
+          k.mask = mask;
+          k.pattern = pattern;
+          k.fs_ppn = dc.fsc[35:0];
+          hit_keys.push_back(k);
+        end
+        2: begin
+          table_ppn = alloc_page();
+          mask = 38'h7f;
+          pattern = 38'h2_8000;
+          dc = dc_msi(0, table_ppn, mask, pattern);
+          install_dc(device, dc);
+          k.mask = mask;
+          k.pattern = pattern;
+          hit_keys.push_back(k);
+        end
+        default: begin
+          dc = dc_plain(16'(300 + i));
+          install_dc(device, dc);
+          hit_keys.push_back(k);
+        end
+      endcase
+    end
+
+    // Devices that always miss: invalid contexts and a failing directory read
+    for (int i = 0; i < 4; i++) begin
+      device = {9'h0a5, 9'(i * 7), 6'(48 + i)};
+      dc = dc_plain(0);
+      if (i < 3) begin
+        dc.tc[0] = 0;
+        install_dc(device, dc);
+      end else begin
+        install_dc(device, dc);
+        model.mem.set_error(dc_address(device), 2'd2);
+      end
+      k.device = device;
+      k.pid_valid = 0;
+      k.kind = 9;
+      miss_keys.push_back(k);
+    end
+
+    // Interrupt-file devices: files 8d to 8d+7 keep their PTEs in distinct sets
+    for (int d = 0; d < 8; d++) begin
+      device = {9'h0a5, 9'(d * 3), 6'(52 + d)};
+      table_ppn = alloc_page();
+      dc = dc_msi(0, table_ppn, 38'h7f, 38'h2_8000);
+      install_dc(device, dc);
+      for (int f = 0; f < 8; f++) begin
+        install_flat_pte(table_ppn, 38'(d * 8 + f), 36'h5_0000 + 36'(d * 8 + f));
+      end
+      msi_devices.push_back(device);
+      msi_tables.push_back(table_ppn);
+    end
+
+    // MRIF device: at least twice as many MRIFs as tracker entries, files 64 and up
+    mrif_device = {9'h0a5, 9'd1, 6'd60};
+    mrif_table = alloc_page();
+    install_dc(mrif_device, dc_msi(0, mrif_table, 38'h7f, 38'h2_8000));
+    mrifs = 2 * tracker_entries + 2;
+    for (int m = 0; m < mrifs; m++) begin
+      install_mrif_pte(mrif_table, 38'(64 + m), 48'h6000_0000 + 48'(m * 512), 36'h7_0000 + 36'(m % 4), 11'(m + 1));
+    end
+
+    // Warm the context caches
+    foreach (hit_keys[i]) begin
+      send(header(hit_keys[i].device, hit_keys[i].pid_valid, hit_keys[i].pid, 0, random_addr(), 0));
+    end
+    drain("workload warm-up");
+
+    // Window a1: context hits only, offered every cycle
+    n = 3000;
+    for (int i = 0; i < n; i++) begin
+      k = hit_keys[rand_range(0, hit_keys.size() - 1)];
+      if (k.kind == 1 || !chance(40)) begin
+        send(header(k.device, k.pid_valid, k.pid, 0, random_addr(), 0), 1, 0, 1);
+      end else begin
+        send(header(k.device, k.pid_valid, k.pid, 1, addr_outside(k), 32'(rand64())), 1, 0, 1);
+      end
+    end
+    wait_sent();
+    hit_rate = real'(group_count[1] - 1) / real'(group_last[1] - group_first[1]);
+    $display("FIGURE hit_headers_per_cycle %0.3f", hit_rate);
+
+    // Window a2: hits with first-stage MSI writes, misses and replays mixed in
+    for (int i = 0; i < n; i++) begin
+      int r;
+      r = rand_range(0, 199);
+      if (r < 3) begin
+        k = miss_keys[rand_range(0, miss_keys.size() - 1)];
+        for (int j = 0; j < rand_range(1, 3); j++) begin
+          send(header(k.device, 0, 0, 0, random_addr(), 0), 0, 0, 2);
+        end
+      end else if (r < 20) begin
+        bit [63:0] iova;
+        do begin
+          k = hit_keys[rand_range(0, hit_keys.size() - 1)];
+        end while (k.kind != 1);
+        iova = random_addr();
+        if (chance(70)) begin
+          fs_map[{k.fs_ppn, iova[49:12]}] = {1'b0, file_page(k.mask, k.pattern, 38'(rand_range(0, 7)))};
+          iova[11:0] = chance(50) ? 12'h000 : 12'(rand_range(0, 1023) * 4);
+        end
+        send(header(k.device, 0, 0, 1, iova, 32'(rand64())), 1, 0, 2);
+      end else begin
+        k = hit_keys[rand_range(0, hit_keys.size() - 1)];
+        if (k.kind == 1 || !chance(30)) begin
+          send(header(k.device, k.pid_valid, k.pid, 0, random_addr(), 0), 1, 0, 2);
+        end else begin
+          send(header(k.device, k.pid_valid, k.pid, 1, addr_outside(k), 32'(rand64())), 1, 0, 2);
+        end
+      end
+    end
+    drain("workload hit window");
+    $display("first-stage MSI latency, header to interrupt-file write: %0d cycles (largest)", fsr_msi_latency_max);
+    $display("mixed window: %0d headers in %0d cycles", group_count[2], group_last[2] - group_first[2]);
+    $display("FIGURE ctx_latency_cycles %0d", ctx_latency_max);
+
+    // Window b: MSI PTE hits, flat, one per cycle
+    credit_delay_min = 2;
+    credit_delay_max = 4;
+    foreach (msi_devices[d]) begin
+      for (int f = 0; f < 8; f++) begin
+        send(header(msi_devices[d], 0, 0, 1, page_addr(file_page(38'h7f, 38'h2_8000, 38'(d * 8 + f)), 0), 32'(f)));
+      end
+    end
+    drain("workload PTE warm-up");
+    for (int i = 0; i < 2000; i++) begin
+      int d;
+      int f;
+      d = rand_range(0, msi_devices.size() - 1);
+      f = rand_range(0, 7);
+      send(header(msi_devices[d], 0, 0, 1, page_addr(file_page(38'h7f, 38'h2_8000, 38'(d * 8 + f)),
+                                                      12'(rand_range(0, 1023) * 4)), 32'(rand64())), 0, 1, 3);
+    end
+    drain("workload MSI window");
+    msi_rate = real'(write_count[3] - 1) / real'(write_last[3] - write_first[3]);
+    $display("FIGURE msi_writes_per_cycle %0.3f", msi_rate);
+    $display("FIGURE msi_latency_cycles %0d", msi_latency_max);
+
+    // Window c: sustained MRIF updates, doublewords rotated so that none merge
+    credit_delay_min = 1;
+    credit_delay_max = 6;
+    atomic_latency_min = 150;
+    atomic_latency_max = 150;
+    offer_percent = 50;
+    for (int i = 0; i < 300; i++) begin
+      int m;
+      m = i % mrifs;
+      send(header(mrif_device, 0, 0, 1, page_addr(file_page(38'h7f, 38'h2_8000, 38'(64 + m)), 0),
+                  32'(((i / mrifs) % 32) * 64 + rand_range(0, 63))), 0, 0, 4);
+    end
+    atomic_times.delete();
+    record_atomics = 1;
+    drain("workload MRIF window", 20000);
+    record_atomics = 0;
+    offer_percent = 100;
+    if (atomic_times.size() < 240) begin
+      fail($sformatf("only %0d atomics in the MRIF window", atomic_times.size()));
+      mrif_rate = 0;
+    end else begin
+      mrif_rate = real'(atomic_times[229] - atomic_times[50]) / 179.0;
+    end
+    $display("FIGURE mrif_cycles_per_update %0.2f", mrif_rate);
+    $display("FIGURE mrif_tracker_entries %0d", tracker_entries);
+    $display("FIGURE ft_latency_cycles %0d", ft_latency);
+    if (ctx_latency_max > 7 || msi_latency_max > 12 || ft_latency != 3) begin
+      fail("a latency bound is missed");
+    end
+  endtask
+
+  // Devices with an MSI page table
+  typedef struct {
+    bit [23:0] device;
+    bit [35:0] table_ppn;
+    bit [37:0] mask;
+    bit [37:0] pattern;
+    dc_t dc;
+  } msi_dev_t;
+
+  bit [47:0] next_mrif = 48'h6000_0000;
+  bit [35:0] next_target = 36'h4_0000;
+
+  function automatic msi_dev_t new_msi_device(bit [23:0] device, bit [37:0] mask, bit [37:0] pattern,
+                                              bit iosatp = 0);
+    msi_dev_t m;
+    m.device = device;
+    m.table_ppn = alloc_page();
+    m.mask = mask;
+    m.pattern = pattern;
+    m.dc = dc_msi(chance(50) ? 16'(rand_range(1, 4000)) : 16'd0, m.table_ppn, mask, pattern);
+    if (iosatp) begin
+      m.dc.fsc = {SV39, 24'd0, alloc_page()};
+    end
+    install_dc(device, m.dc);
+    return m;
+  endfunction
+
+  function automatic bit [47:0] add_mrif(msi_dev_t m, int file);
+    bit [47:0] base;
+    base = next_mrif;
+    next_mrif += 512;
+    install_mrif_pte(m.table_ppn, 38'(file), base, 36'h7_0000 + 36'(file % 8), 11'(rand_range(1, 2047)));
+    return base;
+  endfunction
+
+  function automatic void add_flat(msi_dev_t m, int file);
+    install_flat_pte(m.table_ppn, 38'(file), next_target);
+    next_target++;
+  endfunction
+
+  function automatic bit [63:0] msi_addr(msi_dev_t m, int file, bit [11:0] offset = 0);
+    return page_addr(file_page(m.mask, m.pattern, 38'(file)), offset);
+  endfunction
+
+  function automatic void send_msi(msi_dev_t m, int file, bit [31:0] data, bit [11:0] offset = 0);
+    send(header(m.device, 0, 0, 1, msi_addr(m, file, offset), data));
+  endfunction
+
+  // Occupies every tracker entry with one MSI to each of its own MRIFs
+  function automatic void fill_tracker(msi_dev_t m, int first_file);
+    for (int i = 0; i < tracker_entries; i++) begin
+      void'(add_mrif(m, first_file + i));
+      send_msi(m, first_file + i, 32'(rand_range(0, 2047)));
+    end
+  endfunction
+
+  // Walks and faults
+  task automatic test_walks();
+    dc_t dc;
+    bit [23:0] d;
+    bit [47:0] a;
+    msi_dev_t m;
+    msi_dev_t wide;
+    bit [63:0] v;
+    bit [19:0] pid;
+    max_cycles = 80000;
+    read_latency_min = 10;
+    read_latency_max = 80;
+
+    // DDTP Off, then Bare
+    for (int i = 0; i < 4; i++) begin
+      send(header(24'(rand64()), 0, 0, chance(50), random_addr(), 32'(rand64())));
+    end
+    drain("DDTP Off");
+    program_ddtp(DDTP_BARE, 0);
+    for (int i = 0; i < 4; i++) begin
+      send(header(24'(rand64()), chance(50), 20'(rand64()), chance(50), random_addr(), 32'(rand64())));
+    end
+    drain("DDTP Bare");
+
+    // One level: six bits of device ID
+    setup_directory(DDTP_1LVL);
+    for (int i = 0; i < 6; i++) begin
+      install_dc(24'(i * 9), dc_plain(16'(i)));
+      send(header(24'(i * 9), 0, 0, chance(50), random_addr(), 0));
+    end
+    m = new_msi_device(24'd60, 38'h7, 38'h2_8000);
+    add_flat(m, 3);
+    send_msi(m, 3, 32'h1234, 12'h004);
+    send(header(24'd64, 0, 0, 0, random_addr(), 0));
+    send(header(24'h80_0001, 0, 0, 0, random_addr(), 0));
+    drain("1LVL");
+
+    // Two levels: fifteen bits
+    setup_directory(DDTP_2LVL);
+    for (int i = 0; i < 6; i++) begin
+      d = {9'd0, 9'(i * 37 + 1), 6'(i)};
+      install_dc(d, dc_plain(16'(i + 10)));
+      send(header(d, 0, 0, chance(50), random_addr(), 0));
+    end
+    send(header(24'h00_8000, 0, 0, 0, random_addr(), 0));
+    drain("2LVL");
+
+    // Three levels and process directories of each depth, with and without G-stage pointers
+    setup_directory(DDTP_3LVL);
+    for (int i = 0; i < 6; i++) begin
+      d = {9'(i * 61 + 1), 9'(i * 37 + 1), 6'(i)};
+      install_dc(d, dc_plain(16'(i + 20)));
+      send(header(d, 0, 0, chance(50), random_addr(), 0));
+    end
+    for (int i = 0; i < 6; i++) begin
+      bit [3:0] mode;
+      mode = (i % 3 == 0) ? PD8 : (i % 3 == 1) ? PD17 : PD20;
+      d = {9'(i + 100), 9'(i * 5), 6'(10 + i)};
+      dc = dc_pdt((i < 3) ? 16'd0 : 16'(500 + i), mode, i == 4);
+      install_dc(d, dc);
+      for (int j = 0; j < 3; j++) begin
+        pid = (mode == PD8) ? 20'(j * 70 + i) : (mode == PD17) ? 20'(j * 20000 + i * 3 + 1) : 20'(j * 300000 + i);
+        install_pc(dc, pid, (j == 2) ? 4'd0 : SV48);
+        send(header(d, 1, pid, chance(50), random_addr(), 0));
+        send(header(d, 1, pid, 0, random_addr(), 0));
+      end
+      if (i == 4) begin
+        install_pc(dc, 0, SV39);
+      end
+      send(header(d, 0, 0, 0, random_addr(), 0));
+    end
+    d = {9'd7, 9'd7, 6'd7};
+    install_dc(d, dc_plain(16'd7));
+    send(header(d, 1, 20'd5, 0, random_addr(), 0));
+    drain("3LVL and process directories");
+
+    // Headers of one device join its walk and leave in order
+    read_latency_min = 100;
+    read_latency_max = 150;
+    d = {9'd300, 9'd3, 6'd33};
+    dc = dc_pdt(16'd77, PD17, 0);
+    install_dc(d, dc);
+    install_pc(dc, 20'h0_1234, SV39);
+    install_pc(dc, 20'h1_0234, SV48);
+    for (int i = 0; i < 10; i++) begin
+      send(header(d, i % 3 != 2, (i % 2) ? 20'h0_1234 : 20'h1_0234, 0, random_addr(), 0));
+    end
+    drain("joined walks");
+    read_latency_min = 10;
+    read_latency_max = 80;
+
+    // Directory faults
+    send(header({9'h1f0, 9'd1, 6'd1}, 0, 0, 0, random_addr(), 0));
+    d = {9'h1e0, 9'd1, 6'd1};
+    install_dc(d, dc_plain(0));
+    model.mem.set_error({root_ppn, 12'd0} + 48'h1e0 * 8, 2'd1);
+    send(header(d, 0, 0, 0, random_addr(), 0));
+    d = {9'h1d0, 9'd1, 6'd1};
+    install_dc(d, dc_plain(0));
+    model.mem.set_error({root_ppn, 12'd0} + 48'h1d0 * 8, 2'd2);
+    send(header(d, 0, 0, 0, random_addr(), 0));
+    model.mem.write({root_ppn, 12'd0} + 48'h1c0 * 8, {18'd0, alloc_page(), 10'd1});
+    send(header({9'h1c0, 9'd5, 6'd1}, 0, 0, 0, random_addr(), 0));
+    d = {9'h1b0, 9'd1, 6'd2};
+    install_dc(d, dc_plain(0));
+    model.mem.set_error(dc_address(d) + 32, 2'd1);
+    send(header(d, 0, 0, 0, random_addr(), 0));
+    d = {9'h1b0, 9'd1, 6'd4};
+    install_dc(d, dc_plain(0));
+    model.mem.set_error(dc_address(d), 2'd2);
+    send(header(d, 0, 0, 0, random_addr(), 0));
+    for (int i = 0; i < 9; i++) begin
+      d = {9'h1a0, 9'd2, 6'(i)};
+      dc = dc_plain(16'd9);
+      case (i)
+        0: dc.tc[0] = 0;
+        1: dc.iohgatp[63:60] = 4'd5;
+        2: dc.fsc = {4'd3, 24'd0, alloc_page()};
+        3: begin
+          dc.tc[5] = 1;
+          dc.fsc = {4'd5, 24'd0, alloc_page()};
+        end
+        4: dc.msiptp = {4'd2, 24'd0, alloc_page()};
+        5: dc.iohgatp[40] = 1;
+        6: dc.fsc = {SV39, 23'd0, 1'b1, alloc_page()};
+        7: dc.msiptp = {4'd1, 20'd0, 4'b1000, alloc_page()};
+        default: ;
+      endcase
+      install_dc(d, dc);
+      send(header(d, i == 8, 20'd3, 0, random_addr(), 0));
+    end
+    drain("directory faults");
+
+    // A faulted context is not cached
+    d = {9'h1a0, 9'd2, 6'd0};
+    a = dc_address(d);
+    model.mem.write(a, model.mem.read(a, 0) | 64'h1);
+    send(header(d, 0, 0, 0, random_addr(), 0));
+    drain("context after a fault");
+
+    // Process-directory faults
+    for (int i = 0; i < 8; i++) begin
+      bit [47:0] pc;
+      d = {9'h190, 9'(i), 6'(i)};
+      dc = dc_pdt((i >= 6) ? 16'(900 + i) : 16'd0, PD17, 0);
+      install_dc(d, dc);
+      pid = 20'(i * 256 + 1);
+      case (i)
+        0: pid = 20'h1_f001;
+        1: begin
+          install_pc(dc, pid, SV39);
+          pc = pc_address(dc, pid);
+          model.mem.write(pc, 0);
+        end
+        2: begin
+          install_pc(dc, pid, SV39);
+          pc = pc_address(dc, pid);
+          model.mem.write(pc + 8, {4'd4, 24'd0, 36'd5});
+        end
+        3: begin
+          install_pc(dc, pid, SV39);
+          pc = pc_address(dc, pid);
+          model.mem.write(pc + 8, {SV39, 22'd0, 2'b10, 36'd5});
+        end
+        4: begin
+          install_pc(dc, pid, SV39);
+          model.mem.set_error(table_spa(dc.iohgatp, dc.fsc[35:0]) + 48'(pid[16:8]) * 8, 2'd1);
+        end
+        5: begin
+          install_pc(dc, pid, SV39);
+          model.mem.set_error(pc_address(dc, pid), 2'd2);
+        end
+        6: begin
+          install_pc(dc, pid, SV39);
+          model.gstage[model.gstage_key(dc.iohgatp, {2'b00, dc.fsc[35:0]})][36] = 1;
+        end
+        default: begin
+          install_pc(dc, pid, SV39);
+          v = model.mem.read(table_spa(dc.iohgatp, dc.fsc[35:0]) + 48'(pid[16:8]) * 8, 0);
+          model.gstage[model.gstage_key(dc.iohgatp, {2'b00, v[45:10]})][36] = 1;
+        end
+      endcase
+      send(header(d, 1, pid, 0, random_addr(), 0));
+    end
+    drain("process-directory faults");
+
+    // MSI PTE outcomes: one fault alone, so that the record is exact
+    m = new_msi_device({9'h180, 9'd1, 6'd1}, 38'h1f, 38'h3_0000);
+    send_msi(m, 1, 32'd77);
+    drain("invalid MSI PTE");
+    for (int f = 2; f < 13; f++) begin
+      if (f == 11) begin
+        continue;
+      end
+      a = pte_address(m.table_ppn, 38'(f));
+      case (f)
+        2: model.mem.write(a, 64'h5);
+        3: begin
+          add_flat(m, f);
+          model.mem.write(a, model.mem.read(a, 0) | (64'h1 << 50));
+        end
+        4: begin
+          void'(add_mrif(m, f));
+          model.mem.write(a, model.mem.read(a, 0) | (64'h1 << 47));
+        end
+        5, 6: void'(add_mrif(m, f));
+        10: begin
+          add_flat(m, f);
+          model.mem.set_error(a, 2'd1);
+        end
+        12: begin
+          add_flat(m, f);
+          model.mem.set_error(a, 2'd2);
+        end
+        default: add_flat(m, f);
+      endcase
+      if (f == 5) begin
+        send_msi(m, f, 32'd3000);
+      end else if (f == 6) begin
+        send_msi(m, f, 32'd5, 12'h040);
+      end else begin
+        send_msi(m, f, 32'(rand64()), 12'(rand_range(0, 1023) * 4));
+      end
+    end
+    wide = new_msi_device({9'h180, 9'd2, 6'd2}, 38'h0f_ffff_ffff, 38'h0, 0);
+    install_flat_pte(wide.table_ppn, 38'h1_2345_6789, next_target);
+    send(header(wide.device, 0, 0, 1, page_addr(38'h1_2345_6789, 12'h010), 32'hcafe));
+    drain("MSI PTE outcomes");
+  endtask
+
+  // MRIF path
+
+  task automatic warm_msis(msi_dev_t m, int first_file, int count);
+    int saved_min;
+    int saved_max;
+    saved_min = atomic_latency_min;
+    saved_max = atomic_latency_max;
+    atomic_latency_min = 20;
+    atomic_latency_max = 40;
+    for (int i = 0; i < count; i++) begin
+      send_msi(m, first_file + i, 32'(rand_range(0, 2047)));
+    end
+    drain("PTE warm-up");
+    atomic_latency_min = saved_min;
+    atomic_latency_max = saved_max;
+  endtask
+
+  task automatic test_mrif();
+    msi_dev_t m;
+    bit [47:0] base;
+    bit [47:0] a;
+    bit [63:0] status;
+    int mrifs;
+    int accepted;
+    max_cycles = 60000;
+    read_latency_min = 10;
+    read_latency_max = 60;
+    setup_directory(DDTP_3LVL);
+    m = new_msi_device({9'd1, 9'd1, 6'd1}, 38'h3ff, 38'h2_0000);
+
+    // Full tracker and queue: MSIs at one per cycle until the block stops accepting
+    mrifs = 2 * tracker_entries;
+    for (int i = 0; i < mrifs; i++) begin
+      void'(add_mrif(m, i));
+    end
+    warm_msis(m, 0, mrifs);
+    atomic_latency_min = 395;
+    atomic_latency_max = 400;
+    for (int i = 0; i < tracker_entries + 90; i++) begin
+      send(header(m.device, 0, 0, 1, msi_addr(m, i % mrifs), 32'(((i / mrifs) % 32) * 64 + rand_range(0, 63))),
+           0, 0, 5);
+    end
+    wait_cycles(250);
+    accepted = group_count[5];
+    reg_read_task(REG_STATUS, status);
+    $display("full MRIF queue: %0d MSIs accepted, STATUS %016h", accepted, status);
+    if (int'(status[15:11]) != tracker_entries || int'(status[10:4]) != accepted - tracker_entries
+        || accepted - tracker_entries < 64 || hdr_q.size() == 0) begin
+      fail($sformatf("full MRIF queue: %0d accepted, STATUS shows %0d busy entries and %0d queue words",
+                     accepted, status[15:11], status[10:4]));
+    end
+    drain("full MRIF queue");
+
+    // A burst to one doubleword is merged
+    atomic_latency_min = 300;
+    atomic_latency_max = 300;
+    base = add_mrif(m, 100);
+    warm_msis(m, 100, 1);
+    atomics_to.delete();
+    for (int i = 0; i < 20; i++) begin
+      send_msi(m, 100, 32'(i + 1));
+    end
+    drain("burst to one doubleword");
+    if (!atomics_to.exists(base) || atomics_to[base] > 2) begin
+      fail($sformatf("burst of 20 MSIs to one doubleword took %0d atomics", atomics_to.exists(base) ? atomics_to[base] : 0));
+    end
+
+    // Identities 5, 6, 70, 7 to one MRIF
+    base = add_mrif(m, 101);
+    warm_msis(m, 101, 1);
+    send_msi(m, 101, 32'd5);
+    wait_cycles(40);
+    send_msi(m, 101, 32'd6);
+    send_msi(m, 101, 32'd70);
+    send_msi(m, 101, 32'd7);
+    drain("order 5 6 70 7");
+
+    // The queue drains while later MSIs to the same MRIF arrive
+    for (int i = 0; i < tracker_entries; i++) begin
+      void'(add_mrif(m, 200 + i));
+    end
+    base = add_mrif(m, 300);
+    warm_msis(m, 200, tracker_entries);
+    warm_msis(m, 300, 1);
+    atomic_latency_min = 200;
+    atomic_latency_max = 220;
+    for (int i = 0; i < tracker_entries; i++) begin
+      send_msi(m, 200 + i, 32'(rand_range(0, 63)));
+    end
+    send_msi(m, 300, 32'd1);
+    wait_sent();
+    offer_percent = 30;
+    for (int i = 0; i < 90; i++) begin
+      send_msi(m, 300, 32'((i % 31 + 1) * 64 + 2));
+      if (i % 3 == 0) begin
+        send_msi(m, 200 + i % tracker_entries, 32'((i % 32) * 64 + 3));
+      end
+    end
+    drain("queue draining with later MSIs");
+    offer_percent = 100;
+
+    // Atomics answered with an error status release their successors
+    atomic_latency_min = 100;
+    atomic_latency_max = 120;
+    base = add_mrif(m, 400);
+    warm_msis(m, 400, 1);
+    model.mem.atomic_error[base[47:3]] = 2'd1;
+    send_msi(m, 400, 32'd5);
+    send_msi(m, 400, 32'd70);
+    send_msi(m, 400, 32'd71);
+    drain("atomic access fault");
+    model.mem.atomic_error.delete();
+    base = add_mrif(m, 401);
+    warm_msis(m, 401, 1);
+    model.mem.atomic_error[base[47:3] + 2] = 2'd2;
+    send_msi(m, 401, 32'd70);
+    send_msi(m, 401, 32'd9);
+    drain("atomic data corruption");
+    model.mem.atomic_error.delete();
+
+    // A queued MSI whose PTE becomes flat, invalid or unreadable while it waits
+    for (int variant = 0; variant < 3; variant++) begin
+      int file;
+      file = 500 + variant;
+      base = add_mrif(m, file);
+      warm_msis(m, file, 1);
+      atomic_latency_min = 300;
+      atomic_latency_max = 300;
+      for (int i = 0; i < tracker_entries; i++) begin
+        send_msi(m, 200 + i, 32'(rand_range(0, 2047)));
+      end
+      send_msi(m, file, 32'd33);
+      wait_sent();
+      wait_cycles(30);
+      change_begin();
+      a = pte_address(m.table_ppn, 38'(file));
+      case (variant)
+        0: add_flat(m, file);
+        1: model.mem.write(a, 0);
+        default: model.mem.set_error(a, 2'd1);
+      endcase
+      change_finish(4, 0, 0, a);
+      for (int i = 0; i < 4; i++) begin
+        send_msi(m, 300, 32'(i * 64 + 9));
+      end
+      drain($sformatf("queued MSI with a changed PTE, variant %0d", variant));
+    end
+  endtask
+
+  // Invalidations
+  task automatic test_inval();
+    key_t keys [$];
+    key_t k;
+    dc_t dc;
+    dc_t dc_new;
+    bit [23:0] d;
+    msi_dev_t m;
+    msi_dev_t c1;
+    msi_dev_t c2;
+    msi_dev_t filler;
+    bit [35:0] table_p;
+    bit [35:0] table_q;
+    bit [47:0] a;
+    bit [63:0] iova;
+    max_cycles = 80000;
+    read_latency_min = 10;
+    read_latency_max = 60;
+    setup_directory(DDTP_3LVL);
+    for (int i = 0; i < 24; i++) begin
+      d = {9'd20, 9'(i), 6'(i)};
+      k.device = d;
+      k.pid_valid = 0;
+      k.pid = 0;
+      if (i % 3 == 0) begin
+        dc = dc_pdt(16'(40 + i), PD8, 0);
+        install_dc(d, dc);
+        k.pid_valid = 1;
+        k.pid = 20'(i + 1);
+        install_pc(dc, k.pid, SV48);
+      end else begin
+        install_dc(d, dc_plain(16'(i)));
+      end
+      keys.push_back(k);
+      send(header(k.device, k.pid_valid, k.pid, 0, random_addr(), 0));
+    end
+    drain("invalidation warm-up");
+
+    // Invalidate-all under full hit traffic
+    for (int i = 0; i < 2500; i++) begin
+      k = keys[rand_range(0, keys.size() - 1)];
+      send(header(k.device, k.pid_valid, k.pid, chance(30), random_addr(), 32'(rand64())));
+    end
+    wait_cycles(100);
+    inval(1, 0, 0, 0);
+    inval(3, 0, 0, 0);
+    wait_cycles(300);
+    inval(1, 0, 0, 0);
+    inval(5, 0, 0, 0);
+    inval(0, keys[1].device, 0, 0);
+    inval(2, keys[0].device, keys[0].pid, 0);
+    drain("invalidate-all under hit traffic");
+
+    // Invalidations racing walks: the stale walk's result is not used
+    read_latency_min = 250;
+    read_latency_max = 300;
+    d = {9'd21, 9'd1, 6'd40};
+    dc = dc_plain(16'd11);
+    install_dc(d, dc);
+    send(header(d, 0, 0, 0, random_addr(), 0));
+    wait_cycles(80);
+    change_begin();
+    dc_new = dc_plain(16'd12);
+    install_dc(d, dc_new);
+    change_finish(0, d, 0, 0);
+    send(header(d, 0, 0, 0, random_addr(), 0));
+    send(header(d, 0, 0, 1, random_addr(), 1));
+
+    d = {9'd21, 9'd2, 6'd41};
+    dc = dc_pdt(16'd13, PD8, 0);
+    install_dc(d, dc);
+    install_pc(dc, 20'd9, SV39);
+    install_pc(dc, 20'd10, SV39);
+    send(header(d, 1, 20'd9, 0, random_addr(), 0));
+    wait_sent();
+    while (north_waiting() > 0) begin
+      wait_cycles(1);
+    end
+    send(header(d, 1, 20'd10, 0, random_addr(), 0));
+    wait_cycles(80);
+    change_begin();
+    a = pc_address(dc, 20'd10);
+    model.mem.write(a, model.mem.read(a, 0) ^ 64'h0001_2000);
+    change_finish(2, d, 20'd10, 0);
+    send(header(d, 1, 20'd10, 0, random_addr(), 0));
+
+    m = new_msi_device({9'd21, 9'd3, 6'd42}, 38'h7, 38'h2_4000);
+    add_flat(m, 2);
+    send(header(m.device, 0, 0, 0, random_addr(), 0));
+    wait_sent();
+    while (north_waiting() > 0) begin
+      wait_cycles(1);
+    end
+    send_msi(m, 2, 32'd1, 12'h008);
+    wait_cycles(80);
+    change_begin();
+    add_flat(m, 2);
+    change_finish(4, 0, 0, pte_address(m.table_ppn, 2));
+    send_msi(m, 2, 32'd2, 12'h00c);
+    drain("invalidations racing walks");
+    read_latency_min = 10;
+    read_latency_max = 60;
+
+    // Fills and lookups of one set at the same time
+    d = {9'd22, 9'd0, 6'd50};
+    dc = dc_pdt(16'd0, PD17, 0);
+    install_dc(d, dc);
+    install_pc(dc, 20'd5, SV39);
+    send(header(d, 1, 20'd5, 0, random_addr(), 0));
+    m = new_msi_device({9'd22, 9'd9, 6'd51}, 38'h3ff, 38'h2_8000);
+    for (int f = 0; f < 6; f++) begin
+      add_flat(m, f * 128 + 3);
+    end
+    send_msi(m, 3, 32'd0);
+    drain("same-set warm-up");
+    for (int i = 0; i < 600; i++) begin
+      send(header(d, 1, 20'd5, 0, random_addr(), 0));
+      if (i % 100 == 50) begin
+        bit [23:0] other;
+        other = {9'd23, 9'(i), 6'd50};
+        install_dc(other, dc_plain(16'(i)));
+        send(header(other, 0, 0, 0, random_addr(), 0));
+        install_pc(dc, 20'(5 + 128 * (i / 100 + 1)), SV48);
+        send(header(d, 1, 20'(5 + 128 * (i / 100 + 1)), 0, random_addr(), 0));
+      end
+      if (i % 100 == 70) begin
+        send_msi(m, 3 + 128 * (i / 100 % 5 + 1), 32'(i));
+      end
+      if (i % 4 == 1) begin
+        send_msi(m, 3, 32'(i));
+      end
+    end
+    drain("fills and lookups of one set");
+
+    // An invalidation while candidates, pipeline MSIs and queue words use the old MSI page table
+    table_p = alloc_page();
+    table_q = alloc_page();
+    c1 = new_msi_device({9'd24, 9'd1, 6'd55}, 38'hff, 38'h4_0000, 1);
+    c2 = new_msi_device({9'd24, 9'd2, 6'd56}, 38'hff, 38'h4_0000, 0);
+    filler = new_msi_device({9'd24, 9'd3, 6'd57}, 38'hff, 38'h5_0000, 0);
+    c1.table_ppn = table_p;
+    c1.dc.msiptp = {4'd1, 24'd0, table_p};
+    install_dc(c1.device, c1.dc);
+    c2.table_ppn = table_p;
+    c2.dc.msiptp = {4'd1, 24'd0, table_p};
+    install_dc(c2.device, c2.dc);
+    for (int f = 0; f < 8; f++) begin
+      add_flat(c1, f);
+      void'(add_mrif(c1, 8 + f));
+    end
+    for (int i = 0; i < tracker_entries; i++) begin
+      void'(add_mrif(filler, i));
+    end
+    send(header(c1.device, 0, 0, 0, random_addr(), 0));
+    warm_msis(c2, 0, 16);
+    warm_msis(filler, 0, tracker_entries);
+    atomic_latency_min = 300;
+    atomic_latency_max = 300;
+    fsr_latency_min = 150;
+    fsr_latency_max = 250;
+    for (int i = 0; i < tracker_entries; i++) begin
+      send_msi(filler, i, 32'(rand_range(0, 2047)));
+    end
+    for (int f = 8; f < 16; f++) begin
+      send_msi(c2, f, 32'(f * 3));
+    end
+    for (int i = 0; i < 6; i++) begin
+      iova = random_addr();
+      fs_map[{c1.dc.fsc[35:0], iova[49:12]}] = {1'b0, file_page(c1.mask, c1.pattern, 38'(i))};
+      send(header(c1.device, 0, 0, 1, iova, 32'(i)));
+    end
+    for (int f = 0; f < 4; f++) begin
+      send_msi(c2, f, 32'(f), 12'(f * 8));
+    end
+    wait_sent();
+    wait_cycles(20);
+    change_begin();
+    c1.dc.msiptp = {4'd1, 24'd0, table_q};
+    install_dc(c1.device, c1.dc);
+    c2.dc.msiptp = {4'd1, 24'd0, table_q};
+    install_dc(c2.device, c2.dc);
+    c1.table_ppn = table_q;
+    c2.table_ppn = table_q;
+    for (int f = 0; f < 8; f++) begin
+      add_flat(c1, f);
+      void'(add_mrif(c1, 8 + f));
+    end
+    change_commit();
+    inval(0, c1.device, 0, 0);
+    inval(0, c2.device, 0, 0);
+    inval(5, 0, 0, 0);
+    model.mem.end_change();
+
+    // Page P now holds other data: any later use of it sends to a poisoned address
+    for (int f = 0; f < 16; f++) begin
+      if (f % 2 == 0) begin
+        install_flat_pte(table_p, 38'(f), 36'h7_f000 + 36'(f));
+      end else begin
+        install_mrif_pte(table_p, 38'(f), 48'h7f00_0000 + 48'(f * 512), 36'h7_f100, 11'(f));
+      end
+    end
+    fsr_latency_min = 4;
+    fsr_latency_max = 30;
+    atomic_latency_min = 100;
+    atomic_latency_max = 150;
+    for (int i = 0; i < 6; i++) begin
+      iova = random_addr();
+      fs_map[{c1.dc.fsc[35:0], iova[49:12]}] = {1'b0, file_page(c1.mask, c1.pattern, 38'(i))};
+      send(header(c1.device, 0, 0, 1, iova, 32'(i)));
+      send_msi(c2, 8 + i, 32'(i));
+      send_msi(c2, i, 32'(i), 12'h010);
+    end
+    drain("invalidation with old MSI page table in use");
+  endtask
+
+  // Core reset alone, in mid-traffic
+
+  task automatic test_core_reset();
+    key_t keys [$];
+    key_t k;
+    msi_dev_t m;
+    msi_dev_t f;
+    dc_t dc;
+    bit [23:0] d;
+    bit [23:0] g;
+    bit [63:0] v;
+    bit [63:0] iova;
+    longint reset_rise;
+    int mrifs;
+    max_cycles = 40000;
+    read_latency_min = 10;
+    read_latency_max = 60;
+    setup_directory(DDTP_3LVL);
+    for (int i = 0; i < 8; i++) begin
+      d = {9'd30, 9'(i), 6'(i)};
+      install_dc(d, dc_plain(16'(i)));
+      k.device = d;
+      k.pid_valid = 0;
+      k.pid = 0;
+      keys.push_back(k);
+      send(header(d, 0, 0, 0, random_addr(), 0));
+    end
+    m = new_msi_device({9'd31, 9'd1, 6'd20}, 38'h3ff, 38'h2_8000);
+    mrifs = 2 * tracker_entries;
+    for (int i = 0; i < mrifs; i++) begin
+      void'(add_mrif(m, i));
+    end
+    for (int i = 0; i < 10; i++) begin
+      add_flat(m, 100 + i);
+    end
+    f = new_msi_device({9'd31, 9'd2, 6'd21}, 38'hff, 38'h4_0000, 1);
+    for (int i = 0; i < 8; i++) begin
+      add_flat(f, i);
+    end
+    send(header(f.device, 0, 0, 0, random_addr(), 0));
+    g = {9'd31, 9'd3, 6'd22};
+    dc = dc_pdt(16'd600, PD8, 0);
+    install_dc(g, dc);
+    for (int i = 1; i < 5; i++) begin
+      install_pc(dc, 20'(i), SV39);
+    end
+    send(header(g, 1, 20'd1, 0, random_addr(), 0));
+    warm_msis(m, 0, mrifs);
+
+    // Atomics, walks, first-stage results and G-stage requests outstanding
+    read_latency_min = 280;
+    read_latency_max = 300;
+    atomic_latency_min = 330;
+    atomic_latency_max = 350;
+    fsr_latency_min = 200;
+    fsr_latency_max = 300;
+    gst_latency_min = 150;
+    gst_latency_max = 250;
+    hold_old_credits = 1;
+    for (int i = 0; i < tracker_entries + 8; i++) begin
+      send_msi(m, i % mrifs, 32'(((i / mrifs) % 32) * 64 + 1));
+    end
+    for (int i = 0; i < 6; i++) begin
+      d = {9'd32, 9'(i), 6'(30 + i)};
+      install_dc(d, dc_plain(16'(50 + i)));
+      send(header(d, 0, 0, 0, random_addr(), 0));
+    end
+    for (int i = 0; i < 4; i++) begin
+      iova = random_addr();
+      fs_map[{f.dc.fsc[35:0], iova[49:12]}] = {1'b0, file_page(f.mask, f.pattern, 38'(i))};
+      send(header(f.device, 0, 0, 1, iova, 32'(i)));
+    end
+    send(header(g, 1, 20'd2, 0, random_addr(), 0));
+    send(header(g, 1, 20'd3, 1, random_addr(), 0));
+    for (int i = 0; i < 300; i++) begin
+      k = keys[rand_range(0, keys.size() - 1)];
+      send(header(k.device, 0, 0, chance(30), random_addr(), 32'(rand64())));
+    end
+    wait_cycles(120);
+    reg_go_write = 0;
+    reg_go_addr = REG_CAPS;
+    reg_go_wdata = 0;
+    reg_done = 0;
+    reg_go = 1;
+    wait (reg_state == 1);
+    wait_cycles(3);
+    #(period_ns * 0.3);
+    rst_n = 0;
+    wait_cycles(10);
+    #(period_ns * 0.4);
+    rst_n = 1;
+    wait (reg_done || reg_state == 3);
+    if (reg_done_data[7:0] != 8'h10 || int'(reg_done_data[15:8]) != tracker_entries) begin
+      fail($sformatf("CAPS read across a core reset returned %016h", reg_done_data));
+    end
+    reg_read_task(REG_DDTP, v);
+    if (v != 0) begin
+      fail($sformatf("DDTP reads %016h after a core reset", v));
+    end
+    reset_rise = core_rise;
+    wait_sent();
+    while (north_waiting() > 0) begin
+      wait_cycles(1);
+    end
+    $display("core reset: first header accepted %0d cycles after the pin rose", first_accept_after_reset - reset_rise);
+    if (first_accept_after_reset - reset_rise > 20) begin
+      fail("no header accepted within 20 cycles of the end of a core reset");
+    end
+
+    // New walks and MSIs wait for the restart period while old answers arrive
+    program_ddtp(DDTP_3LVL, root_ppn);
+    read_latency_min = 20;
+    read_latency_max = 60;
+    atomic_latency_min = 100;
+    atomic_latency_max = 150;
+    fsr_latency_min = 4;
+    fsr_latency_max = 30;
+    gst_latency_min = 3;
+    gst_latency_max = 40;
+    for (int i = 0; i < 4; i++) begin
+      d = {9'd33, 9'(i), 6'(40 + i)};
+      install_dc(d, dc_plain(16'(60 + i)));
+      send(header(d, 0, 0, 0, random_addr(), 0));
+    end
+    for (int i = 0; i < 8; i++) begin
+      send_msi(m, i, 32'(i * 64 + 5));
+    end
+    iova = random_addr();
+    fs_map[{f.dc.fsc[35:0], iova[49:12]}] = {1'b0, file_page(f.mask, f.pattern, 38'd5)};
+    send(header(f.device, 0, 0, 1, iova, 32'd5));
+    send(header(g, 1, 20'd4, 0, random_addr(), 0));
+    while (cycle < reset_rise + 530) begin
+      wait_cycles(1);
+    end
+
+    // Credits withheld after the restart: no more than 16 requests
+    credit_hold = 1;
+    for (int i = 0; i < 30; i++) begin
+      send_msi(m, 100 + i % 10, 32'(i), 12'(i * 4));
+    end
+    wait_cycles(200);
+    credit_hold = 0;
+    drain("after a core reset");
+    hold_old_credits = 0;
+
+    // A DDTP write in progress across a core reset takes effect
+    reg_go_write = 1;
+    reg_go_addr = REG_DDTP;
+    reg_go_wdata = {18'd0, root_ppn, 6'd0, DDTP_2LVL};
+    reg_done = 0;
+    reg_go = 1;
+    wait (reg_state == 1);
+    wait_cycles(2);
+    #(period_ns * 0.3);
+    rst_n = 0;
+    wait_cycles(8);
+    #(period_ns * 0.4);
+    rst_n = 1;
+    wait (reg_done || reg_state == 3);
+    reg_read_task(REG_DDTP, v);
+    if (v != {18'd0, root_ppn, 6'd0, DDTP_2LVL}) begin
+      fail($sformatf("DDTP reads %016h after a write across a core reset", v));
+    end
+    program_ddtp(DDTP_3LVL, root_ppn);
+    foreach (keys[i]) begin
+      send(header(keys[i].device, 0, 0, 0, random_addr(), 0));
+    end
+    drain("after a second core reset");
+  endtask
+
+  // Management reset alone, in mid-access
+  task automatic test_mgmt_reset();
+    key_t keys [$];
+    key_t k;
+    msi_dev_t m;
+    bit [23:0] d;
+    bit [63:0] v;
+    longint rise_before;
+    int accepted_before;
+    max_cycles = 40000;
+    read_latency_min = 10;
+    read_latency_max = 60;
+    setup_directory(DDTP_3LVL);
+    for (int i = 0; i < 16; i++) begin
+      d = {9'd40, 9'(i), 6'(i)};
+      install_dc(d, dc_plain(16'(i)));
+      k.device = d;
+      k.pid_valid = 0;
+      k.pid = 0;
+      keys.push_back(k);
+      send(header(d, 0, 0, 0, random_addr(), 0));
+    end
+    d = {9'd41, 9'd1, 6'd60};
+    install_dc(d, dc_plain(16'd98));
+    send(header(d, 0, 0, 0, random_addr(), 0));
+    m = new_msi_device({9'd41, 9'd2, 6'd61}, 38'h3ff, 38'h2_8000);
+    for (int i = 0; i < tracker_entries; i++) begin
+      void'(add_mrif(m, i));
+    end
+    warm_msis(m, 0, tracker_entries);
+
+    // Hit traffic throughout; the tracker is busy, so the invalidation waits
+    offer_percent = 60;
+    for (int i = 0; i < 2500; i++) begin
+      k = keys[rand_range(0, keys.size() - 1)];
+      send(header(k.device, 0, 0, chance(30), random_addr(), 32'(rand64())));
+    end
+    atomic_latency_min = 300;
+    atomic_latency_max = 300;
+    for (int i = 0; i < tracker_entries + 12; i++) begin
+      send_msi(m, i % tracker_entries, 32'((i / tracker_entries) * 64 + i));
+    end
+    wait_cycles(40);
+    change_begin();
+    install_dc(d, dc_plain(16'd99));
+    change_commit();
+    reg_go_write = 1;
+    reg_go_addr = REG_INVAL;
+    reg_go_wdata = {36'd0, d, 4'd0};
+    reg_done = 0;
+    reg_go = 1;
+    wait (reg_state == 1);
+    repeat (6) @(posedge mgmt_clk);
+    #1.1;
+    accepted_before = headers_accepted;
+    mgmt_rst_n = 0;
+    repeat (3) @(posedge mgmt_clk);
+    if (reg_state != 1) begin
+      fail("the invalidation completed before the management reset");
+    end
+    reg_abort = 1;
+    repeat (5) @(posedge mgmt_clk);
+    #1.3;
+    rise_before = mgmt_rise;
+    mgmt_rst_n = 1;
+    wait (mgmt_rise != rise_before);
+    if (headers_accepted == accepted_before) begin
+      fail("no header accepted during the management reset");
+    end
+
+    // A read in the first cycle after the reset ends
+    reg_go_write = 0;
+    reg_go_addr = REG_DDTP;
+    reg_done = 0;
+    reg_go = 1;
+    wait (reg_done || reg_state == 3);
+    if (reg_done_data != {18'd0, root_ppn, 6'd0, DDTP_3LVL}) begin
+      fail($sformatf("DDTP read after a management reset returned %016h", reg_done_data));
+    end
+    model.mem.end_change();
+    for (int i = 0; i < 3; i++) begin
+      send(header(d, 0, 0, 0, random_addr(), 0));
+    end
+
+    // An idle management reset, then a write in the first cycle after it
+    wait_cycles(200);
+    #1.1;
+    mgmt_rst_n = 0;
+    repeat (6) @(posedge mgmt_clk);
+    #1.3;
+    rise_before = mgmt_rise;
+    mgmt_rst_n = 1;
+    wait (mgmt_rise != rise_before);
+    reg_go_write = 1;
+    reg_go_addr = REG_FAULT_COUNT;
+    reg_go_wdata = 0;
+    reg_done = 0;
+    reg_go = 1;
+    wait (reg_done || reg_state == 3);
+    reg_read_task(REG_FAULT_COUNT, v);
+    if (v != 0) begin
+      fail($sformatf("FAULT_COUNT reads %016h", v));
+    end
+    drain("management reset");
+    offer_percent = 100;
+  endtask
+
+  // Back-pressure on the north and east edges
+  task automatic test_backpressure();
+    key_t keys [$];
+    key_t k;
+    msi_dev_t f;
+    msi_dev_t m;
+    bit [23:0] d;
+    bit [63:0] iova;
+    int accepted_before;
+    max_cycles = 40000;
+    read_latency_min = 10;
+    read_latency_max = 60;
+    setup_directory(DDTP_3LVL);
+    for (int i = 0; i < 16; i++) begin
+      d = {9'd45, 9'(i), 6'(i)};
+      install_dc(d, dc_plain(16'(i)));
+      k.device = d;
+      k.pid_valid = 0;
+      k.pid = 0;
+      keys.push_back(k);
+      send(header(d, 0, 0, 0, random_addr(), 0));
+    end
+    f = new_msi_device({9'd46, 9'd1, 6'd20}, 38'hf, 38'h3_1000, 1);
+    for (int i = 0; i < 16; i++) begin
+      add_flat(f, i);
+    end
+    send(header(f.device, 0, 0, 0, random_addr(), 0));
+    m = new_msi_device({9'd46, 9'd2, 6'd21}, 38'h3ff, 38'h2_8000);
+    for (int i = 0; i < 8; i++) begin
+      add_flat(m, i);
+      void'(add_mrif(m, 8 + i));
+    end
+    warm_msis(m, 0, 16);
+
+    // xlt_ctx_ready low for a long stretch
+    ctx_ready_force_low = 1;
+    accepted_before = headers_accepted;
+    for (int i = 0; i < 300; i++) begin
+      k = keys[rand_range(0, keys.size() - 1)];
+      send(header(k.device, 0, 0, 0, random_addr(), 0));
+    end
+    wait_cycles(300);
+    if (headers_accepted - accepted_before >= 300) begin
+      fail("every header accepted while xlt_ctx_ready was low");
+    end
+    ctx_ready_force_low = 0;
+    wait_sent();
+
+    // xlt_ctx_ready and xlt_gst_req_ready toggling
+    ctx_ready_percent = 50;
+    gst_req_ready_percent = 50;
+    for (int i = 0; i < 1500; i++) begin
+      int r;
+      r = rand_range(0, 9);
+      if (r == 0) begin
+        iova = random_addr();
+        if (chance(50)) begin
+          fs_map[{f.dc.fsc[35:0], iova[49:12]}] = {1'b0, file_page(f.mask, f.pattern, 38'(rand_range(0, 15)))};
+        end
+        send(header(f.device, 0, 0, 1, iova, 32'(rand64())));
+      end else if (r == 1) begin
+        send_msi(m, rand_range(0, 7), 32'(rand64()), 12'(rand_range(0, 1023) * 4));
+      end else begin
+        k = keys[rand_range(0, keys.size() - 1)];
+        send(header(k.device, 0, 0, chance(30), random_addr(), 32'(rand64())));
+      end
+    end
+    drain("toggling ready");
+    ctx_ready_percent = 100;
+    gst_req_ready_percent = 100;
+
+    // First-stage results owed while xlt_ctx_ready is low
+    fsr_latency_min = 30;
+    fsr_latency_max = 60;
+    for (int i = 0; i < 14; i++) begin
+      iova = random_addr();
+      if (i % 2 == 0) begin
+        fs_map[{f.dc.fsc[35:0], iova[49:12]}] = {1'b0, file_page(f.mask, f.pattern, 38'(i))};
+      end
+      send(header(f.device, 0, 0, 1, iova, 32'(i)));
+    end
+    wait_sent();
+    while (north_waiting() > 0) begin
+      wait_cycles(1);
+    end
+    ctx_ready_force_low = 1;
+    for (int i = 0; i < 200; i++) begin
+      k = keys[rand_range(0, keys.size() - 1)];
+      send(header(k.device, 0, 0, 0, random_addr(), 0));
+    end
+    wait_cycles(250);
+    if (candidates_live() != 0 || fsr_pending.size() != 0 || msi_output_waiting() != 0) begin
+      fail($sformatf("first-stage results held up by xlt_ctx_ready: %s", work_text()));
+    end
+    ctx_ready_force_low = 0;
+    drain("results owed with xlt_ctx_ready low");
+    fsr_latency_min = 4;
+    fsr_latency_max = 30;
+
+    // Fabric credits withheld
+    credit_hold = 1;
+    for (int i = 0; i < 40; i++) begin
+      send_msi(m, i % 8, 32'(i), 12'(i * 4));
+      if (i % 4 == 0) begin
+        send_msi(m, 8 + i % 8, 32'(i * 16));
+      end
+      if (i % 6 == 0) begin
+        d = {9'd47, 9'(i), 6'(i)};
+        install_dc(d, dc_plain(16'(i)));
+        send(header(d, 0, 0, 0, random_addr(), 0));
+      end
+    end
+    wait_cycles(400);
+    credit_hold = 0;
+    drain("credits withheld");
+  endtask
+
+  // First-stage MSI candidates
+  task automatic test_fsr();
+    msi_dev_t f;
+    dc_t dc2;
+    dc_t dc3;
+    bit [23:0] d2;
+    bit [23:0] d3;
+    bit [35:0] table2;
+    bit [35:0] table3;
+    bit [35:0] fs_ppn [bit [19:0]];
+    bit [63:0] iova;
+    bit [63:0] fsc;
+    int identity [int];
+    max_cycles = 40000;
+    read_latency_min = 10;
+    read_latency_max = 60;
+    setup_directory(DDTP_3LVL);
+    f = new_msi_device({9'd50, 9'd1, 6'd1}, 38'hf, 38'h3_1000, 1);
+    for (int i = 0; i < 16; i++) begin
+      add_flat(f, i);
+    end
+    d2 = {9'd50, 9'd2, 6'd2};
+    dc2 = dc_pdt(16'd700, PD8, 0);
+    table2 = alloc_page();
+    dc2.msiptp = {4'd1, 24'd0, table2};
+    dc2.mask = 64'h7;
+    dc2.pattern = 64'h3_2000;
+    install_dc(d2, dc2);
+    for (int i = 1; i < 7; i++) begin
+      install_pc(dc2, 20'(i), (i == 6) ? 4'd0 : SV48);
+      fsc = model.mem.read(pc_address(dc2, 20'(i)) + 8, 0);
+      fs_ppn[20'(i)] = (fsc[63:60] == 0) ? 36'd0 : fsc[35:0];
+    end
+    for (int i = 0; i < 4; i++) begin
+      install_flat_pte(table2, 38'(i), next_target);
+      next_target++;
+      install_mrif_pte(table2, 38'(4 + i), next_mrif, 36'h7_0010, 11'(i + 100));
+      next_mrif += 512;
+    end
+    d3 = {9'd50, 9'd3, 6'd3};
+    dc3 = dc_pdt(16'd0, PD8, 1);
+    table3 = alloc_page();
+    dc3.msiptp = {4'd1, 24'd0, table3};
+    dc3.mask = 64'h3;
+    dc3.pattern = 64'h3_3000;
+    install_dc(d3, dc3);
+    install_pc(dc3, 0, SV39);
+    fsc = model.mem.read(pc_address(dc3, 0) + 8, 0);
+    for (int i = 0; i < 4; i++) begin
+      install_flat_pte(table3, 38'(i), next_target);
+      next_target++;
+    end
+    send(header(f.device, 0, 0, 0, random_addr(), 0));
+    send(header(d2, 1, 20'd1, 0, random_addr(), 0));
+    send(header(d3, 0, 0, 0, random_addr(), 0));
+    drain("candidate warm-up");
+
+    fsr_latency_min = 2;
+    fsr_latency_max = 60;
+    gst_req_ready_percent = 60;
+    for (int i = 0; i < 600; i++) begin
+      int which;
+      int r;
+      bit [19:0] pid;
+      bit [35:0] root;
+      bit [37:0] mask;
+      bit [37:0] pattern;
+      int files;
+      bit [31:0] data;
+      bit [11:0] offset;
+      which = rand_range(0, 2);
+      pid = 20'(rand_range(1, 6));
+      root = (which == 0) ? f.dc.fsc[35:0] : (which == 1) ? fs_ppn[pid] : fsc[35:0];
+      mask = (which == 0) ? f.mask : (which == 1) ? 38'h7 : 38'h3;
+      pattern = (which == 0) ? f.pattern : (which == 1) ? 38'h3_2000 : 38'h3_3000;
+      files = (which == 0) ? 16 : (which == 1) ? 8 : 4;
+      iova = random_addr();
+      r = rand_range(0, 9);
+      data = 32'(rand64());
+      if (r < 5) begin
+        int file;
+        file = rand_range(0, files - 1);
+        fs_map[{root, iova[49:12]}] = {1'b0, file_page(mask, pattern, 38'(file))};
+        if (which == 1 && file >= 4) begin
+          identity[file] = identity.exists(file) ? identity[file] + 1 : 0;
+          data = 32'((identity[file] * 37) % 2048);
+          iova[11:0] = 0;
+        end
+      end else if (r < 6) begin
+        fs_map[{root, iova[49:12]}] = {1'b1, file_page(mask, pattern, 38'd0)};
+      end
+      if (chance(15)) begin
+        send(header((which == 0) ? f.device : (which == 1) ? d2 : d3, which == 1, pid, 0, iova, 0));
+      end else begin
+        send(header((which == 0) ? f.device : (which == 1) ? d2 : d3, which == 1, pid, 1, iova, data));
+      end
+    end
+    drain("first-stage candidates");
+    $display("first-stage candidates: %0d verdicts, %0d taken", verdicts_seen, verdicts_taken);
+    if (verdicts_seen < 300 || verdicts_taken < 150) begin
+      fail("too few first-stage verdicts");
+    end
+  endtask
+
+  // Random mixed traffic
+  task automatic test_random();
+    key_t keys [$];
+    key_t k;
+    msi_dev_t msi [$];
+    msi_dev_t m;
+    dc_t dc;
+    bit [23:0] d;
+    bit [3:0] mode;
+    int identity [bit [47:0]];
+    max_cycles = 60000;
+    mode = chance(50) ? DDTP_2LVL : DDTP_3LVL;
+    setup_directory(mode);
+    for (int i = 0; i < 24; i++) begin
+      d = {(mode == DDTP_3LVL) ? 9'(rand64()) : 9'd0, 9'(rand64()), 6'(i)};
+      k.device = d;
+      k.pid_valid = 0;
+      k.pid = 0;
+      k.kind = i % 6;
+      case (i % 6)
+        0, 1: begin
+          dc = dc_pdt(chance(50) ? 16'(rand_range(1, 999)) : 16'd0, (i % 2) ? PD17 : PD8, chance(30));
+          install_dc(d, dc);
+          for (int j = 0; j < 3; j++) begin
+            k.pid_valid = 1;
+            k.pid = 20'(rand_range(0, (i % 2) ? 131071 : 255));
+            install_pc(dc, k.pid, chance(70) ? SV48 : 4'd0);
+            keys.push_back(k);
+          end
+        end
+        2, 3: begin
+          m = new_msi_device(d, 38'h3f, 38'h2_8000 + 38'(i * 64), i % 2);
+          for (int f = 0; f < 64; f++) begin
+            if (i % 2 == 0 && f >= 48) begin
+              void'(add_mrif(m, f));
+            end else begin
+              add_flat(m, f);
+            end
+          end
+          msi.push_back(m);
+          k.kind = 10 + msi.size() - 1;
+          keys.push_back(k);
+        end
+        4: begin
+          dc = dc_plain(16'(i));
+          dc.tc[0] = chance(50);
+          install_dc(d, dc);
+          keys.push_back(k);
+        end
+        default: begin
+          install_dc(d, dc_plain(chance(50) ? 16'(i) : 16'd0));
+          keys.push_back(k);
+        end
+      endcase
+    end
+    for (int phase = 0; phase < 3; phase++) begin
+      ctx_ready_percent = rand_range(60, 100);
+      gst_req_ready_percent = rand_range(60, 100);
+      read_latency_min = rand_range(5, 50);
+      read_latency_max = read_latency_min + rand_range(0, 200);
+      atomic_latency_min = rand_range(50, 150);
+      atomic_latency_max = atomic_latency_min + rand_range(0, 100);
+      credit_delay_max = rand_range(1, 8);
+      offer_percent = rand_range(50, 100);
+      for (int i = 0; i < 700; i++) begin
+        k = keys[rand_range(0, keys.size() - 1)];
+        if (k.kind >= 10 && chance(50)) begin
+          int file;
+          bit [63:0] iova;
+          m = msi[k.kind - 10];
+          file = rand_range(0, 63);
+          if (m.dc.fsc[63:60] != 0) begin
+            iova = random_addr();
+            if (chance(60)) begin
+              fs_map[{m.dc.fsc[35:0], iova[49:12]}] = {chance(10), file_page(m.mask, m.pattern, 38'(file))};
+            end
+            send(header(m.device, 0, 0, 1, iova, 32'(rand64())));
+          end else if (file >= 48) begin
+            bit [47:0] key;
+            key = {m.device, 24'(file)};
+            identity[key] = identity.exists(key) ? identity[key] + 1 : rand_range(0, 2047);
+            send_msi(m, file, 32'((identity[key] * 37) % 2048));
+          end else begin
+            send_msi(m, file, 32'(rand64()), 12'(rand_range(0, 1023) * 4));
+          end
+        end else begin
+          send(header(k.device, k.pid_valid, k.pid, chance(30), addr_outside(k), 32'(rand64())));
+        end
+        if (i == 350) begin
+          wait_sent();
+          inval(4'(rand_range(0, 5)), keys[rand_range(0, keys.size() - 1)].device, 20'(rand64()),
+                pte_address(msi[0].table_ppn, 38'(rand_range(0, 63))));
+        end
+      end
+      drain($sformatf("random phase %0d", phase));
+    end
+    ctx_ready_percent = 100;
+    gst_req_ready_percent = 100;
+    offer_percent = 100;
+  endtask
+
+  // Test selection
+  initial begin
+    bit [63:0] seed;
+    model = new();
+    for (int i = 0; i < 16; i++) begin
+      cand[i] = new();
+    end
+    for (int i = 0; i < 8; i++) begin
+      group_count[i] = 0;
+      write_count[i] = 0;
+      gst_busy[i] = 0;
+    end
+    for (int i = 0; i < 16; i++) begin
+      read_busy[i] = 0;
+    end
+    for (int i = 0; i < 24; i++) begin
+      atomic_busy[i] = 0;
+    end
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    rng_state = rng_state ^ (seed * 64'h9e37_79b9_7f4a_7c15);
+    void'(rand64());
+    $display("test %s seed %0d", test_name, seed);
+    startup();
+    case (test_name)
+      "workload": test_workload();
+      "walks": test_walks();
+      "mrif": test_mrif();
+      "inval": test_inval();
+      "core_reset": test_core_reset();
+      "mgmt_reset": test_mgmt_reset();
+      "backpressure": test_backpressure();
+      "fsr": test_fsr();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_cycles(10);
+    if (errors == 0 && !stop_request) begin
+      $display("test %s: %0d cycles, %0d contexts, %0d verdicts (%0d taken), %0d atomics, %0d notices", test_name,
+               cycle, contexts_seen, verdicts_seen, verdicts_taken, atomics_seen, notices_seen);
+      $display("requests with two allowed outcomes during table changes: %0d used the old tables, %0d the new",
+               dual_old, dual_new);
+      $display("BENCH PASS");
+      $finish;
+    end
+  end
+
+endmodule
