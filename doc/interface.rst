@@ -36,10 +36,14 @@ Clocks and resets
      - Twelve scan chains. ``scan_out`` is 0 in functional operation of the RTL.
 
 Both clocks must run while their reset is asserted, and a reset must be held
-for at least 4 cycles of its own clock. The core reset takes effect three cycles
-after ``rst_n`` falls and ends three cycles after it rises (two synchronizer
-stages and one distribution register). The management reset takes effect two
-cycles after ``mgmt_rst_n`` falls and ends two cycles after it rises.
+for at least 4 cycles of its own clock. The core reset passes two synchronizer
+stages and one distribution register. If E is the first rising edge of ``clk``
+that samples ``rst_n`` low, every ready and valid output on ``clk`` is 0 from
+just after edge E+2, so no transfer takes place at edge E+3 or later while the
+reset lasts. If R is the first edge that samples ``rst_n`` high again, the block
+leaves reset after edge R+2 and its readies can rise after edge R+3 at the
+earliest. The management reset passes two synchronizer stages, so ``reg_ack`` is
+0 from just after the second ``mgmt_clk`` edge that samples ``mgmt_rst_n`` low.
 
 Channels on ``clk``
 -------------------
@@ -517,9 +521,9 @@ Ordering and outcomes where requests meet
    * - A header north against an MSI of the same device east
      - Order free
    * - Interrupt-file writes of one device
-     - Leave in arrival order while their MSI PTEs hit; a write that misses may be passed by later ones
+     - Leave in arrival order while their MSI PTEs hit. A write whose MSI PTE misses may be passed by later writes that use other MSI PTEs; later writes that use the same MSI PTE wait behind it.
    * - MRIF updates to one MRIF
-     - Atomic ORs leave in the arrival order of their MSIs, each after the previous one's acknowledge. An MSI that finds the youngest update to its MRIF not yet sent, and to the same doubleword, is merged into it (one atomic, one notice).
+     - Atomic ORs leave in the arrival order of their MSIs, each after the previous one's acknowledge, misses included: an MSI waits behind an older one that is still fetching the same MSI PTE. Two different MSI PTEs that name one MRIF are not ordered against each other. An MSI that finds the youngest update to its MRIF not yet sent, and to the same doubleword, is merged into it (one atomic, one notice).
    * - A notice against its atomic
      - The notice leaves only after the atomic's ok acknowledge; an atomic with an error status sends no notice and records fault 264 (access fault) or 271 (corruption)
    * - Two requests that miss on one cache set

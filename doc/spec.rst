@@ -383,8 +383,15 @@ Headers of one device leave in arrival order. The rules as built are these:
 * A replay is held back only by older entries of its device that are still in
   the buffer. At its own decision it checks again and waits again if an older
   one went back in, so entries of one device can replay back to back.
-* An entry that waits only for its MSI PTE holds back nobody. An interrupt-file
-  write that misses its PTE can therefore be passed by later ones.
+* An entry that waits for its MSI PTE holds back the later MSIs that use the
+  same PTE address: at edge 7 an MSI whose PTE address matches an older entry
+  still waiting for that PTE (or an older replay of one, still in flight) joins
+  behind it, even when it hits. Without this, an MSI that hit right after the
+  fill overtook the older MSI that started the walk, and two updates to one MRIF
+  left out of order. An entry that waits for its PTE does not hold back MSIs
+  that use other PTEs, so an interrupt-file write that misses can be passed by
+  writes to other interrupt files. Two PTEs that name one MRIF are not ordered
+  against each other.
 * A header in flight as a replay counts as waiting until its own decision, so
   a younger header of its device joins behind it.
 

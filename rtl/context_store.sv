@@ -42,7 +42,9 @@ module context_store
   logic [CTX_W-1:0] data_b;
   logic pop;
 
-  assign xlt_ctx_valid = valid_a || valid_b;
+  // The port is low from the first cycle in which the store is in reset, one
+  // edge before its flags clear, so no transfer happens while in reset.
+  assign xlt_ctx_valid = (valid_a || valid_b) && rst_n;
   assign pop = xlt_ctx_valid && xlt_ctx_ready;
   assign leave = pop;
 

@@ -46,6 +46,8 @@ module fabric_port
   output logic fabric_quiet
 );
 
+  logic request_valid;
+
   localparam int FIFO_PTR_W = $clog2(MSI_FIFO_DEPTH);
   localparam int CREDIT_W = $clog2(FAB_CREDITS + 1);
   localparam int QUIET_W = $clog2(FAB_QUIET_CYCLES);
@@ -238,9 +240,9 @@ module fabric_port
 
   always_ff @(posedge clk) begin
     if (!port_rst_n) begin
-      fab_req_valid <= 1'b0;
+      request_valid <= 1'b0;
     end else begin
-      fab_req_valid <= send;
+      request_valid <= send;
     end
   end
 
@@ -307,5 +309,9 @@ module fabric_port
   assign walker_rsp_status = response_status;
   assign tracker_rsp_entry = response_tag[4:0];
   assign tracker_rsp_status = response_status;
+
+  // The port is low from the first cycle in which this unit is in reset, one
+  // edge before its register clears, so no transfer happens while in reset.
+  assign fab_req_valid = request_valid && port_rst_n;
 
 endmodule

@@ -2,9 +2,10 @@
 // next slot to one class, in the order fills, invalidations, replays, MRIF queue
 // re-lookups, first-stage results and new headers, and only when every buffer the
 // operation may need downstream has a reserved place. The grant is registered, so
-// agg_hdr_ready and xlt_fsr_ready are flop outputs and an accepted header is never
-// held behind another class. A first-stage result goes through a port register
-// first, so xlt_fsr_ready reserves the slot after next.
+// agg_hdr_ready and xlt_fsr_ready come from flops, gated only by the unit reset,
+// and an accepted header is never held behind another class. A first-stage
+// result goes through a port register first, so xlt_fsr_ready reserves the slot
+// after next.
 module ingress
   import iommu_ctx_msi_pkg::*;
 (
@@ -100,8 +101,13 @@ module ingress
   input  logic pte_event_valid,
   input  logic pte_event_wait,
   input  logic [3:0] pte_event_index,
-  input  logic [PTE_ADDR_W-1:0] pte_event_addr
+  input  logic [PTE_ADDR_W-1:0] pte_event_addr,
+  output logic pte_event_behind,
+  input  logic pte_event_join
 );
+
+  logic header_ready;
+  logic result_ready;
 
   // Local reset register, placed beside the flops that it resets
   logic unit_rst_n;
@@ -151,7 +157,7 @@ module ingress
 
   clock_gate u_fsr_port_gate (
     .clk(clk),
-    .enable(xlt_fsr_ready),
+    .enable(result_ready),
     .scan_en(scan_en),
     .gclk(fsr_port_clk)
   );
@@ -224,7 +230,9 @@ module ingress
     .pte_event_valid(pte_event_valid),
     .pte_event_wait(pte_event_wait),
     .pte_event_index(pte_event_index),
-    .pte_event_addr(pte_event_addr)
+    .pte_event_addr(pte_event_addr),
+    .pte_event_behind(pte_event_behind),
+    .pte_event_join(pte_event_join)
   );
 
   // Reservations held by operations in flight
@@ -244,13 +252,13 @@ module ingress
   logic entering_candidate;
   logic entering_miss;
 
-  assign entering_ctx = agg_hdr_ready || (grant_replay && !grant_replay_fsr);
-  assign entering_fifo = agg_hdr_ready || fsr_port_valid || grant_relookup
+  assign entering_ctx = header_ready || (grant_replay && !grant_replay_fsr);
+  assign entering_fifo = header_ready || fsr_port_valid || grant_relookup
                          || (grant_replay && (grant_replay_write || grant_replay_fsr));
-  assign entering_queue = agg_hdr_ready || fsr_port_valid
+  assign entering_queue = header_ready || fsr_port_valid
                           || (grant_replay && (grant_replay_write || grant_replay_fsr));
-  assign entering_candidate = agg_hdr_ready || (grant_replay && grant_replay_write);
-  assign entering_miss = agg_hdr_ready || fsr_port_valid;
+  assign entering_candidate = header_ready || (grant_replay && grant_replay_write);
+  assign entering_miss = header_ready || fsr_port_valid;
 
   logic [3:0] ctx_total;
   logic [4:0] fifo_total;
@@ -260,12 +268,12 @@ module ingress
 
   assign ctx_total = ctx_used + 4'(slot_hold[HOLD_CTX]) + 4'(entering_ctx);
   assign fifo_total = 5'(fifo_used) + 5'(msi_fifo_count) + 5'(slot_hold[HOLD_FIFO])
-                      + 5'(entering_fifo) + 5'(xlt_fsr_ready);
+                      + 5'(entering_fifo) + 5'(result_ready);
   assign queue_total = 8'(queue_used) + 8'(mrif_queue_count) + 8'(slot_hold[HOLD_QUEUE])
-                       + 8'(entering_queue) + 8'(xlt_fsr_ready);
+                       + 8'(entering_queue) + 8'(result_ready);
   assign candidate_total = 6'(candidate_used) + 6'(candidate_count)
                            + 6'(slot_hold[HOLD_CANDIDATE]) + 6'(entering_candidate);
-  assign miss_total = miss_used + 5'(slot_alloc) + 5'(entering_miss) + 5'(xlt_fsr_ready);
+  assign miss_total = miss_used + 5'(slot_alloc) + 5'(entering_miss) + 5'(result_ready);
 
   // Room for one more operation in the next slot
   logic room_ctx;
@@ -300,7 +308,7 @@ module ingress
   // A header that waits unaccepted shows whether it is a write; otherwise assume one
   logic next_header_read;
 
-  assign next_header_read = agg_hdr_valid && !agg_hdr_ready && !header_write;
+  assign next_header_read = agg_hdr_valid && !header_ready && !header_write;
 
   // Fills come at most once every 8 slots, because they share one fill station register
   logic [3:0] fill_spacing;
@@ -325,7 +333,7 @@ module ingress
   logic want_header;
   logic want_own;
 
-  assign slot_free = !xlt_fsr_ready;
+  assign slot_free = !result_ready;
   assign want_fill = fill_valid && !grant_fill && fill_spacing == '0;
   // An invalidation waits while a fill is offered, even one held back by the
   // fill spacing: the walker cannot withdraw a fill once it is offered, so a
@@ -339,7 +347,7 @@ module ingress
 
   // A result slot just given leaves the slot after it to a waiting header, so
   // that neither channel starves the other.
-  assign want_fsr = fsr_seen && !(xlt_fsr_ready && agg_hdr_valid) && room_fsr;
+  assign want_fsr = fsr_seen && !(result_ready && agg_hdr_valid) && room_fsr;
   assign want_header = room_ctx && room_miss_header
                        && (next_header_read || (room_fifo && room_queue && room_candidate));
 
@@ -349,15 +357,15 @@ module ingress
       grant_inval <= 1'b0;
       grant_replay <= 1'b0;
       grant_relookup <= 1'b0;
-      xlt_fsr_ready <= 1'b0;
-      agg_hdr_ready <= 1'b0;
+      result_ready <= 1'b0;
+      header_ready <= 1'b0;
     end else begin
       grant_fill <= slot_free && want_fill;
       grant_inval <= slot_free && !want_fill && want_inval;
       grant_replay <= slot_free && !want_fill && !want_inval && want_replay;
       grant_relookup <= slot_free && !want_fill && !want_inval && !want_replay && want_relookup;
-      xlt_fsr_ready <= !want_own && want_fsr;
-      agg_hdr_ready <= slot_free && !want_own && want_header;
+      result_ready <= !want_own && want_fsr;
+      header_ready <= slot_free && !want_own && want_header;
     end
   end
 
@@ -447,7 +455,7 @@ module ingress
     slot_fault <= grant_replay && replay_fault;
     slot_pte_fault <= grant_replay && replay_pte_fault;
     slot_cause <= replay_cause;
-    slot_data <= agg_hdr_ready ? agg_hdr_data : own_data;
+    slot_data <= header_ready ? agg_hdr_data : own_data;
   end
 
   // Fill station register, read at edge 3 or edge 8 of the fill's slot
@@ -486,5 +494,10 @@ module ingress
       candidate_used <= candidate_used + 5'(slot_hold[HOLD_CANDIDATE]) - 5'(release_candidate);
     end
   end
+
+  // The readies are low from the first cycle in which the ingress is in reset,
+  // one edge before their registers clear, so no transfer is accepted in reset.
+  assign agg_hdr_ready = header_ready && unit_rst_n;
+  assign xlt_fsr_ready = result_ready && unit_rst_n;
 
 endmodule

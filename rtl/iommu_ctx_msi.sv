@@ -216,6 +216,8 @@ module iommu_ctx_msi
   logic pte_event_wait;
   logic [3:0] pte_event_index;
   logic [PTE_ADDR_W-1:0] pte_event_addr;
+  logic pte_event_behind;
+  logic pte_event_join;
   logic [1:0] release_ctx;
   logic release_fifo_early;
   logic release_queue_early;
@@ -335,7 +337,9 @@ module iommu_ctx_msi
     .pte_event_valid(pte_event_valid),
     .pte_event_wait(pte_event_wait),
     .pte_event_index(pte_event_index),
-    .pte_event_addr(pte_event_addr)
+    .pte_event_addr(pte_event_addr),
+    .pte_event_behind(pte_event_behind),
+    .pte_event_join(pte_event_join)
   );
 
   dc_cache u_dc_cache (
@@ -521,6 +525,8 @@ module iommu_ctx_msi
     .pte_event_wait(pte_event_wait),
     .pte_event_index(pte_event_index),
     .pte_event_addr(pte_event_addr),
+    .pte_event_behind(pte_event_behind),
+    .pte_event_join(pte_event_join),
     .msi_write_valid(msi_write_valid),
     .msi_write_req(msi_write_req),
     .mrif_msi_valid(mrif_msi_valid),

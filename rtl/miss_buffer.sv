@@ -2,8 +2,10 @@
 // is given an entry in its slot register and writes it at edge 1, and gives it back
 // at edge 4 or edge 7 unless it missed. A waiting entry becomes ready on a walk_done for its key, and ready
 // entries are replayed oldest first, never ahead of an older entry of the same
-// device that waits on the context path. Entries of one device may replay back to
-// back, because each replay checks again at edge 4 that no older one went back.
+// device that waits on the context path. An MSI also waits behind every older
+// entry that holds its PTE address, so updates through one PTE keep their order.
+// Entries may replay back to back, because each replay checks again at its
+// decision that no older one went back.
 module miss_buffer
   import iommu_ctx_msi_pkg::*;
 (
@@ -58,7 +60,9 @@ module miss_buffer
   input  logic pte_event_valid,
   input  logic pte_event_wait,
   input  logic [3:0] pte_event_index,
-  input  logic [PTE_ADDR_W-1:0] pte_event_addr
+  input  logic [PTE_ADDR_W-1:0] pte_event_addr,
+  output logic pte_event_behind,
+  input  logic pte_event_join
 );
 
   localparam int DEPTH = MISS_BUFFER_DEPTH;
@@ -71,6 +75,7 @@ module miss_buffer
   logic [DEPTH-1:0] pending;
   logic [DEPTH-1:0] waiting;
   logic [DEPTH-1:0] ordered;
+  logic [DEPTH-1:0] pte_keyed;
   logic [DEPTH-1:0] is_fsr;
   logic [DEPTH-1:0] older [DEPTH];
   logic [DEPTH-1:0] blockers [DEPTH];
@@ -136,6 +141,20 @@ module miss_buffer
                                 && data[entry][29:6] == order_device_id;
   end
 
+  // PTE order check for the MSI at edge 7. Older entries in flight as replays
+  // count too, because they are behind this MSI in the pipeline.
+  logic [DEPTH-1:0] pte_older;
+  logic [DEPTH-1:0] pte_behind;
+
+  assign pte_older = older[pte_event_index];
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_pte_order
+    assign pte_behind[entry] = valid[entry] && pte_keyed[entry] && pte_older[entry]
+                               && key_addr[entry] == pte_event_addr;
+  end
+
+  assign pte_event_behind = |pte_behind;
+
   // Replay choice: ready and unblocked, oldest first. Room downstream is checked
   // afterwards for the chosen entry only, which keeps the counters off this path.
   logic [DEPTH-1:0] entry_write;
@@ -187,6 +206,7 @@ module miss_buffer
       pending <= '0;
       waiting <= '0;
       ordered <= '0;
+      pte_keyed <= '0;
     end else begin
       for (int entry = 0; entry < DEPTH; entry++) begin
         if (alloc_hit[entry]) begin
@@ -194,16 +214,19 @@ module miss_buffer
           pending[entry] <= 1'b0;
           waiting[entry] <= 1'b0;
           ordered[entry] <= 1'b0;
+          pte_keyed[entry] <= 1'b0;
         end else if (ctx_hit[entry]) begin
           valid[entry] <= ctx_event_wait;
           pending[entry] <= 1'b1;
           waiting[entry] <= ctx_event_key != 2'd3 && !ctx_event_done;
           ordered[entry] <= 1'b1;
+          pte_keyed[entry] <= 1'b0;
         end else if (pte_hit[entry]) begin
-          valid[entry] <= pte_event_wait;
+          valid[entry] <= pte_event_wait || pte_event_join;
           pending[entry] <= 1'b1;
-          waiting[entry] <= !pte_event_done;
+          waiting[entry] <= pte_event_wait && !pte_event_done;
           ordered[entry] <= 1'b0;
+          pte_keyed[entry] <= 1'b1;
         end else begin
           if (replay_grant && replay_grant_index == 4'(entry)) begin
             pending[entry] <= 1'b0;
@@ -222,13 +245,14 @@ module miss_buffer
     end else begin
       used <= used + 5'(alloc_valid)
             - 5'(ctx_event_valid && !ctx_event_wait)
-            - 5'(pte_event_valid && !pte_event_wait);
+            - 5'(pte_event_valid && !pte_event_wait && !pte_event_join);
     end
   end
 
   // Age and blocker matrices. A reused entry is younger than every other, so its
   // column is cleared. An entry that now waits only for its MSI PTE no longer
-  // holds back later headers of its device.
+  // holds back later headers of its device, only the MSIs that joined behind it
+  // at its PTE address.
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < DEPTH; entry++) begin
       for (int other = 0; other < DEPTH; other++) begin
@@ -240,6 +264,9 @@ module miss_buffer
           blockers[entry][other] <= ((ordered[entry] && blockers[entry][other])
                                      || ctx_event_blockers[other])
                                     && !alloc_hit[other] && !pte_hit[other];
+        end else if (pte_hit[entry]) begin
+          older[entry][other] <= older[entry][other] && !alloc_hit[other];
+          blockers[entry][other] <= (blockers[entry][other] || pte_behind[other]) && !alloc_hit[other];
         end else begin
           older[entry][other] <= older[entry][other] && !alloc_hit[other];
           blockers[entry][other] <= blockers[entry][other] && !alloc_hit[other] && !pte_hit[other];
@@ -302,7 +329,7 @@ module miss_buffer
         entry_cause <= walk_done_cause;
       end else if (pte_hit[entry]) begin
         entry_key_kind <= KEY_PTE;
-        entry_fault <= pte_event_done && walk_done_fault;
+        entry_fault <= pte_event_wait && pte_event_done && walk_done_fault;
         entry_cause <= walk_done_cause;
       end else begin
         entry_fault <= walk_done_fault;

@@ -74,6 +74,8 @@ module msi_check
   output logic gst_beat_ready
 );
 
+  logic request_valid;
+
   // Local reset register, placed beside the flops that it resets
   logic unit_rst_n;
 
@@ -360,17 +362,17 @@ module msi_check
   logic skid_valid_hold;
 
   assign out_valid_move = skid_valid || take;
-  assign out_valid_hold = xlt_gst_req_valid || take;
+  assign out_valid_hold = request_valid || take;
   assign out_data_move = skid_valid ? skid_data : message;
-  assign out_data_hold = xlt_gst_req_valid ? xlt_gst_req_data : message;
-  assign skid_valid_hold = skid_valid || (xlt_gst_req_valid && take);
+  assign out_data_hold = request_valid ? xlt_gst_req_data : message;
+  assign skid_valid_hold = skid_valid || (request_valid && take);
 
   always_ff @(posedge clk) begin
     if (!unit_rst_n) begin
-      xlt_gst_req_valid <= 1'b0;
+      request_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
-      xlt_gst_req_valid <= xlt_gst_req_ready ? out_valid_move : out_valid_hold;
+      request_valid <= xlt_gst_req_ready ? out_valid_move : out_valid_hold;
       skid_valid <= xlt_gst_req_ready ? 1'b0 : skid_valid_hold;
     end
   end
@@ -388,7 +390,7 @@ module msi_check
   // Verdict leaving on the channel
   logic out_verdict;
 
-  assign out_verdict = xlt_gst_req_valid && xlt_gst_req_data[1:0] == GST_VERDICT;
+  assign out_verdict = request_valid && xlt_gst_req_data[1:0] == GST_VERDICT;
 
   always_ff @(posedge clk) begin
     if (!unit_rst_n) begin
@@ -401,5 +403,9 @@ module msi_check
   always_ff @(posedge clk) begin
     accepted_index <= xlt_gst_req_data[5:2];
   end
+
+  // The port is low from the first cycle in which this unit is in reset, one
+  // edge before its register clears, so no transfer happens while in reset.
+  assign xlt_gst_req_valid = request_valid && unit_rst_n;
 
 endmodule

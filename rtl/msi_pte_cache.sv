@@ -38,6 +38,8 @@ module msi_pte_cache
   output logic pte_event_wait,
   output logic [3:0] pte_event_index,
   output logic [PTE_ADDR_W-1:0] pte_event_addr,
+  input  logic pte_event_behind,
+  output logic pte_event_join,
 
   // Interrupt-file writes
   output logic msi_write_valid,
@@ -375,6 +377,11 @@ module msi_pte_cache
   assign pte_walk_addr = s7_addr;
   assign pte_event_addr = s7_addr;
 
+  // An MSI that hits while an older one still waits in the miss buffer for the
+  // same PTE goes back into its entry as if it had missed, but starts no walk.
+  // Without this, a later update to the MRIF would leave ahead of the waiting one.
+  assign pte_event_join = pte_event_valid && s7_lookup_msi && |s7_match && pte_event_behind;
+
   // LRU at edge 8
   logic [1:0] touch_way;
 
@@ -427,7 +434,7 @@ module msi_pte_cache
       s8_msi <= s7_msi;
       s8_relookup <= s7_relookup;
       s8_hold <= s7_hold;
-      s8_hit <= s7_hit;
+      s8_hit <= s7_hit && !pte_event_join;
       inval_tags_done <= s7_inval;
     end
   end

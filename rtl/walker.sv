@@ -74,6 +74,8 @@ module walker
   // verilator lint_on UNUSEDSIGNAL
 );
 
+  logic response_ready;
+
   localparam int KEY_W = 44;
   localparam int PAYLOAD_W = 94;
   localparam int GSTAGE_W = 56;
@@ -544,10 +546,10 @@ module walker
 
   always_ff @(posedge clk) begin
     if (!control_rst_n) begin
-      xlt_gst_rsp_ready <= 1'b0;
+      response_ready <= 1'b0;
       gst_response_valid <= 1'b0;
     end else begin
-      xlt_gst_rsp_ready <= 1'b1;
+      response_ready <= 1'b1;
       gst_response_valid <= xlt_gst_rsp_valid && xlt_gst_rsp_ready;
     end
   end
@@ -1051,5 +1053,9 @@ module walker
   assert property (@(posedge clk) disable iff (!control_rst_n) inval_grant |-> !fill_valid);
   assert property (@(posedge clk) disable iff (!control_rst_n) walker_req_valid && !walker_req_ready |=> walker_req_valid && $stable(walker_req));
   assert property (@(posedge clk) disable iff (!control_rst_n) gst_beat_valid && !gst_beat_ready |=> gst_beat_valid && $stable(gst_beat_data));
+
+  // The port is low from the first cycle in which this unit is in reset, one
+  // edge before its register clears, so no transfer happens while in reset.
+  assign xlt_gst_rsp_ready = response_ready && control_rst_n;
 
 endmodule
