@@ -10,7 +10,7 @@ all: place
 
 # Front-end checks of the sign-off command: lock, design rules and the bench
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,goals --out build/signoff/function
 
 # Constraints and taps on the placed database
 early: build/flow/3_place.odb

@@ -6,8 +6,8 @@ requirements and the plan, in three parts: ordinary operation; limits, errors
 and mode changes; and budgets. A second review of the plan added findings 15
 to 20. Each row gives the failing case, its severity, the fix now in the
 specification, and the bench run (``+test=NAME``) or flow run that covers it.
-The bench runs are those of ``design.json``; their results are in the run table
-in ``runs/``.
+The bench runs are those of ``design.json``. At commit e5b5aa9 all ten pass in
+the sign-off command's bench check.
 
 .. list-table::
    :header-rows: 1
@@ -52,7 +52,7 @@ in ``runs/``.
      - At one header per cycle the single-port cache macros are read every cycle, so a fill, an invalidate-all or reset clearing never gets a cycle; valid bits in the tag macros come up random.
      - high
      - Fills, invalidations and re-lookups are arbiter classes ahead of new headers, each using each macro at its stage's fixed edge; the walker reserves its fill buffer before each read; the 768 valid bits are flops.
-     - ``inval`` (invalidate-all under full hit traffic, fill and hit on one set); gate simulation from all ones
+     - ``inval`` (invalidate-all under full hit traffic, fill and hit on one set); the gate simulation from all ones is part of the sign-off run, which has not been made yet
    * - 8
      - Guest writes at one per cycle: first-stage results needed a context place to go north again, the translation block held contexts until it had room for results, and both readies stayed low.
      - high

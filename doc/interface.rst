@@ -399,10 +399,15 @@ A write to ``INVAL`` with an operation of 6 to 15 is acknowledged and has no eff
 A write to ``INVAL`` is acknowledged only when the operation has taken effect:
 the matching entries are invalid, every walk in progress that it matches is
 marked stale (its result is not installed, and its requests look up again), and
-every first-stage candidate, MSI-path request and MRIF queue word that was older
-than the write has completed. Requests that arrive after the write cannot delay
-the acknowledge. After the acknowledge, no request uses an invalidated entry or
-a table entry that was read before the write.
+every first-stage candidate, MSI-path request, MRIF queue word and MRIF update
+in the tracker that was older than the write has completed. Requests that
+arrive after the write cannot delay the acknowledge. After the acknowledge, no
+request uses an invalidated entry or a table entry that was read before the
+write.
+
+A merged MRIF update that is answered with an error status counts as one fault
+in ``FAULT_COUNT``, and its ``FAULT_RECORD`` device ID is that of its first
+MSI. A core reset clears ``FAULT_COUNT`` and ``FAULT_RECORD``.
 
 A write to ``DDTP`` takes effect for headers accepted after its acknowledge.
 Software changes ``DDTP`` only while no header is in flight and invalidates all

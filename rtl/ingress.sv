@@ -118,6 +118,16 @@ module ingress
     .rst_n(unit_rst_n)
   );
 
+  // A second copy gates only the two readies, so that it sits by their pins
+  // and not among the 128 flops of the unit reset.
+  logic port_rst_n;
+
+  reset_stage u_port_reset_stage (
+    .clk(clk),
+    .rst_n_in(rst_n),
+    .rst_n(port_rst_n)
+  );
+
   // Bits of slot_hold: the reservations an operation carries downstream
   localparam int HOLD_CTX = 0;
   localparam int HOLD_FIFO = 1;
@@ -497,7 +507,7 @@ module ingress
 
   // The readies are low from the first cycle in which the ingress is in reset,
   // one edge before their registers clear, so no transfer is accepted in reset.
-  assign agg_hdr_ready = header_ready && unit_rst_n;
-  assign xlt_fsr_ready = result_ready && unit_rst_n;
+  assign agg_hdr_ready = header_ready && port_rst_n;
+  assign xlt_fsr_ready = result_ready && port_rst_n;
 
 endmodule

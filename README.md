@@ -11,22 +11,22 @@ SRAM macros.
 
 ![Placement of run 3: macro row along the south edge, standard cells above](runs/img/run3_placement.png)
 
-**Status: not signed off.** The RTL, the bench and the flow through placement
-exist; the clock tree, routing and sign-off runs have not been built yet. The
-figures below name the run that made them; runs are recorded in
-[runs/runs.rst](runs/runs.rst).
+**Status: not signed off.** The RTL, the bench (all ten runs pass) and the flow
+through placement exist; the clock tree, routing and sign-off runs have not
+been built yet. The figures below name the run that made them; runs are
+recorded in [runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
 
 | Target (the specification's) | Result | Run |
 | --- | --- | --- |
 | Clock 1.0 ns at SS, 0.63 V, 100 C; setup and hold uncertainty 30 and 8 ps | WNS -0.1 ps at placement, ideal clocks; no clock tree or routing yet | run 3 (placement) |
-| Header to context on a hit, at most 7 cycles | 6 cycles | unit-writer's bench only; the project bench's figure is listed under Open items |
-| Header to interrupt-file write, at most 12 cycles | 11 cycles | unit-writer's bench only |
-| Feedthrough exactly 3 cycles | 3 registers in the RTL | not yet measured by the project bench |
-| One header per cycle on context hits | 1.0 | unit-writer's bench only |
-| One interrupt-file write per cycle on MSI PTE hits | 1.0 | unit-writer's bench only |
-| MRIF updates: entries x cycles per update at most 170 | 8 x 18.97 = 152 | tracker unit bench, round-robin over 16 MRIFs |
+| Header to context on a hit, at most 7 cycles | 6 cycles | bench, `+test=workload` (signoff bench check, commit e5b5aa9) |
+| Header to interrupt-file write, at most 12 cycles | 11 cycles | same |
+| Feedthrough exactly 3 cycles | 3 cycles | same |
+| One header per cycle on context hits (goal 0.99) | 1.000 | same |
+| One interrupt-file write per cycle on MSI PTE hits (goal 0.99) | 1.000 | same |
+| MRIF updates: entries x cycles per update at most 170 | 8 x 20.8 = 166 | same (atomics acknowledged after 150 cycles, traffic spread over 18 MRIFs) |
 | About 50,000 standard cells | 92,693 logic cells (100,521 with buffers and ties) | run 3 (synthesis) |
 | Utilization 46%, outline about 5:2 | 43.3% at placement (core 405.9 x 162.3 um, 2.5:1); judged on the routed database | run 3 (placement) |
 | SLVT at most 32% of cells | 8.9% | run 3 (placement) |
