@@ -49,3 +49,33 @@ SRAMs' typical-only timing are estimates.
      - not routed
      - 92,693 / 104,597
      - 43.3%
+   * - 4, clock tree and global route on run 3
+     - e3bf4bd
+     - clock tree, repair, global route
+     - -91 slow, at global route before repair
+     - -1.3
+     - -30 fast, at global route before repair
+     - 0
+     - not routed in detail
+     - 
+     - 
+   * - 5, ordering and reset-gating fixes
+     - e5b5aa9
+     - global and detailed placement, setup repair
+     - -50.7
+     - -0.05
+     - +13 (ideal clocks)
+     - not routed
+     - not routed
+     - 
+     - 44%
+   * - 6, test command on a clean checkout
+     - 43701ec
+     - global and detailed placement, setup repair
+     - -1.2
+     - -0.001
+     - +13 (ideal clocks)
+     - not routed
+     - not routed
+     - 94,690 / 106,954
+     - 44%

@@ -9,7 +9,7 @@ memory-resident interrupt file followed by a notice MSI. Misses are walked over
 the coherent fabric port. The block is one flat ASAP7 layout at 1.0 GHz with 18
 SRAM macros.
 
-![Placement of run 3: macro row along the south edge, standard cells above](runs/img/run3_placement.png)
+![Placement of run 6: macro row along the south edge, standard cells above](runs/img/run6_placement.png)
 
 **Status: not signed off.** The RTL, the bench (all ten runs pass) and the flow
 through placement exist; the clock tree, routing and sign-off runs have not
@@ -20,16 +20,16 @@ recorded in [runs/runs.rst](runs/runs.rst).
 
 | Target (the specification's) | Result | Run |
 | --- | --- | --- |
-| Clock 1.0 ns at SS, 0.63 V, 100 C; setup and hold uncertainty 30 and 8 ps | WNS -0.1 ps at placement, ideal clocks; no clock tree or routing yet | run 3 (placement) |
-| Header to context on a hit, at most 7 cycles | 6 cycles | bench, `+test=workload` (signoff bench check, commit e5b5aa9) |
+| Clock 1.0 ns at SS, 0.63 V, 100 C; setup and hold uncertainty 30 and 8 ps | WNS -1.2 ps at placement, ideal clocks; after the clock tree and global route (run 4, older RTL) -91 ps setup and -30 ps hold before repair | run 6 (placement) |
+| Header to context on a hit, at most 7 cycles | 6 cycles | bench, `+test=workload` (sign-off bench check, run 6) |
 | Header to interrupt-file write, at most 12 cycles | 11 cycles | same |
 | Feedthrough exactly 3 cycles | 3 cycles | same |
 | One header per cycle on context hits (goal 0.99) | 1.000 | same |
 | One interrupt-file write per cycle on MSI PTE hits (goal 0.99) | 1.000 | same |
 | MRIF updates: entries x cycles per update at most 170 | 8 x 20.8 = 166 | same (atomics acknowledged after 150 cycles, traffic spread over 18 MRIFs) |
-| About 50,000 standard cells | 92,693 logic cells (100,521 with buffers and ties) | run 3 (synthesis) |
-| Utilization 46%, outline about 5:2 | 43.3% at placement (core 405.9 x 162.3 um, 2.5:1); judged on the routed database | run 3 (placement) |
-| SLVT at most 32% of cells | 8.9% | run 3 (placement) |
+| About 50,000 standard cells | 94,690 logic cells (102,798 with buffers and ties) | run 6 (synthesis) |
+| Utilization 46%, outline about 5:2 | 44% at placement (core 405.9 x 162.3 um, 2.5:1); judged on the routed database | run 6 (placement) |
+| SLVT at most 32% of cells | 8.6% | run 6 (placement) |
 | Signals on M1 to M7, M8 and M9 for power | set in the flow; not routed yet | |
 | Static IR drop 2% per rail | not analysed yet | |
 
