@@ -76,7 +76,8 @@
       "+test=backpressure",
       "+test=fsr",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=caches"
     ]
   },
   "spec": "doc/spec.rst",

@@ -940,6 +940,7 @@ module iommu_ctx_msi_tb;
           fail($sformatf("read tag %0d reused before its response", tag));
         end
         read_busy[tag[3:0]] = 1;
+        fabric_reads++;
         response.tag = tag;
         response.status = model.mem.read_status({dw_addr, 3'b000}, 0);
         response.data = model.mem.read_block({dw_addr, 3'b000});
@@ -976,6 +977,8 @@ module iommu_ctx_msi_tb;
       default: fail($sformatf("fabric request with opcode 3: %032h", request));
     endcase
   endfunction
+
+  int fabric_reads = 0;
 
   // Core reset: the block and the translation block lose every request in flight
   function automatic void flush_core();
@@ -2405,7 +2408,7 @@ module iommu_ctx_msi_tb;
     bit [63:0] status;
     int mrifs;
     int accepted;
-    max_cycles = 60000;
+    max_cycles = 100000;
     read_latency_min = 10;
     read_latency_max = 60;
     setup_directory(DDTP_3LVL);
@@ -2502,7 +2505,7 @@ module iommu_ctx_msi_tb;
     model.mem.atomic_error.delete();
 
     // A queued MSI whose PTE becomes flat, invalid or unreadable while it waits
-    for (int variant = 0; variant < 3; variant++) begin
+    for (int variant = 0; variant < 6; variant++) begin
       int file;
       file = 500 + variant;
       base = add_mrif(m, file);
@@ -2517,17 +2520,142 @@ module iommu_ctx_msi_tb;
       wait_cycles(30);
       change_begin();
       a = pte_address(m.table_ppn, 38'(file));
-      case (variant)
+      case (variant % 3)
         0: add_flat(m, file);
         1: model.mem.write(a, 0);
         default: model.mem.set_error(a, 2'd1);
       endcase
-      change_finish(4, 0, 0, a);
+      change_finish((variant < 3) ? 4'd4 : 4'd5, 0, 0, a);
       for (int i = 0; i < 4; i++) begin
         send_msi(m, 300, 32'(i * 64 + 9));
       end
       drain($sformatf("queued MSI with a changed PTE, variant %0d", variant));
     end
+
+    // Three words wait during an invalidation, with the queue at each position modulo 4
+    for (int i = 0; i < 24; i++) begin
+      void'(add_mrif(m, 600 + i));
+    end
+    warm_msis(m, 600, 24);
+    for (int round = 0; round < 8; round++) begin
+      atomic_latency_min = 300;
+      atomic_latency_max = 300;
+      for (int i = 0; i < tracker_entries; i++) begin
+        send_msi(m, 200 + i, 32'(rand_range(0, 2047)));
+      end
+      for (int j = 0; j < 3; j++) begin
+        send_msi(m, 600 + 3 * round + j, 32'(rand_range(0, 2047)));
+      end
+      wait_sent();
+      wait_cycles(30);
+      inval((round % 2) ? 4'd5 : 4'd4, 0, 0, pte_address(m.table_ppn, 38'd700));
+      drain($sformatf("invalidation with three words waiting, round %0d", round));
+    end
+  endtask
+
+  // Replacement and set conflicts
+  task automatic expect_no_reads(string label);
+    if (fabric_reads != 0) begin
+      fail($sformatf("%s: %0d fabric reads, expected none because every entry is cached", label, fabric_reads));
+    end
+  endtask
+
+  bit [23:0] process_devices [8];
+  dc_t process_dcs [8];
+
+  // Device k owns sets 16k to 16k+15, so eight walks run at once
+  task automatic touch_every_set(int way, bit hit);
+    for (int set = 0; set < 128; set++) begin
+      send(header(process_devices[set / 16], 1, 20'(way * 128 + set), 0, random_addr(), 0), hit);
+    end
+    drain($sformatf("process contexts of way %0d", way));
+  endtask
+
+  task automatic test_caches();
+    bit [23:0] set_devices [5];
+    msi_dev_t m;
+    max_cycles = 60000;
+    read_latency_min = 10;
+    read_latency_max = 40;
+    setup_directory(DDTP_3LVL);
+
+    // Device-context set with all four ways in use
+    for (int i = 0; i < 5; i++) begin
+      set_devices[i] = {9'(i * 3 + 1), 9'(i * 7 + 2), 6'd21};
+      install_dc(set_devices[i], dc_plain(16'(i * 100)));
+    end
+    for (int i = 0; i < 4; i++) begin
+      send(header(set_devices[i], 0, 0, 0, random_addr(), 0));
+      drain("device-context set fill");
+    end
+    fabric_reads = 0;
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i < 4; i++) begin
+        send(header(set_devices[i], 0, 0, 0, random_addr(), 0), 1);
+      end
+    end
+    drain("device-context set hits");
+    expect_no_reads("four devices in one device-context set");
+
+    // A fifth device replaces the least recently used, device 0
+    send(header(set_devices[4], 0, 0, 0, random_addr(), 0));
+    drain("device-context eviction");
+    fabric_reads = 0;
+    for (int i = 1; i < 5; i++) begin
+      send(header(set_devices[i], 0, 0, 0, random_addr(), 0), 1);
+    end
+    drain("device-context set after the eviction");
+    expect_no_reads("device-context set after the eviction");
+
+    // DDTP Off applies to headers after its acknowledge, even with contexts cached
+    reg_write_task(REG_DDTP, {18'd0, root_ppn, 6'd0, DDTP_OFF});
+    model.ddtp_mode = DDTP_OFF;
+    for (int i = 1; i < 5; i++) begin
+      send(header(set_devices[i], 0, 0, i % 2, random_addr(), 32'(i)));
+    end
+    drain("DDTP Off with cached device contexts");
+    program_ddtp(DDTP_3LVL, root_ppn);
+
+    // Least recently used replacement in every process-context set
+    for (int k = 0; k < 8; k++) begin
+      process_devices[k] = {9'd40, 9'(41 + k), 6'(42 + k)};
+      process_dcs[k] = dc_pdt(16'd0, PD17, 0);
+      install_dc(process_devices[k], process_dcs[k]);
+      for (int set = 16 * k; set < 16 * k + 16; set++) begin
+        for (int way = 0; way < 4; way++) begin
+          install_pc(process_dcs[k], 20'(way * 128 + set), 0);
+        end
+      end
+    end
+    touch_every_set(0, 0);
+    touch_every_set(1, 0);
+    touch_every_set(0, 1);
+    touch_every_set(2, 0);
+    fabric_reads = 0;
+    touch_every_set(0, 1);
+    touch_every_set(2, 1);
+    expect_no_reads("process contexts 0 and 2 after 1 was replaced");
+    touch_every_set(3, 0);
+    fabric_reads = 0;
+    touch_every_set(2, 1);
+    expect_no_reads("process context 2 after 0 was replaced");
+
+    // MSI PTEs in sets 10 and 74, which differ only in index bit 6
+    m = new_msi_device({9'd60, 9'd61, 6'd62}, 38'hff, 38'h5_0000);
+    add_flat(m, 10);
+    add_flat(m, 74);
+    void'(add_mrif(m, 11));
+    void'(add_mrif(m, 75));
+    for (int i = 0; i < 4; i++) begin
+      send_msi(m, 10 + 64 * (i % 2) + i / 2, 32'(i + 1));
+      drain("MSI PTE fill");
+    end
+    fabric_reads = 0;
+    for (int i = 0; i < 8; i++) begin
+      send_msi(m, 10 + 64 * (i % 2) + (i / 2) % 2, 32'(i * 3 + 2));
+    end
+    drain("MSI PTE hits in sets 10, 11, 74 and 75");
+    expect_no_reads("MSI PTEs in sets 10, 11, 74 and 75");
   endtask
 
   // Invalidations
@@ -3381,6 +3509,7 @@ module iommu_ctx_msi_tb;
       "mgmt_reset": test_mgmt_reset();
       "backpressure": test_backpressure();
       "fsr": test_fsr();
+      "caches": test_caches();
       "random": test_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
