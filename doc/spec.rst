@@ -1325,8 +1325,9 @@ PTE columns, which is to be checked by region.
 Clock tree and scan
 -------------------
 
-The clock-tree stage is not built yet. What follows is the plan for it, with the
-settings that the flow already applies.
+The clock-tree stage (``flow/lib/cts.tcl`` with the block's ``clock.tcl``) has
+run once, on run 3's placement (run 4); the routed result does not exist yet.
+The structure below is the plan, and run 4 is the first measurement of it.
 
 ``clk`` enters at the south edge through the pin channel nearest the middle of
 the macro row (between DC data 2 and 3) and is built as one tree. Registers are
@@ -1336,8 +1337,10 @@ on M5 (the flow already sets the clock wire RC to M5) and are routed on M5 to
 M7. ``mgmt_clk`` clocks only the register port's management side and gets a small
 tree of its own in the south-west corner, beside its pins.
 
-Until that stage exists the clocks are ideal, so every timing figure in the run
-table is from before clock-tree synthesis, and its hold figures mean little.
+Placement figures in the run table use ideal clocks, so their hold figures mean
+little. In run 4 the tree left 265 ps of setup skew on ``clk`` at its first
+report, mostly between gated and free branches, and hold at the fast corner was
+-27.5 ps after repair; both are open work for the clock stage.
 
 Scan is full scan in 12 chains. The floorplan step swaps every flop for the
 scan flop of the same drive and threshold (SDFH, which has only QN, so every
