@@ -1,9 +1,10 @@
-# Physical-design flow of iommu_ctx_msi: synthesis, floorplan, placement
+# Physical-design flow of iommu_ctx_msi: synthesis to GDS
 
 FLOW_DESIGN ?= iommu_ctx_msi
 FLOW_BUILD ?= build/flow
 NUM_THREADS ?= 8
 PYTHON ?= python3
+CORNERS ?= slow fast
 FLOW_LOGS := $(FLOW_BUILD)/logs
 FLOW_LIB := flow/lib
 FLOW_BLOCK := flow/$(FLOW_DESIGN)
@@ -16,13 +17,22 @@ RTL_FILES ?= $(or $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(op
 FLOW_COMMON := $(FLOW_LIB)/setup.tcl $(FLOW_LIB)/checks.tcl $(FLOW_BLOCK)/setup.tcl $(FLOW_BLOCK)/func.sdc
 FLOORPLAN_SCRIPTS := $(FLOW_COMMON) $(FLOW_LIB)/floorplan.tcl $(FLOW_LIB)/scan.tcl $(FLOW_BLOCK)/floorplan.tcl $(FLOW_BLOCK)/pdn.tcl
 PLACE_SCRIPTS := $(FLOW_COMMON) $(FLOW_LIB)/place.tcl $(FLOW_LIB)/scan.tcl
+CTS_SCRIPTS := $(FLOW_COMMON) $(FLOW_LIB)/cts.tcl $(FLOW_BLOCK)/clock.tcl
+ROUTE_SCRIPTS := $(FLOW_COMMON) $(FLOW_LIB)/route.tcl $(FLOW_BLOCK)/clock.tcl
+FINAL_SCRIPTS := $(FLOW_COMMON) $(FLOW_LIB)/final.tcl
 
-.PHONY: synth floorplan place check-floorplan check-floorplan-fault FORCE
+# The detailed router runs on ROUTE_THREADS, 8 at most.
+ROUTE_THREADS ?= $(NUM_THREADS)
+
+.PHONY: synth floorplan place cts route final check-floorplan check-floorplan-fault FORCE
 FORCE:
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 place: $(FLOW_BUILD)/3_place.odb
+cts: $(FLOW_BUILD)/4_cts.odb
+route: $(FLOW_BUILD)/5_route.odb
+final: $(FLOW_BUILD)/6_final.gds
 
 # Each stage reruns only when the content of its inputs changes: the digest
 # file is rewritten only when it differs, and the stage depends on it.
@@ -33,13 +43,15 @@ define flow_digest
 endef
 
 # A stage fails on the tool's exit code, and on any STA object list that matched nothing.
+# STA-1111 (a timing arc of the fast Liberty that the slow one lacks) is no
+# object lookup and is let through.
 define flow_stage
 	@mkdir -p $(FLOW_LOGS)
 	@rm -f $@
 	@echo "flow: $(1)"
 	@$(FLOW_ENV) $(2) > $(FLOW_LOGS)/$(1).log 2>&1 || { tail -30 $(FLOW_LOGS)/$(1).log; echo "flow: $(1) failed, see $(FLOW_LOGS)/$(1).log"; exit 1; }
-	@if grep -E '\[WARNING STA-[0-9]+\].*not found' $(FLOW_LOGS)/$(1).log; then rm -f $@; echo "flow: $(1) names objects that do not exist"; exit 1; fi
-	@grep -E '^(FLOW-ERROR|Scan:|Macro row:|Constraints:|Macros:|Supply pins:|Vt mix:|tns|wns|worst slack|Design area)' $(FLOW_LOGS)/$(1).log || true
+	@if grep -E '\[WARNING STA-[0-9]+\].*not found' $(FLOW_LOGS)/$(1).log | grep -v 'STA-1111'; then rm -f $@; echo "flow: $(1) names objects that do not exist"; exit 1; fi
+	@grep -E '^(FLOW-ERROR|Scan:|Macro row:|Constraints:|Macros:|Supply pins:|Vt mix:|Corner |Global route:|Detailed route:|Final:|tns|wns|worst slack|Design area)' $(FLOW_LOGS)/$(1).log || true
 endef
 
 $(FLOW_BUILD)/synth.digest: $(RTL_FILES) $(FLOW_LIB)/synth.tcl $(FLOW_BLOCK)/setup.tcl FORCE
@@ -61,6 +73,47 @@ $(FLOW_BUILD)/place.digest: $(FLOW_BUILD)/2_floorplan.odb $(PLACE_SCRIPTS) FORCE
 
 $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/place.digest
 	$(call flow_stage,3_place,$(OPENROAD_RUN) $(FLOW_LIB)/place.tcl)
+
+# Clock tree, routing and final stages are timed and repaired at both corners.
+$(FLOW_BUILD)/cts.digest: $(FLOW_BUILD)/3_place.odb $(CTS_SCRIPTS) FORCE
+	$(call flow_digest,$(CORNERS))
+
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/cts.digest
+	$(call flow_stage,4_cts,CORNERS="$(CORNERS)" $(OPENROAD_RUN) $(FLOW_LIB)/cts.tcl)
+
+$(FLOW_BUILD)/route.digest: $(FLOW_BUILD)/4_cts.odb $(ROUTE_SCRIPTS) FORCE
+	$(call flow_digest,$(CORNERS))
+
+$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/route.digest
+	$(call flow_stage,5_route,CORNERS="$(CORNERS)" ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD_RUN) $(FLOW_LIB)/route.tcl)
+
+$(FLOW_BUILD)/final.digest: $(FLOW_BUILD)/5_route.odb $(FINAL_SCRIPTS) FORCE
+	$(call flow_digest,$(CORNERS))
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/final.digest
+	$(call flow_stage,6_final,CORNERS="$(CORNERS)" $(OPENROAD_RUN) $(FLOW_LIB)/final.tcl)
+
+# GDS from the final DEF, streamed by KLayout with the platform's layer map.
+# The run-time technology file names its LEFs relative to the DEF's folder,
+# where KLayout looks for them. A LEF that it cannot find costs the vias with
+# only a warning, so every warning fails the step but two expected ones: the
+# SRAMs have no GDS, and the platform's technology file reads the DEF's
+# 1 nm units into a 0.25 nm grid.
+KLAYOUT_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(shell sed -n 's/^set macro_masters {\(.*\)}/\1/p' $(FLOW_BLOCK)/setup.tcl),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+KLAYOUT_GDS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
+	@rm -f $@
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --output $(FLOW_BUILD)/klayout.lyt --lef-files $(KLAYOUT_LEFS) --reference-dir $(FLOW_BUILD)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(FLOW_DESIGN) -rd in_def=$(FLOW_BUILD)/6_final.def \
+	  -rd in_files="$(KLAYOUT_GDS)" -rd seal_file= -rd out_file=$(@:.gds=.part.gds) \
+	  -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_LOGS)/6_gds.log 2>&1 || { tail -20 $(FLOW_LOGS)/6_gds.log; exit 1; }
+	@if grep -i -E 'error|warning' $(FLOW_LOGS)/6_gds.log | grep -v -E 'Matches GDS_ALLOW_EMPTY|DEF UNITS does not match reader DBU'; then rm -f $(@:.gds=.part.gds); echo "flow: 6_gds, see $(FLOW_LOGS)/6_gds.log"; exit 1; fi
+	@mv $(@:.gds=.part.gds) $@
 
 # Floorplan and scan targets on the placed database
 check-floorplan: $(FLOW_BUILD)/3_place.odb

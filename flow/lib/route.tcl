@@ -1,0 +1,100 @@
+# Routing stage: global route, repair on its parasitics, antennas, detailed route
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/lib/checks.tcl
+source $block_dir/clock.tcl
+
+load_design $build_dir/4_cts.odb
+set_dont_use_cells
+set_propagated_clock [all_clocks]
+
+# Global route
+# Signals stay on M2 to M7 and clock nets on M5 to M7 (set_routing_and_rc).
+# On the placed database the stock reserve of 25% on every layer left about
+# 2,500 overflows, all in the macro row: over the DC tag column and in the
+# strip below it, where the SRAMs block M1 to M4, and over the PC columns.
+# M5 and M6 are the only layers left there and use 10% and 24% of their tracks
+# overall, so they keep no reserve, and the other layers keep 10%.
+set_global_routing_layer_adjustment M2-M4 0.10
+set_global_routing_layer_adjustment M5-M6 0.0
+set_global_routing_layer_adjustment M7 0.10
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/route_congestion.rpt -verbose
+
+# Port budgets against the built tree, on global-route wires
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc $block_dir/func.sdc
+set_propagated_clock [all_clocks]
+foreach corner $corners {
+  puts [format "Corner %s at global route: setup wns %.1f tns %.1f, hold wns %.1f tns %.1f" $corner \
+    [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
+    [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min]]
+}
+
+# Setup repair on global-route parasitics
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+
+# Hold repair on placement parasitics
+# On global-route parasitics the hold repair of 730 endpoints had not finished
+# its first ten iterations in 12 minutes. Hold paths here are short and local,
+# so placement estimates serve. The router's incremental mode is opened first
+# so that it records the new nets, and legalization crashed in it otherwise.
+global_route -start_incremental
+estimate_parasitics -placement
+set hold_lib_cells {}
+foreach cell $hold_cells {
+  lappend hold_lib_cells {*}[get_lib_cells */${cell}_ASAP7_75t_*]
+}
+unset_dont_use $hold_lib_cells
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
+set_dont_use $hold_lib_cells
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
+global_connect
+
+estimate_parasitics -global_routing
+set setup_floor 0.0
+set hold_floor 0.0
+foreach corner $corners {
+  set setup_wns [sta::worst_slack -scene $corner -max]
+  set hold_wns [sta::worst_slack -scene $corner -min]
+  puts [format "Corner %s after global-route repair: setup wns %.1f tns %.1f, hold wns %.1f tns %.1f" $corner \
+    $setup_wns [sta::total_negative_slack -scene $corner -max] $hold_wns [sta::total_negative_slack -scene $corner -min]]
+  set setup_floor [expr {min($setup_floor, $setup_wns)}]
+  set hold_floor [expr {min($hold_floor, $hold_wns)}]
+}
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report_dir/grt_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $report_dir/grt_hold.rpt
+
+# Detailed routing takes most of the run, so it starts only on a global route
+# that is within a few picoseconds of timing closure at every corner.
+set route_slack_limit -20.0
+if {$setup_floor < $route_slack_limit || $hold_floor < $route_slack_limit} {
+  write_db $build_dir/5_grt.odb
+  fail [format "timing at global route is %.1f ps setup and %.1f ps hold, below %.1f ps" $setup_floor $hold_floor $route_slack_limit]
+}
+
+# Antennas
+# The technology LEF has no antenna rules and the library has no diode, so
+# the check is expected to pass and the repair can only add jumpers.
+set antenna_nets [check_antennas -report_file $report_dir/grt_antennas.rpt]
+if {$antenna_nets > 0} {
+  repair_antennas -jumper_only
+  check_placement
+}
+write_guides $build_dir/route.guide
+write_db $build_dir/5_grt.odb
+
+# Detailed route
+set_thread_count [expr {min($::env(ROUTE_THREADS), 8)}]
+detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
+set handle [open $report_dir/route_drc.rpt]
+set markers [regexp -all -line {^violation type:} [read $handle]]
+close $handle
+set antenna_nets [check_antennas -report_file $report_dir/route_antennas.rpt]
+puts "Detailed route: $markers violations, $antenna_nets nets with antenna violations"
+
+# The router's patches are lost once parasitics are extracted, so the database
+# and the DEF are written first.
+write_db $build_dir/5_route.odb
+write_def $build_dir/5_route.def
