@@ -11,9 +11,9 @@ SRAM macros.
 
 ![Placement of run 6: macro row along the south edge, standard cells above](runs/img/run6_placement.png)
 
-**Status: not signed off.** The RTL, the bench (all ten runs pass) and the flow
-through placement exist; the clock tree, routing and sign-off runs have not
-been built yet. The figures below name the run that made them; runs are
+**Status: not signed off.** The RTL, the bench (all eleven runs pass) and the
+flow through placement exist; the clock tree and global route have run once,
+and detailed routing and the sign-off runs have not been completed. The figures below name the run that made them; runs are
 recorded in [runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
@@ -61,15 +61,27 @@ package) is needed for `make model` only.
 | `make test` | The test command, run by CI: `signoff run --only lock,design,bench` (mutants join once the bench passes), the flow through placement, `signoff run --early` on the placed database, the floorplan and scan check, and that check on damaged databases, where it must fail |
 | `make place` | Synthesis, floorplan, power grid, pins, scan and placement into `build/flow` |
 | `make model` | The two Murphi models; `make model-faults` plants a bug in each and expects it to be found |
-| `make signoff` | Not complete: the clock tree, routing and GDS stages are not written yet |
+| `make cts`, `make route`, `make final` | Clock tree with setup and hold repair at both corners, routing, fill and GDS; the route stage stops before detailed routing when timing at global route is worse than -20 ps |
+| `make signoff` | Rebuilds to GDS and runs the whole sign-off; not yet completed once |
 
 Make `build/` a link to a folder under `/var/cache` before the first run.
 
 ## Open items
 
+- The Requirements bound the MSI path at 12 cycles for a header without a
+  process ID whose device context and MSI PTE are cached. The design bounds it
+  only for such headers whose first stage is Bare: a device with first-stage
+  translation on needs the translation block's first-stage result before its
+  address is known to be guest-physical, and its MSIs took about 200 cycles in
+  the bench's workload run. This is a miss against the requirement.
 - The cell count is about twice the planned 50,000. The reserved buffers that
   the pipeline needs (context store, MSI write FIFO, candidate table, miss
   buffer, fill buffers, walk-request queue, tracker entries) hold about 25,600
   flops. `MRIF_TRACKER_ENTRIES` is 8, the smallest value accepted.
-- The clock tree, routing, GDS, hand-off views, IR drop, coverage and the
-  scan-shift and four-state simulations are not built yet.
+- The clock-tree and global-route stages exist and ran once (run 4: no
+  overflow, -19 ps setup and -22 ps hold after repair, 48% utilization after
+  hold repair). Detailed routing, GDS, the hand-off views, IR drop, coverage and
+  the scan-shift and four-state simulations have not been completed.
+- Mutants: the first runs caught 18 of 30 drawn over all modules (the bar is
+  85%); new directed tests kill four more on mutated copies. The shortfall is
+  listed in `signoff/pending`.
