@@ -80,7 +80,7 @@ var
   changes_left: 0..CONTEXT_CHANGES;
   idle_phase: boolean;
 
--- helpers
+-- functions
 
 function Busy(a: Age): boolean;
 begin
