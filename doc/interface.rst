@@ -42,8 +42,16 @@ that samples ``rst_n`` low, every ready and valid output on ``clk`` is 0 from
 just after edge E+2, so no transfer takes place at edge E+3 or later while the
 reset lasts. If R is the first edge that samples ``rst_n`` high again, the block
 leaves reset after edge R+2 and its readies can rise after edge R+3 at the
-earliest. The management reset passes two synchronizer stages, so ``reg_ack`` is
-0 from just after the second ``mgmt_clk`` edge that samples ``mgmt_rst_n`` low.
+earliest. The management reset passes two synchronizer stages into the register that
+drives ``reg_ack``. If M is the first rising edge of ``mgmt_clk`` that samples
+``mgmt_rst_n`` low, ``reg_ack`` is 0 from just after edge M+2.
+
+At power-on the management side's flops, including the request and state
+flags that the core side synchronizes, are unknown until the management reset
+has reached them. ``rst_n`` must therefore stay low until edge M+3 of
+``mgmt_clk`` has passed, which is 4 management cycles (20 ns) after M, or the
+core can leave reset while reading a random request. After power-on either
+reset may be applied alone.
 
 Channels on ``clk``
 -------------------

@@ -100,35 +100,40 @@ module miss_buffer
   end
 
   // Key compare against walk_done for every entry and both events
-  /* verilator lint_off UNUSEDSIGNAL */
+  // The walk_done fields are arguments, so that an event-driven simulator
+  // evaluates the compare again whenever they change.
   function automatic logic key_match(input logic [1:0] kind, input logic [HDR_W-1:0] header,
-                                     input logic [PTE_ADDR_W-1:0] addr);
+                                     input logic [PTE_ADDR_W-1:0] addr, input logic [1:0] done_kind,
+                                     input logic [DID_W-1:0] done_device_id, input logic [PID_W-1:0] done_process_id,
+                                     input logic [PTE_ADDR_W-1:0] done_pte_addr);
     logic [PID_W-1:0] process_id;
     process_id = header[30] ? header[50:31] : '0;
     case (kind)
-      KEY_DC: key_match = walk_done_kind == 2'd0 && header[29:6] == walk_done_device_id;
-      KEY_PC: key_match = walk_done_kind == 2'd1 && header[29:6] == walk_done_device_id
-                          && process_id == walk_done_process_id;
-      KEY_PTE: key_match = walk_done_kind == 2'd2 && addr == walk_done_pte_addr;
+      KEY_DC: key_match = done_kind == 2'd0 && header[29:6] == done_device_id;
+      KEY_PC: key_match = done_kind == 2'd1 && header[29:6] == done_device_id
+                          && process_id == done_process_id;
+      KEY_PTE: key_match = done_kind == 2'd2 && addr == done_pte_addr;
       default: key_match = 1'b0;
     endcase
   endfunction
-  /* verilator lint_on UNUSEDSIGNAL */
 
   logic [DEPTH-1:0] done_match;
 
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_match
     assign done_match[entry] = walk_done_valid && valid[entry] && pending[entry] && waiting[entry]
-                               && key_match(key_kind[entry], data[entry], key_addr[entry]);
+                               && key_match(key_kind[entry], data[entry], key_addr[entry], walk_done_kind,
+                                            walk_done_device_id, walk_done_process_id, walk_done_pte_addr);
   end
 
   logic ctx_event_done;
   logic pte_event_done;
 
   assign ctx_event_done = walk_done_valid
-                          && key_match(ctx_event_key, data[ctx_event_index], '0);
+                          && key_match(ctx_event_key, data[ctx_event_index], '0, walk_done_kind,
+                                       walk_done_device_id, walk_done_process_id, walk_done_pte_addr);
   assign pte_event_done = walk_done_valid
-                          && key_match(KEY_PTE, '0, pte_event_addr);
+                          && key_match(KEY_PTE, '0, pte_event_addr, walk_done_kind,
+                                       walk_done_device_id, walk_done_process_id, walk_done_pte_addr);
 
   // Ordering check for the header at edge 3. A new header looks at every entry
   // of its device, including replays in flight. A replay looks only at older
