@@ -17,14 +17,14 @@ RTL_FILES ?= $(or $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(op
 FLOW_COMMON := $(FLOW_LIB)/setup.tcl $(FLOW_LIB)/checks.tcl $(FLOW_BLOCK)/setup.tcl $(FLOW_BLOCK)/func.sdc
 FLOORPLAN_SCRIPTS := $(FLOW_COMMON) $(FLOW_LIB)/floorplan.tcl $(FLOW_LIB)/scan.tcl $(FLOW_BLOCK)/floorplan.tcl $(FLOW_BLOCK)/pdn.tcl
 PLACE_SCRIPTS := $(FLOW_COMMON) $(FLOW_LIB)/place.tcl $(FLOW_LIB)/scan.tcl
-CTS_SCRIPTS := $(FLOW_COMMON) $(FLOW_LIB)/cts.tcl $(FLOW_BLOCK)/clock.tcl
+CTS_SCRIPTS := $(FLOW_COMMON) $(FLOW_LIB)/cts.tcl $(FLOW_LIB)/scan.tcl $(FLOW_BLOCK)/clock.tcl
 ROUTE_SCRIPTS := $(FLOW_COMMON) $(FLOW_LIB)/route.tcl $(FLOW_BLOCK)/clock.tcl
 FINAL_SCRIPTS := $(FLOW_COMMON) $(FLOW_LIB)/final.tcl
 
 # The detailed router runs on ROUTE_THREADS, 8 at most.
 ROUTE_THREADS ?= $(NUM_THREADS)
 
-.PHONY: synth floorplan place cts route final check-floorplan check-floorplan-fault FORCE
+.PHONY: synth floorplan place cts route final views check-floorplan check-floorplan-fault FORCE
 FORCE:
 
 synth: $(FLOW_BUILD)/1_synth.v
@@ -51,7 +51,7 @@ define flow_stage
 	@echo "flow: $(1)"
 	@$(FLOW_ENV) $(2) > $(FLOW_LOGS)/$(1).log 2>&1 || { tail -30 $(FLOW_LOGS)/$(1).log; echo "flow: $(1) failed, see $(FLOW_LOGS)/$(1).log"; exit 1; }
 	@if grep -E '\[WARNING STA-[0-9]+\].*not found' $(FLOW_LOGS)/$(1).log | grep -v 'STA-1111'; then rm -f $@; echo "flow: $(1) names objects that do not exist"; exit 1; fi
-	@grep -E '^(FLOW-ERROR|Scan:|Macro row:|Constraints:|Macros:|Supply pins:|Vt mix:|Corner |Global route:|Detailed route:|Final:|tns|wns|worst slack|Design area)' $(FLOW_LOGS)/$(1).log || true
+	@grep -E '^(FLOW-ERROR|Scan:|Port registers:|Macro row:|Constraints:|Macros:|Supply pins:|Vt mix:|Corner |Global route:|Detailed route:|Final:|tns|wns|worst slack|Design area)' $(FLOW_LOGS)/$(1).log || true
 endef
 
 $(FLOW_BUILD)/synth.digest: $(RTL_FILES) $(FLOW_LIB)/synth.tcl $(FLOW_BLOCK)/setup.tcl FORCE
@@ -114,6 +114,13 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
 	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_LOGS)/6_gds.log 2>&1 || { tail -20 $(FLOW_LOGS)/6_gds.log; exit 1; }
 	@if grep -i -E 'error|warning' $(FLOW_LOGS)/6_gds.log | grep -v -E 'Matches GDS_ALLOW_EMPTY|DEF UNITS does not match reader DBU'; then rm -f $(@:.gds=.part.gds); echo "flow: 6_gds, see $(FLOW_LOGS)/6_gds.log"; exit 1; fi
 	@mv $(@:.gds=.part.gds) $@
+
+# Hand-off views: abstract LEF, SDC, and a Liberty model for each corner, each
+# corner in a session of its own
+views: $(foreach corner,$(CORNERS),$(FLOW_BUILD)/views/$(FLOW_DESIGN)_$(corner).lib)
+
+$(FLOW_BUILD)/views/$(FLOW_DESIGN)_%.lib: $(FLOW_BUILD)/6_final.odb $(FLOW_COMMON) $(FLOW_LIB)/views.tcl
+	$(call flow_stage,7_views_$*,CORNERS=$* VIEW_CORNER=$* $(OPENROAD_RUN) $(FLOW_LIB)/views.tcl)
 
 # Floorplan and scan targets on the placed database
 check-floorplan: $(FLOW_BUILD)/3_place.odb

@@ -1,11 +1,18 @@
 # Sign-off configuration of iommu_ctx_msi (flat block, the only level)
-include = "signoff/iommu_ctx_msi.limits.toml"
+include = ["signoff/iommu_ctx_msi.limits.toml", "signoff/iommu_ctx_msi.sources.toml"]
 design = "design.json"
 
+# At about 120,000 instances the layout and netlist tools run several times
+# longer than the command's defaults allow.
+patience = 4
+
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 [[mode]]
 name = "func"

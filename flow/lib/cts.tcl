@@ -1,6 +1,7 @@
 # Clock-tree stage: trees for clk and mgmt_clk, SRAM clock pins on the register tree, repair at both corners
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/lib/checks.tcl
+source $flow_dir/lib/scan.tcl
 source $block_dir/clock.tcl
 
 load_design $build_dir/3_place.odb
@@ -15,6 +16,56 @@ set clock_net [[$block findBTerm clk] getNet]
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+
+# Port registers by their pins
+# The placer left some port registers far from their pins (run 4: the
+# feedthrough input register of xlt_ft_data[85] missed its 350 ps budget by
+# 19 ps). A register that alone takes an input from its port buffer, or alone
+# drives an output's port buffer, is moved onto the buffer before the tree is
+# built, and legalization puts it beside it.
+set moved 0
+set farthest 0.0
+set port_registers {}
+foreach bterm [$block getBTerms] {
+  if {[lsearch -exact $port_register_skip [$bterm getName]] >= 0} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set buffer ""
+  set register ""
+  if {[$bterm getIoType] eq "INPUT"} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    set buffer [[lindex $loads 0] getInst]
+    set inner [[$buffer findITerm Y] getNet]
+    set loads [lmap iterm [$inner getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "D"} continue
+    set register [[lindex $loads 0] getInst]
+  } else {
+    set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+    if {[llength $drivers] != 1 || ![string match BUF* [[[[lindex $drivers 0] getInst] getMaster] getName]]} continue
+    set buffer [[lindex $drivers 0] getInst]
+    set inner [[$buffer findITerm A] getNet]
+    set iterms [$inner getITerms]
+    if {[llength $iterms] != 2} continue
+    foreach iterm $iterms {
+      if {[$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "QN"} {
+        set register [$iterm getInst]
+      }
+    }
+    if {$register eq ""} continue
+  }
+  if {![regexp {^(SDF|DFF)} [[$register getMaster] getName]]} continue
+  lappend port_registers $register
+  lassign [$buffer getLocation] x y
+  lassign [$register getLocation] register_x register_y
+  set distance [expr {(abs($x - $register_x) + abs($y - $register_y)) / $dbu}]
+  if {$distance < $port_register_reach} continue
+  $register setLocation $x $y
+  incr moved
+  set farthest [expr {max($farthest, $distance)}]
+}
+detailed_placement
+puts [format "Port registers: %d moved to their port buffers, the farthest from %.1f um" $moved $farthest]
 
 # SRAM clock pins off the tree
 # Left on clk, the SRAMs go on the tree builder's macro tree, which is balanced
@@ -42,8 +93,8 @@ clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_root_buffer \
 # SRAM clock pins on the register tree
 # An SRAM clock pin loads a leaf as much as about fifty flops, which made its
 # leaf the slowest of the tree. Each SRAM pin therefore gets a tree buffer of
-# its own, driven from the net above the nearest flop leaf, so that it sits at
-# the leaves' depth.
+# its own, driven from a net above the nearest flop leaf. How far above sets
+# the SRAM's useful skew (macro_clock_lift in the block's clock settings).
 proc clock_leaf_nets {root} {
   set leaves {}
   set pending [list $root]
@@ -71,6 +122,12 @@ proc clock_leaf_nets {root} {
   return $leaves
 }
 
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+proc clock_arrival {inst} {
+  return [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+}
+
 set leaf_drivers {}
 foreach net [clock_leaf_nets $clock_net] {
   foreach iterm [$net getITerms] {
@@ -80,6 +137,7 @@ foreach net [clock_leaf_nets $clock_net] {
   }
 }
 set macro_buffer_count 0
+set macro_hangs {}
 foreach iterm $macro_clock_pins {
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -93,13 +151,157 @@ foreach iterm $macro_clock_pins {
       set nearest $driver
     }
   }
-  set parent_net [[$nearest findITerm A] getNet]
-  $iterm connect $parent_net
+
+  # The tree net above the leaf whose arrival comes nearest to giving the SRAM
+  # its lead over the leaf
+  set target [expr {[clock_arrival $nearest] - $macro_clock_lead - $macro_clock_buffer_delay}]
+  set net [[$nearest findITerm A] getNet]
+  set parent_net $net
+  set best_error 1e18
+  while {1} {
+    set driver "NULL"
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} break
+    set error [expr {abs([clock_arrival $driver] - $target)}]
+    if {$error < $best_error} {
+      set best_error $error
+      set parent_net $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  lappend macro_hangs [list $iterm $parent_net $x $y [$nearest getName] [clock_arrival $nearest]]
+}
+
+# The tree is edited only once every arrival has been read, because the
+# timer cannot be queried between an inserted buffer and new parasitics, and
+# the buffers go in on fresh parasitics of the new connections.
+foreach hang $macro_hangs {
+  [lindex $hang 0] connect [lindex $hang 1]
+}
+estimate_parasitics -placement
+foreach hang $macro_hangs {
+  lassign $hang iterm parent_net x y leaf leaf_arrival
   set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   insert_buffer -load_pins [get_pins $pin_name] -buffer_cell $clock_buffer \
     -buffer_name clkbuf_macro_$macro_buffer_count -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
   incr macro_buffer_count
-  puts [format "Clock tree: %s beside leaf %s, from %s" $pin_name [$nearest getName] [$parent_net getName]]
+  puts [format "Clock tree: %s beside leaf %s (%.0f ps), from %s" $pin_name $leaf $leaf_arrival [$parent_net getName]]
+}
+
+# Scan chains by clock leaf
+scan_restitch_by_leaf $build_dir/scan_chains.txt $build_dir/scan_chains_cts.txt
+
+# Port registers near the mean arrival
+# Sign-off holds the registers on port paths to the mean register arrival, and
+# the port budgets count from it. A leaf's port registers that arrive early get
+# a buffer of their own on the leaf. Those that arrive late get a buffer of
+# their own fed from the deepest tree net above the leaf that is early enough.
+# Each round reads every arrival first and then edits, because the timer
+# cannot be queried between an edit and new parasitics.
+proc clock_pin_arrival {inst} {
+  return [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+}
+proc clock_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set port_registers [lsort -unique $port_registers]
+foreach clock {clk mgmt_clk} {
+  set clock_registers [lmap register $port_registers {expr {[scan_clock_root [$register findITerm CLK]] eq $clock ? $register : [continue]}}]
+  for {set round 0} {$round < $port_register_rounds} {incr round} {
+    set mean [mean_clock_arrival $clock slow]
+    set early [dict create]
+    set late [dict create]
+    foreach register $clock_registers {
+      set arrival [clock_pin_arrival $register]
+      set leaf [[[$register findITerm CLK] getNet] getName]
+      if {$arrival < $mean - $port_register_window} {
+        dict lappend early $leaf $register
+      } elseif {$arrival > $mean + $port_register_window} {
+        dict lappend late $leaf $register
+      }
+    }
+    if {[dict size $early] + [dict size $late] == 0} break
+
+    # Tree nets for the late groups
+    set moves {}
+    dict for {leaf registers} $late {
+      set target [expr {$mean - $port_register_buffer_delay}]
+      set net [[[lindex $registers 0] findITerm CLK] getNet]
+      # The tree net above the leaf that comes nearest to the mean through the
+      # group's own buffer. Only buffers are passed, never a clock gate.
+      set best_error 1e18
+      set candidate $net
+      set upper $net
+      while {1} {
+        set driver [clock_net_driver $candidate]
+        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} break
+        set candidate [[$driver findITerm A] getNet]
+        set driver [clock_net_driver $candidate]
+        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} break
+        set error [expr {abs([get_property [get_pins [$driver getName]/Y] arrival_max_rise] - $target)}]
+        if {$error < $best_error} {
+          set best_error $error
+          set upper $candidate
+        }
+      }
+      if {$upper ne $net} {
+        lappend moves [list $registers $upper]
+      }
+    }
+    foreach move $moves {
+      lassign $move registers upper
+      foreach register $registers {
+        set iterm [$register findITerm CLK]
+        $iterm disconnect
+        $iterm connect $upper
+      }
+    }
+    estimate_parasitics -placement
+
+    set added 0
+    foreach registers [concat [dict values $early] [lmap move $moves {lindex $move 0}]] {
+      set x 0
+      set y 0
+      foreach register $registers {
+        lassign [$register getLocation] register_x register_y
+        incr x $register_x
+        incr y $register_y
+      }
+      set count [llength $registers]
+      set pins [lmap register $registers {get_pins [$register getName]/CLK}]
+      insert_buffer -load_pins $pins -buffer_cell $port_register_buffer \
+        -buffer_name clkbuf_port_${clock}_${round}_$added -location [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]]
+      incr added
+    }
+    estimate_parasitics -placement
+    puts [format "Port registers: %s round %d, mean arrival %.1f ps, %d early and %d late leaf groups, %d buffers" \
+      $clock $round $mean [dict size $early] [llength $moves] $added]
+  }
+  set early 0
+  set late 0
+  set mean [mean_clock_arrival $clock slow]
+  foreach register $clock_registers {
+    set offset [expr {[clock_pin_arrival $register] - $mean}]
+    if {$offset < -$port_register_window} {
+      incr early
+    } elseif {$offset > $port_register_window} {
+      incr late
+    }
+  }
+  puts [format "Port registers: %d on %s, %d more than %.0f ps early and %d late against the mean of %.1f ps" \
+    [llength $clock_registers] $clock $early $port_register_window $late $mean]
 }
 
 # Legalize the tree

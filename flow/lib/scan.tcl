@@ -224,3 +224,220 @@ proc scan_stitch {chain_file} {
   }
   puts "Scan: $total flops in $scan_chains chains of $base to [lindex $sizes end] ([llength $mgmt_flops] on mgmt_clk at the head of chain [expr {$scan_chains - 1}])"
 }
+
+# Chains stitched again after the clock tree, leaf by leaf
+# Stitched by location only, neighbouring stages often sit on different clock
+# leaves, whose skew exceeds the 27 ps clock-to-output of SDFH at the fast
+# corner, and run 4 then took 16,500 hold buffers on scan inputs. Each part of a
+# chain keeps its flops, but walks them leaf by leaf (nearest leaf next) and
+# within a leaf by nearest neighbour, so that only the hops between leaves see
+# skew.
+proc scan_nearest_order {items x y} {
+  set order {}
+  while {[llength $items] > 0} {
+    set best 0
+    set best_distance 1e18
+    set index 0
+    foreach item $items {
+      set distance [expr {abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $index
+      }
+      incr index
+    }
+    set item [lindex $items $best]
+    set items [lreplace $items $best $best]
+    lappend order $item
+    set x [lindex $item 1]
+    set y [lindex $item 2]
+  }
+  return $order
+}
+
+proc scan_leaf_order {flops} {
+  set leaves [dict create]
+  foreach inst $flops {
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] [list $inst {*}[scan_location $inst]]
+  }
+  set groups {}
+  dict for {leaf members} $leaves {
+    set x 0.0
+    set y 0.0
+    foreach member $members {
+      set x [expr {$x + [lindex $member 1]}]
+      set y [expr {$y + [lindex $member 2]}]
+    }
+    set count [llength $members]
+    lappend groups [list $members [expr {$x / $count}] [expr {$y / $count}]]
+  }
+  lassign [scan_location [lindex $flops 0]] x y
+  set order {}
+  foreach group [scan_nearest_order $groups $x $y] {
+    foreach member [scan_nearest_order [lindex $group 0] $x $y] {
+      lappend order [lindex $member 0]
+      set x [lindex $member 1]
+      set y [lindex $member 2]
+    }
+  }
+  return $order
+}
+
+# Buffers left without loads once their scan input moved
+proc scan_remove_dead_buffers {insts} {
+  set block [ord::get_db_block]
+  set removed 0
+  while {[llength $insts] > 0} {
+    set next {}
+    foreach inst $insts {
+      if {[$block findInst [$inst getName]] eq "NULL"} continue
+      set output "NULL"
+      set input "NULL"
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set output [$iterm getNet]
+        } elseif {[$iterm isInputSignal]} {
+          set input [$iterm getNet]
+        }
+      }
+      if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0)} continue
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL" && [llength [$output getITerms]] == 0} {
+        odb::dbNet_destroy $output
+      }
+      incr removed
+      if {$input ne "NULL"} {
+        foreach iterm [$input getITerms] {
+          if {[$iterm isOutputSignal] && [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+            lappend next [$iterm getInst]
+          }
+        }
+      }
+    }
+    set insts $next
+  }
+  return $removed
+}
+
+# The chain file gives names without the database's escapes.
+proc scan_find_inst {block name} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  return $inst
+}
+
+proc scan_restitch_by_leaf {chain_in chain_out} {
+  global sync_first_stage_pattern
+  set block [ord::get_db_block]
+  set handle [open $chain_in]
+  set chains {}
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^chain (\d+) (\S+) (\S+) (\d+)$} $line -> chain scan_in scan_out length]} {
+      lappend chains [list $chain $scan_in $scan_out $length]
+      set parts($chain) {{}}
+    } elseif {[regexp {^lockup (\S+)$} $line -> name]} {
+      set lockup($chain) [scan_find_inst $block $name]
+      lappend parts($chain) {}
+    } elseif {$line ne "" && ![string match #* $line]} {
+      set inst [scan_find_inst $block $line]
+      if {$inst eq "NULL"} {
+        fail "scan stage $line of chain $chain is not in the database"
+      }
+      set last [expr {[llength $parts($chain)] - 1}]
+      lset parts($chain) $last [concat [lindex $parts($chain) $last] [list $inst]]
+    }
+  }
+  close $handle
+
+  set handle [open $chain_out w]
+  puts $handle "# chain scan_in scan_out length, then its stages from scan_in; SDFH has only QN, so every stage inverts"
+  set dead_drivers {}
+  set hops 0
+  foreach entry $chains {
+    lassign $entry chain scan_in scan_out length
+    set stages {}
+    set part_count [llength $parts($chain)]
+    for {set part 0} {$part < $part_count} {incr part} {
+      set flops [lindex $parts($chain) $part]
+      set first [lindex $flops 0]
+      set last [lindex $flops end]
+      set net [[$first findITerm SI] getNet]
+      set tail_net [[$last findITerm QN] getNet]
+      set order [scan_leaf_order $flops]
+
+      # The part ends on the flop nearest its sink, the lockup latch or the
+      # scan_out buffer, so that the functional path to scan_out stays short.
+      set sink_inst [expr {$part < $part_count - 1 ? $lockup($chain) : [$block findInst scan_out_buffer_$chain]}]
+      lassign [scan_location $sink_inst] sink_x sink_y
+      set best 0
+      set best_distance 1e18
+      set index 0
+      foreach inst $order {
+        lassign [scan_location $inst] flop_x flop_y
+        set distance [expr {abs($flop_x - $sink_x) + abs($flop_y - $sink_y)}]
+        if {$distance < $best_distance && ![regexp $sync_first_stage_pattern [$inst getName]]} {
+          set best_distance $distance
+          set best $index
+        }
+        incr index
+      }
+      set tail [lindex $order $best]
+      set order [concat [lreplace $order $best $best] [list $tail]]
+
+      # A chain must not end on a synchronizer's first stage.
+      if {$part == $part_count - 1 && [regexp $sync_first_stage_pattern [[lindex $order end] getName]]} {
+        set index [expr {[llength $order] - 2}]
+        while {$index >= 0 && [regexp $sync_first_stage_pattern [[lindex $order $index] getName]]} {
+          incr index -1
+        }
+        set swap [lindex $order $index]
+        lset order $index [lindex $order end]
+        lset order end $swap
+      }
+
+      set previous_leaf ""
+      foreach inst $order {
+        set si [$inst findITerm SI]
+        set old [$si getNet]
+        foreach iterm [$old getITerms] {
+          if {[$iterm isOutputSignal] && [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+            lappend dead_drivers [$iterm getInst]
+          }
+        }
+        $si disconnect
+        $si connect $net
+        set net [scan_output_net $block $inst QN]
+        set leaf [[[$inst findITerm CLK] getNet] getName]
+        if {$leaf ne $previous_leaf} {
+          incr hops
+          set previous_leaf $leaf
+        }
+        lappend stages [string map {\\ ""} [$inst getName]]
+      }
+
+      # The part's old tail fed the lockup latch or the scan_out buffer, through
+      # a repair buffer at most.
+      set sink [expr {$part < $part_count - 1 ? [$sink_inst findITerm D] : [$sink_inst findITerm A]}]
+      set sink_net [$sink getNet]
+      if {$sink_net ne $tail_net} {
+        foreach iterm [$sink_net getITerms] {
+          if {[$iterm isOutputSignal] && [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+            lappend dead_drivers [$iterm getInst]
+          }
+        }
+      }
+      $sink disconnect
+      $sink connect $net
+      if {$part < $part_count - 1} {
+        lappend stages "lockup [$lockup($chain) getName]"
+      }
+    }
+    puts $handle "chain $chain $scan_in $scan_out $length"
+    puts $handle [join $stages "\n"]
+  }
+  close $handle
+  set removed [scan_remove_dead_buffers $dead_drivers]
+  puts "Scan: chains stitched again by clock leaf, $hops leaf changes in [llength $chains] chains, $removed buffers left without loads removed"
+}
