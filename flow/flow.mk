@@ -18,19 +18,21 @@ FLOW_COMMON := $(FLOW_LIB)/setup.tcl $(FLOW_LIB)/checks.tcl $(FLOW_BLOCK)/setup.
 FLOORPLAN_SCRIPTS := $(FLOW_COMMON) $(FLOW_LIB)/floorplan.tcl $(FLOW_LIB)/scan.tcl $(FLOW_BLOCK)/floorplan.tcl $(FLOW_BLOCK)/pdn.tcl
 PLACE_SCRIPTS := $(FLOW_COMMON) $(FLOW_LIB)/place.tcl $(FLOW_LIB)/scan.tcl
 CTS_SCRIPTS := $(FLOW_COMMON) $(FLOW_LIB)/cts.tcl $(FLOW_LIB)/scan.tcl $(FLOW_BLOCK)/clock.tcl
-ROUTE_SCRIPTS := $(FLOW_COMMON) $(FLOW_LIB)/route.tcl $(FLOW_BLOCK)/clock.tcl
+GRT_SCRIPTS := $(FLOW_COMMON) $(FLOW_LIB)/route.tcl $(FLOW_BLOCK)/clock.tcl
+ROUTE_SCRIPTS := $(FLOW_COMMON) $(FLOW_LIB)/detail_route.tcl
 FINAL_SCRIPTS := $(FLOW_COMMON) $(FLOW_LIB)/final.tcl
 
 # The detailed router runs on ROUTE_THREADS, 8 at most.
 ROUTE_THREADS ?= $(NUM_THREADS)
 
-.PHONY: synth floorplan place cts route final views check-floorplan check-floorplan-fault FORCE
+.PHONY: synth floorplan place cts grt route final views check-floorplan check-floorplan-fault FORCE
 FORCE:
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 place: $(FLOW_BUILD)/3_place.odb
 cts: $(FLOW_BUILD)/4_cts.odb
+grt: $(FLOW_BUILD)/5_grt.odb
 route: $(FLOW_BUILD)/5_route.odb
 final: $(FLOW_BUILD)/6_final.gds
 
@@ -81,11 +83,17 @@ $(FLOW_BUILD)/cts.digest: $(FLOW_BUILD)/3_place.odb $(CTS_SCRIPTS) FORCE
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/cts.digest
 	$(call flow_stage,4_cts,CORNERS="$(CORNERS)" $(OPENROAD_RUN) $(FLOW_LIB)/cts.tcl)
 
-$(FLOW_BUILD)/route.digest: $(FLOW_BUILD)/4_cts.odb $(ROUTE_SCRIPTS) FORCE
+$(FLOW_BUILD)/grt.digest: $(FLOW_BUILD)/4_cts.odb $(GRT_SCRIPTS) FORCE
+	$(call flow_digest,$(CORNERS))
+
+$(FLOW_BUILD)/5_grt.odb: $(FLOW_BUILD)/grt.digest
+	$(call flow_stage,5_grt,CORNERS="$(CORNERS)" $(OPENROAD_RUN) $(FLOW_LIB)/route.tcl)
+
+$(FLOW_BUILD)/route.digest: $(FLOW_BUILD)/5_grt.odb $(ROUTE_SCRIPTS) FORCE
 	$(call flow_digest,$(CORNERS))
 
 $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/route.digest
-	$(call flow_stage,5_route,CORNERS="$(CORNERS)" ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD_RUN) $(FLOW_LIB)/route.tcl)
+	$(call flow_stage,5_route,CORNERS="$(CORNERS)" ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD_RUN) $(FLOW_LIB)/detail_route.tcl)
 
 $(FLOW_BUILD)/final.digest: $(FLOW_BUILD)/5_route.odb $(FINAL_SCRIPTS) FORCE
 	$(call flow_digest,$(CORNERS))

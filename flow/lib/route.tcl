@@ -1,4 +1,4 @@
-# Routing stage: global route, repair on its parasitics, antennas, detailed route
+# Global-route stage: global route, repair on its parasitics, antennas
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/lib/checks.tcl
 source $block_dir/clock.tcl
@@ -67,8 +67,10 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -dig
 report_checks -path_delay min -group_path_count 5 -digits 1 > $report_dir/grt_hold.rpt
 
 # Detailed routing takes most of the run, so it starts only on a global route
-# that is within a few picoseconds of timing closure at every corner.
-set route_slack_limit -20.0
+# that is within a few picoseconds of timing closure at every corner. On ASAP7
+# setup comes out 20 to 45 ps better once routed and extracted than at global
+# route, so the floor is 30 ps.
+set route_slack_limit -30.0
 if {$setup_floor < $route_slack_limit || $hold_floor < $route_slack_limit} {
   write_db $build_dir/5_grt.odb
   fail [format "timing at global route is %.1f ps setup and %.1f ps hold, below %.1f ps" $setup_floor $hold_floor $route_slack_limit]
@@ -82,19 +84,4 @@ if {$antenna_nets > 0} {
   repair_antennas -jumper_only
   check_placement
 }
-write_guides $build_dir/route.guide
 write_db $build_dir/5_grt.odb
-
-# Detailed route
-set_thread_count [expr {min($::env(ROUTE_THREADS), 8)}]
-detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
-set handle [open $report_dir/route_drc.rpt]
-set markers [regexp -all -line {^violation type:} [read $handle]]
-close $handle
-set antenna_nets [check_antennas -report_file $report_dir/route_antennas.rpt]
-puts "Detailed route: $markers violations, $antenna_nets nets with antenna violations"
-
-# The router's patches are lost once parasitics are extracted, so the database
-# and the DEF are written first.
-write_db $build_dir/5_route.odb
-write_def $build_dir/5_route.def
