@@ -8,9 +8,9 @@ SIGNOFF_CONFIG := signoff/iommu_ctx_msi.toml
 
 all: place
 
-# Front-end checks of the sign-off command: lock, design rules and the bench
+# Front-end checks of the sign-off command: lock, design rules, the bench, coverage and mutants
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,goals --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,goals --out build/signoff/function
 
 # Constraints and taps on the placed database
 early: build/flow/3_place.odb

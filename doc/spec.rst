@@ -1325,22 +1325,37 @@ PTE columns, which is to be checked by region.
 Clock tree and scan
 -------------------
 
-The clock-tree stage (``flow/lib/cts.tcl`` with the block's ``clock.tcl``) has
-run once, on run 3's placement (run 4); the routed result does not exist yet.
-The structure below is the plan, and run 4 is the first measurement of it.
-
 ``clk`` enters at the south edge through the pin channel nearest the middle of
 the macro row (between DC data 2 and 3) and is built as one tree. Registers are
-grouped behind clock gates by enable. The SRAM clock pins are taken off the tree
-while it is synthesized and hung on the register tree afterwards. Clock nets are estimated
-on M5 (the flow already sets the clock wire RC to M5) and are routed on M5 to
-M7. ``mgmt_clk`` clocks only the register port's management side and gets a small
-tree of its own in the south-west corner, beside its pins.
+grouped behind clock gates by enable. Clock nets are estimated on M5 (the flow
+sets the clock wire RC to M5) and are routed on M5 to M7. ``mgmt_clk`` clocks
+only the register port's management side and gets a small tree of its own.
 
-Placement figures in the run table use ideal clocks, so their hold figures mean
-little. In run 4 the tree left 265 ps of setup skew on ``clk`` at its first
-report, mostly between gated and free branches, and hold at the fast corner was
--27.5 ps after repair; both are open work for the clock stage.
+The clock-tree stage (``flow/lib/cts.tcl`` with the block's ``clock.tcl``) works
+in this order:
+
+#. Registers that alone take an input from its port buffer, or alone drive an
+   output's port buffer, are moved onto that buffer when the placer left them
+   more than 10 um away. In run 7 that moved 183 registers, the farthest from
+   74.5 um, most of them the feedthrough's.
+#. The SRAM clock pins are taken off ``clk`` and the tree is built for the
+   registers. Each SRAM pin then gets a BUFx12 of its own, fed from the tree
+   net above its nearest leaf whose arrival comes nearest to a lead of 60 ps
+   (slow corner) over that leaf. The SRAMs need 50 ps of hold and setup on
+   inputs that come from registers, while their 218 ps read feeds logic, so the
+   lead takes most of the hold padding off the SRAM inputs and gives the read
+   path the time.
+#. The scan chains are stitched again, leaf by leaf (below).
+#. Setup, then hold repair at both corners, with HB1xp67 and HB2xp67 let in for
+   hold only.
+
+In run 7 the tree on ``clk`` spans 396 to 577 ps at the slow corner and 225 to
+335 ps at the fast one. The earliest registers are behind the walker's clock
+gates, because the tree builder balances gated branches against free ones only
+coarsely. A trial that delayed every leaf more than 20 ps ahead of the mean by
+a BUFx4 ahead of its driver (run 8) brought the early registers from 5,573 to
+108 and improved setup after repair from -17.0 to -10.0 ps. It is the next
+change to this stage and is not yet in the flow.
 
 Scan is full scan in 12 chains. The floorplan step swaps every flop for the
 scan flop of the same drive and threshold (SDFH, which has only QN, so every
@@ -1361,8 +1376,19 @@ stitched by location inside each domain:
   BUFx4 at its pin, because the port buffering leaves out inputs under case
   analysis.
 
-The flow writes the chains, stage by stage, into the build directory for the
-scan shift simulation, which has not been written yet.
+Stitched by location alone, neighbouring stages often sit on different clock
+leaves, and their skew beats the 27 ps clock-to-output of SDFH at the fast
+corner: run 4 took 16,500 delay cells for hold on scan inputs. After the tree
+each part of a chain (the management flops, the core flops) keeps its flops but
+walks them leaf by leaf, the nearest leaf next, and inside a leaf by nearest
+neighbour. The part ends on the flop nearest its lockup latch or ``scan_out``
+buffer, so that the functional path to ``scan_out`` stays short, and never on a
+synchronizer's first stage. In run 7 the 12 chains change leaf 3,944 times, and
+hold repair used 5,433 HB2xp67 in all.
+
+The placement stage writes the chains into ``scan_chains.txt`` and the
+clock-tree stage writes the final order into ``scan_chains_cts.txt``, which the
+scan shift simulation reads.
 
 Constraints
 -----------

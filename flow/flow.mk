@@ -20,12 +20,13 @@ PLACE_SCRIPTS := $(FLOW_COMMON) $(FLOW_LIB)/place.tcl $(FLOW_LIB)/scan.tcl
 CTS_SCRIPTS := $(FLOW_COMMON) $(FLOW_LIB)/cts.tcl $(FLOW_LIB)/scan.tcl $(FLOW_BLOCK)/clock.tcl
 GRT_SCRIPTS := $(FLOW_COMMON) $(FLOW_LIB)/route.tcl $(FLOW_BLOCK)/clock.tcl
 ROUTE_SCRIPTS := $(FLOW_COMMON) $(FLOW_LIB)/detail_route.tcl
+ECO_SCRIPTS := $(FLOW_COMMON) $(FLOW_LIB)/extract.tcl $(FLOW_LIB)/eco.tcl $(FLOW_BLOCK)/clock.tcl
 FINAL_SCRIPTS := $(FLOW_COMMON) $(FLOW_LIB)/final.tcl
 
 # The detailed router runs on ROUTE_THREADS, 8 at most.
 ROUTE_THREADS ?= $(NUM_THREADS)
 
-.PHONY: synth floorplan place cts grt route final views check-floorplan check-floorplan-fault FORCE
+.PHONY: synth floorplan place cts grt route eco final views check-floorplan check-floorplan-fault FORCE
 FORCE:
 
 synth: $(FLOW_BUILD)/1_synth.v
@@ -34,6 +35,7 @@ place: $(FLOW_BUILD)/3_place.odb
 cts: $(FLOW_BUILD)/4_cts.odb
 grt: $(FLOW_BUILD)/5_grt.odb
 route: $(FLOW_BUILD)/5_route.odb
+eco: $(FLOW_BUILD)/5_eco.odb
 final: $(FLOW_BUILD)/6_final.gds
 
 # Each stage reruns only when the content of its inputs changes: the digest
@@ -53,7 +55,7 @@ define flow_stage
 	@echo "flow: $(1)"
 	@$(FLOW_ENV) $(2) > $(FLOW_LOGS)/$(1).log 2>&1 || { tail -30 $(FLOW_LOGS)/$(1).log; echo "flow: $(1) failed, see $(FLOW_LOGS)/$(1).log"; exit 1; }
 	@if grep -E '\[WARNING STA-[0-9]+\].*not found' $(FLOW_LOGS)/$(1).log | grep -v 'STA-1111'; then rm -f $@; echo "flow: $(1) names objects that do not exist"; exit 1; fi
-	@grep -E '^(FLOW-ERROR|Scan:|Port registers:|Macro row:|Constraints:|Macros:|Supply pins:|Vt mix:|Corner |Global route:|Detailed route:|Final:|tns|wns|worst slack|Design area)' $(FLOW_LOGS)/$(1).log || true
+	@grep -E '^(FLOW-ERROR|Scan:|Port registers:|ECO:|Clock balance:|Macro row:|Constraints:|Macros:|Supply pins:|Vt mix:|Corner |Global route:|Detailed route:|Final:|tns|wns|worst slack|Design area)' $(FLOW_LOGS)/$(1).log || true
 endef
 
 $(FLOW_BUILD)/synth.digest: $(RTL_FILES) $(FLOW_LIB)/synth.tcl $(FLOW_BLOCK)/setup.tcl FORCE
@@ -95,7 +97,16 @@ $(FLOW_BUILD)/route.digest: $(FLOW_BUILD)/5_grt.odb $(ROUTE_SCRIPTS) FORCE
 $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/route.digest
 	$(call flow_stage,5_route,CORNERS="$(CORNERS)" ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD_RUN) $(FLOW_LIB)/detail_route.tcl)
 
-$(FLOW_BUILD)/final.digest: $(FLOW_BUILD)/5_route.odb $(FINAL_SCRIPTS) FORCE
+# ECO on the routed database: extraction in a session of its own, then
+# repair with incremental routing where timing misses, and the timing after it
+$(FLOW_BUILD)/eco.digest: $(FLOW_BUILD)/5_route.odb $(ECO_SCRIPTS) FORCE
+	$(call flow_digest,$(CORNERS))
+
+$(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/eco.digest
+	$(call flow_stage,5_eco_extract,EXTRACT_DB=$(FLOW_BUILD)/5_route.odb EXTRACT_SPEF=$(FLOW_BUILD)/5_route.spef $(OPENROAD_RUN) $(FLOW_LIB)/extract.tcl)
+	$(call flow_stage,5_eco,CORNERS="$(CORNERS)" ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD_RUN) $(FLOW_LIB)/eco.tcl)
+
+$(FLOW_BUILD)/final.digest: $(FLOW_BUILD)/5_eco.odb $(FINAL_SCRIPTS) FORCE
 	$(call flow_digest,$(CORNERS))
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/final.digest

@@ -79,3 +79,23 @@ SRAMs' typical-only timing are estimates.
      - not routed
      - 94,690 / 106,954
      - 44%
+   * - 7, scan order by leaf, port registers at pins, SRAM useful skew
+     - 43701ec (netlist equal at 52979dc)
+     - clock tree (three passes), global route and repair; detailed route started
+     - -20.3 slow, after global-route repair
+     - -0.11
+     - -6.3 fast, after global-route repair
+     - 0
+     - see record
+     - 94,690 / 125,859 after the tree
+     - 46%
+   * - 8, trial: tree balanced leaf by leaf
+     - 43701ec
+     - clock tree and repair, not routed
+     - -10.0 slow, after repair
+     - -0.07
+     - +6.8 fast, after repair
+     - not routed
+     - not routed
+     - 
+     - 46%

@@ -50,6 +50,48 @@ from = ["rst_n", "mgmt_rst_n"]
 modes = ["func"]
 reason = "both resets are asynchronous at the pins and enter through their domain's reset synchronizer"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.u_mgmt.req_flag_reg", "u_reg_port.u_core.ack_q_reg", "u_reg_port.mgmt_running_reg", "u_reg_port.core_running_reg"]
+reason = "four-phase register-port handshake: the request and acknowledge levels and each side's running flag enter the other domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.u_mgmt.mgmt_addr[*]_reg", "u_reg_port.u_mgmt.mgmt_wdata[*]_reg", "u_reg_port.u_mgmt.mgmt_write_reg"]
+reason = "address, write data and direction are held from the rise of the request until the acknowledge returns, and the core takes them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.u_core.core_rdata[*]_reg"]
+to = ["u_reg_port.u_mgmt.mgmt_wdata[*]_reg"]
+reason = "the core loads its read data once, when it takes a request, and holds it until the next request; the management side takes it only on the synchronized acknowledge"
+
+# Structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_11"]
+reason = "lockup latch (DLLx1 on mgmt_clk) between the management flops and the core flops of scan chain 11"
+
+[[allow]]
+what = "constant_output"
+names = ["reg_rdata[47]", "reg_rdata[48]", "reg_rdata[49]", "reg_rdata[50]", "reg_rdata[51]", "reg_rdata[52]", "reg_rdata[53]", "reg_rdata[54]", "reg_rdata[55]", "reg_rdata[56]", "reg_rdata[57]", "reg_rdata[58]", "reg_rdata[59]", "reg_rdata[60]", "reg_rdata[61]", "reg_rdata[62]"]
+reason = "no register has a field in read-data bits 62 to 47 (Interface specification, section Register port (mgmt_clk)), so they read 0"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[48]", "reg_wdata[49]", "reg_wdata[50]", "reg_wdata[51]", "reg_wdata[52]", "reg_wdata[53]", "reg_wdata[54]", "reg_wdata[55]", "reg_wdata[56]", "reg_wdata[57]", "reg_wdata[58]", "reg_wdata[59]", "reg_wdata[60]", "reg_wdata[61]", "reg_wdata[62]", "reg_wdata[63]"]
+reason = "no writable register has a field above bit 47 (Interface specification, section Register port (mgmt_clk))"
+
+[[allow]]
+what = "unread_input"
+names = ["xlt_fsr_data[53]", "xlt_fsr_data[54]", "xlt_fsr_data[55]", "xlt_fsr_data[56]", "xlt_fsr_data[57]", "xlt_fsr_data[58]", "xlt_fsr_data[59]", "xlt_fsr_data[60]", "xlt_fsr_data[61]", "xlt_fsr_data[62]", "xlt_fsr_data[63]", "xlt_fsr_data[64]", "xlt_fsr_data[65]", "xlt_fsr_data[66]", "xlt_fsr_data[67]", "xlt_fsr_data[68]", "xlt_fsr_data[69]", "xlt_fsr_data[70]", "xlt_fsr_data[71]", "xlt_fsr_data[72]", "xlt_fsr_data[73]", "xlt_fsr_data[74]", "xlt_fsr_data[75]", "xlt_fsr_data[76]", "xlt_fsr_data[77]", "xlt_fsr_data[78]", "xlt_fsr_data[79]", "xlt_fsr_data[80]", "xlt_fsr_data[81]", "xlt_fsr_data[82]", "xlt_fsr_data[83]", "xlt_fsr_data[84]", "xlt_fsr_data[85]", "xlt_fsr_data[86]", "xlt_fsr_data[87]", "xlt_fsr_data[88]", "xlt_fsr_data[89]", "xlt_fsr_data[90]", "xlt_fsr_data[91]", "xlt_fsr_data[92]", "xlt_fsr_data[93]", "xlt_fsr_data[94]", "xlt_fsr_data[95]", "xlt_fsr_data[96]", "xlt_fsr_data[97]", "xlt_fsr_data[98]", "xlt_fsr_data[99]", "xlt_fsr_data[100]", "xlt_fsr_data[101]", "xlt_fsr_data[102]", "xlt_fsr_data[103]", "xlt_fsr_data[104]", "xlt_fsr_data[105]", "xlt_fsr_data[106]", "xlt_fsr_data[107]", "xlt_fsr_data[108]", "xlt_fsr_data[109]", "xlt_fsr_data[110]", "xlt_fsr_data[111]", "xlt_fsr_data[112]", "xlt_fsr_data[113]", "xlt_fsr_data[114]", "xlt_fsr_data[115]", "xlt_fsr_data[116]", "xlt_fsr_data[117]", "xlt_fsr_data[118]", "xlt_fsr_data[119]", "xlt_fsr_data[120]", "xlt_fsr_data[121]", "xlt_fsr_data[122]", "xlt_fsr_data[123]", "xlt_fsr_data[124]", "xlt_fsr_data[125]", "xlt_fsr_data[126]", "xlt_fsr_data[127]"]
+reason = "bits 127 to 53 of the first-stage result are reserved (Interface specification, section First-stage result); only bits 52 to 0 are read"
+
+[[allow]]
+what = "unread_input"
+names = ["xlt_gst_rsp_data[40]", "xlt_gst_rsp_data[41]", "xlt_gst_rsp_data[42]", "xlt_gst_rsp_data[43]", "xlt_gst_rsp_data[44]", "xlt_gst_rsp_data[45]", "xlt_gst_rsp_data[46]", "xlt_gst_rsp_data[47]", "xlt_gst_rsp_data[48]", "xlt_gst_rsp_data[49]", "xlt_gst_rsp_data[50]", "xlt_gst_rsp_data[51]", "xlt_gst_rsp_data[52]", "xlt_gst_rsp_data[53]", "xlt_gst_rsp_data[54]", "xlt_gst_rsp_data[55]", "xlt_gst_rsp_data[56]", "xlt_gst_rsp_data[57]", "xlt_gst_rsp_data[58]", "xlt_gst_rsp_data[59]", "xlt_gst_rsp_data[60]", "xlt_gst_rsp_data[61]", "xlt_gst_rsp_data[62]", "xlt_gst_rsp_data[63]"]
+reason = "bits 63 to 40 of the G-stage response are reserved (Interface specification, section G-stage response); only bits 39 to 0 are read"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

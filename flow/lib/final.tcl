@@ -1,13 +1,15 @@
-# Final stage: fill and decap, supply connections, database, DEF and netlist
+# Final stage: fill, supply connections, database, DEF and netlist
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/lib/checks.tcl
 
-load_design $build_dir/5_route.odb
+load_design $build_dir/5_eco.odb
 
-# Fill and decap, largest first
+# Fill
+# Decap cells placed after routing can break the spacing to the wires, so
+# the gaps get plain fill only.
 set fill_cells {}
 foreach vt $vt_list {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  foreach cell {FILLER FILLERxp5} {
     lappend fill_cells ${cell}_ASAP7_75t_[vt_tag $vt]
   }
 }

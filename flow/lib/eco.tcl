@@ -1,0 +1,97 @@
+# ECO stage on the routed database: timing on extracted wires, then setup and
+# hold repair with incremental routing where anything misses
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/lib/checks.tcl
+source $block_dir/clock.tcl
+
+load_design $build_dir/5_route.odb
+set_dont_use_cells
+set block [ord::get_db_block]
+
+# Extracted parasitics, from their own session (flow/lib/extract.tcl)
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/5_route.spef
+}
+set ::clock_tree_built 1
+read_sdc $block_dir/func.sdc
+set_propagated_clock [all_clocks]
+
+proc report_corners {label} {
+  global corners
+  set floor 0.0
+  foreach corner $corners {
+    set setup_wns [sta::worst_slack -scene $corner -max]
+    set hold_wns [sta::worst_slack -scene $corner -min]
+    puts [format "Corner %s %s: setup wns %.1f tns %.1f, hold wns %.1f tns %.1f" $corner $label \
+      $setup_wns [sta::total_negative_slack -scene $corner -max] $hold_wns [sta::total_negative_slack -scene $corner -min]]
+    set floor [expr {min($floor, $setup_wns, $hold_wns)}]
+  }
+  return $floor
+}
+
+set floor [report_corners "routed"]
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report_dir/eco_before_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $report_dir/eco_before_hold.rpt
+if {$floor >= 0.0} {
+  puts "ECO: timing met on extracted wires, database unchanged"
+  write_db $build_dir/5_eco.odb
+  exit 0
+}
+
+# Cells as routed
+# Only new and resized cells may move in legalization, and every net whose
+# pins changed or moved loses its wires before the incremental route.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -repair_tns 100
+set hold_lib_cells {}
+foreach cell $hold_cells {
+  lappend hold_lib_cells {*}[get_lib_cells */${cell}_ASAP7_75t_*]
+}
+unset_dont_use $hold_lib_cells
+repair_timing -hold -setup_margin 0 -hold_margin 2 -repair_tns 100
+set_dont_use $hold_lib_cells
+
+set kept {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"
+      && [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend kept $inst
+  }
+}
+detailed_placement
+foreach inst $kept {
+  $inst setPlacementStatus PLACED
+}
+
+set touched 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr touched
+    }
+  }
+}
+puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $touched nets to route again"
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+global_connect
+
+set_thread_count [expr {min($::env(ROUTE_THREADS), 8)}]
+detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+set handle [open $report_dir/eco_drc.rpt]
+set markers [regexp -all -line {^violation type:} [read $handle]]
+close $handle
+puts "ECO: detailed route left $markers violations"
+
+write_db $build_dir/5_eco.odb
