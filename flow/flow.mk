@@ -26,6 +26,10 @@ FINAL_SCRIPTS := $(FLOW_COMMON) $(FLOW_LIB)/final.tcl
 # The detailed router runs on ROUTE_THREADS, 8 at most.
 ROUTE_THREADS ?= $(NUM_THREADS)
 
+# ECO_REPAIR=0 lets the ECO stage report timing on the routed database but
+# change nothing.
+ECO_REPAIR ?= 1
+
 .PHONY: synth floorplan place cts grt route eco final views check-floorplan check-floorplan-fault FORCE
 FORCE:
 
@@ -100,11 +104,11 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/route.digest
 # ECO on the routed database: extraction in a session of its own, then
 # repair with incremental routing where timing misses, and the timing after it
 $(FLOW_BUILD)/eco.digest: $(FLOW_BUILD)/5_route.odb $(ECO_SCRIPTS) FORCE
-	$(call flow_digest,$(CORNERS))
+	$(call flow_digest,$(CORNERS) $(ECO_REPAIR))
 
 $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/eco.digest
 	$(call flow_stage,5_eco_extract,EXTRACT_DB=$(FLOW_BUILD)/5_route.odb EXTRACT_SPEF=$(FLOW_BUILD)/5_route.spef $(OPENROAD_RUN) $(FLOW_LIB)/extract.tcl)
-	$(call flow_stage,5_eco,CORNERS="$(CORNERS)" ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD_RUN) $(FLOW_LIB)/eco.tcl)
+	$(call flow_stage,5_eco,CORNERS="$(CORNERS)" ROUTE_THREADS=$(ROUTE_THREADS) ECO_REPAIR=$(ECO_REPAIR) $(OPENROAD_RUN) $(FLOW_LIB)/eco.tcl)
 
 $(FLOW_BUILD)/final.digest: $(FLOW_BUILD)/5_eco.odb $(FINAL_SCRIPTS) FORCE
 	$(call flow_digest,$(CORNERS))

@@ -37,6 +37,11 @@ if {$floor >= 0.0} {
   write_db $build_dir/5_eco.odb
   exit 0
 }
+if {$::env(ECO_REPAIR) == 0} {
+  puts [format "ECO: worst slack %.1f ps, repair not asked for (ECO_REPAIR=0), database unchanged" $floor]
+  write_db $build_dir/5_eco.odb
+  exit 0
+}
 
 # Cells as routed
 # Only new and resized cells may move in legalization, and every net whose

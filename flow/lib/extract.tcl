@@ -7,3 +7,6 @@ read_db $::env(EXTRACT_DB)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $::env(EXTRACT_SPEF)
+if {![file exists $::env(EXTRACT_SPEF)]} {
+  fail "no parasitics were extracted from $::env(EXTRACT_DB)"
+}
