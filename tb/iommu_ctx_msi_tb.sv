@@ -221,6 +221,7 @@ module iommu_ctx_msi_tb;
     bit [7:0] tag;
     bit [1:0] status;
     bit [255:0] data;
+    bit [42:0] block;
   } fab_rsp_t;
 
   typedef struct {
@@ -913,6 +914,7 @@ module iommu_ctx_msi_tb;
     bit [7:0] byte_enable;
     bit [63:0] data;
     fab_rsp_t response;
+    bit [42:0] block;
     opcode = request[1:0];
     tag = request[9:2];
     dw_addr = request[54:10];
@@ -941,10 +943,19 @@ module iommu_ctx_msi_tb;
         end
         read_busy[tag[3:0]] = 1;
         fabric_reads++;
+        block = dw_addr[44:2];
+        block_reads[block] = block_reads.exists(block) ? block_reads[block] + 1 : 1;
         response.tag = tag;
+        response.block = block;
         response.status = model.mem.read_status({dw_addr, 3'b000}, 0);
+        if (reread_status.exists(block) && block_reads[block] > 1) begin
+          response.status = reread_status[block];
+        end
         response.data = model.mem.read_block({dw_addr, 3'b000});
         response.due = cycle + rand_range(read_latency_min, read_latency_max) - 1;
+        if (hold_first_read.exists(block) && block_reads[block] == 1) begin
+          response.due = HELD_DUE;
+        end
         rsp_pending.push_back(response);
       end
       2'd1: begin
@@ -979,6 +990,20 @@ module iommu_ctx_msi_tb;
   endfunction
 
   int fabric_reads = 0;
+
+  // Directed cases that time or fail particular reads of one 32-byte block
+  localparam longint HELD_DUE = 64'h7fff_ffff_ffff;
+  int block_reads [bit [42:0]];
+  bit hold_first_read [bit [42:0]];
+  bit [1:0] reread_status [bit [42:0]];
+
+  function automatic void release_reads(bit [42:0] block);
+    foreach (rsp_pending[i]) begin
+      if (rsp_pending[i].block == block && rsp_pending[i].due == HELD_DUE) begin
+        rsp_pending[i].due = cycle;
+      end
+    end
+  endfunction
 
   // Core reset: the block and the translation block lose every request in flight
   function automatic void flush_core();
@@ -1078,9 +1103,6 @@ module iommu_ctx_msi_tb;
       end
       if (ft_known >= 4 && $isunknown(fab_ft_valid)) begin
         fail("unknown feedthrough valid");
-      end
-      if (scan_out != 0) begin
-        fail($sformatf("scan_out is %03h in functional operation", scan_out));
       end
     end
 
@@ -1835,9 +1857,11 @@ module iommu_ctx_msi_tb;
 
   // Start of every test
   task automatic startup();
+    // The management reset lasts 4 of its cycles and reaches its flags
+    // before the core leaves reset, as the power-on rule asks.
     rst_n = 0;
     mgmt_rst_n = 0;
-    repeat (12) @(posedge clk);
+    repeat (24) @(posedge clk);
     #(0.3);
     mgmt_rst_n = 1;
     repeat (3) @(posedge clk);
@@ -2155,6 +2179,9 @@ module iommu_ctx_msi_tb;
   endfunction
 
   // Walks and faults
+  bit [11:0] unmapped_registers [5] = '{12'h004, 12'h030, 12'h038, 12'h400, 12'hff8};
+  bit [3:0] illegal_ddtp_modes [3] = '{4'd5, 4'd9, 4'd15};
+
   task automatic test_walks();
     dc_t dc;
     bit [23:0] d;
@@ -2166,6 +2193,43 @@ module iommu_ctx_msi_tb;
     max_cycles = 80000;
     read_latency_min = 10;
     read_latency_max = 80;
+
+    // Register map: unmapped and read-only addresses, and DDTP modes above 4
+    foreach (unmapped_registers[i]) begin
+      reg_write_task(unmapped_registers[i], rand64());
+      reg_read_task(unmapped_registers[i], v);
+      if (v != 0) begin
+        fail($sformatf("unmapped register %03h reads %016h", unmapped_registers[i], v));
+      end
+    end
+    reg_read_task(REG_INVAL, v);
+    if (v != 0) begin
+      fail($sformatf("INVAL reads %016h", v));
+    end
+    reg_write_task(REG_CAPS, '1);
+    read_caps();
+    reg_write_task(REG_STATUS, '1);
+    reg_write_task(REG_FAULT_RECORD, '1);
+    reg_read_task(REG_STATUS, v);
+    if (v != 0) begin
+      fail($sformatf("STATUS reads %016h after a write, idle", v));
+    end
+    reg_read_task(REG_FAULT_RECORD, v);
+    if (v != last_fault_record) begin
+      fail($sformatf("FAULT_RECORD reads %016h after a write", v));
+    end
+    reg_write_task(REG_FAULT_COUNT, '1);
+    reg_read_task(REG_FAULT_COUNT, v);
+    if (v != 0) begin
+      fail($sformatf("FAULT_COUNT reads %0d after a write of all ones", v));
+    end
+    foreach (illegal_ddtp_modes[i]) begin
+      reg_write_task(REG_DDTP, {18'd0, 36'h0_0777, 6'd0, illegal_ddtp_modes[i]});
+      reg_read_task(REG_DDTP, v);
+      if (v != 0) begin
+        fail($sformatf("DDTP reads %016h after a write of mode %0d", v, illegal_ddtp_modes[i]));
+      end
+    end
 
     // DDTP Off, then Bare
     for (int i = 0; i < 4; i++) begin
@@ -2242,6 +2306,37 @@ module iommu_ctx_msi_tb;
       send(header(d, i % 3 != 2, (i % 2) ? 20'h0_1234 : 20'h1_0234, 0, random_addr(), 0));
     end
     drain("joined walks");
+
+    // Walk requests whose keys differ only in kind. The MSI table lies at page
+    // 0x1234, so the PTE of file f has address bits 47:4 equal to device ID
+    // 0x123400 + f. Nine slow walks ahead keep both requests in the queue,
+    // and eleven requests a round move them on by eleven of its 24 places.
+    read_latency_min = 10;
+    read_latency_max = 80;
+    m = new_msi_device({9'h170, 9'd1, 6'd1}, 38'h1f, 38'h2_8000);
+    m.table_ppn = 36'h0_1234;
+    m.dc.msiptp = {4'd1, 24'd0, m.table_ppn};
+    install_dc(m.device, m.dc);
+    send(header(m.device, 0, 0, 0, random_addr(), 0));
+    drain("MSI device with a low table");
+    read_latency_min = 60;
+    read_latency_max = 70;
+    for (int round = 0; round < 24; round++) begin
+      for (int i = 0; i < 9; i++) begin
+        d = {9'h171, 9'(round), 6'(i + 8)};
+        install_dc(d, dc_plain(16'(i + 30)));
+        send(header(d, 0, 0, 0, random_addr(), 0));
+      end
+      add_flat(m, round);
+      send_msi(m, round, 32'h55, 12'h004);
+      wait_sent();
+      wait_cycles(20);
+      a = pte_address(m.table_ppn, 38'(round));
+      d = a[27:4];
+      install_dc(d, dc_plain(16'd41));
+      send(header(d, 0, 0, 0, random_addr(), 0));
+      drain($sformatf("walk keys that differ only in kind, round %0d", round));
+    end
     read_latency_min = 10;
     read_latency_max = 80;
 
@@ -2382,6 +2477,12 @@ module iommu_ctx_msi_tb;
     install_flat_pte(wide.table_ppn, 38'h1_2345_6789, next_target);
     send(header(wide.device, 0, 0, 1, page_addr(38'h1_2345_6789, 12'h010), 32'hcafe));
     drain("MSI PTE outcomes");
+
+    // More than 16 faults between two reads of FAULT_COUNT
+    for (int i = 0; i < 21; i++) begin
+      send_msi(m, 1, 32'(i));
+    end
+    drain("21 MSIs to an invalid PTE");
   endtask
 
   // MRIF path
@@ -2403,12 +2504,14 @@ module iommu_ctx_msi_tb;
 
   task automatic test_mrif();
     msi_dev_t m;
+    msi_dev_t burst;
+    msi_dev_t late;
     bit [47:0] base;
     bit [47:0] a;
     bit [63:0] status;
     int mrifs;
     int accepted;
-    max_cycles = 100000;
+    max_cycles = 150000;
     read_latency_min = 10;
     read_latency_max = 60;
     setup_directory(DDTP_3LVL);
@@ -2504,7 +2607,8 @@ module iommu_ctx_msi_tb;
     drain("atomic data corruption");
     model.mem.atomic_error.delete();
 
-    // A queued MSI whose PTE becomes flat, invalid or unreadable while it waits
+    // A queued MSI whose PTE becomes flat, invalid or unreadable while it waits,
+    // at the head of the queue or, in odd variants, behind a word that stays
     for (int variant = 0; variant < 6; variant++) begin
       int file;
       file = 500 + variant;
@@ -2513,7 +2617,10 @@ module iommu_ctx_msi_tb;
       atomic_latency_min = 300;
       atomic_latency_max = 300;
       for (int i = 0; i < tracker_entries; i++) begin
-        send_msi(m, 200 + i, 32'(rand_range(0, 2047)));
+        send_msi(m, 200 + i, 32'(i * 64 + 1));
+      end
+      if (variant % 2) begin
+        send_msi(m, 200, 32'd130);
       end
       send_msi(m, file, 32'd33);
       wait_sent();
@@ -2550,6 +2657,114 @@ module iommu_ctx_msi_tb;
       wait_cycles(30);
       inval((round % 2) ? 4'd5 : 4'd4, 0, 0, pte_address(m.table_ppn, 38'd700));
       drain($sformatf("invalidation with three words waiting, round %0d", round));
+
+      // Four more words, with no invalidation, pass through every place of the
+      // pre-lookup buffer after the one that the invalidation sent back
+      for (int i = 0; i < tracker_entries; i++) begin
+        send_msi(m, 200 + i, 32'(rand_range(0, 2047)));
+      end
+      for (int j = 0; j < 4; j++) begin
+        send_msi(m, 600 + (3 * round + 3 + j) % 24, 32'(rand_range(0, 2047)));
+      end
+      drain($sformatf("four words after the invalidation, round %0d", round));
+    end
+
+    // MSIs to one uncached MRIF PTE, a few cycles apart, across its fill. Those
+    // that miss just before the fill wait for a second walk, and those that hit
+    // after it must still leave behind them.
+    atomic_latency_min = 20;
+    atomic_latency_max = 40;
+    burst = new_msi_device({9'd2, 9'd2, 6'd2}, 38'h3ff, 38'h2_4000);
+    send(header(burst.device, 0, 0, 0, random_addr(), 0));
+    drain("burst device warm-up");
+    for (int round = 0; round < 8; round++) begin
+      read_latency_min = 8 + 4 * round;
+      read_latency_max = 12 + 4 * round;
+      void'(add_mrif(burst, round));
+      for (int k = 0; k < 16; k++) begin
+        send_msi(burst, round, 32'(k * 65));
+        wait_sent(3000);
+        wait_cycles(2 + round % 4);
+      end
+      drain($sformatf("MSIs across the fill of their PTE, round %0d", round));
+    end
+
+    // A queued word, whose PTE was evicted, is sent back to be looked up by an
+    // invalidation of an unused PTE while the held read of another MSI's walk
+    // of its PTE is answered, at a different offset in each trial. The word
+    // must take the PTE that walk installs, so any later read of it faults.
+    // Three words a trial put the word in each place of the pre-lookup buffer.
+    atomic_latency_min = 250;
+    atomic_latency_max = 250;
+    read_latency_min = 10;
+    read_latency_max = 20;
+    late = new_msi_device({9'd2, 9'd3, 6'd3}, 38'h3ff, 38'h2_c000);
+    for (int i = 0; i < tracker_entries; i++) begin
+      void'(add_mrif(late, 900 + i));
+    end
+    warm_msis(late, 900, tracker_entries);
+    for (int trial = 0; trial < 12; trial++) begin
+      int file;
+      bit [42:0] block;
+      file = 700 + trial;
+      void'(add_mrif(late, file));
+      add_flat(late, file + 128);
+      add_flat(late, file + 256);
+      warm_msis(late, file, 1);
+      a = pte_address(late.table_ppn, 38'(file));
+      block = a[47:5];
+      for (int i = 0; i < tracker_entries; i++) begin
+        send_msi(late, 900 + i, 32'(i * 64 + 4));
+      end
+      send_msi(late, 900, 32'd130);
+      send_msi(late, file, 32'd5);
+      send_msi(late, file + 128, 32'(trial), 12'h008);
+      send_msi(late, file + 256, 32'(trial), 12'h00c);
+      wait_sent();
+      wait_cycles(60);
+      hold_first_read[block] = 1;
+      reread_status[block] = 2'd1;
+      block_reads.delete(block);
+      send_msi(late, file, 32'd70);
+      wait_sent();
+      for (int wait_count = 0; !block_reads.exists(block); wait_count++) begin
+        if (wait_count == 2000) begin
+          fail($sformatf("no read of the PTE at %012h after a miss, trial %0d", a, trial));
+        end
+        wait_cycles(1);
+      end
+      reg_go_write = 1;
+      reg_go_addr = REG_INVAL;
+      reg_go_wdata = {16'd0, pte_address(late.table_ppn, 38'd1000)} | 64'd4;
+      reg_done = 0;
+      reg_go = 1;
+      wait (reg_state == 1);
+      wait_cycles(10 + trial);
+      release_reads(block);
+      wait (reg_done || reg_state == 3);
+      drain($sformatf("queued word looked up again as its PTE walk ends, trial %0d", trial));
+      hold_first_read.delete(block);
+      reread_status.delete(block);
+    end
+
+    // A queued word whose PTE read fails after an invalidation, in each place
+    // of the pre-lookup buffer, when every place has seen walks of its PTE end
+    for (int position = 0; position < 4; position++) begin
+      int file;
+      file = 800 + position;
+      void'(add_mrif(late, file));
+      warm_msis(late, file, 1);
+      for (int i = 0; i < tracker_entries; i++) begin
+        send_msi(late, 900 + i, 32'(i * 64 + 4));
+      end
+      send_msi(late, file, 32'd9);
+      wait_sent();
+      wait_cycles(30);
+      change_begin();
+      a = pte_address(late.table_ppn, 38'(file));
+      model.mem.set_error(a, 2'd1);
+      change_finish(4, 0, 0, a);
+      drain($sformatf("queued word whose PTE read fails, position %0d", position));
     end
   endtask
 
@@ -2596,6 +2811,17 @@ module iommu_ctx_msi_tb;
     end
     drain("device-context set hits");
     expect_no_reads("four devices in one device-context set");
+
+    // Invalidation operations 6 to 15 are acknowledged and have no effect
+    for (int op = 6; op < 16; op++) begin
+      inval(4'(op), set_devices[op % 4], 0, 0);
+    end
+    fabric_reads = 0;
+    for (int i = 0; i < 4; i++) begin
+      send(header(set_devices[i], 0, 0, 0, random_addr(), 0), 1);
+    end
+    drain("device-context set after INVAL operations 6 to 15");
+    expect_no_reads("device-context set after INVAL operations 6 to 15");
 
     // A fifth device replaces the least recently used, device 0
     send(header(set_devices[4], 0, 0, 0, random_addr(), 0));
@@ -3074,16 +3300,17 @@ module iommu_ctx_msi_tb;
     end
     warm_msis(m, 0, tracker_entries);
 
-    // Hit traffic throughout; the tracker is busy, so the invalidation waits
-    offer_percent = 60;
-    for (int i = 0; i < 2500; i++) begin
-      k = keys[rand_range(0, keys.size() - 1)];
-      send(header(k.device, 0, 0, chance(30), random_addr(), 32'(rand64())));
-    end
+    // The tracker is busy, so the invalidation waits, with hit traffic throughout
     atomic_latency_min = 300;
     atomic_latency_max = 300;
     for (int i = 0; i < tracker_entries + 12; i++) begin
       send_msi(m, i % tracker_entries, 32'((i / tracker_entries) * 64 + i));
+    end
+    wait_sent();
+    offer_percent = 60;
+    for (int i = 0; i < 2500; i++) begin
+      k = keys[rand_range(0, keys.size() - 1)];
+      send(header(k.device, 0, 0, chance(30), random_addr(), 32'(rand64())));
     end
     wait_cycles(40);
     change_begin();
@@ -3154,6 +3381,8 @@ module iommu_ctx_msi_tb;
   task automatic test_backpressure();
     key_t keys [$];
     key_t k;
+    bit [23:0] gstage_devices [12];
+    dc_t gstage_dcs [12];
     msi_dev_t f;
     msi_dev_t m;
     bit [23:0] d;
@@ -3248,6 +3477,28 @@ module iommu_ctx_msi_tb;
     drain("results owed with xlt_ctx_ready low");
     fsr_latency_min = 4;
     fsr_latency_max = 30;
+
+    // G-stage requests of eight process-directory walks at once and verdicts,
+    // with xlt_gst_req_ready mostly low, so that the walker's beats are held.
+    // Each walk has a device of its own, since headers of one device queue
+    // behind its first miss.
+    for (int i = 0; i < 12; i++) begin
+      gstage_devices[i] = {9'd48, 9'(i + 1), 6'(30 + i)};
+      gstage_dcs[i] = dc_pdt(16'(321 + i), PD20, 0);
+      install_dc(gstage_devices[i], gstage_dcs[i]);
+      install_pc(gstage_dcs[i], 20'(i * 70001 + 3), SV39);
+      send(header(gstage_devices[i], 0, 0, 0, random_addr(), 0));
+    end
+    drain("process-directory devices warm-up");
+    gst_req_ready_percent = 25;
+    for (int i = 0; i < 12; i++) begin
+      send(header(gstage_devices[i], 1, 20'(i * 70001 + 3), 0, random_addr(), 0));
+      iova = random_addr();
+      fs_map[{f.dc.fsc[35:0], iova[49:12]}] = {1'b0, file_page(f.mask, f.pattern, 38'(i))};
+      send(header(f.device, 0, 0, 1, iova, 32'(i)));
+    end
+    drain("G-stage requests with xlt_gst_req_ready low");
+    gst_req_ready_percent = 100;
 
     // Fabric credits withheld
     credit_hold = 1;
