@@ -1346,16 +1346,24 @@ in this order:
    lead takes most of the hold padding off the SRAM inputs and gives the read
    path the time.
 #. The scan chains are stitched again, leaf by leaf (below).
+#. The leaves are balanced to the mean register arrival. Each round reads every
+   register's arrival midway between early and late at the slow corner, the
+   measure that the port budgets use, and puts a BUFx4 ahead of the driver of
+   every leaf whose registers arrive on average more than 20 ps before the
+   mean. Five rounds are run. Late leaves are left alone.
 #. Setup, then hold repair at both corners, with HB1xp67 and HB2xp67 let in for
    hold only.
 
-In run 7 the tree on ``clk`` spans 396 to 577 ps at the slow corner and 225 to
-335 ps at the fast one. The earliest registers are behind the walker's clock
-gates, because the tree builder balances gated branches against free ones only
-coarsely. A trial that delayed every leaf more than 20 ps ahead of the mean by
-a BUFx4 ahead of its driver (run 8) brought the early registers from 5,573 to
-108 and improved setup after repair from -17.0 to -10.0 ps. It is the next
-change to this stage and is not yet in the flow.
+Without the balance step the tree on ``clk`` spanned 396 to 577 ps at the slow
+corner and 225 to 335 ps at the fast one (run 7). The earliest registers were
+behind the walker's clock gates, because the tree builder balances gated
+branches against free ones only coarsely, and 5,573 registers arrived more
+than 20 ps before the mean. On the same placement the balance step (run 8)
+left 108 such registers and improved setup after repair from -17.0 to -10.0
+ps and fast-corner hold from -9.1 to +6.8 ps. An earlier form of the stage
+gave port registers that arrived early or late a buffer of their own. It read
+the late arrival rather than the mean, so it took every register as about 24
+ps late, and the balance step replaced it.
 
 Scan is full scan in 12 chains. The floorplan step swaps every flop for the
 scan flop of the same drive and threshold (SDFH, which has only QN, so every

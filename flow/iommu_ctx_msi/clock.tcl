@@ -15,12 +15,12 @@ set clock_cluster_diameter 40
 set port_register_reach 10.0
 set port_register_skip {clk mgmt_clk rst_n mgmt_rst_n scan_en}
 
-# Port registers on the tree (ps)
-# A BUFx4 on a leaf's port registers adds about 25 ps at the slow corner.
-set port_register_window 20.0
-set port_register_rounds 3
-set port_register_buffer BUFx4_ASAP7_75t_$clock_vt
-set port_register_buffer_delay 25.0
+# Leaf balance (ps)
+# A BUFx4 ahead of a leaf's driver adds about 25 ps at the slow corner. Five
+# rounds brought the early registers from 5,573 to 108 in the run 8 trial.
+set clock_balance_window 20.0
+set clock_balance_rounds 5
+set clock_balance_buffer BUFx4_ASAP7_75t_$clock_vt
 
 # SRAM clock useful skew (ps)
 # The SRAMs need 50 ps of hold and 50 ps of setup on every input, which come

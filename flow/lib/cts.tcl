@@ -195,114 +195,104 @@ foreach hang $macro_hangs {
 # Scan chains by clock leaf
 scan_restitch_by_leaf $build_dir/scan_chains.txt $build_dir/scan_chains_cts.txt
 
-# Port registers near the mean arrival
+# Leaves balanced to the mean arrival
 # Sign-off holds the registers on port paths to the mean register arrival, and
-# the port budgets count from it. A leaf's port registers that arrive early get
-# a buffer of their own on the leaf. Those that arrive late get a buffer of
-# their own fed from the deepest tree net above the leaf that is early enough.
-# Each round reads every arrival first and then edits, because the timer
-# cannot be queried between an edit and new parasitics.
-proc clock_pin_arrival {inst} {
-  return [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
-}
-proc clock_net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
+# the port budgets count from it. The tree builder balances gated branches
+# against free ones only coarsely: in run 7 the clk tree spanned 181 ps, and
+# 5,573 registers arrived more than 20 ps ahead of the mean, most behind the
+# walker's clock gates, which cost hold buffers and setup on their paths. Each
+# round reads every register's arrival midway between early and late at the
+# slow corner (as the port budgets do), averages it per leaf, and puts one
+# buffer ahead of the driver of every leaf whose registers arrive on average
+# more than the window ahead of the mean. Late leaves are left as they are.
+# Arrivals are all read before the tree is edited, because the timer cannot be
+# queried between an inserted buffer and new parasitics.
+proc clock_leaf_arrivals {clock corner} {
+  set all [::clock_arrival::latencies [::clock_arrival::macros]]
+  if {![dict exists $all $clock]} {
+    fail "no register arrivals on $clock"
   }
-  return "NULL"
+  set leaves [dict create]
+  set registers [dict create]
+  dict for {pin corners} [dict get $all $clock] {
+    if {![dict exists $corners $corner]} continue
+    set arrival [sta::time_sta_ui [dict get $corners $corner]]
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend leaves [$iterm getNet] $arrival
+    dict set registers [$iterm getInst] $arrival
+  }
+  return [list $leaves $registers]
 }
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set port_registers [lsort -unique $port_registers]
+set balance_total 0
 foreach clock {clk mgmt_clk} {
-  set clock_registers [lmap register $port_registers {expr {[scan_clock_root [$register findITerm CLK]] eq $clock ? $register : [continue]}}]
-  for {set round 0} {$round < $port_register_rounds} {incr round} {
-    set mean [mean_clock_arrival $clock slow]
-    set early [dict create]
-    set late [dict create]
-    foreach register $clock_registers {
-      set arrival [clock_pin_arrival $register]
-      set leaf [[[$register findITerm CLK] getNet] getName]
-      if {$arrival < $mean - $port_register_window} {
-        dict lappend early $leaf $register
-      } elseif {$arrival > $mean + $port_register_window} {
-        dict lappend late $leaf $register
+  for {set round 0} {1} {incr round} {
+    lassign [clock_leaf_arrivals $clock slow] leaves registers
+    set values [dict values $registers]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set early 0
+    set late 0
+    foreach arrival $values {
+      if {$arrival < $mean - $clock_balance_window} {
+        incr early
+      } elseif {$arrival > $mean + $clock_balance_window} {
+        incr late
       }
     }
-    if {[dict size $early] + [dict size $late] == 0} break
-
-    # Tree nets for the late groups
-    set moves {}
-    dict for {leaf registers} $late {
-      set target [expr {$mean - $port_register_buffer_delay}]
-      set net [[[lindex $registers 0] findITerm CLK] getNet]
-      # The tree net above the leaf that comes nearest to the mean through the
-      # group's own buffer. Only buffers are passed, never a clock gate.
-      set best_error 1e18
-      set candidate $net
-      set upper $net
-      while {1} {
-        set driver [clock_net_driver $candidate]
-        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} break
-        set candidate [[$driver findITerm A] getNet]
-        set driver [clock_net_driver $candidate]
-        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} break
-        set error [expr {abs([get_property [get_pins [$driver getName]/Y] arrival_max_rise] - $target)}]
-        if {$error < $best_error} {
-          set best_error $error
-          set upper $candidate
+    set early_drivers {}
+    dict for {net arrivals} $leaves {
+      set average [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      if {$average >= $mean - $clock_balance_window} continue
+      set driver "NULL"
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
         }
       }
-      if {$upper ne $net} {
-        lappend moves [list $registers $upper]
+      if {$driver eq "NULL"} continue
+      set input "NULL"
+      foreach pin {A CLK} {
+        set input [$driver findITerm $pin]
+        if {$input ne "NULL"} break
       }
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+      lappend early_drivers [list $driver $input]
     }
-    foreach move $moves {
-      lassign $move registers upper
-      foreach register $registers {
-        set iterm [$register findITerm CLK]
-        $iterm disconnect
-        $iterm connect $upper
-      }
-    }
-    estimate_parasitics -placement
-
+    puts [format "Clock balance: %s round %d, %d leaves, mean arrival %.1f ps, %d registers more than %.0f ps early and %d late, %d early leaves" \
+      $clock $round [dict size $leaves] $mean $early $clock_balance_window $late [llength $early_drivers]]
+    if {$round >= $clock_balance_rounds || [llength $early_drivers] == 0} break
     set added 0
-    foreach registers [concat [dict values $early] [lmap move $moves {lindex $move 0}]] {
-      set x 0
-      set y 0
-      foreach register $registers {
-        lassign [$register getLocation] register_x register_y
-        incr x $register_x
-        incr y $register_y
-      }
-      set count [llength $registers]
-      set pins [lmap register $registers {get_pins [$register getName]/CLK}]
-      insert_buffer -load_pins $pins -buffer_cell $port_register_buffer \
-        -buffer_name clkbuf_port_${clock}_${round}_$added -location [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]]
+    foreach entry $early_drivers {
+      lassign $entry driver input
+      lassign [$driver getLocation] x y
+      insert_buffer -load_pins [get_pins [$driver getName]/[[$input getMTerm] getName]] -buffer_cell $clock_balance_buffer \
+        -buffer_name clkbuf_balance_${clock}_${round}_$added -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
       incr added
     }
+    incr balance_total $added
     estimate_parasitics -placement
-    puts [format "Port registers: %s round %d, mean arrival %.1f ps, %d early and %d late leaf groups, %d buffers" \
-      $clock $round $mean [dict size $early] [llength $moves] $added]
   }
+
+  # Port registers against the mean
   set early 0
   set late 0
-  set mean [mean_clock_arrival $clock slow]
-  foreach register $clock_registers {
-    set offset [expr {[clock_pin_arrival $register] - $mean}]
-    if {$offset < -$port_register_window} {
+  set count 0
+  foreach register [lsort -unique $port_registers] {
+    if {![dict exists $registers $register]} continue
+    incr count
+    set offset [expr {[dict get $registers $register] - $mean}]
+    if {$offset < -$clock_balance_window} {
       incr early
-    } elseif {$offset > $port_register_window} {
+    } elseif {$offset > $clock_balance_window} {
       incr late
     }
   }
   puts [format "Port registers: %d on %s, %d more than %.0f ps early and %d late against the mean of %.1f ps" \
-    [llength $clock_registers] $clock $early $port_register_window $late $mean]
+    $count $clock $early $clock_balance_window $late $mean]
 }
+puts "Clock balance: $balance_total buffers"
 
 # Legalize the tree
 # Clocks are propagated before the wires are estimated, because an ideal
