@@ -50,3 +50,4 @@ include flow/flow.mk
 include scripts/x_reset.mk
 include scripts/targets.mk
 include murphi/model.mk
+include scripts/scan_shift.mk
