@@ -26,7 +26,7 @@ signoff:
 	$(MAKE) final views power-sources-check
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(FLOW_BUILD) --out build/signoff/iommu_ctx_msi || status=1; \
-	$(MAKE) -k x-reset scan-shift targets X_RESET_NETLIST=$(FLOW_BUILD)/1_synth.v || status=1; \
+	$(MAKE) -k x-reset scan-shift scan-shift-fault targets targets-fault X_RESET_NETLIST=$(FLOW_BUILD)/1_synth.v || status=1; \
 	exit $$status
 
 # Feed points for the IR check, read from the floorplan stage's grid
