@@ -7,11 +7,12 @@ source [file join [file dirname [info script]] setup.tcl]
 set view_corner $::env(VIEW_CORNER)
 set view_dir $build_dir/views
 file mkdir $view_dir
-load_design $build_dir/6_final.odb
+read_db $build_dir/6_final.odb
+set_routing_and_rc
 read_spef -corner $view_corner $build_dir/6_final.spef
 
 # The model counts a port's driving cell into every arc, so the views are
-# written from a copy of the constraints without set_driving_cell.
+# written from a copy of the constraints without set_driving_cell, read alone.
 set handle [open $block_dir/func.sdc]
 set constraints [read $handle]
 close $handle
