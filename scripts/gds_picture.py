@@ -20,8 +20,8 @@ for number, color in metals.items():
     props.dither_pattern = 1
     view.insert_layer(view.end_layers(), props)
 
-view.zoom_fit()
+box = view.active_cellview().layout().top_cell().dbbox()
+view.zoom_box(box)
 pixels = int(globals().get("width", 1200))
-box = view.box()
 height = max(1, int(pixels * box.height() / box.width()))
 view.save_image(png_file, pixels, height)

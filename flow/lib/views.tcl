@@ -26,7 +26,7 @@ close $handle
 set ::clock_tree_built 1
 read_sdc $view_dir/func_views.sdc
 set_propagated_clock [all_clocks]
-write_timing_model -corner $view_corner -library_name ${design_name}_$view_corner $view_dir/${design_name}_$view_corner.lib
+write_timing_model -scene $view_corner -library_name ${design_name}_$view_corner $view_dir/${design_name}_$view_corner.lib
 
 if {$view_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$design_name.lef
