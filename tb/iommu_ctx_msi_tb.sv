@@ -1849,11 +1849,40 @@ module iommu_ctx_msi_tb;
     model.mem.begin_change();
   endfunction
 
-  task automatic change_finish(bit [3:0] op, bit [23:0] device, bit [19:0] pid, bit [47:0] pte_addr);
+  task automatic change_finish(bit [3:0] op, bit [23:0] device, bit [19:0] pid, bit [47:0] pte_addr,
+                               bit [47:0] queued_mrif = '0);
     change_commit();
+    if (queued_mrif != 0) begin
+      queued_take_new(queued_mrif);
+    end
     inval(op, device, pid, pte_addr);
     model.mem.end_change();
   endtask
+
+  // Every word in the MRIF queue at an MSI PTE invalidation looks its PTE up
+  // again, so MSIs of this MRIF that the caller knows to be queued may only take
+  // the changed PTE
+  function automatic void queued_take_new(bit [47:0] base);
+    foreach (msi_pending[i]) begin
+      Expect e;
+      Outcome found;
+      bit any_new;
+      e = msi_pending[i];
+      any_new = 0;
+      foreach (e.alts[j]) begin
+        any_new |= e.alts[j].view_new;
+      end
+      if (mrif_alt(e, base, found) && any_new) begin
+        leave_mrif_fifos(e);
+        for (int j = e.alts.size() - 1; j >= 0; j--) begin
+          if (!e.alts[j].view_new) begin
+            e.alts.delete(j);
+          end
+        end
+        enter_mrif_fifos(e);
+      end
+    end
+  endfunction
 
   // Start of every test
   task automatic startup();
@@ -2607,12 +2636,16 @@ module iommu_ctx_msi_tb;
     drain("atomic data corruption");
     model.mem.atomic_error.delete();
 
-    // A queued MSI whose PTE becomes flat, invalid or unreadable while it waits,
-    // at the head of the queue or, in odd variants, behind a word that stays
+    // A queued MSI whose PTE becomes flat, invalid or unreadable while it waits
+    // takes the changed PTE, at the head of the queue or, in odd variants,
+    // behind a word that stays. The PTEs that fill the tracker are warmed again
+    // after each invalidation of all PTEs, and every file has a 32-byte block
+    // of its own, so the MSI under test is always in the queue.
     for (int variant = 0; variant < 6; variant++) begin
       int file;
-      file = 500 + variant;
+      file = 500 + 2 * variant;
       base = add_mrif(m, file);
+      warm_msis(m, 200, tracker_entries);
       warm_msis(m, file, 1);
       atomic_latency_min = 300;
       atomic_latency_max = 300;
@@ -2632,7 +2665,7 @@ module iommu_ctx_msi_tb;
         1: model.mem.write(a, 0);
         default: model.mem.set_error(a, 2'd1);
       endcase
-      change_finish((variant < 3) ? 4'd4 : 4'd5, 0, 0, a);
+      change_finish((variant < 3) ? 4'd4 : 4'd5, 0, 0, a, base);
       for (int i = 0; i < 4; i++) begin
         send_msi(m, 300, 32'(i * 64 + 9));
       end
@@ -2748,11 +2781,14 @@ module iommu_ctx_msi_tb;
     end
 
     // A queued word whose PTE read fails after an invalidation, in each place
-    // of the pre-lookup buffer, when every place has seen walks of its PTE end
+    // of the pre-lookup buffer, when every place has seen walks of its PTE end.
+    // Files two apart give each PTE a 32-byte block of its own, because a failed
+    // read of a shared block would also fault the next file's PTE and keep its
+    // MSI out of the queue.
     for (int position = 0; position < 4; position++) begin
       int file;
-      file = 800 + position;
-      void'(add_mrif(late, file));
+      file = 800 + 2 * position;
+      base = add_mrif(late, file);
       warm_msis(late, file, 1);
       for (int i = 0; i < tracker_entries; i++) begin
         send_msi(late, 900 + i, 32'(i * 64 + 4));
@@ -2763,7 +2799,7 @@ module iommu_ctx_msi_tb;
       change_begin();
       a = pte_address(late.table_ppn, 38'(file));
       model.mem.set_error(a, 2'd1);
-      change_finish(4, 0, 0, a);
+      change_finish(4, 0, 0, a, base);
       drain($sformatf("queued word whose PTE read fails, position %0d", position));
     end
   endtask
