@@ -8,8 +8,9 @@ These notes are for IOMMU assembly and the translation team. What is seen at
 each port is in the Interface specification, and the floorplan, grid and
 constraints are derived in the design specification.
 
-The block is not signed off, and its layout stops at placement. Every figure
-below names the run that made it, and what has not been built is said so.
+The block is not signed off. Its layout is routed (run 9) with the misses
+that the README lists. Every figure below names the run that made it, and
+what has not been built is said so.
 
 North-edge pin order
 --------------------
@@ -95,148 +96,53 @@ are never answered.
 Hand-off views
 --------------
 
-The Makefile builds synthesis, floorplan and placement today. The hand-off
-views will be Makefile targets built from the routed database, and none of
-them is built yet.
+The views are built from the routed database by ``make final`` and ``make
+views`` into ``build/flow`` and ``build/flow/views``. The Liberty models are
+written one corner a session, because with both corners loaded the fast model
+took the slow clock-to-output, and from a copy of the functional constraints
+without ``set_driving_cell``, which the model would otherwise count into every
+arc. In run 9 the clock-to-output of ``xlt_ctx_valid`` at the smallest load is
+666 ps in the slow model and 395 ps in the fast one, counted from the clock
+port.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - For
-     - State
+     - File
+     - State (run 9)
    * - GDS
-     - IOMMU assembly
-     - not built yet: needs routing and fill
-   * - LEF abstract
-     - IOMMU assembly, the translation team
-     - not built yet: needs the frozen floorplan and pins
-   * - Liberty timing model
-     - IOMMU assembly
-     - not built yet: needs the routed, extracted block
+     - ``6_final.gds``
+     - built, with fill; three M4 spacing markers left by the router
+   * - DEF and database
+     - ``6_final.def``, ``6_final.odb``
+     - built
    * - netlist
-     - IOMMU assembly
-     - not built yet for hand-off; the synthesized netlist of the placement flow is before scan stitching and repair
+     - ``6_final.v``
+     - built, with scan, the clock tree and repair buffers
    * - SPEF
-     - IOMMU assembly
-     - not built yet: needs routing
+     - ``6_final.spef``
+     - built, one extraction for both corners
+   * - LEF abstract
+     - ``views/iommu_ctx_msi.lef``
+     - built
+   * - Liberty timing model
+     - ``views/iommu_ctx_msi_slow.lib``, ``views/iommu_ctx_msi_fast.lib``
+     - built, functional mode
    * - SDC
-     - IOMMU assembly
-     - the block's constraints exist for both modes (``func`` and ``shift``, in the block's flow directory); the hand-off copy is not built yet
+     - ``views/iommu_ctx_msi.sdc``
+     - built, functional mode at the mean clock arrival of run 9's tree
+
+The block is not signed off, so these views carry its timing misses (listed in
+the README). They are for floorplanning and early timing at the assembly, not
+for hand-off.
 
 Bus plan
 --------
 
 Every bus over 64 bits has a fixed latency set in the RTL, and the floorplan
-places its ends. The route length, the layers and the worst stage slack come
-from the routed database, which does not exist yet, so those columns are not
-measured yet. Placement in run 1 had no routing, and its timing was taken
-before the timing fixes that followed it.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Bus
-     - Width
-     - From, to
-     - Stations
-     - Route length
-     - Layers
-     - Worst stage slack
-   * - header (``agg_hdr_data``)
-     - 148
-     - west pins to the slot register
-     - slot register (one 2:1 mux in front)
-     - not measured yet
-     - not measured yet
-     - not measured yet
-   * - first-stage result (``xlt_fsr_data``, 53 bits used)
-     - 128
-     - north pins (west end) to the ingress
-     - port register, then the slot register
-     - not measured yet
-     - not measured yet
-     - not measured yet
-   * - context (``xlt_ctx_data``)
-     - 320
-     - context store output register to north pins
-     - output register
-     - not measured yet
-     - not measured yet
-     - not measured yet
-   * - DC read
-     - 256
-     - DC data row to the station register, then to the context store
-     - station register (edge 4)
-     - not measured yet
-     - not measured yet
-     - not measured yet
-   * - PC read
-     - 128
-     - PC data to the station register, then to the context store
-     - station register (edge 4)
-     - not measured yet
-     - not measured yet
-     - not measured yet
-   * - device context to the walker (``ctx_walk_dc``, 94 bits kept)
-     - 256
-     - station register to the walker's request register at the east end
-     - none between
-     - not measured yet
-     - not measured yet
-     - not measured yet
-   * - MSI PTE read
-     - 128
-     - PTE data to the PTE register, then to the fabric port request register
-     - PTE register (edge 9)
-     - not measured yet
-     - not measured yet
-     - not measured yet
-   * - interrupt-file write (``msi_write_req``)
-     - 128
-     - PTE register to the MSI write FIFO or the request register
-     - none between
-     - not measured yet
-     - not measured yet
-     - not measured yet
-   * - fabric request (``fab_req_data``)
-     - 128
-     - request register to east pins
-     - output register
-     - not measured yet
-     - not measured yet
-     - not measured yet
-   * - fabric response (``fab_rsp_data``)
-     - 256
-     - east pins to the walker
-     - response register, then the walker's response register (128 bits selected)
-     - not measured yet
-     - not measured yet
-     - not measured yet
-   * - fill data
-     - 256 (244 used)
-     - walker fill buffers (east) to the fill station in the ingress (west)
-     - fill station register
-     - not measured yet
-     - not measured yet
-     - not measured yet
-   * - fill station
-     - 256
-     - fill station to the DC (256), PC (128) and MSI PTE (128) write ports
-     - none between
-     - not measured yet
-     - not measured yet
-     - not measured yet
-   * - feedthrough (``xlt_ft_data`` to ``fab_ft_data``)
-     - 112
-     - north pins (east end) to east pins (north end)
-     - 3 registers, exactly
-     - not measured yet
-     - not measured yet
-     - not measured yet
-
-Two of these deserve a look as soon as a routed database exists. The fill data
-run the length of the die from the walker to the ingress in one cycle, and the
-device context to the walker crosses from above the DC data to the east end in
-one cycle. Neither is on a latency bound, so a station can be added to either
-if the routed slack asks for one.
+places its ends. The Bus plan document gives each bus with its edges, its
+stations, the route length and layers per bit and the worst stage slack, read
+from the routed database by ``make bus-plan``. In run 9 every bus has exactly
+its planned stations. The least stage slack is 40.5 ps, on the first-stage
+result from the north pins into its port register.

@@ -1120,6 +1120,16 @@ that added port, holding and reset registers, so the next placement will
 correct the estimate. The placement check accepts 39.3% to 47.0% before
 routing, where the lower bound assumes the largest growth of 24% still to come.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 52979dc, with the outline above: a core of
+405.918 x 162.270 um (2.50:1) inside a die of 410.238 x 166.590 um. The core
+follows from the routed cell area and the 46% utilization as derived above,
+and run 9 measured 46.37% on its routed database (``make targets``). A later
+RTL change needs a reason from a report, a review finding or a failing test,
+and is recorded with that reason in the run table.
+
 Macro row
 ~~~~~~~~~
 
