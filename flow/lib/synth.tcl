@@ -47,6 +47,14 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $design_name
 
+# Flops kept for the RTL comparison
+# Memories become flops here and every flop is kept until it is mapped, because
+# merged equal registers and renamed array words leave RTL registers unpaired.
+yosys proc
+memory_collect
+memory_map
+setattr -set keep 1 t:*dff*
+
 # Generic synthesis
 # The adder map stays empty and the generic ABC pass is skipped, because
 # delay-mapped ripple logic met the period where the stock full adders did not.
@@ -62,6 +70,7 @@ foreach pattern $dont_use_cells {
   lappend dont_use_args -dont_use $pattern
 }
 dfflibmap -liberty $seq_lib {*}$dont_use_args
+setattr -unset keep
 opt
 setundef -zero
 
