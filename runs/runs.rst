@@ -81,7 +81,7 @@ SRAMs' typical-only timing are estimates.
      - 44%
    * - 7, scan order by leaf, port registers at pins, SRAM useful skew
      - 43701ec (netlist equal at 52979dc)
-     - clock tree (three passes), global route and repair; detailed route started
+     - clock tree (three passes), global route and repair; detailed route lost when the machine was replaced
      - -20.3 slow, after global-route repair
      - -0.11
      - -6.3 fast, after global-route repair
@@ -99,3 +99,23 @@ SRAMs' typical-only timing are estimates.
      - not routed
      - 
      - 46%
+   * - 9, clean rebuild, balanced tree, routed to GDS
+     - 52979dc, flow at 2b1cc73
+     - detailed route, fill, GDS, hand-off views, full sign-off run (20 checks pass, 9 fail); ECO not applied
+     - -83.7 slow, routed and extracted
+     - -2.99
+     - -29.3 slow, -24.7 fast, routed and extracted
+     - 0
+     - 5 M4 markers in the routing check, 2 from the deck in sampled windows
+     - 94,690 / 126,675
+     - 46.4%
+   * - 10, trial: synthesis keeps every flop
+     - 52979dc, flow at 5ebd528
+     - placement, clock tree, global route; stopped at the -30 ps floor
+     - -41.0 slow, after global-route repair
+     - -0.35
+     - -3.0 fast, after global-route repair
+     - 0
+     - not routed in detail
+     - 104,802 after synthesis
+     - 47% after the tree
