@@ -52,7 +52,9 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_timing -setup -setup_margin 0 -repair_tns 100
+# Buffering on a routed database fails (RSZ-0074: no global-route tree for
+# the net), so setup is repaired by sizing and threshold swaps alone.
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 set hold_lib_cells {}
 foreach cell $hold_cells {
   lappend hold_lib_cells {*}[get_lib_cells */${cell}_ASAP7_75t_*]
