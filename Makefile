@@ -2,6 +2,7 @@
 SHELL := /bin/bash
 export TMPDIR ?= /tmp
 NUM_THREADS ?= 8
+FLOW_BUILD ?= build/flow
 SIGNOFF_CONFIG := signoff/iommu_ctx_msi.toml
 
 .PHONY: all test function early check-floorplan signoff power-sources power-sources-check power-sources-check-fault model clean
