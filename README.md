@@ -43,7 +43,7 @@ yet. Runs are recorded in [runs/runs.rst](runs/runs.rst).
 | Design rules | Missed: 5 M4 rule markers in the routing check (3 at SRAM read-data pins beside the next macro, 2 beside a VDD pin); the deck found 2 M4.S.1 markers in the 143 windows it drew | run 9, sign-off routing and drc checks |
 | Power on the workload | 94.8 mW, of which 74.0 mW the SRAMs (an estimate from the limits) and 6.4 mW the clock | run 9, sign-off power check |
 | Coverage 90% of lines and branches | 99.6% of lines, 99.4% of branches, with no exclusion | run 9, sign-off coverage check |
-| Mutants caught: 85% of 30 over all modules, 70% of 20 in control logic | 26 of 30 (86.7%) and 18 of 20 (90%); the survivors are argued in tests/cases/README.rst | run 9, sign-off mutants check |
+| Mutants caught: 85% of 30 over all modules, 70% of 20 in control logic | 26 of 30 (86.7%) and 18 of 20 (90%); the survivors are argued in Testbench checks, section Coverage and mutants | run 9, sign-off mutants check |
 | Scan: 12 chains, shift at 100 MHz | all 12 chains shift in simulation of the final netlist (2,149 to 2,150 flops each) | run 9, `make scan-shift` |
 | No control output unknown after reset | none, on the RTL and the synthesized netlist | run 9, `make x-reset` |
 
