@@ -21,12 +21,13 @@ early: build/flow/3_place.odb
 test: function place early check-floorplan check-floorplan-fault power-sources-check power-sources-check-fault x-reset x-reset-fault
 
 # The whole sign-off: the flow to GDS and the hand-off views, the sign-off
-# command on every check, then the project's own checks of what the command
-# does not measure. Every part runs, and the target fails if any part failed.
+# command on every check, its figures written to runs/signoff.csv, then the
+# project's own checks of what the command does not measure. Every part runs,
+# and the target fails if any part failed.
 signoff:
 	$(MAKE) final views power-sources-check
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(FLOW_BUILD) --out build/signoff/iommu_ctx_msi || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(FLOW_BUILD) --record --out build/signoff/iommu_ctx_msi || status=1; \
 	$(MAKE) -k x-reset scan-shift scan-shift-fault targets targets-fault X_RESET_NETLIST=$(FLOW_BUILD)/1_synth.v || status=1; \
 	exit $$status
 

@@ -73,7 +73,11 @@ foreach {orientation keys} $macro_row {
     $inst setPlacementStatus FIRM
     set box [$inst getBBox]
     set right [expr {max($right, [$box xMax] / double($dbu))}]
-    set y [expr {$core_bottom + ceil(([$box yMax] / double($dbu) - $core_bottom) / $row_height) * $row_height}]
+    set top [expr {[$box yMax] / double($dbu)}]
+    if {$top > $core_bottom + $core_height + 1e-6} {
+      fail "column at x $x is taller than the core"
+    }
+    set y [expr {$core_bottom + ceil(($top + $stack_gap - $core_bottom) / $row_height) * $row_height}]
   }
   lappend columns [list $orientation $x $right $y]
   set x $right

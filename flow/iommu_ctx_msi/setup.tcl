@@ -41,6 +41,11 @@ set die_height [expr {$core_height + 2 * $core_margin}]
 set west_gap 40.0
 set pin_channel 8.0
 set macro_halo 2.0
+# Space between macros stacked in a column. Stacked flush, run 9's router left
+# M4 spacing markers at the read-data pins next to the macro below (pins on
+# the west edge, rdata[0] lowest); two rows give those pins room, and lie
+# within the halo, so no row is left between the macros.
+set stack_gap [expr {2 * $row_height}]
 set place_density 0.56
 
 # Scan

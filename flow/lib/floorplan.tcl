@@ -19,6 +19,18 @@ set_routing_and_rc
 # Scan flops
 scan_swap_flops
 
+# One tie cell for each load. Synthesis shares one tie cell per constant, and
+# run 9's sign-off read 14 ns of slew on the TIELOx1 that drove the 16 constant
+# read-data bits across the core; placement puts each new tie beside its load.
+foreach {tie_master tie_port} {TIELOx1 L TIEHIx1 H} {
+  set tie_lib_pin [lindex [get_lib_pins */${tie_master}_ASAP7_75t_[vt_tag [lindex $vt_list 0]]/$tie_port] 0]
+  if {$tie_lib_pin eq ""} {
+    puts "FLOW-ERROR: no Liberty pin $tie_port of $tie_master"
+    exit 1
+  }
+  repair_tie_fanout -separation 0 $tie_lib_pin
+}
+
 # Macros, pins and blockages
 source $block_dir/floorplan.tcl
 
