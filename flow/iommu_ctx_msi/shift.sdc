@@ -42,16 +42,19 @@ set_output_delay {*}$outside -min 0 $core_outputs
 set_output_delay {*}$mgmt_outside -max 4000 $mgmt_outputs
 set_output_delay {*}$mgmt_outside -min 0 $mgmt_outputs
 
-# Crossings between the domains in shift mode. With scan_en held high, the mux
-# of every scan flop (SDFH) selects SI, so its functional D pin captures
-# nothing while the chains shift. The register port's crossings (the
-# synchronizers' first stages and the data qualified by them) end on such D
-# pins, and their hold against the other domain's tree is not a shift path:
-# they are false here. The chains' own crossing from the management domain into
-# the core domain, through the lockup latch to an SI pin, stays timed.
+# Crossings between the domains in shift mode
+# With scan_en held high, the mux of every scan flop (SDFH) selects SI, so its
+# functional D pin captures nothing while the chains shift. The register
+# port's crossings (the synchronizers' first stages and the data they qualify)
+# end on such D pins. They keep the functional bound of 1 ns without clock
+# latency, and no hold check against the other domain's tree. The chains' own
+# crossing from the management domain into the core domain, through the
+# lockup latch to an SI pin, keeps both checks.
 set shift_d_pins {}
 foreach shift_flop [get_cells -filter "ref_name =~ SDFH*" *] {
   lappend shift_d_pins {*}[get_pins -of_objects $shift_flop -filter "lib_pin_name == D"]
 }
-set_false_path -from [get_clocks mgmt_clk] -to [get_clocks clk] -through $shift_d_pins
-set_false_path -from [get_clocks clk] -to [get_clocks mgmt_clk] -through $shift_d_pins
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks mgmt_clk] -through $shift_d_pins -to [get_clocks clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -through $shift_d_pins -to [get_clocks mgmt_clk]
+set_false_path -hold -from [get_clocks mgmt_clk] -through $shift_d_pins -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -through $shift_d_pins -to [get_clocks mgmt_clk]
