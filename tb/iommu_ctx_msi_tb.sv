@@ -335,6 +335,12 @@ module iommu_ctx_msi_tb;
     return (cycle >= core_fall + 3) && (!core_pin_q || cycle <= core_rise + 1);
   endfunction
 
+  // At power-on the outputs hold whatever the flops started with until the
+  // first core reset has passed the synchronizer, just after edge E+2.
+  function automatic bit power_on_unsettled();
+    return core_rise < 0 && cycle < core_fall + 3;
+  endfunction
+
   function automatic bit core_quiet();
     return (cycle >= core_fall + 3) && (!core_pin_q || cycle < core_rise + 512);
   endfunction
@@ -1154,7 +1160,7 @@ module iommu_ctx_msi_tb;
       on_header_accept(hdr_cur);
       agg_valid_q = 0;
     end
-    if (xlt_ctx_valid && xlt_ctx_ready) begin
+    if (xlt_ctx_valid && xlt_ctx_ready && !power_on_unsettled()) begin
       last_activity = cycle;
       on_context(xlt_ctx_data);
     end
@@ -1162,7 +1168,7 @@ module iommu_ctx_msi_tb;
       on_fsr_accept(fsr_cur_data);
       fsr_valid_q = 0;
     end
-    if (xlt_gst_req_valid && xlt_gst_req_ready) begin
+    if (xlt_gst_req_valid && xlt_gst_req_ready && !power_on_unsettled()) begin
       last_activity = cycle;
       on_gst_beat(xlt_gst_req_data);
     end
@@ -1170,7 +1176,7 @@ module iommu_ctx_msi_tb;
       gst_busy[gst_cur_data[2:0]] = 0;
       gst_rsp_valid_q = 0;
     end
-    if (fab_req_valid) begin
+    if (fab_req_valid && !power_on_unsettled()) begin
       on_fab_request(fab_req_data);
     end
     if (fab_rsp_valid_q) begin
