@@ -46,14 +46,14 @@ earliest. The management reset passes two synchronizer stages into the register 
 drives ``reg_ack``. If M is the first rising edge of ``mgmt_clk`` that samples
 ``mgmt_rst_n`` low, ``reg_ack`` is 0 from just after edge M+2.
 
-At power-on the core's ready and valid outputs are unknown until just after
-edge E+2 of the first core reset, because its flops have no asynchronous
-reset. Its neighbours must ignore them until then. The management side's
-flops, including the request and state flags that the core side synchronizes,
-are unknown until the management reset has reached them. ``rst_n`` must therefore stay low until edge M+3 of
-``mgmt_clk`` has passed, which is 4 management cycles (20 ns) after M, or the
-core can leave reset while reading a random request. After power-on either
-reset may be applied alone.
+At power-on the core's ready and valid outputs are unknown until just after edge
+E+2 of the first core reset, because its flops have no asynchronous reset. Its
+neighbours must ignore them until then. The management side's flops, including
+the request and state flags that the core side synchronizes, are unknown until
+the management reset has reached them. ``rst_n`` must therefore stay low until
+edge M+3 of ``mgmt_clk`` has passed, which is 4 management cycles (20 ns) after
+M, or the core can leave reset while reading a random request. After power-on
+either reset may be applied alone.
 
 Channels on ``clk``
 -------------------
