@@ -9,6 +9,9 @@ set clock_root_buffer BUFx16f_ASAP7_75t_$clock_vt
 set clock_cluster_size 20
 set clock_cluster_diameter 40
 
+# Leaf buffers farther than this from their registers' centroid (um) are moved onto it
+set clock_leaf_reach 15.0
+
 # Port registers
 # Registers farther than this from their port buffer are moved to it. Clocks,
 # resets and the scan enable fan out and stay where the placer put them.

@@ -192,6 +192,48 @@ foreach hang $macro_hangs {
   puts [format "Clock tree: %s beside leaf %s (%.0f ps), from %s" $pin_name $leaf $leaf_arrival [$parent_net getName]]
 }
 
+# Leaf drivers beside their registers
+# The tree builder left some leaf buffers up to 60 um from their registers
+# (run 11), which put up to 81 ps of slew on 140 clock pins at TT against 60
+# (placement estimate). Moving every leaf buffer that sits more than the reach
+# from its registers' centroid onto it (143 buffers) left none over 60 and the
+# worst at 51 ps, with the same slack after repair. SRAM leaves keep their
+# buffer at the macro's pin.
+set leaf_nets [dict create]
+foreach pin [sta::all_registers -clock_pins] {
+  set net [get_nets -of_objects $pin]
+  if {$net ne ""} {
+    dict set leaf_nets [sta::sta_to_db_net $net] 1
+  }
+}
+set pulled 0
+foreach net [dict keys $leaf_nets] {
+  set driver "NULL"
+  set xs {}
+  set ys {}
+  set macro 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      continue
+    }
+    if {[[$iterm getInst] isBlock]} {
+      set macro 1
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {$macro || $driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} continue
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  lassign [$driver getLocation] driver_x driver_y
+  if {(abs($driver_x - $x) + abs($driver_y - $y)) / $dbu <= $clock_leaf_reach} continue
+  $driver setLocation $x $y
+  incr pulled
+}
+puts "Clock tree: $pulled leaf buffers moved to their registers"
+
 # Scan chains by clock leaf
 scan_restitch_by_leaf $build_dir/scan_chains.txt $build_dir/scan_chains_cts.txt
 
