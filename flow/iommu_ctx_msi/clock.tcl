@@ -36,6 +36,10 @@ set macro_clock_buffer_delay 45.0
 
 # Repair margins (ps)
 set setup_margin 5
+# The walker's key fanout to the miss buffer's clock-gate enables read 46 ps
+# slower on extracted wires than on global-route wires (run 11: +9.7 ps at
+# global route, -34.8 ps after the ECO), so repair at global route aims higher.
+set route_setup_margin 30
 set hold_margin 10
 
 # The kit's delay cells are barred with the other sub-unit drives, but they are

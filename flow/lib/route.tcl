@@ -32,7 +32,7 @@ foreach corner $corners {
 
 # Setup repair on global-route parasitics
 repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 
 # Hold repair on placement parasitics
 # On global-route parasitics the hold repair of 730 endpoints had not finished
