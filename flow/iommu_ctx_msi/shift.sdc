@@ -47,14 +47,17 @@ set_output_delay {*}$mgmt_outside -min 0 $mgmt_outputs
 # functional D pin captures nothing while the chains shift. The register
 # port's crossings (the synchronizers' first stages and the data they qualify)
 # end on such D pins. They keep the functional bound of 1 ns without clock
-# latency, and no hold check against the other domain's tree. The chains' own
-# crossing from the management domain into the core domain, through the
-# lockup latch to an SI pin, keeps both checks.
-set shift_d_pins {}
-foreach shift_flop [get_cells -filter "ref_name =~ SDFH*" *] {
-  lappend shift_d_pins {*}[get_pins -of_objects $shift_flop -filter "lib_pin_name == D"]
-}
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks mgmt_clk] -through $shift_d_pins -to [get_clocks clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -through $shift_d_pins -to [get_clocks mgmt_clk]
-set_false_path -hold -from [get_clocks mgmt_clk] -through $shift_d_pins -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -through $shift_d_pins -to [get_clocks mgmt_clk]
+# latency and lose only their hold check against the other domain's tree. The
+# chains' own crossing from the management domain into the core domain,
+# through the lockup latch to an SI pin, keeps both checks. The pins are named
+# by register rather than passed with -through, which multiplied the timer's
+# path tags and kept one corner of run 11's sign-off running for over 90
+# minutes.
+set core_crossing_d [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" \
+  {u_reg_port.u_core.* u_reg_port.u_req_sync.stage1_reg u_reg_port.u_mgmt_running_sync.stage1_reg}] -filter "lib_pin_name == D"]
+set mgmt_crossing_d [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" \
+  {u_reg_port.u_mgmt.* u_reg_port.u_core_running_sync.stage1_reg u_reg_port.u_ack_sync.stage1_reg}] -filter "lib_pin_name == D"]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks mgmt_clk] -to $core_crossing_d
+set_false_path -hold -from [get_clocks mgmt_clk] -to $core_crossing_d
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to $mgmt_crossing_d
+set_false_path -hold -from [get_clocks clk] -to $mgmt_crossing_d
