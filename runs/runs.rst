@@ -119,3 +119,23 @@ SRAMs' typical-only timing are estimates.
      - not routed in detail
      - 104,802 after synthesis
      - 47% after the tree
+   * - 11, one make signoff from a clean checkout
+     - 52979dc, flow at 37d3819
+     - detailed route, ECO with repair, fill, GDS, views; the sign-off run was stopped in its shift-mode timing and its remaining checks ran on the same database from 6583cdc
+     - -34.8 slow, after the ECO (flow's own extraction)
+     - -0.17
+     - -4.9 fast, after the ECO
+     - 0
+     - 0 markers from the router
+     - 104,802 / 120,972 at global route
+     - 47%
+   * - 12, trial: leaf buffers moved, global-route margin, denser grid
+     - 52979dc, flow at a01a641
+     - floorplan to global route from run 11's synthesis, not routed in detail
+     - -12.2 slow, after global-route repair
+     - -0.07
+     - -1.0 fast, after global-route repair
+     - 0
+     - not routed in detail
+     - 
+     - 47% after the tree
