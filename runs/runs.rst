@@ -121,7 +121,7 @@ SRAMs' typical-only timing are estimates.
      - 47% after the tree
    * - 11, one make signoff from a clean checkout
      - 52979dc, flow at 37d3819
-     - detailed route, ECO with repair, fill, GDS, views; the sign-off run was stopped in its shift-mode timing and its remaining checks ran on the same database from 6583cdc
+     - detailed route, ECO with repair, fill, GDS, views; the sign-off run was stopped in its shift-mode timing, and some of its remaining checks ran on the same database from 6583cdc
      - -34.8 slow, after the ECO (flow's own extraction)
      - -0.17
      - -4.9 fast, after the ECO
