@@ -126,7 +126,7 @@ Sign-off
 
 ``signoff run signoff/iommu_ctx_msi.toml -D build=build/flow`` ran every check
 on the final database in 2 hours 15 minutes (``patience = 4``), next to the
-ECO trial and a helper run, so its times are not those of a quiet machine::
+ECO trial and another simulation run, so its times are not those of a quiet machine::
 
    SIGNOFF FAIL iommu_ctx_msi (not signed off): 20 passed; failed: gatesim, rtl, routing, ir, drc, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
 
