@@ -20,7 +20,7 @@ PLACE_SCRIPTS := $(FLOW_COMMON) $(FLOW_LIB)/place.tcl $(FLOW_LIB)/scan.tcl
 CTS_SCRIPTS := $(FLOW_COMMON) $(FLOW_LIB)/cts.tcl $(FLOW_LIB)/scan.tcl $(FLOW_BLOCK)/clock.tcl
 GRT_SCRIPTS := $(FLOW_COMMON) $(FLOW_LIB)/route.tcl $(FLOW_BLOCK)/clock.tcl
 ROUTE_SCRIPTS := $(FLOW_COMMON) $(FLOW_LIB)/detail_route.tcl
-ECO_SCRIPTS := $(FLOW_COMMON) $(FLOW_LIB)/extract.tcl $(FLOW_LIB)/eco.tcl $(FLOW_BLOCK)/clock.tcl
+ECO_SCRIPTS := $(FLOW_COMMON) $(FLOW_LIB)/extract.tcl $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/eco_route.tcl $(FLOW_BLOCK)/clock.tcl
 FINAL_SCRIPTS := $(FLOW_COMMON) $(FLOW_LIB)/final.tcl
 
 # The detailed router runs on ROUTE_THREADS, 8 at most.

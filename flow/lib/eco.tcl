@@ -101,11 +101,39 @@ puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells adde
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 global_connect
 
-set_thread_count [expr {min($::env(ROUTE_THREADS), 8)}]
-detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
-set handle [open $report_dir/eco_drc.rpt]
-set markers [regexp -all -line {^violation type:} [read $handle]]
-close $handle
-puts "ECO: detailed route left $markers violations"
-
-write_db $build_dir/5_eco.odb
+# Detailed route in a session of its own
+# The router can stop on a pin of an untouched net that it finds without an
+# access point (DRT-1231, run 13). Each pin that it names loses its net's
+# wires here, and the route runs again from the guides.
+set route_input $build_dir/5_eco_grt.odb
+for {set attempt 1} {$attempt <= 3} {incr attempt} {
+  write_db $route_input
+  set failed [catch {exec openroad -exit -no_init -threads [expr {min($::env(ROUTE_THREADS), 8)}] \
+    $flow_dir/lib/eco_route.tcl 2>@1} output]
+  puts $output
+  if {!$failed} break
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+  if {$pins eq ""} {
+    error "ECO: detailed route failed"
+  }
+  set cleared 0
+  foreach {line pin} $pins {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      error "ECO: no instance for pin $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  puts "ECO: route attempt $attempt stopped on [expr {[llength $pins] / 2}] pins without access point, $cleared nets cleared"
+  if {$cleared == 0} {
+    error "ECO: detailed route failed on pins whose nets have no wires"
+  }
+}
+if {$failed} {
+  error "ECO: detailed route failed after 3 attempts"
+}
