@@ -101,12 +101,30 @@ puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells adde
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 global_connect
 
+# Scan-enable nets
+# In run 13 the router stopped three times on a scan flop's SE pin without an
+# access point (DRT-1231), each on a scan-enable net that the repair had not
+# touched, a few minutes into the route. Every scan-enable net loses its
+# wires before the first attempt and is routed again from its guides.
+set scan_enable_nets [dict create]
+foreach inst [$block getInsts] {
+  set iterm [$inst findITerm SE]
+  if {$iterm eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} continue
+  set net [$iterm getNet]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    dict set scan_enable_nets [$net getName] $net
+  }
+}
+dict for {name net} $scan_enable_nets {
+  odb::dbWire_destroy [$net getWire]
+}
+puts "ECO: wires of [dict size $scan_enable_nets] scan-enable nets removed"
+
 # Detailed route in a session of its own
-# The router can stop on a pin of an untouched net that it finds without an
-# access point (DRT-1231, run 13). Each pin that it names loses its net's
+# Any other pin that the router names without an access point loses its net's
 # wires here, and the route runs again from the guides.
 set route_input $build_dir/5_eco_grt.odb
-for {set attempt 1} {$attempt <= 3} {incr attempt} {
+for {set attempt 1} {$attempt <= 4} {incr attempt} {
   write_db $route_input
   set failed [catch {exec openroad -exit -no_init -threads [expr {min($::env(ROUTE_THREADS), 8)}] \
     $flow_dir/lib/eco_route.tcl 2>@1} output]
@@ -135,5 +153,5 @@ for {set attempt 1} {$attempt <= 3} {incr attempt} {
   }
 }
 if {$failed} {
-  error "ECO: detailed route failed after 3 attempts"
+  error "ECO: detailed route failed after 4 attempts"
 }
