@@ -140,3 +140,15 @@ Against run 9, setup improved from -83.7 to -34.8 ps and hold from -29.3 to
 -4.9 ps, the shift-mode hold misses at the synchronizers are gone, the worst
 slew fell from 14 ns to 0.41 ns, and the M4 markers at the SRAM read-data pins
 are gone.
+
+Later checks on this database
+-----------------------------
+
+Two more checks were run on run 11's database with ``signoff run --only``.
+``routing`` passed every item but the stale pending row (899 s): no open,
+short or router marker. ``clocks`` (from 6583cdc, 4041 s) passed port-register
+skew at every corner and failed clock-pin slew at TT in both modes, 70.0 ps
+against 60 on 51 of 26,547 register clock pins, the worst at
+``u_msi_check.g_entry[0].pattern_q[20]_reg/CLK``. An OpenROAD report of the
+same database at TT gave the same 51 pins and 70.0 ps, and one at SS gave the
+electrical check's 312 slew pins and 0.409 ns.

@@ -139,3 +139,13 @@ SRAMs' typical-only timing are estimates.
      - not routed in detail
      - 
      - 47% after the tree
+   * - 13, make signoff on the denser grid
+     - 52979dc, flow at 8caa36f, ECO from 97942b8
+     - detailed route on the new grid; the ECO route stopped on pins without access point (DRT-1231) three times, resumed with the scan-enable nets cleared
+     - -59.2 slow, routed and extracted before the ECO
+     - -1.06
+     - -11.9 fast, routed and extracted before the ECO
+     - 0
+     - 0 markers from the router
+     - 104,802 / 121,124 at global route
+     - 47% after the tree

@@ -12,20 +12,16 @@ SRAM macros.
 ![Run 11 after routing and fill: macro row along the south edge, standard cells above, M8 and M9 power straps over all](runs/img/run11_final.png)
 
 **Status: not signed off.** The RTL is frozen at 52979dc with the outline in the
-specification (section Floorplan, RTL freeze). Run 11 was one `make signoff
-NUM_THREADS=8` on a clean clone at 37d3819: it rebuilt synthesis, placement, the
-clock tree, routing, the ECO stage with repair, fill, GDS and the hand-off
-views, and started the sign-off command on that database. The command passed its
-function checks and the RTL comparison, then stalled in its shift-mode timing
-(an exception over 25,793 pins), and the run was stopped before a verdict. Its
-remaining timing, clock, electrical, routing and rule checks were started
-afterwards on the same database with the corrected constraints of 6583cdc
-(`signoff run --only`): drc, slack, electrical, crossings and gatesim (with the
-corrected bench) finished, clocks, routing and the constraint checks did not,
-and IR was not run (run 11 record). The misses stand in `signoff/pending` with
-their figures. Changes since run 11 (leaf buffers moved to their registers, a
-global-route setup margin, and a denser power grid) have been taken only to
-global route, in the run 12 trial. Runs are recorded in
+specification (section Floorplan, RTL freeze). No `make signoff` has reached a
+verdict yet. Run 11 (clean clone at 37d3819) rebuilt everything to GDS and the
+views, and its sign-off run stalled in shift-mode timing and was stopped;
+most checks were then run on its database with `signoff run --only`, and the
+figures below come from them. Run 13 (clean clone at 8caa36f) took the denser
+power grid through detailed routing without a marker and stopped in the ECO
+stage's route on pins without an access point; the stage was changed
+(9a5236e, 97942b8) and the run resumed from the ECO stage, but no sign-off
+check has run on its database (run 13 record). The misses stand in
+`signoff/pending` with their figures. Runs are recorded in
 [runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
@@ -42,11 +38,12 @@ global route, in the run 12 trial. Runs are recorded in
 | About 50,000 standard cells | 104,802 cells after synthesis (every flop kept until mapped), 120,972 with the tree and repair at global route, 129,386 with taps after routing | run 11 |
 | Utilization 46%, outline about 5:2 | Missed by a little: 47.02% on the routed database against the bar of 45% to 47%; core 405.918 x 162.270 um (2.501:1), die 410.238 x 166.590 um | run 11, `make targets` |
 | SLVT at most 32% of cells | 7.92% of the cells, 4.42% of their area | run 11, `make targets` |
-| Port registers near the mean clock arrival | 35.1 ps from the mean at worst (limit 50 ps, 5% of the period); not measured on run 11 | run 9, sign-off clocks check |
+| Port registers near the mean clock arrival | Met at every corner | run 11, sign-off clocks check from 6583cdc |
+| Clock-pin slew at TT, at most 60 ps | Missed: 70.0 ps on 51 of 26,547 register clock pins | run 11, sign-off clocks check from 6583cdc |
 | Buses over 64 bits at their planned latencies | every bus at its planned stations; least stage slack 53.1 ps (first-stage results) | run 11, `make targets` (the Bus plan document is still run 9's) |
 | Signals on M1 to M7, M8 and M9 for power | signals routed on M2 to M7; grid on M1, M2, M5 to M9 | run 11 |
-| Static IR drop 2% per rail, feed points on the M9 straps at a 50 um pitch | Missed: 14.1% on VDD and 14.9% on VSS on run 9 (run 11 has the same grid and was not measured). The denser grid of a01a641 reads 1.55% and 1.87% in an OpenROAD model that reproduces run 9's figures, and has not been routed | run 9, sign-off ir check; run 12 trial |
-| Design rules | No marker from the rule deck in the 143 of 714 windows drawn, and none left by the router or the ECO's route; the routing check did not finish on this database | run 11, sign-off drc check from 6583cdc |
+| Static IR drop 2% per rail, feed points on the M9 straps at a 50 um pitch | Missed: 14.1% on VDD and 14.9% on VSS on run 9 (run 11 has the same grid and was not measured). The denser grid of a01a641 reads 1.54% and 1.87% on run 13's routed database in an OpenROAD model that reproduces run 9's figures (an estimate, not the sign-off check) | run 9, sign-off ir check; run 13 model |
+| Design rules | No marker from the rule deck in the 143 of 714 windows drawn; the routing check found no open, short or router marker | run 11, sign-off drc and routing checks |
 | Power on the workload | 94.8 mW, of which 74.0 mW the SRAMs (an estimate from the limits) and 6.4 mW the clock | run 9, sign-off power check (not run on run 11) |
 | Coverage 90% of lines and branches | 99.6% of lines, 99.4% of branches, with no exclusion | sign-off coverage check on 6fbcb02; run 11's check also passed |
 | Mutants caught: 85% of 30 over all modules, 70% of 20 in control logic | 26 of 30 (86.7%) and 19 of 20 (95%); the survivors are argued in Testbench checks, section Coverage and mutants | run 11, sign-off mutants check (the same survivors on 6fbcb02) |
@@ -105,12 +102,14 @@ project's scripts cover only what it does not measure.
   the pipeline needs (context store, MSI write FIFO, candidate table, miss
   buffer, fill buffers, walk-request queue, tracker entries) hold about 25,600
   flops. `MRIF_TRACKER_ENTRIES` is 8, the smallest value accepted.
-- No sign-off run has reached a verdict on a database of the current flow. Run
-  11's sign-off stalled in its shift-mode timing and was stopped. On its
-  database the IR, power, grid, macros and record checks were not run, and the
-  clocks, routing and constraint checks did not finish (run 11 record). The
-  next full run should be one `make signoff` on a clean checkout of the
-  current commit.
+- No sign-off run has reached a verdict. Run 11's sign-off stalled in its
+  shift-mode timing and was stopped; on its database the IR, power, grid,
+  macros and record checks were not run. Run 13 stopped in the ECO route
+  (DRT-1231 on scan-enable pins). The ECO stage now clears every scan-enable
+  net before its route and retries on any other pin that the router names;
+  that change had not finished its first run when this was written. The next
+  full run should be one `make signoff` on a clean checkout of the current
+  commit, which needs about five hours on 8 threads.
 - Timing on run 11's routed database after the ECO (sign-off slack check, run
   from 6583cdc). Setup misses by 34.8 ps at SS on 16 endpoints (0.17 ns in
   all): nine of the miss buffer's clock-gate enables, fed by the walker's key
@@ -118,29 +117,33 @@ project's scripts cover only what it does not measure.
   about 137 ps ahead of the launching register, and a few ready and grant
   registers of the ingress. That path read +9.7 ps at global route and lost 46
   ps on extracted wires. Global-route repair now aims at +30 ps (d02a946),
-  which took the path to +77.7 ps at global route in the run 12 trial. Hold
+  which took the path to +77.7 ps at global route in the run 12 trial. In run
+  13 the worst path at global route was the G-stage request ready into the MSI
+  check's request registers, which are clocked 77 ps ahead of the mean. Hold
   misses by 4.9 ps at FF on two endpoints. Shift mode meets setup and misses
   the same two hold endpoints, since its crossing exceptions now name only the
   register port's crossing registers.
 - 312 pins break the slew limit at SS, by at most 89 ps (0.409 ns against
   0.32), on long nets that no repair has seen since global route; the tie cells
   no longer do. The ECO stage now repairs slew on the extracted database
-  (acd3cd0), which on run 9's copy buffered 91 such nets; it has not run in a
-  full flow yet.
+  (acd3cd0), which in run 13 buffered 101 such nets (142 buffers) before the
+  ECO route; no routed database with that repair has been measured yet.
 - Static IR drop was 14.1% on VDD and 14.9% on VSS on run 9 against 2%. The
-  grid of a01a641 reads 1.55% and 1.87% in an OpenROAD model that reproduces
-  run 9's sign-off figures to 0.02 points, with thin margin on VSS, whose bumps
-  at y = 50 um sit on the top edge of the SRAM row. That grid has reached
-  global route without overflow, but neither detailed routing, the rule deck
-  nor the sign-off IR check has seen it. The IR and power figures rest on the
-  SRAMs' typical-only Liberty and the limits' read power, and are estimates.
+  grid of a01a641 routed without a marker in run 13, and an OpenROAD model
+  that reproduces run 9's sign-off figures to 0.02 points reads 1.54% and
+  1.87% on run 13's routed database, with thin margin on VSS. The sign-off IR
+  check has not run on it. The IR and power figures rest on the SRAMs'
+  typical-only Liberty and the limits' read power, and are estimates.
+- Clock-pin slew at TT was 70.0 ps on 51 clock pins of run 11 (limit 60). Run
+  13 has the tree stage's leaf-buffer moves (a917e06), not yet measured on a
+  routed database.
 - Utilization on run 11's routed database is 47.02%, just over the bar of 45%
   to 47%, because synthesis now keeps every flop until it is mapped (753 more
   flops) and each constant gets its own tie cell (333).
 - `runs/signoff.csv` does not exist yet, so the record check fails. `make
   signoff` now runs the command with `--record`.
-- The ECO stage's wire removal counted no net in run 11 (23 cells added), and
-  its detailed route still routed the new and resized cells without a marker.
-  Why no wire was found on those nets has not been traced.
+- The ECO stage's wire removal counted no net in run 11 (23 cells added) and
+  601 in run 13 (166 cells added). Run 11's routing check found no open or
+  short, so the nets were routed; why run 11 counted none has not been traced.
 - Scan shift timing is left to static timing, since the shift simulation has no
   delays.
