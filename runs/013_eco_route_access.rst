@@ -52,7 +52,16 @@ failed after three attempts. Since every pin named was a scan flop's SE pin,
 the stage now removes the wires of all 493 scan-enable nets before the first
 attempt (97942b8), and the run was resumed from the ECO stage on the same
 clone at that commit. Its earlier stages were not rebuilt, since their inputs
-were unchanged.
+were unchanged. The resumed route's first attempt got further, through its
+second iteration (20,713 then 2,148 violations), and stopped 25 minutes in on
+a scan-in pin::
+
+   [ERROR DRT-1231] Pin u_walker.u_queue.g_place\[8\].place_payload\[86\]_reg/SI does not have access point
+
+Its net was cleared and the second attempt was still routing when this record
+was written. Every pin named so far is a scan flop's SE or SI pin, so the
+scan-in nets (the stitched chain wires) are the next candidates for clearing
+with the scan-enable nets, at the cost of a longer route.
 
 Not run
 -------

@@ -107,7 +107,8 @@ project's scripts cover only what it does not measure.
   macros and record checks were not run. Run 13 stopped in the ECO route
   (DRT-1231 on scan-enable pins). The ECO stage now clears every scan-enable
   net before its route and retries on any other pin that the router names;
-  that change had not finished its first run when this was written. The next
+  the resumed run then stopped once more, 25 minutes in, on a scan-in (SI)
+  pin, and its second attempt was still routing when this was written. The next
   full run should be one `make signoff` on a clean checkout of the current
   commit, which needs about five hours on 8 threads.
 - Timing on run 11's routed database after the ECO (sign-off slack check, run
