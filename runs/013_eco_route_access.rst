@@ -58,16 +58,27 @@ a scan-in pin::
 
    [ERROR DRT-1231] Pin u_walker.u_queue.g_place\[8\].place_payload\[86\]_reg/SI does not have access point
 
-Its net was cleared and the second attempt was still routing when this record
-was written. Every pin named so far is a scan flop's SE or SI pin, so the
+Its net was cleared. The second attempt stopped on one more pin, and the third
+routed with no marker. The flow then finished::
+
+   ECO: detailed route left 0 violations
+   Design area 30996 um^2 47% utilization.
+   Corner slow final: setup wns -8.1 tns -19.9, hold wns 9.1 tns 0.0
+   Corner fast final: setup wns 134.1 tns 0.0, hold wns -14.1 tns -65.0
+
+These are the flow's own figures on its extraction. The sign-off command then
+started on this database and, when this record was last written, had passed
+size, structure, design, equiv, crossings, placement, bench, coverage,
+mutants, rtl, grid, gatesim and power; its timing, clocks, electrical, IR,
+routing and rule checks had not reported, and it had reached no verdict. Every pin named so far is a scan flop's SE or SI pin, so the
 scan-in nets (the stitched chain wires) are the next candidates for clearing
 with the scan-enable nets, at the cost of a longer route.
 
 Not run
 -------
 
-Neither the final stage nor any sign-off check had run on this database when
-this record was written. An OpenROAD model of the sign-off's IR analysis (the
+The sign-off checks named above as not reported, the project's scan-shift,
+x-reset and targets scripts on this database, and the record. An OpenROAD model of the sign-off's IR analysis (the
 one that reproduced run 9's sign-off figures to 0.02 points, with run 9's
 instance powers of 94.8 mW) reads 1.54% on VDD and 1.87% on VSS on run 13's
 routed database, against 13.0% for the same model on run 11's database.
