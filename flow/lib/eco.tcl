@@ -101,30 +101,59 @@ puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells adde
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 global_connect
 
-# Scan-enable nets
+# Scan-enable and scan-in nets
 # In run 13 the router stopped three times on a scan flop's SE pin without an
 # access point (DRT-1231), each on a scan-enable net that the repair had not
-# touched, a few minutes into the route. Every scan-enable net loses its
-# wires before the first attempt and is routed again from its guides.
-set scan_enable_nets [dict create]
+# touched, a few minutes into the route. With every scan-enable net cleared
+# (97942b8) it stopped twice more, first on a scan flop's SI pin. Every net
+# on a scan flop's SE pin, and on the SI pin of a scan flop within 5 um of a
+# new, resized or moved cell, loses its wires before the first attempt and is
+# routed again from its guides. (A scan flop's SI net is the previous stage's
+# output, which also feeds logic, so not every SI net is cleared.)
+set halo [expr {5 * [$block getDbUnitsPerMicron]}]
+set changed_boxes {}
 foreach inst [$block getInsts] {
-  set iterm [$inst findITerm SE]
-  if {$iterm eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} continue
-  set net [$iterm getNet]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    dict set scan_enable_nets [$net getName] $net
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+  set box [$inst getBBox]
+  lappend changed_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+set scan_nets [dict create]
+set near 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set pins SE
+  set box [$inst getBBox]
+  set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
+  foreach b $changed_boxes {
+    lassign $b bx0 by0 bx1 by1
+    if {$x1 >= $bx0 && $x0 <= $bx1 && $y1 >= $by0 && $y0 <= $by1} {
+      lappend pins SI
+      incr near
+      break
+    }
+  }
+  foreach pin $pins {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} continue
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      dict set scan_nets [$net getName] $net
+    }
   }
 }
-dict for {name net} $scan_enable_nets {
+dict for {name net} $scan_nets {
   odb::dbWire_destroy [$net getWire]
 }
-puts "ECO: wires of [dict size $scan_enable_nets] scan-enable nets removed"
+puts "ECO: wires of [dict size $scan_nets] scan-enable and scan-in nets removed ($near scan flops within 5 um of a changed cell)"
 
 # Detailed route in a session of its own
 # Any other pin that the router names without an access point loses its net's
 # wires here, and the route runs again from the guides.
 set route_input $build_dir/5_eco_grt.odb
-for {set attempt 1} {$attempt <= 4} {incr attempt} {
+set attempts 6
+for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
   write_db $route_input
   set failed [catch {exec openroad -exit -no_init -threads [expr {min($::env(ROUTE_THREADS), 8)}] \
     $flow_dir/lib/eco_route.tcl 2>@1} output]
@@ -153,5 +182,5 @@ for {set attempt 1} {$attempt <= 4} {incr attempt} {
   }
 }
 if {$failed} {
-  error "ECO: detailed route failed after 4 attempts"
+  error "ECO: detailed route failed after $attempts attempts"
 }
