@@ -106,11 +106,11 @@ global_connect
 # access point (DRT-1231), each on a scan-enable net that the repair had not
 # touched, a few minutes into the route. With every scan-enable net cleared
 # (97942b8) it stopped twice more, first on a scan flop's SI pin. Every net
-# on a scan flop's SE pin, and on the SI pin of a scan flop within 5 um of a
+# on a scan flop's SE pin, and on the SI pin of a scan flop within 1 um of a
 # new, resized or moved cell, loses its wires before the first attempt and is
 # routed again from its guides. (A scan flop's SI net is the previous stage's
 # output, which also feeds logic, so not every SI net is cleared.)
-set halo [expr {5 * [$block getDbUnitsPerMicron]}]
+set halo [expr {1 * [$block getDbUnitsPerMicron]}]
 set changed_boxes {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -146,7 +146,7 @@ foreach inst [$block getInsts] {
 dict for {name net} $scan_nets {
   odb::dbWire_destroy [$net getWire]
 }
-puts "ECO: wires of [dict size $scan_nets] scan-enable and scan-in nets removed ($near scan flops within 5 um of a changed cell)"
+puts "ECO: wires of [dict size $scan_nets] scan-enable and scan-in nets removed ($near scan flops within 1 um of a changed cell)"
 
 # Detailed route in a session of its own
 # Any other pin that the router names without an access point loses its net's
