@@ -67,7 +67,9 @@ foreach cell $hold_cells {
   lappend hold_lib_cells {*}[get_lib_cells */${cell}_ASAP7_75t_*]
 }
 unset_dont_use $hold_lib_cells
-repair_timing -hold -setup_margin 0 -hold_margin 2 -repair_tns 100
+# Hold is repaired with the block's margin of the earlier stages: in run 13 a
+# margin of 2 ps left +2.2 ps before the ECO's route and -14.1 ps at FF after it.
+repair_timing -hold -setup_margin 0 -hold_margin $hold_margin -repair_tns 100
 set_dont_use $hold_lib_cells
 
 set kept {}
