@@ -103,58 +103,32 @@ puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells adde
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 global_connect
 
-# Scan-enable and scan-in nets
-# In run 13 the router stopped three times on a scan flop's SE pin without an
-# access point (DRT-1231), each on a scan-enable net that the repair had not
-# touched, a few minutes into the route. With every scan-enable net cleared
-# (97942b8) it stopped twice more, first on a scan flop's SI pin. Every net
-# on a scan flop's SE pin, and on the SI pin of a scan flop within 1 um of a
-# new, resized or moved cell, loses its wires before the first attempt and is
-# routed again from its guides. (A scan flop's SI net is the previous stage's
-# output, which also feeds logic, so not every SI net is cleared.)
-set halo [expr {1 * [$block getDbUnitsPerMicron]}]
-set changed_boxes {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
-  set box [$inst getBBox]
-  lappend changed_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-}
-set scan_nets [dict create]
-set near 0
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  set pins SE
-  set box [$inst getBBox]
-  set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
-  foreach b $changed_boxes {
-    lassign $b bx0 by0 bx1 by1
-    if {$x1 >= $bx0 && $x0 <= $bx1 && $y1 >= $by0 && $y0 <= $by1} {
-      lappend pins SI
-      incr near
-      break
-    }
-  }
-  foreach pin $pins {
-    set iterm [$inst findITerm $pin]
-    if {$iterm eq "NULL"} continue
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      dict set scan_nets [$net getName] $net
-    }
+# Signal wires
+# In run 13 the ECO's detailed route stopped five times on a pin without an
+# access point (DRT-1231), each time on one more scan flop's SE or SI pin on a
+# net that the repair had not touched. In run 14, with every scan-enable net
+# and the SI nets near changed cells cleared, it stopped three times more on
+# flops' D pins (untouched nets, in its first to third iterations), each
+# attempt 10 to 25 minutes in. The full detailed route of both runs ended with
+# no marker, so every signal net loses its wires here and is routed again
+# from its guides, as in the full route; the clock nets keep their wires, so
+# the tree stays as routed and extracted.
+set signal_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr signal_nets
   }
 }
-dict for {name net} $scan_nets {
-  odb::dbWire_destroy [$net getWire]
-}
-puts "ECO: wires of [dict size $scan_nets] scan-enable and scan-in nets removed ($near scan flops within 1 um of a changed cell)"
+puts "ECO: wires of $signal_nets routed signal nets removed"
 
 # Detailed route in a session of its own
 # Any other pin that the router names without an access point loses its net's
 # wires here, and the route runs again from the guides.
 set route_input $build_dir/5_eco_grt.odb
-set attempts 6
+set attempts 3
 for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
   write_db $route_input
   set failed [catch {exec openroad -exit -no_init -threads [expr {min($::env(ROUTE_THREADS), 8)}] \
