@@ -290,7 +290,9 @@ module iommu_ctx_msi_tb;
   int dut_credits = 16;
 
   // Reset tracking
-  longint core_fall = 0;
+  // The pin is low from time 0, so the first edge that samples it low is
+  // cycle 1, and that is the power-on reset's fall.
+  longint core_fall = 1;
   longint core_rise = -1;
   longint quiet_until = 0;
   bit core_pin_q = 0;
