@@ -149,3 +149,13 @@ SRAMs' typical-only timing are estimates.
      - 0 markers from the router
      - 104,802 / 121,124 at global route
      - 47% after the tree
+   * - 14, make signoff without the ECO's repair
+     - 52979dc, flow at 0ddc4ca, signed off at 1b8ddbe
+     - the ECO route stopped three times on flops' D pins without access point; final stage, GDS, views and the sign-off command on the routed database with ECO_REPAIR=0
+     - -54.4 slow, routed and extracted
+     - -0.92
+     - -12.3 fast, routed and extracted
+     - 0
+     - 0 markers from the router
+     - 104,802 / 121,124 at global route
+     - 47% (30,981 um2)

@@ -9,20 +9,18 @@ memory-resident interrupt file followed by a notice MSI. Misses are walked over
 the coherent fabric port. The block is one flat ASAP7 layout at 1.0 GHz with 18
 SRAM macros.
 
-![Run 11 after routing and fill: macro row along the south edge, standard cells above, M8 and M9 power straps over all](runs/img/run11_final.png)
+![Run 14 after routing and fill, M1 to M7: macro row along the south edge, standard cells above, the grid's M7 straps over all (M8 and M9 left out)](runs/img/run14_final.png)
 
 **Status: not signed off.** The RTL is frozen at 52979dc with the outline in the
-specification (section Floorplan, RTL freeze). No `make signoff` has reached a
-verdict yet. Run 11 (clean clone at 37d3819) rebuilt everything to GDS and the
-views, and its sign-off run stalled in shift-mode timing and was stopped;
-most checks were then run on its database with `signoff run --only`, and the
-figures below come from them. Run 13 (clean clone at 8caa36f) took the denser
-power grid through detailed routing without a marker and stopped in the ECO
-stage's route on pins without an access point; the stage was changed
-(9a5236e, 97942b8) and the run resumed from the ECO stage, but no sign-off
-check has run on its database (run 13 record). The misses stand in
-`signoff/pending` with their figures. Runs are recorded in
-[runs/runs.rst](runs/runs.rst).
+specification (section Floorplan, RTL freeze). Run 14 is the first `make
+signoff` to reach a verdict: a clean clone at 0ddc4ca (sign-off at 1b8ddbe,
+which adds only the pending list), taken to GDS and the views with
+`ECO_REPAIR=0`, since the ECO stage's incremental route kept stopping on pins
+without an access point. Its database is therefore the routed one without the
+ECO's slew, setup and hold repair. Its verdict and every miss, with figures,
+are in the run 14 record and `signoff/pending`. The ECO stage now routes every
+signal net again after its repair (f4ca573), which has not run yet. Runs are
+recorded in [runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
 
