@@ -64,14 +64,62 @@ clock nets' wires (f4ca573). That change is run 15's, below.
 Sign-off run
 ------------
 
-The sign-off command started at 15:53 on the database without the ECO's
-repair, with the pending list of 1b8ddbe: slack, electrical and clocks, whose
-figures came from the flow and from an OpenSTA probe of the final database
-read before the run (363 pins over the slew limit at SS, worst 0.440 ns; 15
-register clock pins of ``u_msi_check`` at up to 66.5 ps at TT and the clock
-gate ``u_pc_cache.u_valid_gate.u_icg`` at 79.8 ps). The IR row was removed on
-the grid model's figures (1.54% and 1.87% on run 13's routed database, the
-same grid).
+The sign-off command ran from 15:53 to 18:05 on the database without the
+ECO's repair, with the pending list of 1b8ddbe. Its verdict::
+
+   SIGNOFF FAIL iommu_ctx_msi (not signed off): 23 passed; failed: gatesim; open: slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The slack, electrical and clocks rows had been written before the run from
+the flow's figures and an OpenSTA probe of the final database, and the
+command's figures matched them. The IR row had been removed on the grid
+model's figures, and the check passed with the model's numbers. ``gatesim``
+was not on the list and failed (next section), so the verdict is FAIL, not
+OPEN. ``lock`` was not applicable because the clone lay outside the
+project's usual folder, with no lock beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 14
+     - Limit
+   * - slack, setup at SS
+     - -54.4 ps func (86 of 55,017 endpoints, 0.93 ns in all), -15.6 ps shift
+     - 0
+   * - slack, hold at FF
+     - -12.3 ps in both modes (19 endpoints, 0.14 ns)
+     - 0
+   * - electrical, slew
+     - 363 pins over at SS (worst 0.440 ns), 1 at TT (0.322 ns)
+     - 0.32 ns
+   * - clocks, clock-pin slew at TT
+     - 66.5 ps on 15 of 26,547 pins (all in ``u_msi_check``)
+     - 60 ps
+   * - clocks, skew and port registers
+     - passed (recorded skew 98 ps)
+     -
+   * - ir
+     - 1.546% on VDD, 1.871% on VSS (13.1 mV, at ``u_dc_cache.u_tag0.u_ram``)
+     - 2%
+   * - power on the workload
+     - 95.5 mW, of which 74.0 mW the SRAMs (from the limits) and 6.7 mW the clock
+     -
+   * - drc
+     - 0 markers in the 143 of 714 windows drawn (258 rules)
+     - 0
+   * - routing, lvs
+     - 0 opens, shorts or router markers; every pin on its net
+     - 0
+   * - coverage, mutants
+     - 99.6% of lines, 99.4% of branches; 86.7% and 95% of mutants
+     - 90%; 85% and 70%
+
+The project's own scripts then ran. ``x-reset`` passed on the RTL and the
+synthesized netlist, ``scan-shift`` shifted all 12 chains of the final
+netlist and caught its three planted faults, and ``targets`` missed only
+utilization (47.03% against the bar of 45% to 47%; SLVT 8.09% of the cells,
+core 2.501:1, die 2.463:1). ``runs/signoff.csv`` holds the 21 figures that
+this run recorded.
 
 Gate-level simulation at power-on
 ---------------------------------

@@ -26,27 +26,28 @@ recorded in [runs/runs.rst](runs/runs.rst).
 
 | Target (the specification's) | Result | Run |
 | --- | --- | --- |
-| Clock 1.0 ns at SS, 0.63 V, 100 C; setup and hold uncertainty 30 and 8 ps | Missed: setup -34.8 ps at SS on 16 endpoints (the miss buffer's clock-gate enables and ingress grants), hold -4.9 ps at FF on 2 endpoints, in both modes | run 11 after the ECO, sign-off slack check from 6583cdc |
-| Header to context on a hit, at most 7 cycles | 6 cycles | sign-off bench check on 6fbcb02 (`+test=workload`); run 11's bench check also passed |
+| Clock 1.0 ns at SS, 0.63 V, 100 C; setup and hold uncertainty 30 and 8 ps | Missed without the ECO's repair: setup -54.4 ps at SS in func mode (86 endpoints, 0.93 ns in all) and -15.6 ps in shift mode, hold -12.3 ps at FF in both modes (19 endpoints at the MRIF store SRAM's write data). Run 13, with the ECO's repair, read -8.1 ps and -14.1 ps in the flow | run 14, sign-off slack check |
+| Header to context on a hit, at most 7 cycles | 6 cycles | run 14, sign-off bench check (`+test=workload`) |
 | Header to interrupt-file write, at most 12 cycles | 11 cycles for devices whose first stage is Bare; about 200 cycles for first-stage devices (open item) | same |
 | Feedthrough exactly 3 cycles | 3 cycles | same |
 | One header per cycle on context hits (goal 0.99) | 1.000 | same |
 | One interrupt-file write per cycle on MSI PTE hits (goal 0.99) | 1.000 | same |
-| MRIF updates: entries x cycles per update at most 170 | 8 x 20.8 = 166 | same (atomics acknowledged after 150 cycles, traffic spread over 18 MRIFs) |
-| About 50,000 standard cells | 104,802 cells after synthesis (every flop kept until mapped), 120,972 with the tree and repair at global route, 129,386 with taps after routing | run 11 |
-| Utilization 46%, outline about 5:2 | Missed by a little: 47.02% on the routed database against the bar of 45% to 47%; core 405.918 x 162.270 um (2.501:1), die 410.238 x 166.590 um | run 11, `make targets` |
-| SLVT at most 32% of cells | 7.92% of the cells, 4.42% of their area | run 11, `make targets` |
-| Port registers near the mean clock arrival | Met at every corner | run 11, sign-off clocks check from 6583cdc |
-| Clock-pin slew at TT, at most 60 ps | Missed: 70.0 ps on 51 of 26,547 register clock pins | run 11, sign-off clocks check from 6583cdc |
-| Buses over 64 bits at their planned latencies | every bus at its planned stations; least stage slack 53.1 ps (first-stage results) | run 11, `make targets` (the Bus plan document is still run 9's) |
-| Signals on M1 to M7, M8 and M9 for power | signals routed on M2 to M7; grid on M1, M2, M5 to M9 | run 11 |
-| Static IR drop 2% per rail, feed points on the M9 straps at a 50 um pitch | Missed: 14.1% on VDD and 14.9% on VSS on run 9 (run 11 has the same grid and was not measured). The denser grid of a01a641 reads 1.54% and 1.87% on run 13's routed database in an OpenROAD model that reproduces run 9's figures (an estimate, not the sign-off check) | run 9, sign-off ir check; run 13 model |
-| Design rules | No marker from the rule deck in the 143 of 714 windows drawn; the routing check found no open, short or router marker | run 11, sign-off drc and routing checks |
-| Power on the workload | 94.8 mW, of which 74.0 mW the SRAMs (an estimate from the limits) and 6.4 mW the clock | run 9, sign-off power check (not run on run 11) |
-| Coverage 90% of lines and branches | 99.6% of lines, 99.4% of branches, with no exclusion | sign-off coverage check on 6fbcb02; run 11's check also passed |
-| Mutants caught: 85% of 30 over all modules, 70% of 20 in control logic | 26 of 30 (86.7%) and 19 of 20 (95%); the survivors are argued in Testbench checks, section Coverage and mutants | run 11, sign-off mutants check (the same survivors on 6fbcb02) |
-| Scan: 12 chains, shift at 100 MHz | all 12 chains shift in simulation of the final netlist (2,212 to 2,213 flops each) | run 11, `make scan-shift` |
-| No control output unknown after reset | none, on the RTL and the synthesized netlist | run 11, `make x-reset` |
+| MRIF updates: entries x cycles per update at most 170 | 8 x 20.84 = 166.7 | same (atomics acknowledged after 150 cycles, traffic spread over 18 MRIFs) |
+| About 50,000 standard cells | 104,784 cells after synthesis (every flop kept until mapped), 121,124 with the tree and repair at global route, 129,515 with taps after routing | run 14 |
+| Utilization 46%, outline about 5:2 | Missed by a little: 47.03% on the routed database against the bar of 45% to 47%; core 405.918 x 162.270 um (2.501:1), die 410.238 x 166.590 um | run 14, `make targets` |
+| SLVT at most 32% of cells | 8.09% of the cells, 4.50% of their area | run 14, `make targets` |
+| Port registers near the mean clock arrival | Met at every corner | run 14, sign-off clocks check |
+| Clock-pin slew at TT, at most 60 ps | Missed: 66.5 ps on 15 of 26,547 register clock pins, all in the MSI check's pattern registers | run 14, sign-off clocks check |
+| Buses over 64 bits at their planned latencies | every bus at its planned stations; least stage slack 52.5 ps (first-stage results); table in the Bus plan document | run 14, `make targets` and `make bus-plan` |
+| Signals on M1 to M7, M8 and M9 for power | signals routed on M2 to M7, no net above M7; grid on M1, M2, M5 to M9 | run 14, sign-off routing check |
+| Static IR drop 2% per rail, feed points on the M9 straps at a 50 um pitch | 1.546% on VDD and 1.871% on VSS (13.1 mV), worst at the device-context tag SRAM, from 24 feed points per rail; an estimate, since the SRAMs' power comes from the limits | run 14, sign-off ir check |
+| Design rules | No marker from the rule deck's 258 rules in the 143 of 714 windows drawn; no open, short or router marker; every pin on its net | run 14, sign-off drc, routing and lvs checks |
+| Power on the workload | 95.5 mW, of which 74.0 mW the SRAMs (an estimate from the limits) and 6.7 mW the clock | run 14, sign-off power check |
+| Coverage 90% of lines and branches | 99.6% of lines, 99.4% of branches, with no exclusion | run 14, sign-off coverage check |
+| Mutants caught: 85% of 30 over all modules, 70% of 20 in control logic | 26 of 30 (86.7%) and 19 of 20 (95%); the survivors are argued in Testbench checks, section Coverage and mutants | run 14, sign-off mutants check |
+| Bench on the netlists from random starts | Missed in run 14 on the final netlist from start 2: the testbench scored the power-on reset one edge early. With the corrected bench (c2a6864), 22 of 22 on run 14's netlists | run 14, sign-off gatesim check; `signoff run --only gatesim` from c2a6864 |
+| Scan: 12 chains, shift at 100 MHz | all 12 chains shift in simulation of the final netlist (2,212 to 2,213 flops each), and the three planted chain faults are caught | run 14, `make scan-shift` |
+| No control output unknown after reset | none, on the RTL and the synthesized netlist | run 14, `make x-reset` |
 
 ## Layout of the repository
 
@@ -60,7 +61,7 @@ recorded in [runs/runs.rst](runs/runs.rst).
 | `signoff/` | Sign-off configuration; the limits file is the specification's and is kept unchanged |
 | `scripts/` | The project's own checks (floorplan, targets, bus plan, scan shift, four-state reset, IR feed points) and the layout picture |
 | `doc/` | Specification, interface specification, integration notes, design review, protocol models |
-| `runs/` | Run table, run records and layout pictures |
+| `runs/` | Run table, run records, layout pictures, and `signoff.csv`, the figures that `signoff run --record` wrote in run 14's `make signoff` |
 
 ## Tools
 
@@ -100,49 +101,40 @@ project's scripts cover only what it does not measure.
   the pipeline needs (context store, MSI write FIFO, candidate table, miss
   buffer, fill buffers, walk-request queue, tracker entries) hold about 25,600
   flops. `MRIF_TRACKER_ENTRIES` is 8, the smallest value accepted.
-- No sign-off run has reached a verdict. Run 11's sign-off stalled in its
-  shift-mode timing and was stopped; on its database the IR, power, grid,
-  macros and record checks were not run. Run 13 stopped in the ECO route
-  (DRT-1231 on scan-enable pins). The ECO stage now clears every scan-enable
-  net before its route and retries on any other pin that the router names;
-  the resumed run then stopped once more, 25 minutes in, on a scan-in (SI)
-  pin, and its second attempt was still routing when this was written. The next
-  full run should be one `make signoff` on a clean checkout of the current
-  commit, which needs about five hours on 8 threads.
-- Timing on run 11's routed database after the ECO (sign-off slack check, run
-  from 6583cdc). Setup misses by 34.8 ps at SS on 16 endpoints (0.17 ns in
-  all): nine of the miss buffer's clock-gate enables, fed by the walker's key
-  through four levels of buffers with ten loads each, whose gates are clocked
-  about 137 ps ahead of the launching register, and a few ready and grant
-  registers of the ingress. That path read +9.7 ps at global route and lost 46
-  ps on extracted wires. Global-route repair now aims at +30 ps (d02a946),
-  which took the path to +77.7 ps at global route in the run 12 trial. In run
-  13 the worst path at global route was the G-stage request ready into the MSI
-  check's request registers, which are clocked 77 ps ahead of the mean. Hold
-  misses by 4.9 ps at FF on two endpoints. Shift mode meets setup and misses
-  the same two hold endpoints, since its crossing exceptions now name only the
-  register port's crossing registers.
-- 312 pins break the slew limit at SS, by at most 89 ps (0.409 ns against
-  0.32), on long nets that no repair has seen since global route; the tie cells
-  no longer do. The ECO stage now repairs slew on the extracted database
-  (acd3cd0), which in run 13 buffered 101 such nets (142 buffers) before the
-  ECO route; no routed database with that repair has been measured yet.
-- Static IR drop was 14.1% on VDD and 14.9% on VSS on run 9 against 2%. The
-  grid of a01a641 routed without a marker in run 13, and an OpenROAD model
-  that reproduces run 9's sign-off figures to 0.02 points reads 1.54% and
-  1.87% on run 13's routed database, with thin margin on VSS. The sign-off IR
-  check has not run on it. The IR and power figures rest on the SRAMs'
-  typical-only Liberty and the limits' read power, and are estimates.
-- Clock-pin slew at TT was 70.0 ps on 51 clock pins of run 11 (limit 60). Run
-  13 has the tree stage's leaf-buffer moves (a917e06), not yet measured on a
-  routed database.
-- Utilization on run 11's routed database is 47.02%, just over the bar of 45%
-  to 47%, because synthesis now keeps every flop until it is mapped (753 more
-  flops) and each constant gets its own tie cell (333).
-- `runs/signoff.csv` does not exist yet, so the record check fails. `make
-  signoff` now runs the command with `--record`.
-- The ECO stage's wire removal counted no net in run 11 (23 cells added) and
-  601 in run 13 (166 cells added). Run 11's routing check found no open or
-  short, so the nets were routed; why run 11 counted none has not been traced.
+- Run 14's sign-off verdict is SIGNOFF FAIL: `gatesim` failed and was not on
+  the pending list, and slack, clocks and electrical are open. Its database is
+  the routed one without the ECO's repair (`ECO_REPAIR=0`), because the ECO's
+  incremental route stopped on pins without an access point eight times over
+  runs 13 and 14, on SE, SI and D pins of nets that the repair had not
+  touched. The ECO stage now removes every signal net's wires after its repair
+  and routes them all again from their guides (f4ca573). That stage has not
+  run to its end: three tries beside run 14's sign-off run were stopped by the
+  kernel's out-of-memory killer (the route needs about 27 GB). The next full
+  run is `make signoff` on a clean checkout of the current commit, alone on
+  the machine, about five hours on 8 threads.
+- Timing of run 14 without the ECO's repair: setup -54.4 ps at SS (the walker's
+  context key into its duplicate check, the ingress's relookup grant into its
+  slot data, the walker's key into the miss buffer's clock-gate enables), and
+  hold -12.3 ps at FF into the MRIF store SRAM's write data. Run 13's ECO took
+  setup from -59.2 to -8.1 ps and left hold at -14.1 ps, so the ECO's hold
+  repair now uses the block's 10 ps margin (0ddc4ca) in place of 2.
+- 363 pins break the slew limit at SS in run 14 (0.440 ns against 0.32), on
+  long nets that no repair has seen since global route. The ECO stage's slew
+  repair buffered 100 of them (136 buffers) before its route stopped.
+- Clock-pin slew at TT is 66.5 ps on 15 register clock pins of the MSI check's
+  pattern registers (limit 60), down from 70.0 ps on 51 pins in run 11 after
+  the leaf-buffer moves.
+- Utilization on run 14's routed database is 47.03%, just over the bar of 45%
+  to 47%, because synthesis keeps every flop until it is mapped and each
+  constant gets its own tie cell.
+- The testbench scored the power-on reset one edge early, which failed
+  `gatesim` on run 14's final netlist from one random start. It is corrected
+  (c2a6864) and `gatesim` passed on run 14's netlists with it, but no whole
+  sign-off run has confirmed it. From a random start, the RTL's MRIF queue
+  overflow assertion also fires at 1 ns, because its disable condition is the
+  unit's own reset register; the sign-off's RTL bench starts from zeros and
+  does not see it.
+- The signoff `lock` check reads the lock beside the project's folder, so a
+  clone elsewhere (as run 14's) reports it as not applicable.
 - Scan shift timing is left to static timing, since the shift simulation has no
   delays.
