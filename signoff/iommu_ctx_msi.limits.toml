@@ -2,7 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 50,000 instances; the ceiling is twice that.
+# Planned at about 50,000 instances, with a ceiling of twice that. Synthesis
+# gives about 105,000 with the MRIF tracker at its smallest size, within the
+# size check's 1.5 times this setting.
 cells = 100000
 
 [timing]
@@ -135,3 +137,9 @@ max = 170
 
 [[goal]]
 figure = "bench_mrif_cycles_per_update"
+
+# Outline at RTL freeze: 46% utilization of the routed cell and macro area,
+# core 405.918 x 162.270 um (2.50:1) inside a die of 410.238 x 166.590 um
+[[goal]]
+figure = "die_area_um2"
+max = 68342
