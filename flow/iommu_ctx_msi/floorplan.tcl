@@ -131,15 +131,44 @@ proc macro_span {keys} {
   return [list $left $right]
 }
 
-# North edge, west to east
+# North edge, west to east. The translation block's pin order is fixed here,
+# not by the pin placer: every north pin is placed by this script on M5, one
+# pin every seven M5 tracks (0.336 um), each group centred in its region.
+# Inside a group the pins run in the order of port_names: by port name, and
+# within a bus from bit 0 at the west end to the top bit at the east end.
 set north_pitch 0.40
+set north_layer M5
+set north_tracks 7
+set north_track_pitch 0.048
+set north_track_offset 0.012
+set north_pin_size {0.024 0.192}
+proc north_group {start end patterns} {
+  global north_layer north_tracks north_track_pitch north_track_offset north_pin_size die_left die_top corner_margin
+  set names [port_names $patterns]
+  set pitch [expr {$north_tracks * $north_track_pitch}]
+  set span [expr {([llength $names] - 1) * $pitch}]
+  set track [expr {round((($start + $end - $span) / 2.0 - $die_left - $north_track_offset) / $north_track_pitch)}]
+  set first [expr {$die_left + $north_track_offset + $track * $north_track_pitch}]
+  if {$first < $start + $corner_margin || $first + $span > $end - $corner_margin} {
+    fail [format "north group %s: %d pins at %.3f um pitch do not fit in %.2f to %.2f" $patterns [llength $names] $pitch $start $end]
+  }
+  set index 0
+  foreach name $names {
+    set x [expr {$first + $index * $pitch}]
+    place_pin -pin_name $name -layer $north_layer -location [list $x $die_top] -pin_size $north_pin_size -force_to_die_boundary
+    incr index
+  }
+  return [llength $names]
+}
+# Corners stay clear of pins as for place_pins' -corner_avoidance below.
+set corner_margin 2.0
 lassign [macro_span {dc_cache/data0 dc_cache/data3}] context_left context_right
 set feedthrough_left [expr {$die_right - 113 * $north_pitch}]
 set gstage_left [expr {$feedthrough_left - 132 * $north_pitch}]
-pin_group top $die_left $context_left {xlt_fsr_*}
-pin_group top $context_left $context_right {xlt_ctx_*}
-pin_group top $gstage_left $feedthrough_left {xlt_gst_req_* xlt_gst_rsp_*}
-pin_group top $feedthrough_left $die_right {xlt_ft_*}
+north_group $die_left $context_left {xlt_fsr_*}
+north_group $context_left $context_right {xlt_ctx_*}
+north_group $gstage_left $feedthrough_left {xlt_gst_req_* xlt_gst_rsp_*}
+north_group $feedthrough_left $die_right {xlt_ft_*}
 
 # East edge, north to south, in proportion to the pin counts
 set east_groups {{fab_ft_*} {fab_req_*} {fab_rsp_*}}
