@@ -36,11 +36,22 @@ set macro_clock_buffer_delay 45.0
 
 # Repair margins (ps)
 set setup_margin 5
-# The walker's key fanout to the miss buffer's clock-gate enables read 46 ps
-# slower on extracted wires than on global-route wires (run 11: +9.7 ps at
-# global route, -34.8 ps after the ECO), so repair at global route aims higher.
-set route_setup_margin 30
+set route_setup_margin 10
 set hold_margin 10
+
+# Global-route wire capacitance
+# The platform's layer capacitance reads low against the extraction rules.
+# In run 14 every routed and extracted net had more capacitance than at global
+# route, long nets 27 to 31% more (13.8 to 17.5 fF, 15.3 to 20.1 fF), and the
+# worst setup path lost 42 ps between the two. Repair at global route therefore
+# sees M2 to M7 with this much more capacitance per um.
+set route_capacitance_scale 1.30
+
+# SRAM input hold at global route (ps)
+# The MRIF store's write data met hold by 1 ps at global route and missed it by
+# 12.3 ps at FF once routed (run 14). Global-route repair pads the SRAM inputs
+# by this much more hold than the other endpoints.
+set macro_route_hold_extra 15
 
 # The kit's delay cells are barred with the other sub-unit drives, but they are
 # the cheapest way to pad the 50 ps hold of the SRAM inputs. They are let in for

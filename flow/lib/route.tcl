@@ -20,6 +20,7 @@ set_global_routing_layer_adjustment M7 0.10
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/route_congestion.rpt -verbose
 
 # Port budgets against the built tree, on global-route wires
+set_routing_and_rc $route_capacitance_scale
 estimate_parasitics -global_routing
 set ::clock_tree_built 1
 read_sdc $block_dir/func.sdc
@@ -31,7 +32,9 @@ foreach corner $corners {
 }
 
 # Setup repair on global-route parasitics
-repair_design
+# In run 14, 363 pins on long nets came out over the slew limit once routed,
+# so slew and capacitance are repaired here with a margin.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 
 # Hold repair on placement parasitics
@@ -50,8 +53,41 @@ repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -repai
 set_dont_use $hold_lib_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
+
+# Hold again on global-route parasitics, with the SRAM inputs padded
+# The placement estimate leaves few endpoints for this pass. The SRAM clock
+# pins take more hold uncertainty than the constraints give the clock.
+estimate_parasitics -global_routing
+set macro_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_clock_pins {*}[get_pins [$inst getName]/clk]
+  }
+}
+if {[llength $macro_clock_pins] != 18} {
+  fail "found [llength $macro_clock_pins] SRAM clock pins, not 18"
+}
+# A pin's uncertainty replaces its clock's for setup as well, so both are set.
+set handle [open $block_dir/func.sdc]
+set constraints [read $handle]
+close $handle
+foreach check {setup hold} {
+  if {![regexp -line "^set_clock_uncertainty -$check (\\S+) \\\[all_clocks\\\]" $constraints -> clock_uncertainty($check)]} {
+    fail "no $check uncertainty on all clocks in the constraints"
+  }
+}
+set_clock_uncertainty -setup $clock_uncertainty(setup) $macro_clock_pins
+set_clock_uncertainty -hold [expr {$clock_uncertainty(hold) + $macro_route_hold_extra}] $macro_clock_pins
+unset_dont_use $hold_lib_cells
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
+set_dont_use $hold_lib_cells
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/route_congestion_hold.rpt
 global_connect
 
+# Figures with the constraints' own uncertainty
+unset_clock_uncertainty -setup -hold $macro_clock_pins
 estimate_parasitics -global_routing
 set setup_floor 0.0
 set hold_floor 0.0
@@ -67,9 +103,9 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -dig
 report_checks -path_delay min -group_path_count 5 -digits 1 > $report_dir/grt_hold.rpt
 
 # Detailed routing takes most of the run, so it starts only on a global route
-# that is within a few picoseconds of timing closure at every corner. On ASAP7
-# setup comes out 20 to 45 ps better once routed and extracted than at global
-# route, so the floor is 30 ps.
+# that is within reach of timing closure at every corner. The scaled wire
+# capacitance puts the figures here near those of the extracted database, and
+# the ECO repairs the last 30 ps.
 set route_slack_limit -30.0
 if {$setup_floor < $route_slack_limit || $hold_floor < $route_slack_limit} {
   write_db $build_dir/5_grt.odb

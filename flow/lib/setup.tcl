@@ -51,9 +51,25 @@ proc load_design {db_file} {
   set_routing_and_rc
 }
 
-proc set_routing_and_rc {} {
+proc set_routing_and_rc {{capacitance_scale 1.0}} {
   global platform_dir min_routing_layer max_routing_layer min_clock_routing_layer
   source $platform_dir/setRC.tcl
+
+  # Signal layers with their capacitance scaled, for repair at global route
+  if {$capacitance_scale != 1.0} {
+    set handle [open $platform_dir/setRC.tcl]
+    set scaled 0
+    foreach line [split [read $handle] "\n"] {
+      if {[regexp {^set_layer_rc -layer (M[2-7]) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
+        set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $capacitance_scale}]
+        incr scaled
+      }
+    }
+    close $handle
+    if {$scaled != 6} {
+      fail "found $scaled of the 6 signal layers M2 to M7 in the platform's RC settings"
+    }
+  }
 
   # The platform gives M8 and M9 no resistance, which stops grid analysis.
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.4e-01
