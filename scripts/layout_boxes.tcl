@@ -15,7 +15,12 @@ foreach inst [$block getInsts] {
   } else {
     continue
   }
-  puts $out "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  set line "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  if {$kind eq "macro"} {
+    set parts [lmap part [split [$inst getName] "./"] {string map {u_ ""} $part}]
+    append line " [join [lrange $parts 0 end-1] " "]"
+  }
+  puts $out $line
 }
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
