@@ -60,12 +60,15 @@ global_route -end_incremental -congestion_report_file $report_dir/route_congesti
 estimate_parasitics -global_routing
 set macro_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macro_clock_pins {*}[get_pins [$inst getName]/clk]
+  if {![[$inst getMaster] isBlock]} continue
+  foreach name {clk wclk rclk} {
+    if {[$inst findITerm $name] ne "NULL"} {
+      lappend macro_clock_pins [get_pins [$inst getName]/$name]
+    }
   }
 }
-if {[llength $macro_clock_pins] != 18} {
-  fail "found [llength $macro_clock_pins] SRAM clock pins, not 18"
+if {[llength $macro_clock_pins] != 19} {
+  fail "found [llength $macro_clock_pins] SRAM clock pins, not 19"
 }
 # A pin's uncertainty replaces its clock's for setup as well, so both are set.
 set handle [open $block_dir/func.sdc]
