@@ -53,3 +53,4 @@ include scripts/x_reset.mk
 include scripts/targets.mk
 include murphi/model.mk
 include scripts/scan_shift.mk
+include scripts/north_pins.mk
