@@ -161,11 +161,12 @@ module context_store
     assign places[place] = place_data;
   end
 
+  // Checks are off while the reset pin is low too, since a reset stage can power up high
   // The ingress reserves room for every context before it is granted, so the
   // tail place is free whenever a context may be written there
-  assert property (@(posedge clk) disable iff (!rst_n) !(push_write && count == FULL && !any_empty));
-  assert property (@(posedge clk) disable iff (!rst_n) !(push_valid && !push_write));
-  assert property (@(posedge clk) disable iff (!rst_n) !(from_place && !valid_a && !valid_b));
-  assert property (@(posedge clk) disable iff (!rst_n) !(valid_a != valid_b && valid_b != select));
+  assert property (@(posedge clk) disable iff (!iommu_ctx_msi.rst_n || !rst_n) !(push_write && count == FULL && !any_empty));
+  assert property (@(posedge clk) disable iff (!iommu_ctx_msi.rst_n || !rst_n) !(push_valid && !push_write));
+  assert property (@(posedge clk) disable iff (!iommu_ctx_msi.rst_n || !rst_n) !(from_place && !valid_a && !valid_b));
+  assert property (@(posedge clk) disable iff (!iommu_ctx_msi.rst_n || !rst_n) !(valid_a != valid_b && valid_b != select));
 
 endmodule

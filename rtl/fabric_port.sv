@@ -98,7 +98,8 @@ module fabric_port
     end
   end
 
-  assert property (@(posedge clk) disable iff (!port_rst_n || quiet)
+  // Checks are off while the reset pin is low too, since a reset stage can power up high
+  assert property (@(posedge clk) disable iff (!iommu_ctx_msi.rst_n || !port_rst_n || quiet)
     (CREDIT_W + 1)'(credits) + (CREDIT_W + 1)'(credit_return) - (CREDIT_W + 1)'(send) <= (CREDIT_W + 1)'(FAB_CREDITS));
 
   // MSI write FIFO
@@ -157,7 +158,7 @@ module fabric_port
     end
   end
 
-  assert property (@(posedge clk) disable iff (!port_rst_n) fifo_push |-> fifo_pop || fifo_count < (FIFO_PTR_W + 1)'(MSI_FIFO_DEPTH));
+  assert property (@(posedge clk) disable iff (!iommu_ctx_msi.rst_n || !port_rst_n) fifo_push |-> fifo_pop || fifo_count < (FIFO_PTR_W + 1)'(MSI_FIFO_DEPTH));
 
   // Tracker and walker holding registers. Each takes its source's request while
   // it is empty, so both readies come from flops and never wait for

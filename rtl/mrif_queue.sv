@@ -468,13 +468,14 @@ module mrif_queue
     end
   end
 
-  a_no_overflow: assert property (@(posedge clk) disable iff (!queue_rst_n)
+  // Checks are off while the reset pin is low too, since a reset stage can power up high
+  a_no_overflow: assert property (@(posedge clk) disable iff (!iommu_ctx_msi.rst_n || !queue_rst_n)
     !write_word || leave || count < 7'(MRIF_QUEUE_DEPTH));
 
-  a_done_for_issued: assert property (@(posedge clk) disable iff (!queue_rst_n)
+  a_done_for_issued: assert property (@(posedge clk) disable iff (!iommu_ctx_msi.rst_n || !queue_rst_n)
     !relookup_done_valid || slot_issued[relookup_done_slot]);
 
-  a_direct_only_when_ready: assert property (@(posedge clk) disable iff (!queue_rst_n)
+  a_direct_only_when_ready: assert property (@(posedge clk) disable iff (!iommu_ctx_msi.rst_n || !queue_rst_n)
     !tracker_alloc_valid || tracker_alloc_ready);
 
 endmodule

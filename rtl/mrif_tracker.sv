@@ -594,13 +594,14 @@ module mrif_tracker
     end
   end
 
-  a_ack_in_ackwait: assert property (@(posedge clk) disable iff (!tracker_rst_n)
+  // Checks are off while the reset pin is low too, since a reset stage can power up high
+  a_ack_in_ackwait: assert property (@(posedge clk) disable iff (!iommu_ctx_msi.rst_n || !tracker_rst_n)
     !tracker_rsp_valid || (ack_now & is_ackwait) != '0);
 
-  a_alloc_has_entry: assert property (@(posedge clk) disable iff (!tracker_rst_n)
+  a_alloc_has_entry: assert property (@(posedge clk) disable iff (!iommu_ctx_msi.rst_n || !tracker_rst_n)
     !alloc_new || is_free != '0);
 
-  a_alloc_with_credit: assert property (@(posedge clk) disable iff (!tracker_rst_n)
+  a_alloc_with_credit: assert property (@(posedge clk) disable iff (!iommu_ctx_msi.rst_n || !tracker_rst_n)
     !tracker_alloc_valid || credits != '0);
 
 endmodule

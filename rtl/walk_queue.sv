@@ -143,9 +143,10 @@ module walk_queue #(
   assign head_payload = payload[head];
   assign head_stale = stale[head];
 
+  // Checks are off while the reset pin is low too, since a reset stage can power up high
   // At most one request per distinct key is queued, so the queue cannot fill.
-  assert property (@(posedge clk) disable iff (!rst_n) ctx_write |-> !valid[tail]);
-  assert property (@(posedge clk) disable iff (!rst_n) pte_write |-> !valid[pte_place]);
-  assert property (@(posedge clk) disable iff (!rst_n) pop |-> head_valid);
+  assert property (@(posedge clk) disable iff (!iommu_ctx_msi.rst_n || !rst_n) ctx_write |-> !valid[tail]);
+  assert property (@(posedge clk) disable iff (!iommu_ctx_msi.rst_n || !rst_n) pte_write |-> !valid[pte_place]);
+  assert property (@(posedge clk) disable iff (!iommu_ctx_msi.rst_n || !rst_n) pop |-> head_valid);
 
 endmodule

@@ -1048,11 +1048,12 @@ module walker
     walks_busy <= 4'($countones(walk_busy));
   end
 
+  // Checks are off while the reset pin is low too, since a reset stage can power up high
   // An invalidation is never granted while a fill is offered, so an offered fill
   // cannot turn stale.
-  assert property (@(posedge clk) disable iff (!control_rst_n) inval_grant |-> !fill_valid);
-  assert property (@(posedge clk) disable iff (!control_rst_n) walker_req_valid && !walker_req_ready |=> walker_req_valid && $stable(walker_req));
-  assert property (@(posedge clk) disable iff (!control_rst_n) gst_beat_valid && !gst_beat_ready |=> gst_beat_valid && $stable(gst_beat_data));
+  assert property (@(posedge clk) disable iff (!iommu_ctx_msi.rst_n || !control_rst_n) inval_grant |-> !fill_valid);
+  assert property (@(posedge clk) disable iff (!iommu_ctx_msi.rst_n || !control_rst_n) walker_req_valid && !walker_req_ready |=> walker_req_valid && $stable(walker_req));
+  assert property (@(posedge clk) disable iff (!iommu_ctx_msi.rst_n || !control_rst_n) gst_beat_valid && !gst_beat_ready |=> gst_beat_valid && $stable(gst_beat_data));
 
   // The port is low from the first cycle in which this unit is in reset, one
   // edge before its register clears, so no transfer happens while in reset.
