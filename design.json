@@ -77,7 +77,8 @@
       "+test=fsr",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=caches"
+      "+test=caches",
+      "+test=core_reset +verilator+rand+reset+2 +verilator+seed+2"
     ]
   },
   "spec": "doc/spec.rst",
