@@ -85,20 +85,34 @@ puts "Database: $::env(BUS_DB), lengths and layers from $route_text"
 
 # Parasitics and constraints
 set_routing_and_rc
-switch $route {
-  detailed {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    set parasitics "extracted from the wires"
+# The timer sees extracted parasitics only through a SPEF, which the
+# crosstalk estimate below reads a second time. BUS_SPEF names one written by
+# the flow for this database.
+set spef ""
+if {[info exists ::env(BUS_SPEF)] && $::env(BUS_SPEF) ne ""} {
+  set spef $::env(BUS_SPEF)
+  set parasitics "read from [file tail $spef]"
+} else {
+  switch $route {
+    detailed {
+      set spef [file rootname $::env(BUS_TABLE)].spef
+      define_process_corner -ext_model_index 0 X
+      extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+      write_spef $spef
+      set parasitics "extracted from the wires"
+    }
+    global {
+      estimate_parasitics -global_routing
+      set parasitics "estimated on the global route"
+    }
+    placement {
+      estimate_parasitics -placement
+      set parasitics "estimated from placement"
+    }
   }
-  global {
-    estimate_parasitics -global_routing
-    set parasitics "estimated on the global route"
-  }
-  placement {
-    estimate_parasitics -placement
-    set parasitics "estimated from placement"
-  }
+}
+if {$spef ne ""} {
+  read_spef $spef
 }
 set clock_built 0
 foreach inst [$block getInsts] {
@@ -429,7 +443,10 @@ puts $table "# database\t$::env(BUS_DB)"
 puts $table "# route\t$route_text"
 puts $table "# parasitics\t$parasitics"
 puts $table "# clocks\t$clocks"
-puts $table [join {bus title width from to planned_stations station_names status stations traced sources open ends_elsewhere station_groups length_mean_um length_max_um layers worst_slack_ps worst_stage} "\t"]
+set columns {bus title width from to planned_stations station_names status stations traced sources open ends_elsewhere station_groups length_mean_um length_max_um layers worst_slack_ps worst_stage}
+set rows {}
+set bus_nets {}
+set bus_stages {}
 set misses 0
 set checked 0
 set only [expr {[info exists ::env(BUS_ONLY)] ? $::env(BUS_ONLY) : ""}]
@@ -534,6 +551,7 @@ foreach bus $buses {
       }
     }
     if {[dict size $starts] == 0} continue
+    dict lappend bus_stages $key [list [dict keys $starts] [dict keys $ends]]
     set slack [stage_slack [dict keys $starts] [dict keys $ends]]
     set stage_name [expr {$stage == 0 ? $from : [join [lsort -unique [lmap register [dict keys $starts] {group_name [lindex $register 0]}]] ", "]}]
     set stage_end [expr {$stage < $planned ? [join [lsort -unique [lmap end [dict keys $ends] {group_name [file dirname [lindex $end 1]]}]] ", "] : $to}]
@@ -569,10 +587,106 @@ foreach bus $buses {
   puts [format "BUS-%s %s: %d of %d source bits traced (%d unconnected, %d leave the bus), stations %s (planned %d: %s), route %.1f um per bit on average and %.1f um at most, layers %s, worst stage slack %s ps%s" \
     $status $key [llength $traced] [llength $pins] $open $elsewhere [expr {$measured eq "" ? "-" : $measured}] $planned $station_names \
     $mean_length $max_length $layer_list $slack_text [expr {[llength $problems] ? "; [join $problems {; }]" : ""}]]
-  puts $table [join [list $key $title $width $from $to $planned $station_names $status [expr {$measured eq "" ? "-" : $measured}] \
+  foreach trace $traced {
+    foreach net [lindex $trace 2] {
+      dict set bus_nets $key [$net getName] 1
+    }
+  }
+  lappend rows [list $key $title $width $from $to $planned $station_names $status [expr {$measured eq "" ? "-" : $measured}] \
     [llength $traced] [llength $pins] $open $elsewhere [expr {[dict size $groups] ? [join [lsort [dict keys $groups]] " "] : "-"}] \
-    [format %.1f $mean_length] [format %.1f $max_length] $layer_list $slack_text $worst_stage] "\t"]
+    [format %.1f $mean_length] [format %.1f $max_length] $layer_list $slack_text $worst_stage]
 }
+
+# Crosstalk estimate
+# The timer grounds every coupling capacitor of the SPEF at its own value. We
+# read a copy with each coupling capacitor doubled, as for a neighbour that
+# switches the other way at the same time. The change in net capacitance is
+# the bus's coupling, and the stage slacks then hold the worst case of that
+# kind. Without timing windows or noise analysis both are estimates. The copy
+# is needed because read_spef -coupling_reduction_factor of this OpenSTA
+# reads any factor other than 0 as 1.
+proc net_capacitance {names} {
+  set total 0.0
+  foreach name $names {
+    set net [sta::find_net $name]
+    if {$net eq "NULL"} {
+      puts "BUS-FAIL crosstalk: net $name is not in the timer's netlist"
+      exit 1
+    }
+    set total [expr {$total + [$net capacitance [sta::cmd_scene] max]}]
+  }
+  return $total
+}
+
+# Coupling capacitors are the *CAP lines with two nodes.
+proc double_coupling {spef copy} {
+  set script {
+    /^\*CAP/ {inside = 1; print > copy; next}
+    /^\*/ {inside = 0}
+    inside && NF == 4 {count++; $4 = 2 * $4}
+    {print > copy}
+    END {print count + 0}
+  }
+  return [exec awk -v copy=$copy $script $spef]
+}
+
+set couplings 0
+if {$spef ne ""} {
+  set coupled_spef [file rootname $::env(BUS_TABLE)]_coupling_doubled.spef
+  set couplings [double_coupling $spef $coupled_spef]
+}
+if {$spef ne "" && $couplings == 0} {
+  file delete $coupled_spef
+  set crosstalk "not estimated, since [file tail $spef] has no coupling capacitors"
+  set spef ""
+} elseif {$spef ne ""} {
+  set grounded {}
+  foreach row $rows {
+    set key [lindex $row 0]
+    dict set grounded $key [expr {[dict exists $bus_nets $key] ? [net_capacitance [dict keys [dict get $bus_nets $key]]] : 0.0}]
+  }
+  read_spef $coupled_spef
+  file delete $coupled_spef
+  set crosstalk "$couplings coupling capacitors of [file tail $spef]"
+} else {
+  set crosstalk "not estimated, since parasitics $parasitics have no coupling capacitors"
+}
+lappend columns coupling_share worst_slack_coupled_ps
+set found_coupling 0
+set table_rows {}
+foreach row $rows {
+  set key [lindex $row 0]
+  set share -
+  set coupled_text -
+  if {$spef ne "" && [dict exists $bus_nets $key]} {
+    set total [dict get $grounded $key]
+    set coupled [net_capacitance [dict keys [dict get $bus_nets $key]]]
+    if {$total > 0} {
+      set share [format %.3f [expr {($coupled - $total) / $total}]]
+      set found_coupling [expr {$found_coupling || $coupled > $total}]
+    }
+    set worst ""
+    foreach stage [expr {[dict exists $bus_stages $key] ? [dict get $bus_stages $key] : {}}] {
+      set slack [stage_slack {*}$stage]
+      if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+        set worst $slack
+      }
+    }
+    if {$worst ne ""} {
+      set coupled_text [format %.1f $worst]
+    }
+    puts [format "BUS-XTALK %s: coupling %s of the net capacitance, worst stage slack %s ps with coupling counted twice (%s ps once)" \
+      $key $share $coupled_text [lindex $row [lsearch $columns worst_slack_ps]]]
+  }
+  lappend table_rows [join [concat $row [list $share $coupled_text]] "\t"]
+}
+if {$spef ne "" && !$found_coupling} {
+  puts "BUS-FAIL crosstalk: [file tail $spef] has $couplings coupling capacitors, but the timer counted none of them on the buses"
+  exit 1
+}
+puts $table "# crosstalk\t$crosstalk"
+puts $table [join $columns "\t"]
+puts $table [join $table_rows "\n"]
 close $table
 file rename -force $::env(BUS_TABLE).new $::env(BUS_TABLE)
 

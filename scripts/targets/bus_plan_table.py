@@ -55,7 +55,7 @@ def main():
             meta[key] = value
     body = [line for line in lines if not line.startswith("# ")]
     rows = list(csv.DictReader(body, delimiter="\t"))
-    missing = [key for key in ("database", "route", "parasitics", "clocks") if key not in meta]
+    missing = [key for key in ("database", "route", "parasitics", "clocks", "crosstalk") if key not in meta]
     if missing or not rows:
         sys.exit(f"bus_plan_table: {args.table} lacks {', '.join(missing) or 'bus rows'}")
 
@@ -127,7 +127,35 @@ def main():
             "because the sign-off timing covers them for every path."
         ),
         "",
+        "Crosstalk estimate",
+        "------------------",
+        "",
     ]
+    estimated = [row for row in rows if row["coupling_share"] != "-"]
+    if not estimated:
+        text += [wrap(f"Crosstalk is {meta['crosstalk']}."), ""]
+    else:
+        text += [
+            wrap(
+                "The timer counts every coupling capacitor of the extracted parasitics as a "
+                "capacitor to ground. The coupling share is the part of the bus's net "
+                "capacitance (wires and pins of every net that the traced bits travel on) "
+                "that couples to other nets. We then time the bus again with every coupling "
+                "capacitor counted twice, as for a neighbour that switches the other way at "
+                "the same time, and give the worst stage slack of each case. This is an "
+                "estimate without timing windows or noise analysis, and it covers setup "
+                f"only. It counts the {meta['crosstalk']}."
+            ),
+            "",
+        ]
+        text += list_table(
+            ["Bus", "Coupling share of net capacitance", "Worst stage slack (ps), coupling once",
+             "Worst stage slack (ps), coupling twice, estimate"],
+            [[row["title"],
+              "-" if row["coupling_share"] == "-" else f"{float(row['coupling_share']) * 100:.1f}%",
+              row["worst_slack_ps"], row["worst_slack_coupled_ps"]] for row in rows],
+            widths=[34, 22, 22, 22])
+        text.append("")
 
     with open(args.output, "w") as handle:
         handle.write("\n".join(text))
