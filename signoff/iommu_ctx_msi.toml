@@ -97,3 +97,81 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis; scan_out is tied low in the RTL"
+
+# Planted faults of the project's own checks
+# Each build damages one input of the copy in place, named by a relative path
+# so that only the copy is changed, and the check must then print its line.
+[[fault]]
+name = "floorplan_macro_turned"
+build = "DAMAGE=macro DAMAGE_IN=build/flow/3_place.odb DAMAGE_OUT=build/flow/3_place.odb openroad -exit -no_init -threads 2 flow/lib/damage_floorplan.tcl"
+command = "CHECK_DB=build/flow/3_place.odb openroad -exit -no_init -threads 2 scripts/check_floorplan.tcl"
+says = "CHECK-FAIL orientation"
+needs = ["build/flow/3_place.odb"]
+
+[[fault]]
+name = "floorplan_pin_moved"
+build = "DAMAGE=pin DAMAGE_IN=build/flow/3_place.odb DAMAGE_OUT=build/flow/3_place.odb openroad -exit -no_init -threads 2 flow/lib/damage_floorplan.tcl"
+command = "CHECK_DB=build/flow/3_place.odb openroad -exit -no_init -threads 2 scripts/check_floorplan.tcl"
+says = "CHECK-FAIL pins"
+needs = ["build/flow/3_place.odb"]
+
+[[fault]]
+name = "targets_utilization"
+build = "DAMAGE=utilization DAMAGE_IN=build/flow/6_final.odb DAMAGE_OUT=build/flow/6_final.odb openroad -exit -no_init -threads 2 scripts/targets/damage.tcl"
+command = "TARGET_DB=build/flow/6_final.odb openroad -exit -no_init -threads 2 scripts/targets/targets.tcl"
+says = "TARGET-FAIL utilization:"
+needs = ["build/flow/6_final.odb"]
+
+[[fault]]
+name = "targets_outline"
+build = "DAMAGE=outline DAMAGE_IN=build/flow/6_final.odb DAMAGE_OUT=build/flow/6_final.odb openroad -exit -no_init -threads 2 scripts/targets/damage.tcl"
+command = "TARGET_DB=build/flow/6_final.odb openroad -exit -no_init -threads 2 scripts/targets/targets.tcl"
+says = "TARGET-FAIL outline"
+needs = ["build/flow/6_final.odb"]
+
+[[fault]]
+name = "targets_slvt"
+build = "DAMAGE=slvt DAMAGE_IN=build/flow/6_final.odb DAMAGE_OUT=build/flow/6_final.odb openroad -exit -no_init -threads 2 scripts/targets/damage.tcl"
+command = "TARGET_DB=build/flow/6_final.odb openroad -exit -no_init -threads 2 scripts/targets/targets.tcl"
+says = "TARGET-FAIL slvt:"
+needs = ["build/flow/6_final.odb"]
+
+[[fault]]
+name = "bus_plan_station"
+build = "DAMAGE=station DAMAGE_IN=build/flow/6_final.odb DAMAGE_OUT=build/flow/6_final.odb openroad -exit -no_init -threads 2 scripts/targets/damage.tcl"
+command = "mkdir -p build/targets && BUS_ONLY=feedthrough BUS_DB=build/flow/6_final.odb BUS_TABLE=build/targets/feedthrough.tsv CORNERS=slow openroad -exit -no_init -threads 2 scripts/targets/bus_plan.tcl"
+says = "with 2 stations"
+needs = ["build/flow/6_final.odb"]
+
+[[fault]]
+name = "scan_chains_swapped"
+build = "tclsh scripts/scan_shift/plant_fault.tcl swap build/flow/6_final.v build/flow/scan_chains_cts.txt build/flow/6_final.v"
+command = "scripts/scan_shift/run.sh --subset build/flow/6_final.v build/flow/scan_chains_cts.txt build/scan_sim/fault 3,4,5"
+says = "SCAN-FAIL chain 3 length"
+needs = ["build/flow/6_final.v", "build/flow/scan_chains_cts.txt"]
+
+[[fault]]
+name = "scan_input_tied"
+build = "tclsh scripts/scan_shift/plant_fault.tcl tie build/flow/6_final.v build/flow/scan_chains_cts.txt build/flow/6_final.v"
+command = "scripts/scan_shift/run.sh --subset build/flow/6_final.v build/flow/scan_chains_cts.txt build/scan_sim/fault 6,7,8"
+says = "SCAN-FAIL chain 7 stuck"
+needs = ["build/flow/6_final.v", "build/flow/scan_chains_cts.txt"]
+
+[[fault]]
+name = "scan_lockup_bypassed"
+build = "tclsh scripts/scan_shift/plant_fault.tcl lockup build/flow/6_final.v build/flow/scan_chains_cts.txt build/flow/6_final.v"
+command = "scripts/scan_shift/run.sh --subset build/flow/6_final.v build/flow/scan_chains_cts.txt build/scan_sim/fault 9,10,11"
+says = "SCAN-FAIL chain 11 length"
+needs = ["build/flow/6_final.v", "build/flow/scan_chains_cts.txt"]
+
+[[fault]]
+name = "x_reset_valid_a"
+patch = "tests/cases/faults/x_reset_valid_a.patch"
+command = "make x-reset-rtl"
+says = "X-RESET ERROR: xlt_ctx_valid"
+
+[[fault]]
+name = "power_source_moved"
+build = '''sed -i '0,/"M9", [0-9.]*/s//"M9", 1.000/' signoff/iommu_ctx_msi.sources.toml'''
+command = "scripts/power_sources.sh --check build/flow/power_sources.txt signoff/iommu_ctx_msi.sources.toml"
+says = "differs from the grid"
