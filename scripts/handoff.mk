@@ -11,7 +11,7 @@ HANDOFF_MODES := func shift
 # The final stage writes one SPEF, from the only model of the kit's rules.
 HANDOFF_SPEF ?= $(FLOW_BUILD)/6_final.spef
 HANDOFF_SPEF_NAMES = $(patsubst 6_final%,$(FLOW_DESIGN)%,$(notdir $(HANDOFF_SPEF)))
-HANDOFF_CHECK_DIR ?= $(HANDOFF_DIR)-check
+HANDOFF_WORK ?= $(HANDOFF_DIR)-work
 HANDOFF_VIEWS := $(foreach corner,$(CORNERS),$(FLOW_BUILD)/views/$(FLOW_DESIGN)_$(corner).lib)
 HANDOFF_ENV := DESIGN=$(FLOW_DESIGN) FLOW_BUILD=$(FLOW_BUILD) TMPDIR=$${TMPDIR:-/tmp}
 RUN ?=
@@ -25,7 +25,7 @@ handoff: $(FLOW_BUILD)/6_final.gds $(HANDOFF_VIEWS)
 	@for file in $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/views/$(FLOW_DESIGN).lef $(HANDOFF_SPEF); do \
 	  test -s $$file || { echo "handoff: $$file is missing"; exit 1; }; \
 	done
-	@rm -rf $(HANDOFF_DIR).new && mkdir -p $(HANDOFF_DIR).new $(FLOW_BUILD)/handoff
+	@rm -rf $(HANDOFF_DIR).new && mkdir -p $(HANDOFF_DIR).new $(HANDOFF_WORK)
 	cp $(FLOW_BUILD)/6_final.gds $(HANDOFF_DIR).new/$(FLOW_DESIGN).gds
 	cp $(FLOW_BUILD)/views/$(FLOW_DESIGN).lef $(HANDOFF_DIR).new/$(FLOW_DESIGN).lef
 	cp $(HANDOFF_VIEWS) $(HANDOFF_DIR).new/
@@ -36,15 +36,15 @@ handoff: $(FLOW_BUILD)/6_final.gds $(HANDOFF_VIEWS)
 	@for mode in $(HANDOFF_MODES); do \
 	  echo "handoff: $$mode constraints"; \
 	  $(HANDOFF_ENV) CORNERS="$(CORNERS)" HANDOFF_MODE=$$mode HANDOFF_SPEF=$(firstword $(HANDOFF_SPEF)) HANDOFF_SDC=$(HANDOFF_DIR).new/$(FLOW_DESIGN)_$$mode.sdc \
-	    $(HANDOFF_OPENROAD) $(HANDOFF_SCRIPTS)/sdc.tcl > $(FLOW_BUILD)/handoff/sdc_$$mode.log 2>&1 \
-	    || { tail -20 $(FLOW_BUILD)/handoff/sdc_$$mode.log; exit 1; }; \
+	    $(HANDOFF_OPENROAD) $(HANDOFF_SCRIPTS)/sdc.tcl > $(HANDOFF_WORK)/sdc_$$mode.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/sdc_$$mode.log; exit 1; }; \
 	done
 	@echo "handoff: bus plan"
-	@$(HANDOFF_ENV) BUS_DB=$(FLOW_BUILD)/6_final.odb BUS_SPEF=$(firstword $(HANDOFF_SPEF)) BUS_TABLE=$(FLOW_BUILD)/handoff/bus_plan.tsv CORNERS=slow \
-	  $(HANDOFF_OPENROAD) scripts/targets/bus_plan.tcl > $(FLOW_BUILD)/handoff/bus_plan.log 2>&1 || true
-	@grep -E '^(BUS-|bus_plan:)' $(FLOW_BUILD)/handoff/bus_plan.log || true
-	@test -s $(FLOW_BUILD)/handoff/bus_plan.tsv || { echo "handoff: no bus plan table, see $(FLOW_BUILD)/handoff/bus_plan.log"; exit 1; }
-	$(PYTHON) scripts/targets/bus_plan_table.py $(FLOW_BUILD)/handoff/bus_plan.tsv $(HANDOFF_DIR).new/bus_plan.rst \
+	@$(HANDOFF_ENV) BUS_DB=$(FLOW_BUILD)/6_final.odb BUS_SPEF=$(firstword $(HANDOFF_SPEF)) BUS_TABLE=$(HANDOFF_WORK)/bus_plan.tsv CORNERS=slow \
+	  $(HANDOFF_OPENROAD) scripts/targets/bus_plan.tcl > $(HANDOFF_WORK)/bus_plan.log 2>&1 || true
+	@grep -E '^(BUS-|bus_plan:)' $(HANDOFF_WORK)/bus_plan.log || true
+	@test -s $(HANDOFF_WORK)/bus_plan.tsv || { echo "handoff: no bus plan table, see $(HANDOFF_WORK)/bus_plan.log"; exit 1; }
+	$(PYTHON) scripts/targets/bus_plan_table.py $(HANDOFF_WORK)/bus_plan.tsv $(HANDOFF_DIR).new/bus_plan.rst \
 	  --command "make handoff FLOW_BUILD=$(FLOW_BUILD)"
 	$(PYTHON) $(HANDOFF_SCRIPTS)/views.py manifest $(HANDOFF_DIR).new --design $(FLOW_DESIGN) --run "$(RUN)" \
 	  --flow-build $(FLOW_BUILD) --corners $(CORNERS) --modes $(HANDOFF_MODES) --spef $(HANDOFF_SPEF_NAMES)
@@ -57,7 +57,7 @@ handoff: $(FLOW_BUILD)/6_final.gds $(HANDOFF_VIEWS)
 HANDOFF_CHECK := $(HANDOFF_SCRIPTS)/check.sh $(HANDOFF_DIR) $(FLOW_BUILD) $(FLOW_DESIGN) $(HANDOFF_DIR)/$(firstword $(HANDOFF_SPEF_NAMES))
 
 handoff-check: $(HANDOFF_DIR)/MANIFEST.rst
-	@$(HANDOFF_CHECK) $(HANDOFF_CHECK_DIR)/views $(CORNERS)
+	@$(HANDOFF_CHECK) $(HANDOFF_WORK)/check/views $(CORNERS)
 
 # The check must fail on a LEF without one pin and on a Liberty model with the
 # arcs of one checked port scaled by 1.2, each for that reason alone: a
@@ -65,27 +65,27 @@ handoff-check: $(HANDOFF_DIR)/MANIFEST.rst
 HANDOFF_FAULT_PIN := xlt_ctx_data[100]
 
 handoff-check-fault: $(HANDOFF_DIR)/MANIFEST.rst
-	@mkdir -p $(HANDOFF_CHECK_DIR)/fault
-	@$(PYTHON) $(HANDOFF_SCRIPTS)/views.py damage lef-pin $(HANDOFF_DIR)/$(FLOW_DESIGN).lef $(HANDOFF_CHECK_DIR)/fault/pin.lef '$(HANDOFF_FAULT_PIN)'
-	@if $(HANDOFF_CHECK) $(HANDOFF_CHECK_DIR)/fault/pin --lef $(HANDOFF_CHECK_DIR)/fault/pin.lef --only pins $(CORNERS) > $(HANDOFF_CHECK_DIR)/fault/pin.log 2>&1; then \
+	@mkdir -p $(HANDOFF_WORK)/check/fault
+	@$(PYTHON) $(HANDOFF_SCRIPTS)/views.py damage lef-pin $(HANDOFF_DIR)/$(FLOW_DESIGN).lef $(HANDOFF_WORK)/check/fault/pin.lef '$(HANDOFF_FAULT_PIN)'
+	@if $(HANDOFF_CHECK) $(HANDOFF_WORK)/check/fault/pin --lef $(HANDOFF_WORK)/check/fault/pin.lef --only pins $(CORNERS) > $(HANDOFF_WORK)/check/fault/pin.log 2>&1; then \
 	  echo "handoff-check-fault: the LEF without $(HANDOFF_FAULT_PIN) passed"; exit 1; fi
-	@grep -F -x 'HANDOFF-FAIL pins: 1 port in the netlist but not in the LEF: $(HANDOFF_FAULT_PIN)' $(HANDOFF_CHECK_DIR)/fault/pin.log > /dev/null \
-	  && [ $$(grep -c '^HANDOFF-FAIL' $(HANDOFF_CHECK_DIR)/fault/pin.log) -eq 1 ] \
-	  || { echo "handoff-check-fault: the LEF without $(HANDOFF_FAULT_PIN) failed for another reason, see $(HANDOFF_CHECK_DIR)/fault/pin.log"; exit 1; }
+	@grep -F -x 'HANDOFF-FAIL pins: 1 port in the netlist but not in the LEF: $(HANDOFF_FAULT_PIN)' $(HANDOFF_WORK)/check/fault/pin.log > /dev/null \
+	  && [ $$(grep -c '^HANDOFF-FAIL' $(HANDOFF_WORK)/check/fault/pin.log) -eq 1 ] \
+	  || { echo "handoff-check-fault: the LEF without $(HANDOFF_FAULT_PIN) failed for another reason, see $(HANDOFF_WORK)/check/fault/pin.log"; exit 1; }
 	@echo "handoff-check-fault: LEF without $(HANDOFF_FAULT_PIN) caught"
-	@port=$$(awk -F'\t' '$$4 == "setup" {print $$1; exit}' $(HANDOFF_CHECK_DIR)/block/arcs_slow.tsv); \
+	@port=$$(awk -F'\t' '$$4 == "setup" {print $$1; exit}' $(HANDOFF_WORK)/check/block/arcs_slow.tsv); \
 	[ -n "$$port" ] || { echo "handoff-check-fault: no checked input port, run make handoff-check first"; exit 1; }; \
 	for corner in $(CORNERS); do \
 	  $(PYTHON) $(HANDOFF_SCRIPTS)/views.py damage lib-arc $(HANDOFF_DIR)/$(FLOW_DESIGN)_$$corner.lib \
-	    $(HANDOFF_CHECK_DIR)/fault/arc_$$corner.lib "$$port" --factor 1.2 || exit 1; \
+	    $(HANDOFF_WORK)/check/fault/arc_$$corner.lib "$$port" --factor 1.2 || exit 1; \
 	done; \
-	$(HANDOFF_CHECK) $(HANDOFF_CHECK_DIR)/fault/clean --only arcs $(CORNERS) > $(HANDOFF_CHECK_DIR)/fault/clean.log 2>&1; \
-	if $(HANDOFF_CHECK) $(HANDOFF_CHECK_DIR)/fault/arc --lib-prefix $(HANDOFF_CHECK_DIR)/fault/arc --only arcs $(CORNERS) > $(HANDOFF_CHECK_DIR)/fault/arc.log 2>&1; then \
+	$(HANDOFF_CHECK) $(HANDOFF_WORK)/check/fault/clean --only arcs $(CORNERS) > $(HANDOFF_WORK)/check/fault/clean.log 2>&1; \
+	if $(HANDOFF_CHECK) $(HANDOFF_WORK)/check/fault/arc --lib-prefix $(HANDOFF_WORK)/check/fault/arc --only arcs $(CORNERS) > $(HANDOFF_WORK)/check/fault/arc.log 2>&1; then \
 	  echo "handoff-check-fault: the model with longer arcs at $$port passed"; exit 1; fi; \
 	for corner in $(CORNERS); do \
-	  grep -q -F "HANDOFF-FAIL arcs $$corner: $$port " $(HANDOFF_CHECK_DIR)/fault/arc.log \
-	    || { echo "handoff-check-fault: longer arcs at $$port not caught at $$corner, see $(HANDOFF_CHECK_DIR)/fault/arc.log"; exit 1; }; \
+	  grep -q -F "HANDOFF-FAIL arcs $$corner: $$port " $(HANDOFF_WORK)/check/fault/arc.log \
+	    || { echo "handoff-check-fault: longer arcs at $$port not caught at $$corner, see $(HANDOFF_WORK)/check/fault/arc.log"; exit 1; }; \
 	done; \
-	if grep '^HANDOFF-FAIL' $(HANDOFF_CHECK_DIR)/fault/arc.log | grep -v -F ": $$port " | grep -v -F -x -f $(HANDOFF_CHECK_DIR)/fault/clean.log; then \
+	if grep '^HANDOFF-FAIL' $(HANDOFF_WORK)/check/fault/arc.log | grep -v -F ": $$port " | grep -v -F -x -f $(HANDOFF_WORK)/check/fault/clean.log; then \
 	  echo "handoff-check-fault: the model with longer arcs at $$port failed for another reason too"; exit 1; fi; \
-	echo "handoff-check-fault: longer arcs at $$port caught: $$(grep -m1 '^HANDOFF-FAIL' $(HANDOFF_CHECK_DIR)/fault/arc.log)"
+	echo "handoff-check-fault: longer arcs at $$port caught: $$(grep -m1 '^HANDOFF-FAIL' $(HANDOFF_WORK)/check/fault/arc.log)"
