@@ -237,7 +237,10 @@ def write_manifest(args):
         text.append(f"   * - {row[0]}")
         text += [f"     - {cell}" for cell in row[1:]]
     text += ["", "The corners are the standard-cell corners of the kit: slow is SS and fast is FF. "
-             "The SRAM models have a typical view only at both corners.", ""]
+             "The SRAM models have a typical view only at both corners. "
+             "OpenSTA writes the Liberty models without the derates of the constraints, so the "
+             "integration applies its own to their arcs. "
+             "Their early clock-to-output arcs equal the late ones.", ""]
     with open(os.path.join(args.dir, "MANIFEST.rst"), "w") as handle:
         handle.write("\n".join(text))
     print(f"manifest: {len(rows)} files of run {args.run} at {describe}")
