@@ -263,6 +263,7 @@ module iommu_ctx_msi_tb;
   int gst_req_ready_percent = 100;
   int fsr_latency_min = 4;
   int fsr_latency_max = 30;
+  int fsr_offer_percent = 60;
   bit fsr_hold = 0;
   int gst_latency_min = 3;
   int gst_latency_max = 40;
@@ -306,6 +307,11 @@ module iommu_ctx_msi_tb;
   int ctx_latency_max = 0;
   int msi_latency_max = 0;
   int fsr_msi_latency_max = 0;
+  longint fsr_context_cycle = 0;
+  longint fsr_offer_cycle = 0;
+  longint fsr_result_cycle = 0;
+  longint fsr_header_cycle = 0;
+  longint fsr_write_cycle = 0;
   int ft_latency = 0;
   longint group_first [8];
   longint group_last [8];
@@ -600,6 +606,7 @@ module iommu_ctx_msi_tb;
       cand[index].alt = match;
       cand[index].accepted = e.accepted;
       cand[index].group = e.group;
+      fsr_context_cycle = cycle;
       schedule_fsr(index, data);
     end
   endfunction
@@ -643,6 +650,7 @@ module iommu_ctx_msi_tb;
       return;
     end
     c.owed = 0;
+    fsr_result_cycle = cycle;
     gpa = {data[52:5], 2'b00};
     taken = !data[4] && in_window(gpa[49:12], c.alt.mask, c.alt.pattern);
     verdict_q.push_back({taken, 4'(index)});
@@ -777,6 +785,8 @@ module iommu_ctx_msi_tb;
       end
       if (found.from_fsr) begin
         latency = int'(cycle - found.accepted);
+        fsr_header_cycle = found.accepted;
+        fsr_write_cycle = cycle;
         if (latency > fsr_msi_latency_max) begin
           fsr_msi_latency_max = latency;
         end
@@ -1233,10 +1243,11 @@ module iommu_ctx_msi_tb;
       xlt_gst_req_ready <= chance(gst_req_ready_percent);
       if (!fsr_valid_q && !fsr_hold) begin
         for (int i = 0; i < fsr_pending.size(); i++) begin
-          if (fsr_pending[i].due <= cycle && chance(60)) begin
+          if (fsr_pending[i].due <= cycle && chance(fsr_offer_percent)) begin
             fsr_cur_data = fsr_pending[i].data;
             fsr_pending.delete(i);
             fsr_valid_q = 1;
+            fsr_offer_cycle = cycle + 1;
             break;
           end
         end
@@ -3666,6 +3677,62 @@ module iommu_ctx_msi_tb;
     end
   endtask
 
+  // First-stage MSI latency with the translation block answering at its
+  // shortest, one cycle after the context, and every table cached
+  task automatic test_fsr_latency();
+    msi_dev_t f;
+    bit [63:0] iova [4];
+    int to_context;
+    int to_offer;
+    int to_result;
+    int to_write;
+    int total;
+    int total_max;
+    max_cycles = 20000;
+    setup_directory(DDTP_3LVL);
+    f = new_msi_device({9'd60, 9'd1, 6'd1}, 38'hf, 38'h3_1000, 1);
+    for (int i = 0; i < 4; i++) begin
+      add_flat(f, i);
+      iova[i] = random_addr();
+      fs_map[{f.dc.fsc[35:0], iova[i][49:12]}] = {1'b0, file_page(f.mask, f.pattern, 38'(i))};
+    end
+    fsr_latency_min = 1;
+    fsr_latency_max = 1;
+    fsr_offer_percent = 100;
+
+    // Device context and MSI PTEs cached
+    for (int i = 0; i < 4; i++) begin
+      send(header(f.device, 0, 0, 1, iova[i], 32'(i)));
+    end
+    drain("first-stage latency warm-up");
+
+    total_max = 0;
+    for (int i = 0; i < 4; i++) begin
+      fsr_write_cycle = 0;
+      send(header(f.device, 0, 0, 1, iova[i], 32'(rand64())), 1);
+      drain("first-stage latency");
+      if (fsr_write_cycle == 0) begin
+        fail($sformatf("first-stage MSI %0d sent no interrupt-file write", i));
+        return;
+      end
+      to_context = int'(fsr_context_cycle - fsr_header_cycle);
+      to_offer = int'(fsr_offer_cycle - fsr_context_cycle);
+      to_result = int'(fsr_result_cycle - fsr_offer_cycle);
+      to_write = int'(fsr_write_cycle - fsr_result_cycle);
+      total = int'(fsr_write_cycle - fsr_header_cycle);
+      $display("first-stage MSI %0d: header to context %0d, context to result offered %0d, offered to accepted %0d, accepted to interrupt-file write %0d, total %0d cycles",
+               i, to_context, to_offer, to_result, to_write, total);
+      if (to_offer != 1) begin
+        fail($sformatf("first-stage result offered %0d cycles after its context, not 1", to_offer));
+      end
+      if (total > total_max) begin
+        total_max = total;
+      end
+    end
+    $display("first-stage MSI latency with a 1-cycle result: %0d cycles, %0d of them the block's own", total_max,
+             total_max - 1);
+  endtask
+
   // Random mixed traffic
   task automatic test_random();
     key_t keys [$];
@@ -3804,6 +3871,7 @@ module iommu_ctx_msi_tb;
       "mgmt_reset": test_mgmt_reset();
       "backpressure": test_backpressure();
       "fsr": test_fsr();
+      "fsr_latency": test_fsr_latency();
       "caches": test_caches();
       "random": test_random();
       default: fail($sformatf("unknown test %s", test_name));
