@@ -118,21 +118,21 @@ needs = ["build/flow/3_place.odb"]
 [[fault]]
 name = "targets_utilization"
 build = "DAMAGE=utilization DAMAGE_IN=build/flow/6_final.odb DAMAGE_OUT=build/flow/6_final.odb openroad -exit -no_init -threads 2 scripts/targets/damage.tcl"
-command = "TARGET_DB=build/flow/6_final.odb openroad -exit -no_init -threads 2 scripts/targets/targets.tcl"
+command = "TARGETS_ONLY=utilization TARGET_DB=build/flow/6_final.odb openroad -exit -no_init -threads 2 scripts/targets/targets.tcl"
 says = "TARGET-FAIL utilization:"
 needs = ["build/flow/6_final.odb"]
 
 [[fault]]
 name = "targets_outline"
 build = "DAMAGE=outline DAMAGE_IN=build/flow/6_final.odb DAMAGE_OUT=build/flow/6_final.odb openroad -exit -no_init -threads 2 scripts/targets/damage.tcl"
-command = "TARGET_DB=build/flow/6_final.odb openroad -exit -no_init -threads 2 scripts/targets/targets.tcl"
+command = "TARGETS_ONLY=outline TARGET_DB=build/flow/6_final.odb openroad -exit -no_init -threads 2 scripts/targets/targets.tcl"
 says = "TARGET-FAIL outline"
 needs = ["build/flow/6_final.odb"]
 
 [[fault]]
 name = "targets_slvt"
 build = "DAMAGE=slvt DAMAGE_IN=build/flow/6_final.odb DAMAGE_OUT=build/flow/6_final.odb openroad -exit -no_init -threads 2 scripts/targets/damage.tcl"
-command = "TARGET_DB=build/flow/6_final.odb openroad -exit -no_init -threads 2 scripts/targets/targets.tcl"
+command = "TARGETS_ONLY=slvt TARGET_DB=build/flow/6_final.odb openroad -exit -no_init -threads 2 scripts/targets/targets.tcl"
 says = "TARGET-FAIL slvt:"
 needs = ["build/flow/6_final.odb"]
 

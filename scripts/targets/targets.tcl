@@ -11,10 +11,23 @@ set slvt_max_pct 32.0
 # the rounding of the core to whole rows and sites and the die's margin of 8 rows.
 set outline_tolerance_pct 2.0
 
+# TARGETS_ONLY (for example "outline") judges only the targets whose names
+# start with one of its words. The planted faults use it, because each must fail
+# a check that passes on the clean database. The other targets are printed as
+# left out.
+set only [expr {[info exists ::env(TARGETS_ONLY)] ? $::env(TARGETS_ONLY) : ""}]
 set misses 0
 proc report {passed check message} {
-  global misses
-  if {$passed} {
+  global misses only
+  set judged [expr {[llength $only] == 0}]
+  foreach word $only {
+    if {[string match $word* $check]} {
+      set judged 1
+    }
+  }
+  if {!$judged} {
+    puts "TARGET-LEFT-OUT $check: not judged with TARGETS_ONLY=$only ($message)"
+  } elseif {$passed} {
     puts "TARGET-PASS $check: $message"
   } else {
     puts "TARGET-FAIL $check: $message"
@@ -127,4 +140,8 @@ if {$misses > 0} {
   puts "targets: $misses misses"
   exit 1
 }
-puts "targets: utilization, outline and SLVT share held"
+if {[llength $only] > 0} {
+  puts "targets: $only held, the rest left out"
+} else {
+  puts "targets: utilization, outline and SLVT share held"
+}
