@@ -54,3 +54,4 @@ include scripts/targets.mk
 include murphi/model.mk
 include scripts/scan_shift.mk
 include scripts/north_pins.mk
+include scripts/handoff.mk
