@@ -382,10 +382,13 @@ The model leaves out:
   current netlist pass none. The block's internal paths through the SRAMs are
   estimates in the same way.
 
-The views check compares every port arc of the model with the block's own
-timing of the extracted database at the same corner. **Placeholder:** the
-tolerance of that comparison, TOLERANCE-TO-BE-FILLED-IN, is still to be
-written here.
+The views check (``make handoff-check``) compares the port arcs of the model
+with the block's own timing of the extracted database at the same corner,
+within 2 ps. The model is OpenSTA's timing of the same database, so its setup
+and hold arcs agree exactly. Its output arcs leave out the wire resistance
+between the output driver and the pin, which was 0.7 ps at most on run 16's
+globally routed database. A port load counted twice costs 9 to 12 ps at SS
+and 5 ps at FF, so 2 ps still catches it.
 
 Rebuilding the views
 --------------------
