@@ -599,12 +599,14 @@ foreach bus $buses {
 
 # Crosstalk estimate
 # The timer grounds every coupling capacitor of the SPEF at its own value. We
-# read a copy with each coupling capacitor doubled, as for a neighbour that
-# switches the other way at the same time. The change in net capacitance is
-# the bus's coupling, and the stage slacks then hold the worst case of that
-# kind. Without timing windows or noise analysis both are estimates. The copy
-# is needed because read_spef -coupling_reduction_factor of this OpenSTA
-# reads any factor other than 0 as 1.
+# read a copy in which every signal net counts its coupling capacitors twice,
+# as for neighbours that switch the other way at the same time. The change in
+# net capacitance is the bus's coupling, and the stage slacks then hold the
+# worst case of that kind. Clock nets keep theirs once, because a slower
+# capture clock would hide part of the data's delay. Without timing windows
+# or noise analysis both figures are estimates. The copy is needed because
+# read_spef -coupling_reduction_factor of this OpenSTA reads any factor other
+# than 0 as 1.
 proc net_capacitance {names} {
   set total 0.0
   foreach name $names {
@@ -618,22 +620,36 @@ proc net_capacitance {names} {
   return $total
 }
 
-# Coupling capacitors are the *CAP lines with two nodes.
-proc double_coupling {spef copy} {
+# Coupling capacitors are the *CAP lines with two nodes. SPEF names escape
+# their dots and the database's do not, so both are compared without
+# backslashes.
+proc double_coupling {spef copy clock_file} {
   set script {
+    BEGIN {while ((getline line < clocks) > 0) clock[line] = 1}
+    /^\*[A-Z]/ {mapping = ($1 == "*NAME_MAP")}
+    mapping && /^\*[0-9]+ / {name = $2; gsub(/\\/, "", name); names[$1] = name}
+    /^\*D_NET/ {net = ($2 in names) ? names[$2] : $2; gsub(/\\/, "", net); skip = (net in clock)}
     /^\*CAP/ {inside = 1; print > copy; next}
     /^\*/ {inside = 0}
-    inside && NF == 4 {count++; $4 = 2 * $4}
+    inside && NF == 4 && !skip {count++; $4 = 2 * $4}
     {print > copy}
     END {print count + 0}
   }
-  return [exec awk -v copy=$copy $script $spef]
+  return [exec awk -v copy=$copy -v clocks=$clock_file $script $spef]
 }
 
 set couplings 0
 if {$spef ne ""} {
+  set clock_file [file rootname $::env(BUS_TABLE)]_clock_nets.txt
+  set handle [open $clock_file w]
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      puts $handle [string map {\\ {}} [$net getName]]
+    }
+  }
+  close $handle
   set coupled_spef [file rootname $::env(BUS_TABLE)]_coupling_doubled.spef
-  set couplings [double_coupling $spef $coupled_spef]
+  set couplings [double_coupling $spef $coupled_spef $clock_file]
 }
 if {$spef ne "" && $couplings == 0} {
   file delete $coupled_spef
@@ -647,7 +663,7 @@ if {$spef ne "" && $couplings == 0} {
   }
   read_spef $coupled_spef
   file delete $coupled_spef
-  set crosstalk "$couplings coupling capacitors of [file tail $spef]"
+  set crosstalk "$couplings coupling capacitors on the signal nets of [file tail $spef]"
 } else {
   set crosstalk "not estimated, since parasitics $parasitics have no coupling capacitors"
 }

@@ -140,11 +140,14 @@ def main():
                 "The timer counts every coupling capacitor of the extracted parasitics as a "
                 "capacitor to ground. The coupling share is the part of the bus's net "
                 "capacitance (wires and pins of every net that the traced bits travel on) "
-                "that couples to other nets. We then time the bus again with every coupling "
-                "capacitor counted twice, as for a neighbour that switches the other way at "
-                "the same time, and give the worst stage slack of each case. This is an "
-                "estimate without timing windows or noise analysis, and it covers setup "
-                f"only. It counts the {meta['crosstalk']}."
+                "that couples to other nets. We then time the bus again with the coupling "
+                "capacitors of every signal net counted twice, as for neighbours that switch "
+                "the other way at the same time, and give the worst stage slack of each case. "
+                "Clock nets keep their coupling once, so that a slower capture clock does not "
+                "hide part of the data's delay. This is an estimate without timing windows or "
+                "noise analysis, and it covers setup only. The extraction grounds couplings "
+                "below its threshold of 0.1 fF, so the share is a lower bound. "
+                f"The second timing doubles the {meta['crosstalk']}."
             ),
             "",
         ]
