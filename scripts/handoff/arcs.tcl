@@ -5,10 +5,10 @@
 # The model is OpenSTA's own timing of this database, so its setup and hold
 # arcs agree with the block exactly. Its output arcs differ only by the wire
 # resistance between the output driver and the pin, which the model leaves
-# out of series with the external load (0.7 ps at most on run 16's globally
-# routed database with estimated parasitics). 2 ps allows for the longest port
-# wires and still fails on a port load counted twice, which costs 9 to 12 ps
-# at SS and 5 ps at FF.
+# out of series with the external load (0.4 ps at most on run 16's routed
+# database with its extracted SPEF, 0.7 ps on its global route). 2 ps allows
+# for the longest port wires and still fails on a port load counted twice,
+# which costs 9 to 12 ps at SS and 5 ps at FF.
 set tolerance_ps 2.0
 
 set side $::env(ARCS_SIDE)
