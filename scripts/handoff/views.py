@@ -176,9 +176,9 @@ def damage(args):
     return 0
 
 
-def checkout(path):
-    """git describe and commit of the work tree that holds path, else of this one."""
-    for where in (os.path.realpath(path), "."):
+def checkout(database):
+    """git describe and commit of the work tree that holds the database, else of this one."""
+    for where in (os.path.dirname(os.path.realpath(database)), "."):
         try:
             describe = subprocess.run(["git", "-C", where, "describe", "--always", "--dirty"], capture_output=True, text=True, check=True).stdout.strip()
             commit = subprocess.run(["git", "-C", where, "rev-parse", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
@@ -217,7 +217,8 @@ def write_manifest(args):
     if unknown or absent:
         sys.exit(f"manifest: files not described: {', '.join(unknown) or 'none'}; files missing: {', '.join(absent) or 'none'}")
 
-    describe, commit, top = checkout(args.flow_build)
+    database = os.path.join(args.flow_build, "6_final.odb")
+    describe, commit, top = checkout(database)
     rows = []
     for name in present:
         digest = hashlib.md5()
@@ -229,8 +230,8 @@ def write_manifest(args):
 
     title = f"{design} hand-off"
     text = [title, "=" * len(title), "",
-            f"Views of run {args.run}, made by ``make handoff`` from ``{args.flow_build}/6_final.odb``. "
-            f"The flow build lies in the work tree ``{top}`` at commit ``{commit}`` (``{describe}``). "
+            f"Views of run {args.run}, made by ``make handoff`` from ``{database}``. "
+            f"The database lies in the work tree ``{top}`` at commit ``{commit}`` (``{describe}``). "
             "This file is generated with the views and lists each of them with its MD5 sum.", ""]
     text += [".. list-table::", "   :header-rows: 1", "", "   * - File", "     - Content", "     - Corner or mode", "     - MD5"]
     for row in rows:
