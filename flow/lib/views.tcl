@@ -11,14 +11,16 @@ read_db $build_dir/6_final.odb
 set_routing_and_rc
 read_spef -corner $view_corner $build_dir/6_final.spef
 
-# The model counts a port's driving cell into every arc, so the views are
-# written from a copy of the constraints without set_driving_cell, read alone.
+# The model counts a port's driving cell and its load into every arc, and the
+# level above adds its own, so the views are written from a copy of the
+# constraints without set_driving_cell and set_load, read alone. With the load
+# left in, every output arc of run 16's models read 8 to 12 ps slow at SS.
 set handle [open $block_dir/func.sdc]
 set constraints [read $handle]
 close $handle
 set handle [open $view_dir/func_views.sdc w]
 foreach line [split $constraints "\n"] {
-  if {![string match set_driving_cell* $line]} {
+  if {![string match set_driving_cell* $line] && ![string match set_load* $line]} {
     puts $handle $line
   }
 }
