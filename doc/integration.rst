@@ -361,8 +361,11 @@ The Liberty model is written from the routed database with its extracted
 parasitics and the propagated clock tree, one corner in each session: SS
 (0.63 V, 100 C) and FF. With both corners loaded in one session, the fast
 model took the slow clock-to-output. It is built from the functional
-constraints without ``set_driving_cell``, which the model would otherwise count
-into every arc. It holds a setup and a hold arc from each input to ``clk`` or
+constraints without ``set_driving_cell`` and ``set_load``, which the model
+would otherwise count into every arc on top of the level above's own. It carries
+no derates, its early clock-to-output arcs equal the late ones, and it must be
+timed with propagated clocks, since with an ideal clock OpenSTA takes the
+model's internal clock latency off its hold and output arcs. It holds a setup and a hold arc from each input to ``clk`` or
 ``mgmt_clk``, a clock-to-output arc for each output indexed by its load, and the
 insertion delay of each clock.
 
