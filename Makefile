@@ -10,8 +10,10 @@ SIGNOFF_CONFIG := signoff/iommu_ctx_msi.toml
 all: place
 
 # Front-end checks of the sign-off command: lock, design rules, the bench, coverage and mutants
+# The goals are judged by the whole sign-off only, since the die-area goal
+# needs the layout checks and a goal without its figure fails.
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,goals --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # Constraints and taps on the placed database
 early: build/flow/3_place.odb
