@@ -53,3 +53,105 @@ extracted database read 49 ps better than global route on the scaled
 capacitance. The comparison of the two is in the record of the global-route
 correlation. The ECO sized two cells for setup (+8.8 ps after) and met hold
 with the 10 ps margin.
+
+Final database
+--------------
+
+The final extraction of the rerouted database lost 37.6 ps of setup against
+the ECO's figure before its route::
+
+   Corner slow final: setup wns -28.8 tns -405.6, hold wns 19.6 tns 0.0
+   Corner fast final: setup wns 138.9 tns 0.0, hold wns 6.5 tns 0.0
+
+Every failing endpoint is fed by the input port ``xlt_gst_req_ready`` (350 ps
+budget inside the block) and reaches ``u_msi_check.xlt_gst_req_data`` through
+a hold buffer (``hold13032``, 78 ps) on the port's fanout, into registers
+whose clock arrives 58 ps before the mean. The ECO stage sized for setup and
+padded hold on the routed parasitics, then routed every signal net again,
+and nothing timed the new wires before the final stage. Hold, the clock-pin
+slew at TT (51.7 ps, run 14: 66.5 ps) and shift mode (run 14: -15.6 ps at the
+register port's crossing) were met.
+
+Sign-off run
+------------
+
+The sign-off command ran from 00:35 to 02:45 at d247b64, with the pending
+list of that commit. Its verdict::
+
+   SIGNOFF OPEN iommu_ctx_msi (not signed off): 26 passed; open: slack, electrical, faults; not applicable: frozen, antenna, rebuilt, levels, record
+
+   OPEN  slack        fail setup/func/SS: -0.029655 ns (at least 0), xlt_gst_req_ready to u_msi_check.xlt_gst_req_data[3]_reg/D; 33 of 55018 endpoints miss, by 0.4332 ns in all
+   OPEN  electrical   fail slew/func/SS: 29 pins over; worst u_ingress.fsr_port_data[1]_reg/SE 0.3468 ns (at most 0.32)
+   OPEN  faults       10 of 11 items passed
+   PASS  lock         2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 14
+     - Run 16
+     - Limit
+   * - slack, setup at SS
+     - -54.4 ps func (86 endpoints), -15.6 ps shift
+     - -29.7 ps func (33 endpoints, 0.43 ns in all), shift met
+     - 0
+   * - slack, hold at FF
+     - -12.3 ps (19 endpoints)
+     - met
+     - 0
+   * - electrical, slew
+     - 363 pins at SS (worst 0.440 ns)
+     - 29 scan-enable pins at SS and TT, 33 at FF (worst 0.367 ns)
+     - 0.32 ns
+   * - clocks, clock-pin slew at TT
+     - 66.5 ps
+     - 51.7 ps
+     - 60 ps
+   * - ir
+     - 1.871%
+     - 1.87% (13.1 mV)
+     - 2%
+   * - power on the workload
+     - 95.5 mW
+     - 95.4 mW
+     -
+   * - gatesim
+     - 11 of 22 items failed
+     - 24 of 24 passed
+     -
+   * - lock
+     - not applicable
+     - passed
+     -
+   * - utilization (``make targets``)
+     - 47.03%
+     - 47.38%
+     - 45% to 47%
+
+``faults`` confirmed ten of the eleven planted faults. The utilization fault
+cannot be confirmed, because the clean database misses utilization itself.
+The project's own scripts then ran on the same clone: ``x-reset`` passed on
+the RTL and the synthesized netlist, ``scan-shift`` shifted all 12 chains and
+caught its three faults, ``targets`` missed only utilization, and
+``targets-fault`` caught its damages. ``runs/signoff.csv`` holds the 21
+figures that this run recorded.
+
+Hand-off
+--------
+
+``make handoff RUN=16`` built the views from the final database. Its check
+passed on the pins and sides and failed on every output arc of the Liberty
+models, by 8.4 to 12.0 ps at SS and 4.6 to 5.5 ps at FF, because the models
+counted the ports' 4 fF load on top of the level above's. The views are now
+written without ``set_load`` (d84e7ce); see the last section for the check
+on the views built again.
+
+Not run
+-------
+
+The Requirements' figures that rest on the SRAMs' typical-only timing are
+estimates. A global-route scale below 1.30, the ECO's timing of its own
+reroute, and the scan-enable slew repair are the next changes and have not
+run.

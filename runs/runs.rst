@@ -159,3 +159,13 @@ SRAMs' typical-only timing are estimates.
      - 0 markers from the router
      - 104,802 / 121,124 at global route
      - 47% (30,981 um2)
+   * - 16, make signoff from a clone beside the project
+     - 52979dc (assertions changed at d4ff975, same netlist), flow at f1828dc, signed off at d247b64
+     - flow to GDS with the ECO's full reroute, views, hand-off, the sign-off command
+     - -28.8 slow, final and extracted (-3.2 routed before the ECO, +8.8 after its repair)
+     - -0.41
+     - +6.5 fast, final and extracted
+     - 0
+     - 0 markers from the router and the ECO's route
+     - 104,802 / 130,956 with taps, final
+     - 47.38% (31,209 um2)
