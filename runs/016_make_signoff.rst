@@ -155,3 +155,19 @@ The Requirements' figures that rest on the SRAMs' typical-only timing are
 estimates. A global-route scale below 1.30, the ECO's timing of its own
 reroute, and the scan-enable slew repair are the next changes and have not
 run.
+
+Views built again
+-----------------
+
+At 9603445 (d84e7ce's views, the clone's only local change being the
+``runs/signoff.csv`` that the sign-off recorded, hence the manifest's
+``-dirty``), ``make views``, ``make handoff RUN=16`` and ``make
+handoff-check`` on run 16's final database gave::
+
+   HANDOFF-PASS pins: the LEF's 1529 signal pins are the netlist's ports, with their directions, and it has supply pins
+   HANDOFF-PASS sides: every signal pin on its planned side and layer of the 410.238 x 166.59 um outline
+   HANDOFF-PASS arcs slow: 44 arcs of the model within 2.0 ps of the block
+   HANDOFF-PASS arcs fast: 44 arcs of the model within 2.0 ps of the block
+
+``make handoff-check-fault`` caught the LEF without ``xlt_ctx_data[100]`` and
+the arcs of ``agg_hdr_data[53]`` scaled by 1.2 (on the views of d247b64).

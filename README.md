@@ -80,7 +80,7 @@ again from run 16's database with that change.
 | `signoff/` | Sign-off configuration; the limits file is the specification's and is kept unchanged |
 | `scripts/` | The project's own checks (floorplan, targets, bus plan, scan shift, four-state reset, IR feed points) and the layout picture |
 | `doc/` | Specification, interface specification, integration notes, design review, protocol models |
-| `runs/` | Run table, run records, layout pictures, and `signoff.csv`, the figures that `signoff run --record` wrote in run 14's `make signoff` |
+| `runs/` | Run table, run records, layout pictures, and `signoff.csv`, the figures that `signoff run --record` wrote in run 16's `make signoff` |
 
 ## Tools
 
