@@ -37,7 +37,7 @@ foreach net [$block getNets] {
   }
 }
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report_dir/eco_rerouted_setup.rpt
-if {$setup_floor >= 0.0 || $::env(ECO_REPAIR) == 0} {
+if {($setup_floor >= 0.0 && $rerouted_hold_floor >= 0.0) || $::env(ECO_REPAIR) == 0} {
   puts "ECO: no threshold swaps"
   write_db $build_dir/5_eco.odb
   exit 0
@@ -61,7 +61,9 @@ proc path_insts {path_end} {
   foreach point [get_property $path_end points] {
     set pin [get_property $point pin]
     if {[get_property $pin is_port]} continue
-    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    # the database's own instance: its name escapes the brackets that the
+    # timer's name shows, so a search by name misses every bus flop
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     if {$inst ne "NULL" && [lsearch -exact $insts $inst] < 0} {
       lappend insts $inst
     }
@@ -134,6 +136,91 @@ while {$hold_floor < $hold_floor_limit} {
   incr restored $undone
   lassign [slack_floors "after $restored swaps taken back"] setup_floor hold_floor
 }
+
+# Hold by threshold swaps one step slower
+# Run 18's rerouted database missed hold at FF by 0.1 ps on one path (a flop
+# to a flop of the MRIF tracker through one inverter, with 80 ps of clock skew
+# between them), before any setup swap. A cell on the worst hold path, the
+# data path's cells first and then its launching flop, takes the next slower
+# threshold (SLVT to LVT to RVT); the swap is kept only if the path's hold
+# slack improves and setup at every corner stays at least at the smaller of
+# the swap margin and its figure before. Slowing the capturing flop is not
+# tried, since that can raise its hold time.
+set slower {SL L L R}
+set hold_target 1.0
+proc endpoint_hold_slack {endpoint} {
+  set worst 1e9
+  foreach path [find_timing_paths -path_delay min -to $endpoint -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+set hold_swaps 0
+for {set round 0} {$round < 50} {incr round} {
+  set path_end [lindex [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack] 0]
+  if {$path_end eq ""} break
+  set slack [get_property $path_end slack]
+  if {$slack >= $hold_target} break
+  # the path end does not outlive a swap; its endpoint pin, on the capturing
+  # flop that is never swapped, does
+  set endpoint [get_property $path_end endpoint]
+  set insts [path_insts $path_end]
+  # the capturing flop is the path's last cell; the launching flop, if any, its first
+  set insts [lrange $insts 0 end-1]
+  set comb {}
+  set launch {}
+  foreach inst $insts {
+    if {[regexp {^(SDF|DFF|DLL|DHL|ICG)} [[$inst getMaster] getName]]} {
+      lappend launch $inst
+    } else {
+      lappend comb $inst
+    }
+  }
+  set before_setup 1e9
+  foreach corner $corners {
+    set before_setup [expr {min($before_setup, [sta::worst_slack -scene $corner -max])}]
+  }
+  set setup_guard [expr {min($swap_margin, $before_setup)}]
+  set kept 0
+  foreach inst [concat $comb $launch] {
+    set old [$inst getMaster]
+    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [$old getName] -> stem vt] || ![dict exists $slower $vt]} continue
+    set master [[ord::get_db] findMaster $stem[dict get $slower $vt]]
+    if {$master eq "NULL"} continue
+    $inst swapMaster $master
+    set after_setup 1e9
+    foreach corner $corners {
+      set after_setup [expr {min($after_setup, [sta::worst_slack -scene $corner -max])}]
+    }
+    set after_hold [endpoint_hold_slack $endpoint]
+    if {$after_hold >= 1e9} {
+      fail "no hold path to [get_full_name $endpoint] after a swap"
+    }
+    if {$after_hold > $slack && $after_setup >= $setup_guard} {
+      puts [format "ECO: hold %s from %s to %s, endpoint hold %.1f to %.1f ps, setup floor %.1f ps" \
+        [$inst getName] [$old getName] [$master getName] $slack $after_hold $after_setup]
+      if {[lsearch -exact $swapped $inst] < 0} {
+        lappend swapped $inst
+      }
+      incr hold_swaps
+      set kept 1
+      break
+    }
+    $inst swapMaster $old
+  }
+  if {!$kept} {
+    puts [format "ECO: worst hold path at %.1f ps has no cell left to slow" $slack]
+    break
+  }
+}
+puts "ECO: $hold_swaps threshold swaps for hold"
+foreach inst [$block getInsts] {
+  set old [dict get $masters [$inst getName]]
+  if {[$old getWidth] != [[$inst getMaster] getWidth] || [$old getHeight] != [[$inst getMaster] getHeight]} {
+    fail "instance [$inst getName] changed footprint from [$old getName] to [[$inst getMaster] getName]"
+  }
+}
+lassign [slack_floors "after hold swaps"] setup_floor hold_floor
 
 # Every signal net keeps its routed wires
 set unrouted 0
