@@ -37,7 +37,11 @@ foreach net [$block getNets] {
   }
 }
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report_dir/eco_rerouted_setup.rpt
-if {($setup_floor >= 0.0 && $rerouted_hold_floor >= 0.0) || $::env(ECO_REPAIR) == 0} {
+unset_case_analysis [get_ports scan_en]
+set rerouted_electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set_case_analysis 0 [get_ports scan_en]
+puts "ECO: $rerouted_electrical slew and capacitance violations on the rerouted wires"
+if {($setup_floor >= 0.0 && $rerouted_hold_floor >= 0.0 && $rerouted_electrical == 0) || $::env(ECO_REPAIR) == 0} {
   puts "ECO: no threshold swaps"
   write_db $build_dir/5_eco.odb
   exit 0
@@ -221,6 +225,111 @@ foreach inst [$block getInsts] {
   }
 }
 lassign [slack_floors "after hold swaps"] setup_floor hold_floor
+
+# Slew by threshold swaps of the driver one step faster
+# Run 18's sign-off found 4 pins over 0.32 ns at SS (worst 0.327 ns) on two
+# nets of about 24 fF, each driven by an LVT scan flop over about 100 um,
+# which the ECO's repair before its reroute had left alone. The driver of a
+# violating pin takes the next faster threshold, kept only if the net's pins
+# leave the violators, hold stays at least at the smaller of its target and
+# its figure before, and setup at least at the smaller of the swap margin and
+# its figure before. scan_en is free while slew is read, as in the ECO's
+# repair, and held at 0 while setup and hold are read.
+proc slew_violators {} {
+  unset_case_analysis [get_ports scan_en]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 4
+  set text [sta::redirect_string_end]
+  set count [sta::max_slew_violation_count]
+  set_case_analysis 0 [get_ports scan_en]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  if {[llength $pins] != $count} {
+    fail "read [llength $pins] slew violators from the report, the timer counts $count"
+  }
+  return $pins
+}
+set slew_swaps 0
+set slew_left {}
+for {set round 0} {$round < 50} {incr round} {
+  set violators [slew_violators]
+  if {$violators eq {}} break
+  set drivers {}
+  foreach name $violators {
+    set net [get_nets -of_objects [get_pins $name]]
+    foreach driver [get_pins -of_objects $net -filter "direction==output"] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      if {[lsearch -exact $drivers $inst] < 0} {
+        lappend drivers $inst
+      }
+    }
+  }
+  set kept 0
+  foreach inst $drivers {
+    if {[lsearch -exact $slew_left $inst] >= 0} continue
+    set old [$inst getMaster]
+    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [$old getName] -> stem vt] || ![dict exists $faster $vt]} {
+      lappend slew_left $inst
+      continue
+    }
+    set master [[ord::get_db] findMaster $stem[dict get $faster $vt]]
+    if {$master eq "NULL"} {
+      lappend slew_left $inst
+      continue
+    }
+    set before_count [llength $violators]
+    set hold_before 1e9
+    set setup_before 1e9
+    foreach corner $corners {
+      set hold_before [expr {min($hold_before, [sta::worst_slack -scene $corner -min])}]
+      set setup_before [expr {min($setup_before, [sta::worst_slack -scene $corner -max])}]
+    }
+    $inst swapMaster $master
+    set hold_after 1e9
+    set setup_after 1e9
+    foreach corner $corners {
+      set hold_after [expr {min($hold_after, [sta::worst_slack -scene $corner -min])}]
+      set setup_after [expr {min($setup_after, [sta::worst_slack -scene $corner -max])}]
+    }
+    set after [slew_violators]
+    if {[llength $after] < $before_count && $hold_after >= min($hold_target, $hold_before) \
+        && $setup_after >= min($swap_margin, $setup_before)} {
+      puts [format "ECO: slew %s from %s to %s, %d to %d pins over, hold floor %.1f ps, setup floor %.1f ps" \
+        [$inst getName] [$old getName] [$master getName] $before_count [llength $after] $hold_after $setup_after]
+      if {[lsearch -exact $swapped $inst] < 0} {
+        lappend swapped $inst
+      }
+      incr slew_swaps
+      set kept 1
+      break
+    }
+    $inst swapMaster $old
+    lappend slew_left $inst
+  }
+  if {!$kept} {
+    puts "ECO: [llength $violators] pins over the slew limit with no driver left to swap"
+    break
+  }
+}
+unset_case_analysis [get_ports scan_en]
+set slew_over [sta::max_slew_violation_count]
+set cap_over [sta::max_capacitance_violation_count]
+set_case_analysis 0 [get_ports scan_en]
+if {$slew_over + $cap_over > 0} {
+  puts "ECO: the database keeps slew or capacitance violations; the sign-off's electrical check will fail"
+}
+puts "ECO: $slew_swaps threshold swaps for slew, $slew_over pins over the slew limit and $cap_over over the capacitance limit left"
+foreach inst [$block getInsts] {
+  set old [dict get $masters [$inst getName]]
+  if {[$old getWidth] != [[$inst getMaster] getWidth] || [$old getHeight] != [[$inst getMaster] getHeight]} {
+    fail "instance [$inst getName] changed footprint from [$old getName] to [[$inst getMaster] getName]"
+  }
+}
+lassign [slack_floors "after slew swaps"] setup_floor hold_floor
 
 # Every signal net keeps its routed wires
 set unrouted 0
