@@ -189,3 +189,13 @@ SRAMs' typical-only timing are estimates.
      - not routed
      - 127,157 at global route
      - 46.82% at global route
+   * - 18, make signoff from a fresh clone beside the project
+     - 52979dc (assertions changed at d4ff975, same netlist), flow at 8bfc6b2, swaps and sign-off at 5472087
+     - every stage from synthesis in the clone, the ECO's full reroute, threshold swaps for setup and hold, GDS, views, hand-off, the sign-off command (SIGNOFF FAIL, electrical only)
+     - +5.2 sign-off and slow final (-33.8 routed, -72.8 rerouted before the swaps)
+     - 0
+     - +7.4 fast, final and sign-off
+     - 0
+     - 0 markers from the router and the ECO's route
+     - 104,802 / 127,500 with taps, final
+     - 46.87% (30,869 um2)
