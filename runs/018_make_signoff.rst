@@ -154,9 +154,16 @@ own::
    Corner slow final: setup wns 5.2 tns 0.0, hold wns 20.2 tns 0.0
    Corner fast final: setup wns 141.4 tns 0.0, hold wns 7.4 tns 0.0
 
-The sign-off's electrical and slack checks on that build had not finished
-when this record was written; the runs table and README give no figure of
-them.
+The sign-off's electrical and slack checks on that build (``signoff run
+--only electrical,slack``, 29 minutes)::
+
+   PASS  electrical   13 of 13 items passed
+         slew/func/SS 0 pins over; worst _153745_/B2 0.3115 ns (at most 0.32)
+   PASS  slack        36 of 36 items passed
+   SIGNOFF PARTIAL iommu_ctx_msi (not signed off): 2 passed; not run: lock, design, ...
+
+Setup at SS 0.005193 ns and hold at FF 0.007361 ns, as in the whole run.
+No other check ran on that build.
 
 Before and after
 ----------------

@@ -33,7 +33,7 @@ in [runs/runs.rst](runs/runs.rst).
 | Target (the specification's) | Result | Run |
 | --- | --- | --- |
 | Clock 1.0 ns at SS, 0.63 V, 100 C; setup and hold uncertainty 30 and 8 ps | Met: setup +5.2 ps at SS in func mode (from the walker's key into a miss-buffer clock-gate enable), +66.2 ps in shift mode; hold +7.4 ps at FF | run 18, sign-off slack check |
-| Slew at most 0.32 ns and capacitance within the cells' limits, at every corner | Missed: 4 pins on two nets over the slew limit at SS (worst 0.327 ns, an x1 scan flop driving about 100 um); no capacitance violation. The ECO's slew swaps (a454aec) left none over on a copy of run 18's build, checked by the sign-off's electrical check alone | run 18, sign-off electrical check |
+| Slew at most 0.32 ns and capacitance within the cells' limits, at every corner | Missed: 4 pins on two nets over the slew limit at SS (worst 0.327 ns, an x1 scan flop driving about 100 um); no capacitance violation. The ECO's slew swaps (a454aec) left none over on a copy of run 18's build (worst 0.312 ns at SS), by the sign-off's electrical and slack checks alone | run 18, sign-off electrical check |
 | Header to context on a hit, at most 7 cycles | 6 cycles | run 18, sign-off bench and goals checks (`+test=workload`) |
 | Header to interrupt-file write, at most 12 cycles | 11 cycles for devices whose first stage is Bare; 21 cycles for first-stage devices, 20 of the block's own and 1 of the translation block's model at its shortest (open item) | same; `+test=fsr_latency` by hand |
 | Feedthrough exactly 3 cycles | 3 cycles | run 18, sign-off bench and goals checks |
