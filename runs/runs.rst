@@ -199,3 +199,13 @@ SRAMs' typical-only timing are estimates.
      - 0 markers from the router and the ECO's route
      - 104,802 / 127,500 with taps, final
      - 46.87% (30,869 um2)
+   * - 19, make signoff from a fresh clone beside the project (closing run)
+     - 52979dc (assertions changed at d4ff975, same netlist), flow and sign-off at 222919e
+     - every stage from synthesis in the clone at one commit, the ECO's full reroute, threshold swaps for setup, hold and slew, GDS, views, the sign-off command (SIGNOFF PASS), the project's scripts
+     - +5.6 sign-off and slow final (-37.1 routed, -67.9 rerouted before the swaps)
+     - 0
+     - +7.4 fast, sign-off (+5.8 flow final)
+     - 0
+     - 0 markers from the router and the ECO's route
+     - 104,802 / 127,493 with taps, final
+     - 46.86% (30,869 um2)

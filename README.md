@@ -11,20 +11,17 @@ SRAM macros.
 
 ![Run 18's final database: the macro row along the south edge (outlined and named), standard cells shaded above it, no grid](runs/img/run18_final.png)
 
-**Status: not signed off.** The RTL is frozen at 52979dc (its assertions were
-changed at d4ff975, with the same netlist) with the outline in the
-specification (section Floorplan, RTL freeze). Run 18 is `make signoff` from a
-fresh clone beside the project with an empty build, signed off at 5472087
-(the clone was brought from 8bfc6b2 to 5472087 after the ECO's swaps, and
-make went on from there; run 18 record). Its verdict is SIGNOFF FAIL (28
-passed; failed: electrical): 4 pins on two nets are over the slew limit at SS
-(worst 0.327 ns against 0.32). Every other check passed, faults among them
-(11 of 11, now that utilization holds at 46.87%), and the project's scripts
-passed. The ECO's swaps now repair slew too (a454aec); on a copy of run 18's
-build that step, the final stage, the views and the sign-off's electrical
-and slack checks ran (run 18 record, section Check of the change), but the
-whole `make signoff` has not run with it. The pending list keeps only the
-first-stage MSI latency. The routed picture is in
+**Status: signed off (SIGNOFF PASS), with one miss against the
+Requirements.** The RTL is frozen at 52979dc (its assertions were changed at
+d4ff975, with the same netlist) with the outline in the specification
+(section Floorplan, RTL freeze). Run 19 is `make signoff` from a fresh clone
+beside the project with an empty build, every stage at one commit, 222919e
+(run 19 record). Its verdict is SIGNOFF PASS (29 passed; not applicable:
+frozen, antenna, rebuilt, levels, record), and the project's scripts passed.
+The pending list keeps one row of the project's own, the first-stage MSI
+latency, which misses the Requirements' 12 cycles (Open items); the
+sign-off command does not judge it. The picture is run 18's final database
+(no picture of run 19 was drawn); the routed picture is in
 [runs/img/run18_routed.png](runs/img/run18_routed.png), and runs are recorded
 in [runs/runs.rst](runs/runs.rst).
 
@@ -32,28 +29,28 @@ in [runs/runs.rst](runs/runs.rst).
 
 | Target (the specification's) | Result | Run |
 | --- | --- | --- |
-| Clock 1.0 ns at SS, 0.63 V, 100 C; setup and hold uncertainty 30 and 8 ps | Met: setup +5.2 ps at SS in func mode (from the walker's key into a miss-buffer clock-gate enable), +66.2 ps in shift mode; hold +7.4 ps at FF | run 18, sign-off slack check |
-| Slew at most 0.32 ns and capacitance within the cells' limits, at every corner | Missed: 4 pins on two nets over the slew limit at SS (worst 0.327 ns, an x1 scan flop driving about 100 um); no capacitance violation. The ECO's slew swaps (a454aec) left none over on a copy of run 18's build (worst 0.312 ns at SS), by the sign-off's electrical and slack checks alone | run 18, sign-off electrical check |
-| Header to context on a hit, at most 7 cycles | 6 cycles | run 18, sign-off bench and goals checks (`+test=workload`) |
+| Clock 1.0 ns at SS, 0.63 V, 100 C; setup and hold uncertainty 30 and 8 ps | Met: setup +5.6 ps at SS in func mode (from the miss buffer's valid bits into the ingress's relookup grant), +56.5 ps in shift mode; hold +7.4 ps at FF | run 19, sign-off slack check |
+| Slew at most 0.32 ns and capacitance within the cells' limits, at every corner | Met: no pin over, worst slew 0.318 ns at SS; no capacitance violation (run 18 had 4 pins over, fixed by the ECO's slew swaps) | run 19, sign-off electrical check |
+| Header to context on a hit, at most 7 cycles | 6 cycles | run 19, sign-off bench and goals checks (`+test=workload`) |
 | Header to interrupt-file write, at most 12 cycles | 11 cycles for devices whose first stage is Bare; 21 cycles for first-stage devices, 20 of the block's own and 1 of the translation block's model at its shortest (open item) | same; `+test=fsr_latency` by hand |
-| Feedthrough exactly 3 cycles | 3 cycles | run 18, sign-off bench and goals checks |
+| Feedthrough exactly 3 cycles | 3 cycles | run 19, sign-off bench and goals checks |
 | One header per cycle on context hits (goal 0.99) | 1.000 | same |
 | One interrupt-file write per cycle on MSI PTE hits (goal 0.99) | 1.000 | same |
 | MRIF updates: entries x cycles per update at most 170 | 8 x 20.84 = 166.7 | same (atomics acknowledged after 150 cycles, traffic spread over 18 MRIFs) |
-| About 50,000 standard cells | 104,802 cells after synthesis (every flop kept until mapped), 127,500 with the tree, repair and 8,391 taps in the final database | run 18 synthesis and `make targets` |
-| Utilization 46%, outline about 5:2 | Met: 46.87% on the final database (bar 45% to 47%); core 405.918 x 162.270 um (2.501:1), die 410.238 x 166.590 um (68,342 um2) | run 18, `make targets` |
-| SLVT at most 32% of cells | 8.07% of the cells, 4.50% of their area | run 18, `make targets` |
-| Port registers near the mean clock arrival; clock-pin slew at TT at most 60 ps | Met: port registers within 29.8 ps of the mean at SS (limit 50); clock-pin slew at TT 48.5 ps at worst | run 18, sign-off clocks check |
-| Buses over 64 bits at their planned latencies | every bus at its planned stations; least stage slack 12.6 ps (first-stage results), 7.7 ps with coupling counted twice (an estimate); table in the Bus plan document | run 18, `make targets` and `make bus-plan` |
-| Signals on M1 to M7, M8 and M9 for power | signals routed on M2 to M7; grid on M1, M2, M5 to M9 | run 18, sign-off routing check |
-| Static IR drop 2% per rail, feed points on the M9 straps at a 50 um pitch | 1.87% at worst (13.1 mV) from 24 feed points per rail; an estimate, since the SRAMs' power comes from the limits | run 18, sign-off ir check |
-| Design rules | No marker from the rule deck's judged rules; no open, short or router marker; every pin on its net | run 18, sign-off drc, routing and lvs checks |
-| Power on the workload | 95.3 mW, of which 74.0 mW the SRAMs (an estimate from the limits), 6.7 mW the clock and 2.6 mW leakage | run 18, sign-off power check |
-| Coverage 90% of lines and branches | 99.6% of lines, 99.4% of branches, with no exclusion | run 18, sign-off coverage check |
-| Mutants caught: 85% of 30 over all modules, 70% of 20 in control logic | 26 of 30 (86.7%) and 19 of 20 (95%); the survivors are argued in Testbench checks, section Coverage and mutants | run 18, sign-off mutants check |
-| Bench on the netlists from random starts | 24 of 24 | run 18, sign-off gatesim check |
-| Scan: 12 chains, shift at 100 MHz | all 12 chains, in the clock tree's order, shift in simulation of the final netlist, and the three planted chain faults are caught | run 18, `make scan-shift` |
-| No control output unknown after reset | none, on the RTL (7,373 checks) and the synthesized netlist | run 18, `make x-reset` |
+| About 50,000 standard cells | 104,802 cells after synthesis (every flop kept until mapped), 127,493 with the tree, repair and 8,391 taps in the final database | run 19 synthesis and `make targets` |
+| Utilization 46%, outline about 5:2 | Met: 46.86% on the final database (bar 45% to 47%); core 405.918 x 162.270 um (2.501:1), die 410.238 x 166.590 um (68,342 um2) | run 19, `make targets` |
+| SLVT at most 32% of cells | 8.09% of the cells, 4.51% of their area | run 19, `make targets` |
+| Port registers near the mean clock arrival; clock-pin slew at TT at most 60 ps | Met: port registers within 28.9 ps of the mean at SS (limit 50); clock-pin slew at TT 49.2 ps at worst | run 19, sign-off clocks check |
+| Buses over 64 bits at their planned latencies | every bus at its planned stations; least stage slack 14.4 ps (first-stage results), 4.9 ps with coupling counted twice (the device-context read, an estimate). The Bus plan document is still run 18's (12.6 and 7.7 ps) | run 19, `make targets` |
+| Signals on M1 to M7, M8 and M9 for power | signals routed on M2 to M7; grid on M1, M2, M5 to M9 | run 19, sign-off routing check |
+| Static IR drop 2% per rail, feed points on the M9 straps at a 50 um pitch | 1.87% at worst (13.1 mV) from 24 feed points per rail; an estimate, since the SRAMs' power comes from the limits | run 19, sign-off ir check |
+| Design rules | No marker from the rule deck's judged rules; no open, short or router marker; every pin on its net | run 19, sign-off drc, routing and lvs checks |
+| Power on the workload | 95.3 mW, of which 74.0 mW the SRAMs (an estimate from the limits), 6.7 mW the clock and 2.6 mW leakage | run 19, sign-off power check |
+| Coverage 90% of lines and branches | 99.6% of lines, 99.4% of branches, with no exclusion | run 19, sign-off coverage check |
+| Mutants caught: 85% of 30 over all modules, 70% of 20 in control logic | 26 of 30 (86.7%) and 19 of 20 (95%); the survivors are argued in Testbench checks, section Coverage and mutants | run 19, sign-off mutants check |
+| Bench on the netlists from random starts | 24 of 24 | run 19, sign-off gatesim check |
+| Scan: 12 chains, shift at 100 MHz | all 12 chains, in the clock tree's order, shift in simulation of the final netlist, and the three planted chain faults are caught | run 19, `make scan-shift` |
+| No control output unknown after reset | none, on the RTL (7,373 checks) and the synthesized netlist | run 19, `make x-reset` |
 
 ## Releases
 
@@ -74,6 +71,11 @@ and in Open items below. Commits after 74b01eb change the clock-tree and
 global-route stages for the next run, so `make` at a later commit does not
 rebuild release 1.1's database.
 
+Release 1.2 is commit 222919e, tagged `v1.2`, where run 19's `make signoff`
+was made from a fresh clone beside the project with an empty build: SIGNOFF
+PASS. The only open item is the project's own row for the first-stage MSI
+latency (Open items). Commits after 222919e add records and documents only.
+
 Run 18 (5472087) is not a release: its verdict is SIGNOFF FAIL on slew. `make
 handoff RUN=18` and `make handoff-check` passed on its build.
 
@@ -93,7 +95,7 @@ d84e7ce fixed.
 | `signoff/` | Sign-off configuration; the limits file is the specification's and is kept unchanged |
 | `scripts/` | The project's own checks (floorplan, targets, bus plan, scan shift, four-state reset, IR feed points) and the layout picture |
 | `doc/` | Specification, interface specification, integration notes, design review, protocol models |
-| `runs/` | Run table, run records, layout pictures, and `signoff.csv`, the figures that `signoff run --record` wrote in run 18's `make signoff` |
+| `runs/` | Run table, run records, layout pictures, and `signoff.csv`, the figures that `signoff run --record` wrote in run 19's `make signoff` |
 
 ## Tools
 
@@ -134,21 +136,21 @@ project's scripts cover only what it does not measure.
   answering in the cycle after the context, the earliest the Interface
   specification allows. This is a miss against the requirement, which holds
   over the plan.
-- Slew: run 18's sign-off found 4 pins over 0.32 ns at SS (worst 0.327 ns) on
-  two nets, each an x1 LVT scan flop driving about 100 um of wire that the
-  ECO's full reroute made longer after its slew repair. The ECO's swaps now
-  give such a driver the next faster threshold (a454aec); the whole
-  `make signoff` has not run with that change.
-- Setup closes by 5.2 ps at SS only after the ECO's threshold swaps (207
-  cells in run 18, 57 in run 17). The ECO's hold repair times its new buffers
+- Margins are thin: setup +5.6 ps at SS, hold +7.4 ps at FF and the worst
+  slew 0.318 ns against 0.32 (run 19). Setup closes only after the ECO's
+  threshold swaps (205 cells in run 19, 207 in run 18, 57 in run 17). The ECO's hold repair times its new buffers
   without wires, and the full reroute changes every net, so the rerouted
-  database read -72.8 ps on port paths from `xlt_ctx_ready` and
+  database of run 18 read -72.8 ps on port paths from `xlt_ctx_ready` and
   `xlt_gst_req_ready` through hold buffers of the tree stage, against -33.8 ps
-  on the first route. A repair that counts the rerouted wires, or an
-  incremental route, would leave more margin.
-- Utilization holds at 46.87% (bar 47%) since the scan chains follow the
+  on the first route (run 19: -67.9 and -37.1 ps). A repair that counts the
+  rerouted wires, or an incremental route, would leave more margin. The
+  routed database's 20 worst data paths read 9 to 61 ps (29 on average)
+  slower than at global route, most on nets of 20 fF and more driven by x2
+  to x4 buffers (record "Run 18: global route
+  against the extracted database, again"); no remedy has run.
+- Utilization holds at 46.86% in run 19 (bar 47%) since the scan chains follow the
   clock tree's order: hold buffers after the tree fell from 5,371 to 2,633.
-  The margin to the bar is 0.13% (about 86 um2).
+  The margin to the bar is 0.14% (about 90 um2).
 - The cell count is about twice the planned 50,000. The reserved buffers that
   the pipeline needs (context store, MSI write FIFO, candidate table, miss
   buffer, fill buffers, walk-request queue, tracker entries) hold about 25,600
