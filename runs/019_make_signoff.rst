@@ -78,7 +78,9 @@ utilization (46.86%), outline and SLVT share (8.09% of the cells, 4.51% of
 their area) and found every bus at its planned stations (least stage slack
 14.4 ps on the first-stage results; 4.9 ps on the device-context read with
 coupling counted twice, an estimate), and
-``targets-fault`` ran after them. The figures the command recorded are in
+``targets-fault`` caught its four damages (utilization, outline, SLVT
+share, a feedthrough station). ``make signoff`` exited with 0 after 5 h
+55 min (peak resident set 28.0 GB, from ``/usr/bin/time -v``). The figures the command recorded are in
 ``runs/signoff.csv``, copied from the clone.
 
 Before and after
@@ -157,8 +159,7 @@ database, again".
 Not run
 -------
 
-``make handoff RUN=19``, ``make handoff-check`` and the Bus plan document
-from this run's database are listed in the runs table as far as they ran.
+``make handoff RUN=19`` and ``make handoff-check`` were not run on this
+build, and the Bus plan document was not generated again from it (it is
+still run 18's).
 No layout picture of this run was drawn; the README's picture is run 18's.
-The peak memory of the whole make was not read (``/usr/bin/time`` writes it
-when make exits).
