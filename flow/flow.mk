@@ -20,9 +20,9 @@ PLACE_SCRIPTS := $(FLOW_COMMON) $(FLOW_LIB)/place.tcl $(FLOW_LIB)/mirror.tcl $(F
 CTS_SCRIPTS := $(FLOW_COMMON) $(FLOW_LIB)/cts.tcl $(FLOW_LIB)/mirror.tcl $(FLOW_LIB)/scan.tcl $(FLOW_BLOCK)/clock.tcl
 GRT_SCRIPTS := $(FLOW_COMMON) $(FLOW_LIB)/route.tcl $(FLOW_BLOCK)/clock.tcl $(FLOW_BLOCK)/route.tcl
 ROUTE_SCRIPTS := $(FLOW_COMMON) $(FLOW_LIB)/detail_route.tcl
-ECO_SCRIPTS := $(FLOW_COMMON) $(FLOW_LIB)/extract.tcl $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/eco_route.tcl $(FLOW_BLOCK)/clock.tcl
-ECO_SWAP_SCRIPTS := $(FLOW_COMMON) $(FLOW_LIB)/eco_swap.tcl $(FLOW_BLOCK)/clock.tcl
-FINAL_SCRIPTS := $(FLOW_COMMON) $(FLOW_LIB)/final.tcl
+ECO_SCRIPTS := $(FLOW_COMMON) $(FLOW_LIB)/budgets.tcl $(FLOW_LIB)/extract.tcl $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/eco_route.tcl $(FLOW_BLOCK)/clock.tcl
+ECO_SWAP_SCRIPTS := $(FLOW_COMMON) $(FLOW_LIB)/budgets.tcl $(FLOW_LIB)/eco_swap.tcl $(FLOW_BLOCK)/clock.tcl
+FINAL_SCRIPTS := $(FLOW_COMMON) $(FLOW_LIB)/budgets.tcl $(FLOW_LIB)/final.tcl
 
 # The detailed router runs on ROUTE_THREADS, 8 at most.
 ROUTE_THREADS ?= $(NUM_THREADS)

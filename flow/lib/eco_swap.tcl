@@ -11,6 +11,8 @@ foreach corner $corners {
   read_spef -corner $corner $build_dir/5_eco_route.spef
 }
 set ::clock_tree_built 1
+# Port budgets as in a session of one corner (budgets.tcl)
+source $flow_dir/lib/budgets.tcl
 read_sdc $block_dir/func.sdc
 set_propagated_clock [all_clocks]
 
