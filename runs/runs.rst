@@ -209,3 +209,33 @@ SRAMs' typical-only timing are estimates.
      - 0 markers from the router and the ECO's route
      - 104,802 / 127,493 with taps, final
      - 46.86% (30,869 um2)
+   * - 20, the flow twice from the same inputs, clones repA and repeat_b (record "Run 20: the flow run twice from the same inputs")
+     - 52979dc, flow at bb9f65a, then b096345
+     - synthesis to global route in each clone; databases compared byte for byte
+     - the same in both clones at b096345 (placement, clock tree and global route byte-identical)
+     - the same in both clones
+     - the same in both clones
+     - 0 in both clones
+     - not routed
+     - identical in both clones
+     - not measured
+   * - 21, closure before the ECO, clone detA (record "Run 21: closure before the ECO")
+     - 52979dc, global route at the first version of the closure change, ECO at 99fe2a4
+     - global route, detailed route, ECO with an incremental route of 32 nets and threshold swaps; no fill, GDS, views or sign-off
+     - -40.1 global route, -18.6 first routed, +5.1 after the swaps
+     - -0.220 first routed, 0 after the swaps
+     - +4.2 fast first routed, +9.8 fast after the swaps
+     - 0
+     - 0 violations from the router and the ECO's route
+     - not counted
+     - 47.2% at global route (2,758 hold buffers at 15 ps)
+   * - 22, global-route margins at 99fe2a4, clones detC and determinism_b (record "Run 22: global-route margins at 99fe2a4, run twice")
+     - 52979dc, flow at 99fe2a4
+     - global route only, from run 20's clock-tree database
+     - -13.1 slow, global route after repair
+     - -0.066
+     - +10.0 fast, global route after repair
+     - 0
+     - not routed
+     - not counted
+     - not measured

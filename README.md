@@ -125,8 +125,8 @@ is needed for `make model` only.
 | --- | --- |
 | `make test` | The test command, run by CI, its parts side by side (`make -j6`; 22 min for `.ci/run` on a clean clone with an empty HOME, with two global-route runs beside it): `signoff run --only lock,design,bench,coverage,mutants` (the goals need the layout and are judged by `make signoff`), the flow through placement, `signoff run --early` on the placed database, the floorplan and scan check and the IR feed-point comparison, each also on a damaged input where it must fail, and the four-state reset simulation with its fault |
 | `make place` | Synthesis, floorplan, power grid, pins, scan and placement into `build/flow` |
-| `make cts`, `make grt`, `make route` | Clock tree with leaf buffers moved to their registers, leaf balancing, scan chains in the tree's order and repair at both corners; global route with repair on M2 to M7 at 1.10 times the platform's capacitance (slew and capacitance with a 20% margin and the scan enable free, setup to 10 ps and then to 30 ps by size and threshold alone, hold to 15 ps, and delay cells on hold paths from input ports short of 20 ps), which stops below -60 ps; detailed route. Placement and clock tree mirror their cells in a session of their own, so that a run repeats |
-| `make eco`, `make final` | Extraction and timing of the routed database; where hold or slew and capacitance miss, repair with buffers and a detailed route of only the nets whose pins changed; then threshold swaps on the extraction: faster for setup (a round that takes hold below 3 ps is given back), one step slower for hold, the driver one step faster for slew (`ECO_REPAIR=0` reports only); fill, DEF, netlist, SPEF and GDS |
+| `make cts`, `make grt`, `make route` | Clock tree with leaf buffers moved to their registers, leaf balancing, scan chains in the tree's order and repair at both corners; global route with repair on M2 to M7 at 1.10 times the platform's capacitance (slew and capacitance with a 20% margin and the scan enable free, setup to 10 ps and then to 30 ps by size and threshold alone, hold to 10 ps, and delay cells on hold paths from input ports short of 20 ps), which stops below -60 ps; detailed route. Placement and clock tree mirror their cells in a session of their own, so that a run repeats |
+| `make eco`, `make final` | Extraction and timing of the routed database, with the port budgets moved to those of a session of one corner (as the sign-off command times them); where hold or slew and capacitance miss, repair with buffers and a detailed route of only the nets whose pins changed; then threshold swaps on the extraction: faster for setup (a round that takes hold below 3 ps is given back), one step slower for hold, the driver one step faster for slew (`ECO_REPAIR=0` reports only); fill, DEF, netlist, SPEF and GDS |
 | `make views` | Abstract LEF, SDC and a Liberty model per corner, each corner in a session of its own |
 | `make targets`, `make bus-plan` | Utilization, outline, SLVT share and bus stations on `build/flow/6_final.odb`; the Bus plan document from it |
 | `make scan-shift`, `make x-reset` | Scan shift of all 12 chains on the final netlist; four-state reset simulation of the RTL and the synthesized netlist (`-fault` targets plant a fault in each) |
@@ -157,18 +157,26 @@ project's scripts cover only what it does not measure.
   above that floor (2 at the result handshake, 1 into the reserved slot, 3 in
   slot stages that a result does not use). The floor is derived by reading the
   RTL, and no RTL was changed.
-- Margins are thin: setup +5.6 ps at SS, hold +7.4 ps at FF and the worst
-  slew 0.318 ns against 0.32 (run 19). Setup closes only after the ECO's
-  threshold swaps (205 cells in run 19, 207 in run 18, 57 in run 17). The ECO's hold repair times its new buffers
-  without wires, and the full reroute changes every net, so the rerouted
-  database of run 18 read -72.8 ps on port paths from `xlt_ctx_ready` and
-  `xlt_gst_req_ready` through hold buffers of the tree stage, against -33.8 ps
-  on the first route (run 19: -67.9 and -37.1 ps). A repair that counts the
-  rerouted wires, or an incremental route, would leave more margin. The
-  routed database's 20 worst data paths read 9 to 61 ps (29 on average)
-  slower than at global route, most on nets of 20 fF and more driven by x2
-  to x4 buffers (record "Run 18: global route
-  against the extracted database, again"); no remedy has run.
+- Margins are thin, and closure before the ECO is not reached. Run 19
+  signed off at setup +5.6 ps (SS), hold +7.4 ps (FF) and the worst slew
+  0.318 ns against 0.32, after 205 threshold swaps. Since 99fe2a4 the
+  global route repairs slew and capacitance with a 20% margin, setup to
+  30 ps by size and threshold and hold to 10 ps, and puts delay cells on
+  port hold paths; the ECO no longer reroutes every net. In run 23 the
+  first routed database still read setup -27.8 ps at SS, hold -4.5 ps at FF
+  on 140 endpoints (west-edge header bits into the ingress slot registers,
+  whose capture clock is 39 ps after the mean arrival) and 5 slew and
+  capacitance misses, so the ECO added 143 cells and routed 144 nets again
+  (run 23 record). Hold at FF loses 10 to 15 ps from global route to the
+  routed database (runs 21 and 23), more than the 10 ps margin.
+- Until 421fd00, sessions with both corners loaded gave the ports their
+  delays against another register clock pin than the sign-off command,
+  which loads one corner at a time: on run 21's final database the flow read
+  setup +5.1 ps where a slow-corner session reads -0.4 ps (the feedthrough's
+  input stage). The ECO and final stages now move those delays to the
+  single-corner pins (run 23 record, section Port budgets with one corner
+  and with two). The clock-tree and global-route stages do not yet, so their
+  port repairs are judged up to 5.5 ps (setup) off on that database.
 - Utilization holds at 46.86% in run 19 (bar 47%) since the scan chains follow the
   clock tree's order: hold buffers after the tree fell from 5,371 to 2,633.
   The margin to the bar is 0.14% (about 90 um2).
