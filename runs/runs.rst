@@ -239,3 +239,13 @@ SRAMs' typical-only timing are estimates.
      - not routed
      - not counted
      - not measured
+   * - 23, make signoff from a fresh clone beside the project (record "Run 23: make signoff from a fresh clone at 421fd00")
+     - 52979dc (assertions changed at d4ff975, same netlist), flow at 421fd00
+     - every stage from synthesis in the clone, the ECO's repair with an incremental route of 144 nets, threshold swaps, GDS, views; the sign-off command's timing group only, and make targets; not the whole sign-off run
+     - +5.1 sign-off timing group and slow final (-27.8 first routed)
+     - 0
+     - +10.0 fast, sign-off timing group and flow final (-4.5 first routed)
+     - 0
+     - 0 violations from the router and the ECO's route
+     - 119,792 logic cells, 128,183 with taps, final
+     - 46.98% (30,947 um2)

@@ -18,7 +18,7 @@ d4ff975, with the same netlist) with the outline in the specification
 beside the project with an empty build, every stage at one commit, 222919e
 (run 19 record). Its verdict is SIGNOFF PASS (29 passed; not applicable:
 frozen, antenna, rebuilt, levels, record), and the project's scripts passed.
-The pending list keeps one row of the project's own, the first-stage MSI
+Release 1.3 is not made yet (Releases). Run 23, `make signoff` from a fresh clone at 421fd00, reached the final database and views; four checks of the sign-off command's timing group passed on it (slack, electrical, parasitics, corners: setup +5.1 ps at SS, hold +10.0 ps at FF, equal to the flow's figures; clocks, sdc, constrained and exceptions had not ended when this was written), and `make targets` passed, but the whole sign-off run was not made (run 23 record). The pending list keeps one row of the project's own, the first-stage MSI
 latency, which misses the Requirements' 12 cycles (Open items); the
 sign-off command does not judge it. The picture is run 18's final database
 (no picture of run 19 was drawn); the routed picture is in
@@ -89,6 +89,26 @@ on one endpoint, `xlt_gst_req_ready` to `u_msi_check.xlt_gst_req_data[63]_reg/D`
 at global-route repair (total -46.8 ps against -47.7), because the flow did
 not repeat from the same inputs. Release 1.2 is therefore signed off by run 19
 alone, until release 1.3 replaces it.
+
+Release 1.3 is not made. Run 23 is `make signoff NUM_THREADS=8` from a
+fresh clone, at 421fd00 for every stage's inputs (the clone started at
+e7bb9ba and was moved to 421fd00 during detailed routing, before any stage
+that 421fd00 changes; run 23 record). Synthesis to global route gave the
+same databases byte for byte as two other clones (runs 20 and 22). The ECO
+repaired hold at FF (-4.5 ps on 140 endpoints) and 5 slew misses with 143
+cells, routed 144 nets again (no full reroute), and 143 threshold swaps
+gave setup +5.1 ps. On its final database `signoff run --only timing`
+passed slack, electrical, parasitics and corners (setup +5.1 ps at SS, from the miss buffer's pending bits
+into the ingress's result-ready flop; hold +10.0 ps at FF; its clocks, sdc, constrained and exceptions
+checks had not ended when this was written), and `make targets` passed: utilization 46.98%, SLVT 8.08% of the cells, every bus at
+its planned stations, least stage slack 5.3 ps, and no bus below zero with
+coupling counted twice (`dc_read` 3.9 ps, the feedthrough 1.6 ps). The
+whole sign-off run (2 h 20 min in run 19) and `make release RUN=23` were not
+run, since they would have ended after this work had to land; the run was
+stopped before them. `make release` itself was run once on run 21's final
+database in another clone: the hand-off, its checks and faults, the north
+pin checks and the pictures passed, and the Bus plan step failed as it must
+on that database's feedthrough stage (-0.4 ps with one corner).
 
 Run 18 (5472087) is not a release: its verdict is SIGNOFF FAIL on slew. `make
 handoff RUN=18` and `make handoff-check` passed on its build.
