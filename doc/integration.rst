@@ -11,11 +11,10 @@ places the block in the IOMMU assembly and for the translation team. What is
 seen at each port is in the Interface specification, and the floorplan, grid
 and constraints are derived in the design specification.
 
-The block is not signed off. Run 14, the last ``make signoff`` to reach a
-verdict, gave SIGNOFF FAIL with the misses that the README lists. Every figure
-below names the run that made it. Pin positions come from the floorplan
-database of run 16 (commit 99df021), and its placed database holds every north
-pin at the same place.
+The README keeps the block's sign-off status. Every figure below names the
+run that made it. Pin positions come from the floorplan database of run 16
+(commit 99df021), and its placed database holds every north pin at the same
+place.
 
 Ports by edge
 -------------

@@ -491,7 +491,7 @@ interrupt-file number ``I`` packs the bits of ``gpa[49:12]`` at the positions wh
 ``msiptp.PPN * 4096 + I * 16`` (bits above 47 dropped). A write outside the
 window goes north as an ordinary header.
 
-Every other MSI candidate (with a process context, or with DC.fsc.MODE not Bare)
+Every other MSI candidate (with a process context, or with DC.tc.PDTV 0 and DC.fsc.MODE not Bare)
 goes north with ``fsr_wanted`` set and an index. Its first-stage result comes back
 on ``xlt_fsr``; the returned ``gpa`` is checked against the window stored with the
 index. A result in the window, without ``fault``, is handled here as an MSI and

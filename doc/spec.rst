@@ -1595,7 +1595,17 @@ Scan shift mode (``shift``): both clocks are 10,000 ps from one tester source,
 so the two domains are timed as synchronous and the lockup latch covers their
 skew. ``scan_en`` is case 1. Every port has 4000 ps (40% of the period) on the
 tester side, on the clock of its domain (the management side's inputs, outputs
-and ``scan_in[11]`` on ``mgmt_clk``, all others on ``clk``). Shift has no exceptions.
+and ``scan_in[11]`` on ``mgmt_clk``, all others on ``clk``).
+
+Shift keeps two exceptions of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Reason
+   * - ``set_max_delay 1000 -ignore_clock_latency`` and ``set_false_path -hold``, from ``mgmt_clk`` to the D pins of the register port's core-side crossing flops and from ``clk`` to the D pins of its management-side crossing flops
+     - With ``scan_en`` high these flops take SI, so their D pins capture nothing in shift. The functional crossing paths into them are bounded as in ``func`` and need no hold relation.
 
 The flow fails a stage on an unconstrained endpoint and on a constraint that
 matches no object. Before stitching, the scan inputs of the flops are the only
