@@ -552,6 +552,9 @@ Ordering and outcomes where requests meet
    * - Verdicts
      - In the order their first-stage results were accepted
 
+A first-stage MSI arrives, for these rules, when its first-stage result is
+accepted on ``xlt_fsr``.
+
 Throughput and latency
 ----------------------
 
@@ -589,7 +592,8 @@ in the table. This specification sets no upper bound on that response time.
 
 ``agg_hdr_ready`` and ``xlt_fsr_ready`` are registered. They are low in cycles
 that the block gives to its own traffic (fills, invalidations, replays, MRIF
-queue re-lookups), and while a buffer that the request may need is full.
+queue re-lookups), and while a buffer that the request may need is full. ``agg_hdr_ready`` is also low in the cycle after a
+replay that is due found no room for its class.
 
 Reset of one domain
 -------------------

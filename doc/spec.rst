@@ -365,9 +365,16 @@ that carries the kind and key and a fault flag with its cause. Every entry
 that waits for that key becomes ready, including one whose decision is being
 recorded in the same cycle as the ``walk_done``.
 
-Replays are picked from the ready entries, oldest first, and room downstream is
-checked for the picked entry only, which keeps the counters off the picking
-logic. A replay that misses again waits again in the same entry. A replay of a
+A replay is picked from the ready entries whose class (read header, write
+header, first-stage result) has room downstream, oldest first, so an entry whose
+class is full never holds back younger entries whose replays may free that
+room. The ingress computes the room a cycle ahead and registers it, to keep the
+counters off the pick. From this cycle's totals less the releases it already
+knows, it keeps one flag per buffer for each number of grants that the next
+edge can add (a slot grant and a result grant at most), and the grant flops
+select one. Headers see a freed place one cycle before the replays do, so no
+header is granted in the cycle after a ready entry found no room for its class.
+A replay that misses again waits again in the same entry. A replay of a
 faulted context walk goes north faulted with the walk's cause, still in its
 device's order. A replay of a faulted PTE walk does no lookup and is discarded
 at edge 9 with the walk's cause on ``pte_fault``. A stale walk ends with no
@@ -385,8 +392,9 @@ Headers of one device leave in arrival order. The rules as built are these:
   one went back in, so entries of one device can replay back to back.
 * An entry that waits for its MSI PTE holds back the later MSIs that use the
   same PTE address: at edge 7 an MSI whose PTE address matches an older entry
-  still waiting for that PTE (or an older replay of one, still in flight) joins
-  behind it, even when it hits. Without this, an MSI that hit right after the
+  that waited for that PTE and is still in the buffer, or an older replay of
+  one still in flight, joins behind it, even when it hits. The entry keeps that
+  address as a key when its replay goes back to the context path. Without this, an MSI that hit right after the
   fill overtook the older MSI that started the walk, and two updates to one MRIF
   left out of order. An entry that waits for its PTE does not hold back MSIs
   that use other PTEs, so an interrupt-file write that misses can be passed by
@@ -394,6 +402,14 @@ Headers of one device leave in arrival order. The rules as built are these:
   against each other.
 * A header in flight as a replay counts as waiting until its own decision, so
   a younger header of its device joins behind it.
+* An MSI that waited for its PTE no longer holds back later headers of its
+  device, so some of them may already wait on the context path without it as a
+  blocker. When its replay misses a context and it goes back to that path,
+  every younger entry of its device waiting there takes it as a blocker.
+* A first-stage MSI arrives when its result is accepted. Its entry holds no
+  device ID, so at edge 7 the device ID read from its candidate entry is
+  compared with every entry, and the MSI joins behind each older entry of its
+  device that waits on the context path.
 
 With ``DDTP`` Off or Bare the decision sends every header north at once without
 the ordering check, since software changes ``DDTP`` only with no header in flight.

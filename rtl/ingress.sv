@@ -103,7 +103,9 @@ module ingress
   input  logic [3:0] pte_event_index,
   input  logic [PTE_ADDR_W-1:0] pte_event_addr,
   output logic pte_event_behind,
-  input  logic pte_event_join
+  input  logic pte_event_join,
+  input  logic msi_fsr,
+  input  logic [DID_W-1:0] msi_device_id
 );
 
   logic header_ready;
@@ -185,10 +187,11 @@ module ingress
   logic slot_alloc;
   logic [3:0] alloc_index;
   logic [4:0] miss_used;
-  logic replay_ok_read;
-  logic replay_ok_write;
-  logic replay_ok_fsr;
+  logic replay_room_read;
+  logic replay_room_write;
+  logic replay_room_fsr;
   logic replay_request;
+  logic replay_stalled;
   logic [3:0] replay_pick;
   logic replay_pick_write;
   logic replay_pick_fsr;
@@ -208,7 +211,11 @@ module ingress
     .alloc_fsr(slot_fsr),
     .alloc_data(slot_data),
     .used(miss_used),
+    .replay_room_read(replay_room_read),
+    .replay_room_write(replay_room_write),
+    .replay_room_fsr(replay_room_fsr),
     .replay_request(replay_request),
+    .replay_stalled(replay_stalled),
     .replay_pick(replay_pick),
     .replay_pick_write(replay_pick_write),
     .replay_pick_fsr(replay_pick_fsr),
@@ -242,7 +249,9 @@ module ingress
     .pte_event_index(pte_event_index),
     .pte_event_addr(pte_event_addr),
     .pte_event_behind(pte_event_behind),
-    .pte_event_join(pte_event_join)
+    .pte_event_join(pte_event_join),
+    .msi_fsr(msi_fsr),
+    .msi_device_id(msi_device_id)
   );
 
   // Reservations held by operations in flight
@@ -311,9 +320,57 @@ module ingress
                     && fifo_total < 5'(MSI_FIFO_DEPTH - 1)
                     && queue_total < 8'(MRIF_QUEUE_DEPTH - 1);
 
-  assign replay_ok_read = room_ctx;
-  assign replay_ok_write = room_ctx && room_fifo && room_queue && room_candidate;
-  assign replay_ok_fsr = room_fifo && room_queue;
+  // Replay room, one cycle ahead. This cycle's totals, less the releases known
+  // now, bound the next cycle's totals before the grants registered at the next
+  // edge, so each buffer keeps one flop for each number of those grants (at most
+  // a slot grant and a result grant), and the grant flops select one. The room
+  // then reaches the replay choice from flops, ahead of the pick. A context that
+  // leaves returns its place late in the cycle, so it only selects the flop
+  // inputs, as for ctx_used.
+  logic [4:0] ctx_ahead;
+  logic [5:0] fifo_ahead;
+  logic [8:0] queue_ahead;
+  logic [1:0] ctx_room_ahead;
+  logic [2:0] fifo_room_ahead;
+  logic [2:0] queue_room_ahead;
+  logic [1:0] candidate_room_ahead;
+
+  assign ctx_ahead = 5'(ctx_total) - 5'(release_ctx[0]);
+  assign fifo_ahead = 6'(fifo_total) - 6'(release_fifo_early);
+  assign queue_ahead = 9'(queue_total) - 9'(release_queue_early);
+
+  always_ff @(posedge clk) begin
+    for (int grants = 0; grants < 2; grants++) begin
+      ctx_room_ahead[grants] <= release_ctx[1] ? ctx_ahead < 5'(CTX_STORE_DEPTH + 1 - grants)
+                                               : ctx_ahead < 5'(CTX_STORE_DEPTH - grants);
+      candidate_room_ahead[grants] <= candidate_total < 6'(FSR_TABLE_DEPTH - grants);
+    end
+    for (int grants = 0; grants < 3; grants++) begin
+      fifo_room_ahead[grants] <= fifo_ahead < 6'(MSI_FIFO_DEPTH - grants);
+      queue_room_ahead[grants] <= queue_ahead < 9'(MRIF_QUEUE_DEPTH - grants);
+    end
+  end
+
+  // Grants registered at this edge, by the buffers they reserve
+  logic grant_replay_msi;
+  logic slot_fifo;
+  logic slot_queue;
+  logic ctx_room_now;
+  logic fifo_room_now;
+  logic queue_room_now;
+  logic candidate_room_now;
+
+  assign grant_replay_msi = grant_replay && (grant_replay_write || grant_replay_fsr);
+  assign slot_fifo = header_ready || grant_relookup || grant_replay_msi;
+  assign slot_queue = header_ready || grant_replay_msi;
+  assign ctx_room_now = ctx_room_ahead[entering_ctx];
+  assign candidate_room_now = candidate_room_ahead[entering_candidate];
+  assign fifo_room_now = fifo_room_ahead[2'(slot_fifo) + 2'(result_ready)];
+  assign queue_room_now = queue_room_ahead[2'(slot_queue) + 2'(result_ready)];
+
+  assign replay_room_read = ctx_room_now;
+  assign replay_room_write = ctx_room_now && fifo_room_now && queue_room_now && candidate_room_now;
+  assign replay_room_fsr = fifo_room_now && queue_room_now;
 
   // A header that waits unaccepted shows whether it is a write; otherwise assume one
   logic next_header_read;
@@ -349,9 +406,7 @@ module ingress
   // fill spacing: the walker cannot withdraw a fill once it is offered, so a
   // walk that the invalidation made stale would still be installed.
   assign want_inval = inval_valid && !grant_inval && !fill_valid;
-  assign want_replay = replay_request
-                       && (replay_pick_fsr ? replay_ok_fsr
-                           : (replay_pick_write ? replay_ok_write : replay_ok_read));
+  assign want_replay = replay_request;
   assign want_relookup = relookup_valid && !grant_relookup && room_fifo;
   assign want_own = want_fill || want_inval || want_replay || want_relookup;
 
@@ -360,6 +415,19 @@ module ingress
   assign want_fsr = fsr_seen && !(result_ready && agg_hdr_valid) && room_fsr;
   assign want_header = room_ctx && room_miss_header
                        && (next_header_read || (room_fifo && room_queue && room_candidate));
+
+  // Headers see a freed place one cycle before the replay room does, so they
+  // wait while a ready replay found no room, or they could take every freed
+  // place from it.
+  logic replay_held;
+
+  always_ff @(posedge clk) begin
+    if (!unit_rst_n) begin
+      replay_held <= 1'b0;
+    end else begin
+      replay_held <= replay_stalled;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!unit_rst_n) begin
@@ -375,7 +443,7 @@ module ingress
       grant_replay <= slot_free && !want_fill && !want_inval && want_replay;
       grant_relookup <= slot_free && !want_fill && !want_inval && !want_replay && want_relookup;
       result_ready <= !want_own && want_fsr;
-      header_ready <= slot_free && !want_own && want_header;
+      header_ready <= slot_free && !replay_held && !want_own && want_header;
     end
   end
 
@@ -509,5 +577,11 @@ module ingress
   // one edge before their registers clear, so no transfer is accepted in reset.
   assign agg_hdr_ready = header_ready && port_rst_n;
   assign xlt_fsr_ready = result_ready && port_rst_n;
+
+  // Checks are off while the reset pin is low too, since a reset stage can power up high
+  // The room one cycle ahead never exceeds the room counted now
+  a_replay_room: assert property (@(posedge clk) disable iff (!iommu_ctx_msi.rst_n || !unit_rst_n)
+    !want_replay || (replay_pick_fsr ? room_fifo && room_queue
+                     : (replay_pick_write ? room_ctx && room_fifo && room_queue && room_candidate : room_ctx)));
 
 endmodule

@@ -339,7 +339,9 @@ module iommu_ctx_msi
     .pte_event_index(pte_event_index),
     .pte_event_addr(pte_event_addr),
     .pte_event_behind(pte_event_behind),
-    .pte_event_join(pte_event_join)
+    .pte_event_join(pte_event_join),
+    .msi_fsr(p5_fsr),
+    .msi_device_id(p5_device_id)
   );
 
   dc_cache u_dc_cache (

@@ -1,7 +1,7 @@
 // Miss buffer of 16 entries in arrival order. Every header and first-stage result
 // is given an entry in its slot register and writes it at edge 1, and gives it back
-// at edge 4 or edge 7 unless it missed. A waiting entry becomes ready on a walk_done for its key, and ready
-// entries are replayed oldest first, never ahead of an older entry of the same
+// at edge 4 or edge 7 unless it missed. A waiting entry becomes ready on a walk_done for its key, and the
+// oldest ready entry whose class has room downstream is replayed, never ahead of an older entry of the same
 // device that waits on the context path. An MSI also waits behind every older
 // entry that holds its PTE address, so updates through one PTE keep their order.
 // Entries may replay back to back, because each replay checks again at its
@@ -21,8 +21,12 @@ module miss_buffer
   input  logic [HDR_W-1:0] alloc_data,
   output logic [4:0] used,
 
-  // Replay selection
+  // Replay selection, with room for each class in this cycle
+  input  logic replay_room_read,
+  input  logic replay_room_write,
+  input  logic replay_room_fsr,
   output logic replay_request,
+  output logic replay_stalled,
   output logic [3:0] replay_pick,
   output logic replay_pick_write,
   output logic replay_pick_fsr,
@@ -62,7 +66,11 @@ module miss_buffer
   input  logic [3:0] pte_event_index,
   input  logic [PTE_ADDR_W-1:0] pte_event_addr,
   output logic pte_event_behind,
-  input  logic pte_event_join
+  input  logic pte_event_join,
+
+  // Device of a first-stage result at edge 5, from its candidate entry
+  input  logic msi_fsr,
+  input  logic [DID_W-1:0] msi_device_id
 );
 
   localparam int DEPTH = MISS_BUFFER_DEPTH;
@@ -75,7 +83,7 @@ module miss_buffer
   logic [DEPTH-1:0] pending;
   logic [DEPTH-1:0] waiting;
   logic [DEPTH-1:0] ordered;
-  logic [DEPTH-1:0] pte_keyed;
+  logic [DEPTH-1:0] pte_ordered;
   logic [DEPTH-1:0] is_fsr;
   logic [DEPTH-1:0] older [DEPTH];
   logic [DEPTH-1:0] blockers [DEPTH];
@@ -140,37 +148,91 @@ module miss_buffer
   // entries back in the buffer, because those in flight ahead of it leave first.
   assign order_older = older[order_index];
 
+  logic [DEPTH-1:0] order_same_device;
+
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_order
+    assign order_same_device[entry] = data[entry][29:6] == order_device_id;
     assign order_match[entry] = valid[entry] && ordered[entry]
                                 && (!order_replay || (pending[entry] && order_older[entry]))
-                                && data[entry][29:6] == order_device_id;
+                                && order_same_device[entry];
   end
 
-  // PTE order check for the MSI at edge 7. Older entries in flight as replays
-  // count too, because they are behind this MSI in the pipeline.
+  // An entry that goes back to wait on the context path after it waited for its
+  // PTE may have younger entries of its device waiting there that did not take
+  // it as a blocker. They take it now, at its context event, from the device
+  // compare of the cycle before.
+  logic [DEPTH-1:0] event_same_device;
+  logic [DEPTH-1:0] event_younger;
+  logic [DEPTH-1:0] regroup;
+
+  always_ff @(posedge clk) begin
+    event_same_device <= order_same_device;
+  end
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_regroup
+    assign event_younger[entry] = older[entry][ctx_event_index];
+    assign regroup[entry] = ctx_event_valid && ctx_event_wait && valid[entry] && ordered[entry]
+                            && event_younger[entry] && event_same_device[entry];
+  end
+
+  // Device of a first-stage result, compared against every entry at edge 6 and
+  // 7. Entries written since are younger, so a stale compare is never used.
+  logic fsr_device_valid;
+  logic [DID_W-1:0] fsr_device_id;
+  logic fsr_device_check;
+  logic [DEPTH-1:0] fsr_same_device;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fsr_device_valid <= 1'b0;
+      fsr_device_check <= 1'b0;
+    end else begin
+      fsr_device_valid <= msi_fsr;
+      fsr_device_check <= fsr_device_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fsr_device_id <= msi_device_id;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      fsr_same_device[entry] <= data[entry][29:6] == fsr_device_id;
+    end
+  end
+
+  // Order check for the MSI at edge 7. Older entries in flight as replays
+  // count too, because they are behind this MSI in the pipeline. An entry keeps
+  // its PTE address as a key after it goes back to the context path. A
+  // first-stage MSI arrives when its result is accepted, so it also waits behind
+  // older entries of its device on the context path.
   logic [DEPTH-1:0] pte_older;
   logic [DEPTH-1:0] pte_behind;
 
   assign pte_older = older[pte_event_index];
 
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_pte_order
-    assign pte_behind[entry] = valid[entry] && pte_keyed[entry] && pte_older[entry]
-                               && key_addr[entry] == pte_event_addr;
+    assign pte_behind[entry] = valid[entry] && pte_older[entry]
+                               && ((pte_ordered[entry] && key_addr[entry] == pte_event_addr)
+                                   || (fsr_device_check && ordered[entry] && fsr_same_device[entry]));
   end
 
   assign pte_event_behind = |pte_behind;
 
-  // Replay choice: ready and unblocked, oldest first. Room downstream is checked
-  // afterwards for the chosen entry only, which keeps the counters off this path.
+  // Replay choice: ready, unblocked and with room for its class, oldest first.
+  // The room comes from flops in the ingress, so it adds one gate here.
   logic [DEPTH-1:0] entry_write;
+  logic [DEPTH-1:0] entry_room;
+  logic [DEPTH-1:0] ready;
   logic [DEPTH-1:0] eligible;
   logic [DEPTH-1:0] oldest;
 
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_eligible
     assign entry_write[entry] = data[entry][53];
-    assign eligible[entry] = valid[entry] && pending[entry] && !waiting[entry]
-                             && !(replay_grant && replay_grant_index == 4'(entry))
-                             && (blockers[entry] & valid & pending) == '0;
+    assign entry_room[entry] = is_fsr[entry] ? replay_room_fsr
+                               : (entry_write[entry] ? replay_room_write : replay_room_read);
+    assign ready[entry] = valid[entry] && pending[entry] && !waiting[entry]
+                          && !(replay_grant && replay_grant_index == 4'(entry))
+                          && (blockers[entry] & valid & pending) == '0;
+    assign eligible[entry] = ready[entry] && entry_room[entry];
     assign oldest[entry] = eligible[entry] && (older[entry] & eligible) == '0;
   end
 
@@ -184,6 +246,7 @@ module miss_buffer
   end
 
   assign replay_request = |eligible;
+  assign replay_stalled = |(ready & ~entry_room);
   assign replay_pick_write = |(oldest & entry_write & ~is_fsr);
   assign replay_pick_fsr = |(oldest & is_fsr);
 
@@ -211,7 +274,7 @@ module miss_buffer
       pending <= '0;
       waiting <= '0;
       ordered <= '0;
-      pte_keyed <= '0;
+      pte_ordered <= '0;
     end else begin
       for (int entry = 0; entry < DEPTH; entry++) begin
         if (alloc_hit[entry]) begin
@@ -219,19 +282,18 @@ module miss_buffer
           pending[entry] <= 1'b0;
           waiting[entry] <= 1'b0;
           ordered[entry] <= 1'b0;
-          pte_keyed[entry] <= 1'b0;
+          pte_ordered[entry] <= 1'b0;
         end else if (ctx_hit[entry]) begin
           valid[entry] <= ctx_event_wait;
           pending[entry] <= 1'b1;
           waiting[entry] <= ctx_event_key != 2'd3 && !ctx_event_done;
           ordered[entry] <= 1'b1;
-          pte_keyed[entry] <= 1'b0;
         end else if (pte_hit[entry]) begin
           valid[entry] <= pte_event_wait || pte_event_join;
           pending[entry] <= 1'b1;
           waiting[entry] <= pte_event_wait && !pte_event_done;
           ordered[entry] <= 1'b0;
-          pte_keyed[entry] <= 1'b1;
+          pte_ordered[entry] <= 1'b1;
         end else begin
           if (replay_grant && replay_grant_index == 4'(entry)) begin
             pending[entry] <= 1'b0;
@@ -257,7 +319,7 @@ module miss_buffer
   // Age and blocker matrices. A reused entry is younger than every other, so its
   // column is cleared. An entry that now waits only for its MSI PTE no longer
   // holds back later headers of its device, only the MSIs that joined behind it
-  // at its PTE address.
+  // at its PTE address, until it goes back to the context path.
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < DEPTH; entry++) begin
       for (int other = 0; other < DEPTH; other++) begin
@@ -274,7 +336,8 @@ module miss_buffer
           blockers[entry][other] <= (blockers[entry][other] || pte_behind[other]) && !alloc_hit[other];
         end else begin
           older[entry][other] <= older[entry][other] && !alloc_hit[other];
-          blockers[entry][other] <= blockers[entry][other] && !alloc_hit[other] && !pte_hit[other];
+          blockers[entry][other] <= (blockers[entry][other] || (ctx_hit[other] && regroup[entry]))
+                                    && !alloc_hit[other] && !pte_hit[other];
         end
       end
     end
@@ -348,6 +411,24 @@ module miss_buffer
     assign key_addr[entry] = entry_key_addr;
     assign fault[entry] = entry_fault;
     assign cause[entry] = entry_cause;
+  end
+
+  // Checks are off while the reset pin is low too, since a reset stage can power up high
+  // An entry is held back only by older entries, so blockers never form a loop.
+  // An entry back in the buffer on the context path is held back by every older
+  // entry of its device that is there too, however that one came back.
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_check
+    a_blockers_older: assert property (@(posedge clk) disable iff (!iommu_ctx_msi.rst_n || !rst_n)
+      !valid[entry] || (blockers[entry] & valid & ~older[entry]) == '0);
+
+    for (genvar other = 0; other < DEPTH; other++) begin : g_pair
+      if (other != entry) begin : g_distinct
+        a_device_order: assert property (@(posedge clk) disable iff (!iommu_ctx_msi.rst_n || !rst_n)
+          !(valid[entry] && pending[entry] && ordered[entry] && valid[other] && pending[other]
+            && ordered[other] && older[entry][other] && data[entry][29:6] == data[other][29:6])
+          || blockers[entry][other]);
+      end
+    end
   end
 
 endmodule
