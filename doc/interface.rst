@@ -538,7 +538,7 @@ Ordering and outcomes where requests meet
    * - Interrupt-file writes of one device
      - Leave in arrival order while their MSI PTEs hit. A write whose MSI PTE misses may be passed by later writes that use other MSI PTEs; later writes that use the same MSI PTE wait behind it.
    * - MRIF updates to one MRIF
-     - Atomic ORs leave in the arrival order of their MSIs, each after the previous one's acknowledge, misses included: an MSI waits behind an older one that is still fetching the same MSI PTE. Two different MSI PTEs that name one MRIF are not ordered against each other. An MSI that finds the youngest update to its MRIF not yet sent, and to the same doubleword, is merged into it (one atomic, one notice).
+     - Atomic ORs leave in the arrival order of their MSIs, each after the previous one's acknowledge, misses included: an MSI waits behind an older one that is still fetching the same MSI PTE. Two different MSI PTEs that name one MRIF are not ordered against each other. An MSI that finds the youngest update to its MRIF not yet sent, to the same doubleword and with the same notice address and NID, is merged into it (one atomic, one notice).
    * - A notice against its atomic
      - The notice leaves only after the atomic's ok acknowledge; an atomic with an error status sends no notice and records fault 264 (access fault) or 271 (corruption)
    * - Two requests that miss on one cache set

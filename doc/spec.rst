@@ -611,9 +611,10 @@ The merge and predecessor rules:
 
 * A new update to an MRIF with live entries compares against the youngest live
   entry of that MRIF only. It is merged into that entry (its bit ORed into the
-  operand) when that entry targets the same doubleword and has not yet been
-  picked for issue. The merged entry keeps the notice address, NID and device ID
-  of its first MSI, and sends one notice and at most one fault record.
+  operand) when that entry targets the same doubleword, has the same notice
+  address and NID, and has not yet been picked for issue. The merged entry keeps
+  the device ID of its first MSI, and sends one notice and at most one fault
+  record.
 * Otherwise it takes an entry of its own. That entry waits only if the youngest
   live entry of its MRIF has not yet been acknowledged, and it then keeps a
   pointer to it. Every acknowledge, ok or error, releases the entries that point

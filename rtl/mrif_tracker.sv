@@ -1,9 +1,9 @@
 // MRIF tracker. Each entry carries one update from its atomic OR on the pending
 // bitmap to its notice MSI. An update to an MRIF with live entries chains behind
 // the youngest of them and issues after that one's acknowledge, or is merged into
-// it while it has not issued and targets the same doubleword. Allocation takes two
-// stages (CAM compare, then merge or allocate), and issue takes two more (pick an
-// entry, then load the request register).
+// it while it has not issued and has the same doubleword, notice address and NID.
+// Allocation takes two stages (CAM compare, then merge or allocate), and issue
+// takes two more (pick an entry, then load the request register).
 module mrif_tracker
   import iommu_ctx_msi_pkg::*;
 #(
@@ -155,8 +155,10 @@ module mrif_tracker
   // CAM compare against the youngest live entry of each MRIF
   logic [N-1:0] a_match;
   logic [N-1:0] a_same_dword;
+  logic [N-1:0] a_same_notice;
   logic a_prev_match;
   logic a_prev_same_dword;
+  logic a_prev_same_notice;
 
   logic b_valid;
   logic b_mark;
@@ -168,20 +170,26 @@ module mrif_tracker
   logic [DID_W-1:0] b_device_id;
   logic [N-1:0] b_match;
   logic [N-1:0] b_same_dword;
+  logic [N-1:0] b_same_notice;
   logic b_prev_match;
   logic b_prev_same_dword;
+  logic b_prev_same_notice;
   logic b_gclk;
 
+  // The notice compare has flops of its own and joins the merge in stage B, to
+  // keep it off the address compare's path
   always_comb begin
     for (int i = 0; i < N; i++) begin
       a_match[i] = live[i] && youngest[i] && entry_mrif_addr[i] == a_mrif_addr;
       a_same_dword[i] = a_match[i] && entry_dword[i] == a_dword && mergeable[i];
+      a_same_notice[i] = entry_nppn[i] == a_nppn && entry_nid[i] == a_nid;
     end
   end
 
   // The update in stage B lands at this edge, so it is compared directly
   assign a_prev_match = b_valid && b_mrif_addr == a_mrif_addr;
   assign a_prev_same_dword = a_prev_match && b_dword == a_dword;
+  assign a_prev_same_notice = b_nppn == a_nppn && b_nid == a_nid;
 
   // Stage B: merge or allocate
   clock_gate u_b_gate (
@@ -200,8 +208,10 @@ module mrif_tracker
     b_device_id <= a_device_id;
     b_match <= a_match;
     b_same_dword <= a_same_dword;
+    b_same_notice <= a_same_notice;
     b_prev_match <= a_prev_match;
     b_prev_same_dword <= a_prev_same_dword;
+    b_prev_same_notice <= a_prev_same_notice;
   end
 
   always_ff @(posedge clk) begin
@@ -242,9 +252,9 @@ module mrif_tracker
   always_comb begin
     for (int i = 0; i < N; i++) begin
       if (b_prev_match) begin
-        merge[i] = b_valid && b_prev_same_dword && last_target[i] && !picked_last[i];
+        merge[i] = b_valid && b_prev_same_dword && b_prev_same_notice && last_target[i] && !picked_last[i];
       end else begin
-        merge[i] = b_valid && b_same_dword[i] && !picked_last[i];
+        merge[i] = b_valid && b_same_dword[i] && b_same_notice[i] && !picked_last[i];
       end
     end
   end
