@@ -316,7 +316,10 @@ access fault, 2 data corruption. Responses come in any order. A read's response
 returns the 32 bytes in ``fab_rsp_data`` (byte 0 in bits [7:0]); an atomic's
 response is its acknowledgement, and its data is ignored. The fabric answers
 every read and atomic within 400 cycles. There is no ready: the block reserves
-room for each answer before it sends the request.
+room for each answer before it sends the request. A response answers only a
+read or atomic that was sent on ``fab_req`` at an earlier edge and is not yet
+answered. Any other response is dropped and has no effect, so an atomic's tag
+with an error status then records no fault.
 
 Feedthrough
 ~~~~~~~~~~~

@@ -607,6 +607,17 @@ port's holding register, on ``fab_req`` at edge 16. Notices are picked ahead
 of atomics, the lowest entry first. An entry is freed when its notice enters
 the request register.
 
+The tracker follows each request to ``fab_req`` itself, by entry number. The
+fabric port's holding register takes a request while ``tracker_req_ready`` is 1,
+and ready rises again in the cycle in which that request is on ``fab_req``. An
+entry goes from picked to waiting for its acknowledge at the edge after the one
+at which the fabric takes its atomic, because only a later response can answer
+it. A response for an entry that is not waiting for its acknowledge is dropped
+and changes nothing: it releases no entry, frees no place and records no fault.
+A notice keeps its entry's drain mark in the request register and the holding
+register, so ``tracker_drained`` stays 0 until a marked notice is on
+``fab_req``.
+
 The merge and predecessor rules:
 
 * A new update to an MRIF with live entries compares against the youngest live
@@ -617,15 +628,16 @@ The merge and predecessor rules:
   record.
 * Otherwise it takes an entry of its own. That entry waits only if the youngest
   live entry of its MRIF has not yet been acknowledged, and it then keeps a
-  pointer to it. Every acknowledge, ok or error, releases the entries that point
-  to it.
+  pointer to it. The acknowledge of that entry's atomic, ok or error, releases
+  the entries that point to it.
 * An update that a waiting entry can absorb still needs the tracker to have a
   free entry when it is handed over (``tracker_alloc_ready`` counts free entries
   less the updates in the two stages), and the place is given back when it
   merges. This is stricter than the rule of the MRIF model, which needs no free
   entry for an absorbed MSI, and costs only rate.
 * An atomic with an error status frees its entry without a notice and records
-  fault 264 for status 1 or 271 for status 2 and 3.
+  fault 264 for status 1 or 271 for status 2 and 3. Its place in
+  ``tracker_alloc_ready`` is given back one cycle later, with the fault record.
 
 With 8 entries and a 150-cycle atomic round trip the tracker's own testbench
 gave 18.97 cycles per update (run 1, first placement), against 21.25 allowed by
@@ -979,7 +991,7 @@ MRIF queue and tracker
      - Registered: a free entry after the updates already in the allocation stages
    * - ``tracker_drained``
      - 1
-     - No marked update in the allocation stages and no marked live entry
+     - No marked update in the allocation stages, no marked live entry, and no marked notice in the request register or the fabric port's holding register
    * - ``tracker_busy``
      - 5
      - Busy entries, for ``STATUS``

@@ -3,7 +3,8 @@
 // the youngest of them and issues after that one's acknowledge, or is merged into
 // it while it has not issued and has the same doubleword, notice address and NID.
 // Allocation takes two stages (CAM compare, then merge or allocate), and issue
-// takes two more (pick an entry, then load the request register).
+// takes two more (pick an entry, then load the request register). An atomic counts
+// as outstanding, and a notice as sent, only once it is on fab_req.
 module mrif_tracker
   import iommu_ctx_msi_pkg::*;
 #(
@@ -55,9 +56,10 @@ module mrif_tracker
     FREE = 3'd0,
     WAIT = 3'd1,
     READY = 3'd2,
-    ACKWAIT = 3'd3,
-    NOTICE = 3'd4,
-    NOTICE_PICKED = 3'd5
+    ISSUING = 3'd3,
+    ACKWAIT = 3'd4,
+    NOTICE = 3'd5,
+    NOTICE_PICKED = 3'd6
   } entry_state_t;
 
   // Entry state
@@ -65,6 +67,7 @@ module mrif_tracker
   logic [N-1:0] youngest;
   logic [N-1:0] mark;
   logic [4:0] pred [N];
+  logic [N-1:0] pred_sent;
 
   // Entry payload
   logic [38:0] entry_mrif_addr [N];
@@ -80,11 +83,15 @@ module mrif_tracker
   logic [N-1:0] is_free;
   logic [N-1:0] is_ready;
   logic [N-1:0] is_notice;
+  logic [N-1:0] is_ackwait;
+  logic [N-1:0] unsent;
 
   always_comb begin
     for (int i = 0; i < N; i++) begin
       live[i] = state[i] != FREE;
-      unacked[i] = state[i] == WAIT || state[i] == READY || state[i] == ACKWAIT;
+      unsent[i] = state[i] == WAIT || state[i] == READY || state[i] == ISSUING;
+      is_ackwait[i] = state[i] == ACKWAIT;
+      unacked[i] = unsent[i] || is_ackwait[i];
       mergeable[i] = state[i] == WAIT || state[i] == READY;
       is_free[i] = state[i] == FREE;
       is_ready[i] = state[i] == READY;
@@ -103,16 +110,23 @@ module mrif_tracker
     return result;
   endfunction
 
-  // Acknowledge decode
+  // Acknowledge decode. A response counts only for an entry in ACKWAIT, whose
+  // atomic is on fab_req; any other is dropped and changes nothing.
   logic [N-1:0] ack_now;
+  logic [N-1:0] ack_taken;
+  logic [N-1:0] unacked_after;
+  logic rsp_taken;
   logic rsp_error;
 
   always_comb begin
     for (int i = 0; i < N; i++) begin
       ack_now[i] = tracker_rsp_valid && tracker_rsp_entry == 5'(i);
+      ack_taken[i] = ack_now[i] && is_ackwait[i];
+      unacked_after[i] = unsent[i] || (is_ackwait[i] && !ack_now[i]);
     end
   end
 
+  assign rsp_taken = |ack_taken;
   assign rsp_error = tracker_rsp_status != FAB_OK;
 
   // Stage A: the update as handed over
@@ -262,7 +276,7 @@ module mrif_tracker
   assign pred_live = pred_onehot & live;
   assign do_merge = |merge;
   assign alloc_new = b_valid && !do_merge;
-  assign pred_unacked = |(pred_onehot & unacked & ~ack_now);
+  assign pred_unacked = |(pred_onehot & unacked_after);
   assign free_first = lowest(is_free);
   assign alloc = alloc_new ? free_first : '0;
   assign target = do_merge ? merge : alloc;
@@ -334,6 +348,75 @@ module mrif_tracker
     end
   end
 
+  // Requests on their way to fab_req. The fabric port's holding register takes
+  // the request register's request while tracker_req_ready is high, and ready
+  // rises again in the cycle in which that request is on fab_req.
+  logic [4:0] out_index;
+  logic out_notice;
+  logic out_mark;
+  logic held_valid;
+  logic [4:0] held_index;
+  logic held_notice;
+  logic held_mark;
+  logic hand_over;
+  logic held_sent;
+  logic sent_valid;
+  logic [4:0] sent_index;
+  logic [N-1:0] sent_onehot;
+
+  assign hand_over = out_valid && tracker_req_ready;
+  assign held_sent = held_valid && tracker_req_ready;
+
+  always_ff @(posedge clk) begin
+    if (consume) begin
+      out_index <= pick_index;
+      out_notice <= pick_notice;
+      out_mark <= |(pick_onehot & mark) || mrif_drain_mark;
+    end else if (mrif_drain_mark) begin
+      out_mark <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!tracker_rst_n) begin
+      held_valid <= 1'b0;
+    end else if (hand_over) begin
+      held_valid <= 1'b1;
+    end else if (held_sent) begin
+      held_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hand_over) begin
+      held_index <= out_index;
+      held_notice <= out_notice;
+      held_mark <= out_mark || mrif_drain_mark;
+    end else if (mrif_drain_mark) begin
+      held_mark <= 1'b1;
+    end
+  end
+
+  // An atomic's entry waits for acknowledges from the edge after the one that
+  // takes it from fab_req, because a response at that same edge cannot answer it
+  always_ff @(posedge clk) begin
+    if (!tracker_rst_n) begin
+      sent_valid <= 1'b0;
+    end else begin
+      sent_valid <= held_sent && !held_notice;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sent_index <= held_index;
+  end
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      sent_onehot[i] = sent_valid && sent_index == 5'(i);
+    end
+  end
+
   // Entry state machines
   logic [N-1:0] picked_now;
   logic [N-1:0] notice_sent;
@@ -363,12 +446,17 @@ module mrif_tracker
         end else begin
           case (state[i])
             WAIT: begin
-              if (tracker_rsp_valid && tracker_rsp_entry == pred[i]) begin
+              if (pred_sent[i] && tracker_rsp_valid && tracker_rsp_entry == pred[i]) begin
                 state[i] <= READY;
               end
             end
             READY: begin
               if (picked_now[i]) begin
+                state[i] <= ISSUING;
+              end
+            end
+            ISSUING: begin
+              if (sent_onehot[i]) begin
                 state[i] <= ACKWAIT;
               end
             end
@@ -398,17 +486,25 @@ module mrif_tracker
     end
   end
 
-  // Youngest entry of each MRIF, and drain marks
+  // Youngest entry of each MRIF, drain marks, and whether the predecessor's
+  // atomic is on fab_req. A waiting entry is released only by an acknowledge of
+  // its predecessor with pred_sent set, which keeps the mux of the predecessor's
+  // state off the response path.
   always_ff @(posedge clk) begin
     if (!tracker_rst_n) begin
       youngest <= '0;
       mark <= '0;
+      pred_sent <= '0;
     end else begin
       for (int i = 0; i < N; i++) begin
         if (alloc[i]) begin
           youngest[i] <= 1'b1;
           mark[i] <= b_mark_now;
+          pred_sent[i] <= |(pred_onehot & (is_ackwait | sent_onehot));
         end else begin
+          if (sent_valid && sent_index == pred[i]) begin
+            pred_sent[i] <= 1'b1;
+          end
           if (alloc_new && pred_live[i]) begin
             youngest[i] <= 1'b0;
           end
@@ -542,7 +638,9 @@ module mrif_tracker
   logic [1:0] frees;
   logic [4:0] credits_back;
 
-  assign frees = 2'((consume && pick_notice) ? 1 : 0) + 2'((tracker_rsp_valid && rsp_error) ? 1 : 0);
+  // An atomic answered with an error gives its entry back one cycle late, with
+  // the registered fault valid
+  assign frees = 2'((consume && pick_notice) ? 1 : 0) + 2'(tracker_fault_valid ? 1 : 0);
   assign credits_back = 5'(frees) + 5'((b_valid && do_merge) ? 1 : 0);
 
   logic [4:0] credits_next;
@@ -565,8 +663,10 @@ module mrif_tracker
   assign tracker_alloc_ready = alloc_ready;
   assign tracker_busy = busy;
 
-  // Drain
-  assign tracker_drained = !(a_valid && a_mark) && !(b_valid && b_mark) && !(|(mark & live));
+  // Drain. An entry is freed when its notice enters the request register, so a
+  // marked notice is followed there and in the fabric port's holding register.
+  assign tracker_drained = !(a_valid && a_mark) && !(b_valid && b_mark) && !(|(mark & live))
+                           && !(out_valid && out_mark) && !(held_valid && held_mark);
 
   // Fault record of an atomic answered with an error
   logic [DID_W-1:0] rsp_device_id;
@@ -584,7 +684,7 @@ module mrif_tracker
     if (!tracker_rst_n) begin
       tracker_fault_valid <= 1'b0;
     end else begin
-      tracker_fault_valid <= tracker_rsp_valid && rsp_error;
+      tracker_fault_valid <= rsp_taken && rsp_error;
     end
   end
 
@@ -596,17 +696,41 @@ module mrif_tracker
   end
 
   // Invariants
-  logic [N-1:0] is_ackwait;
+  logic [N-1:0] wait_kept;
+  logic [N-1:0] pending;
+  logic one_pending_per_mrif;
+  logic [5:0] live_count;
 
   always_comb begin
     for (int i = 0; i < N; i++) begin
-      is_ackwait[i] = state[i] == ACKWAIT;
+      wait_kept[i] = state[i] != WAIT
+                     || (((unacked >> pred[i]) & N'(1)) != '0 && pred_sent[i] == (((is_ackwait >> pred[i]) & N'(1)) != '0));
+      pending[i] = state[i] == READY || state[i] == ISSUING || state[i] == ACKWAIT;
+    end
+  end
+
+  always_comb begin
+    one_pending_per_mrif = 1'b1;
+    live_count = '0;
+    for (int i = 0; i < N; i++) begin
+      live_count = live_count + 6'(live[i]);
+      for (int j = i + 1; j < N; j++) begin
+        if (pending[i] && pending[j] && entry_mrif_addr[i] == entry_mrif_addr[j]) begin
+          one_pending_per_mrif = 1'b0;
+        end
+      end
     end
   end
 
   // Checks are off while the reset pin is low too, since a reset stage can power up high
-  a_ack_in_ackwait: assert property (@(posedge clk) disable iff (!iommu_ctx_msi.rst_n || !tracker_rst_n)
-    !tracker_rsp_valid || (ack_now & is_ackwait) != '0);
+  a_wait_behind_unacked: assert property (@(posedge clk) disable iff (!iommu_ctx_msi.rst_n || !tracker_rst_n)
+    &wait_kept);
+
+  a_one_atomic_per_mrif: assert property (@(posedge clk) disable iff (!iommu_ctx_msi.rst_n || !tracker_rst_n)
+    one_pending_per_mrif);
+
+  a_busy_counts_live: assert property (@(posedge clk) disable iff (!iommu_ctx_msi.rst_n || !tracker_rst_n)
+    6'(busy) == live_count + 6'(tracker_fault_valid));
 
   a_alloc_has_entry: assert property (@(posedge clk) disable iff (!iommu_ctx_msi.rst_n || !tracker_rst_n)
     !alloc_new || is_free != '0);
