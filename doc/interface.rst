@@ -316,7 +316,10 @@ access fault, 2 data corruption. Responses come in any order. A read's response
 returns the 32 bytes in ``fab_rsp_data`` (byte 0 in bits [7:0]); an atomic's
 response is its acknowledgement, and its data is ignored. The fabric answers
 every read and atomic within 400 cycles. There is no ready: the block reserves
-room for each answer before it sends the request.
+room for each answer before it sends the request. A response answers only a
+read or atomic that was sent on ``fab_req`` at an earlier edge and is not yet
+answered. Any other response is dropped and has no effect, so an atomic's tag
+with an error status then records no fault.
 
 Feedthrough
 ~~~~~~~~~~~
@@ -538,7 +541,7 @@ Ordering and outcomes where requests meet
    * - Interrupt-file writes of one device
      - Leave in arrival order while their MSI PTEs hit. A write whose MSI PTE misses may be passed by later writes that use other MSI PTEs; later writes that use the same MSI PTE wait behind it.
    * - MRIF updates to one MRIF
-     - Atomic ORs leave in the arrival order of their MSIs, each after the previous one's acknowledge, misses included: an MSI waits behind an older one that is still fetching the same MSI PTE. Two different MSI PTEs that name one MRIF are not ordered against each other. An MSI that finds the youngest update to its MRIF not yet sent, and to the same doubleword, is merged into it (one atomic, one notice).
+     - Atomic ORs leave in the arrival order of their MSIs, each after the previous one's acknowledge, misses included: an MSI waits behind an older one that is still fetching the same MSI PTE. Two different MSI PTEs that name one MRIF are not ordered against each other. An MSI that finds the youngest update to its MRIF not yet sent, to the same doubleword and with the same notice address and NID, is merged into it (one atomic, one notice).
    * - A notice against its atomic
      - The notice leaves only after the atomic's ok acknowledge; an atomic with an error status sends no notice and records fault 264 (access fault) or 271 (corruption)
    * - Two requests that miss on one cache set
