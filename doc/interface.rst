@@ -410,7 +410,8 @@ A write to ``INVAL`` is acknowledged only when the operation has taken effect:
 the matching entries are invalid, every walk in progress that it matches is
 marked stale (its result is not installed, and its requests look up again), and
 every first-stage candidate, MSI-path request, MRIF queue word and MRIF update
-in the tracker that was older than the write has completed. Requests that
+in the tracker that was older than the write has completed. An interrupt-file
+write or a notice has completed when it is sent on ``fab_req``. Requests that
 arrive after the write cannot delay the acknowledge. After the acknowledge, no
 request uses an invalidated entry or a table entry that was read before the
 write.
@@ -607,6 +608,11 @@ credits. Headers that hit are accepted during those 512 cycles; MSIs and walks
 wait. The feedthrough keeps running. A register access in progress completes
 without effect: the management side sees the core in reset, ignores the core's
 acknowledge and read data, and repeats the access once the core leaves reset.
+The management side may take the core's answer before it sees the reset, and a
+reset shorter than one ``mgmt_clk`` cycle may never be seen. The core then
+takes the pending access again after the reset, and a read returns the value
+that the register held when the core first took it, never a value loaded during
+the reset.
 
 **Management reset** (``mgmt_rst_n``). Only the management side of the register
 port is reset: ``reg_ack`` is 0 and ``reg_req`` is ignored during it. An access

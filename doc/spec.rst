@@ -652,8 +652,13 @@ device-context leaf is always read as both halves, and a process context or MSI
 PTE as the half of a block that holds it. Responses pass the fabric port's
 response register and then the walker's own response register, where the
 doubleword, the half and the fill format are selected, so they take effect in
-the walk one cycle later. A walk owns a 244-bit fill buffer, so every read it
-has in flight has room for its answer.
+the walk one cycle later. The fabric port reports each read from the edge at
+which it was on ``fab_req``, through a register of its own and one in the
+walker, in step with the response path. A walk accepts a response for a tag only
+after that report and until the answer, so a response in or before the read's
+cycle on ``fab_req``, or for a tag with no read out, is dropped and changes
+nothing. A walk owns a 244-bit fill buffer, so every read it has in flight has
+room for its answer.
 
 A walk faults on:
 
@@ -1001,6 +1006,9 @@ Fabric port, walker and tracker
    * - ``walker_rsp_valid``, ``walker_rsp_tag``, ``walker_rsp_status``, ``walker_rsp_data``
      - 1, 4, 2, 256
      - Pulse: a read response, from the response register
+   * - ``walker_read_sent``, ``walker_sent_tag``
+     - 1, 4
+     - Pulse: the walker read with this tag was on ``fab_req`` in the cycle before
    * - ``tracker_rsp_valid``, ``tracker_rsp_entry``, ``tracker_rsp_status``
      - 1, 5, 2
      - Pulse: an atomic acknowledge, from the response register
@@ -1012,10 +1020,13 @@ The fabric port sends at most one request per cycle. Interrupt-file writes go
 first, from the MSI write FIFO or, when the FIFO is empty and a credit is held,
 straight into the request register, so an interrupt-file write leaves at edge
 10. The tracker and the walker each have a holding register, and they take
-turns when no interrupt-file write is waiting. The holding registers make both
-readies flops that never wait for ``msi_write_valid``, at the cost of one cycle
-of latency and at most one request from each source every two cycles. A credit
-returned on ``fab_req_credit`` is counted one cycle later. Responses are routed
+turns when no interrupt-file write is waiting. A holding register empties only
+when its request moves into the request register, so a source that sees its
+ready again knows that its last request is on ``fab_req``. The holding
+registers make both readies flops that never wait for ``msi_write_valid``, at
+the cost of one cycle of latency and at most one request from each source every
+two cycles. A credit returned on ``fab_req_credit`` is counted one cycle later.
+Responses are routed
 by tag before the response register: 0x00 to 0x0f to the walker, 0x40 to 0x57
 to the tracker (entry = tag bits 4:0). A response with any other tag is dropped.
 
@@ -1051,6 +1062,10 @@ Register port to the other units
      - 1, 1
      - To the MRIF queue and tracker: pulse to mark every queued word and live entry.
        ``mrif_drained`` is a flop that is 1 once every marked one has completed.
+   * - ``msi_drained``
+     - 1
+     - From the fabric port, which also takes ``mrif_drain_mark``: a flop that is 1
+       once every interrupt-file write it held at the mark has been sent on ``fab_req``
    * - ``pte_fault_*``, ``queue_fault_*``, ``tracker_fault_*``
      - 1, 12, 24 each
      - ``_valid``, ``_cause``, ``_device_id``: discarded MSIs, from the MSI PTE cache, the MRIF
@@ -1065,14 +1080,19 @@ The invalidation sequence in the core side of the register port is:
 1. ``inval_valid`` until the grant. The tags are cleared in the invalidation's
    slot, and ``inval_tags_done`` follows edge 8 of it.
 2. At edge 12 after the grant every MSI-path operation granted before it has
-   handed its MRIF update to the queue or tracker (edge 10). The register port
-   then snapshots ``fsr_live`` and pulses ``mrif_drain_mark``. The mark also covers a
-   word written into the queue in the cycle of the pulse.
-3. ``mrif_drained`` is registered at the far end of the die, so it shows the mark
-   two cycles after the pulse, and the register port waits those two cycles
-   before it looks at it.
-4. The command is acknowledged once every snapshot candidate entry has been
-   freed, ``mrif_drained`` is 1 and ``inval_tags_done`` has been seen.
+   handed its interrupt-file write to the fabric port or its MRIF update to the
+   queue or tracker (edge 10). The register port then snapshots ``fsr_live`` and
+   pulses ``mrif_drain_mark``. The mark also covers a word written into the queue
+   in the cycle of the pulse.
+3. The fabric port registers the mark and, one edge later, counts the
+   interrupt-file writes in its MSI write FIFO and request register. They leave in
+   order, so it counts down as writes are sent and raises ``msi_drained`` at 0.
+4. ``mrif_drained`` and ``msi_drained`` are registered at the far end of the die,
+   so they show the mark two cycles after the pulse. The register port registers
+   ``msi_drained`` once more and waits three cycles before it looks at them.
+5. The command is acknowledged once every snapshot candidate entry has been
+   freed, ``mrif_drained`` and ``msi_drained`` are 1 and ``inval_tags_done`` has
+   been seen.
 
 Later traffic can only add work that is not waited for, so the acknowledge
 cannot be held off for ever. An MSI that waits in the miss buffer for its PTE
@@ -1141,9 +1161,12 @@ back. Read bit 63 travels in bit 47, because bits 62:46 of every register read
 acknowledge is low and the core is out of reset. The core side synchronizes the
 flag with two flops, starts an access only while the management side is out of
 reset, performs it, and raises its acknowledge, which the management side
-synchronizes back. The core's read-data register is loaded at the start of every
-access and has no reset, so it stays valid through a core reset until the
-management side has sampled it. ``reg_rdata`` is 0 for a write.
+synchronizes back. The core's read-data register is loaded when the core first
+takes a request, and a loaded flag keeps it from loading again until that
+request has fallen, which the management side does when it samples the data.
+Neither has a reset. The data therefore stay unchanged through a core reset,
+including one too short for the management side to see, after which the core
+takes the same request again. ``reg_rdata`` is 0 for a write.
 
 Each side's reset state is registered in its own domain (``core_running``,
 ``mgmt_running``) before it crosses through ``sync_2ff``, so the crossing starts

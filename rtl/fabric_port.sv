@@ -42,6 +42,12 @@ module fabric_port
   output logic [3:0] walker_rsp_tag,
   output logic [1:0] walker_rsp_status,
   output logic [FAB_RSP_W-1:0] walker_rsp_data,
+  output logic walker_read_sent,
+  output logic [3:0] walker_sent_tag,
+
+  // invalidation drain
+  input  logic drain_mark,
+  output logic msi_drained,
 
   output logic fabric_quiet
 );
@@ -238,6 +244,7 @@ module fabric_port
 
   // Request register
   logic request_is_msi;
+  logic request_is_walker;
 
   always_ff @(posedge clk) begin
     if (!port_rst_n) begin
@@ -249,6 +256,7 @@ module fabric_port
 
   always_ff @(posedge clk) begin
     request_is_msi <= fifo_pop || msi_bypass;
+    request_is_walker <= grant_walker;
   end
 
   logic request_gclk;
@@ -279,6 +287,44 @@ module fabric_port
     end else begin
       msi_fifo_count <= msi_fifo_count + 4'(msi_write_valid) - 4'(request_is_msi);
     end
+  end
+
+  // Invalidation drain. Interrupt-file writes leave in the order they came, so
+  // the writes held one edge after the mark arrives are the oldest ones, and the
+  // count of them only goes down as writes leave fab_req. The mark is registered
+  // here first, because it comes from the register port at the far end of the die.
+  logic drain_mark_q;
+  logic [3:0] drain_count;
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      drain_mark_q <= 1'b0;
+      drain_count <= '0;
+      msi_drained <= 1'b1;
+    end else begin
+      drain_mark_q <= drain_mark;
+      if (drain_mark_q) begin
+        drain_count <= msi_fifo_count - 4'(request_is_msi);
+      end else if (request_is_msi && drain_count != '0) begin
+        drain_count <= drain_count - 4'd1;
+      end
+      msi_drained <= !drain_mark_q && drain_count == '0;
+    end
+  end
+
+  // Walker reads sent. The pulse leaves from the edge at which the read was on
+  // fab_req, in step with the response register, so a response in that cycle or
+  // earlier reaches the walker no later than the pulse and is dropped there.
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      walker_read_sent <= 1'b0;
+    end else begin
+      walker_read_sent <= request_valid && request_is_walker;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    walker_sent_tag <= fab_req_data[5:2];
   end
 
   // Response register, routed by tag on the way in: walker 0x00-0x0f, tracker

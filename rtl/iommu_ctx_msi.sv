@@ -89,6 +89,7 @@ module iommu_ctx_msi
   logic inval_tags_done;
   logic mrif_drain_mark;
   logic mrif_drained;
+  logic msi_drained;
 
   // Walker
   logic ctx_walk_valid;
@@ -124,6 +125,8 @@ module iommu_ctx_msi
   logic walker_req_ready;
   logic walker_rsp_valid;
   logic [3:0] walker_rsp_tag;
+  logic walker_read_sent;
+  logic [3:0] walker_sent_tag;
   logic [1:0] walker_rsp_status;
   logic [FAB_RSP_W-1:0] walker_rsp_data;
   logic tracker_req_valid;
@@ -595,6 +598,8 @@ module iommu_ctx_msi
     .walker_rsp_tag(walker_rsp_tag),
     .walker_rsp_status(walker_rsp_status),
     .walker_rsp_data(walker_rsp_data),
+    .walker_read_sent(walker_read_sent),
+    .walker_sent_tag(walker_sent_tag),
     .gst_beat_valid(gst_beat_valid),
     .gst_beat_data(gst_beat_data),
     .gst_beat_last(gst_beat_last),
@@ -631,6 +636,10 @@ module iommu_ctx_msi
     .walker_rsp_tag(walker_rsp_tag),
     .walker_rsp_status(walker_rsp_status),
     .walker_rsp_data(walker_rsp_data),
+    .walker_read_sent(walker_read_sent),
+    .walker_sent_tag(walker_sent_tag),
+    .drain_mark(mrif_drain_mark),
+    .msi_drained(msi_drained),
     /* verilator lint_off PINCONNECTEMPTY */
     .fabric_quiet()
     /* verilator lint_on PINCONNECTEMPTY */
@@ -738,6 +747,7 @@ module iommu_ctx_msi
     .fsr_live(fsr_live),
     .mrif_drain_mark(mrif_drain_mark),
     .mrif_drained(mrif_drained),
+    .msi_drained(msi_drained),
     .pte_fault_valid(pte_fault_valid),
     .pte_fault_cause(pte_fault_cause),
     .pte_fault_device_id(pte_fault_device_id),

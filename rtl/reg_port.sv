@@ -33,6 +33,7 @@ module reg_port
   input  logic [FSR_TABLE_DEPTH-1:0] fsr_live,
   output logic mrif_drain_mark,
   input  logic mrif_drained,
+  input  logic msi_drained,
 
   // Fault records
   input  logic pte_fault_valid,
@@ -155,6 +156,7 @@ module reg_port
     .fsr_live(fsr_live),
     .mrif_drain_mark(mrif_drain_mark),
     .mrif_drained(mrif_drained),
+    .msi_drained(msi_drained),
     .pte_fault_valid(pte_fault_valid),
     .pte_fault_cause(pte_fault_cause),
     .pte_fault_device_id(pte_fault_device_id),

@@ -1,7 +1,8 @@
 // Core side of the register port. It performs each access that the management
 // side requests, holds the registers, and sequences an invalidation: the request
 // to the ingress, then at edge 12 after the grant a snapshot of the live candidate
-// entries and a drain mark to the MRIF units, then the wait until all of them are done.
+// entries and a drain mark to the MRIF units and the fabric port, then the wait
+// until all of them are done.
 module reg_port_core
   import iommu_ctx_msi_pkg::*;
 #(
@@ -35,6 +36,7 @@ module reg_port_core
   input  logic [FSR_TABLE_DEPTH-1:0] fsr_live,
   output logic mrif_drain_mark,
   input  logic mrif_drained,
+  input  logic msi_drained,
 
   // Fault records
   input  logic pte_fault_valid,
@@ -77,11 +79,12 @@ module reg_port_core
   logic req_dropped;
   logic [3:0] edge_count;
   logic tags_seen;
-  logic [1:0] drain_settle;
+  logic [2:0] drain_settle;
+  logic msi_drained_q;
   logic [FSR_TABLE_DEPTH-1:0] fsr_pending;
   logic ack_q;
 
-  assign start = state == IDLE && mgmt_req_sync && mgmt_running_sync;
+  assign start = rst_n && state == IDLE && mgmt_req_sync && mgmt_running_sync;
 
   // Address decode
   logic write_ddtp;
@@ -94,8 +97,14 @@ module reg_port_core
   assign write_fault_count = start && mgmt_write && mgmt_addr == REG_FAULT_COUNT;
   assign ddtp_legal = mgmt_wdata[3:0] <= DDTP_3LVL;
 
-  // Invalidation done: snapshot entries freed, MRIF units drained, tags clear
-  assign complete = state == INV_DRAIN && drain_settle == '0 && fsr_pending == '0 && mrif_drained && tags_seen;
+  // Invalidation done: snapshot entries freed, MRIF units and interrupt-file writes drained, tags clear
+  assign complete = state == INV_DRAIN && drain_settle == '0 && fsr_pending == '0 && mrif_drained && msi_drained_q
+                    && tags_seen;
+
+  // Registered again on arrival, because the fabric port is at the far end of the die
+  always_ff @(posedge clk) begin
+    msi_drained_q <= msi_drained;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -142,12 +151,12 @@ module reg_port_core
           if (edge_count == DRAIN_EDGE) begin
             fsr_pending <= fsr_live;
             mrif_drain_mark <= 1'b1;
-            drain_settle <= 2'b11;
+            drain_settle <= 3'b111;
             state <= INV_DRAIN;
           end
         end
         INV_DRAIN: begin
-          // mrif_drained reflects the mark two cycles after the pulse
+          // mrif_drained reflects the mark two cycles after the pulse, msi_drained_q three
           drain_settle <= drain_settle >> 1;
           fsr_pending <= fsr_pending & fsr_live;
           if (complete) begin
@@ -174,11 +183,23 @@ module reg_port_core
 
   assign core_ack = ack_q;
 
-  // Read data, taken at the start of every access and never reset, so that it
-  // stays valid through a core reset until the management side has sampled it.
+  // Read data. It is loaded when the core first takes a request and then held
+  // until that request falls, which the management side does when it takes the
+  // data. Neither the data nor the loaded flag is reset: after a core reset too
+  // short for the management side to see, the core takes the same request again,
+  // and a reload then could change the data while they are captured.
   // Bits 62:46 of every register read 0, so bit 63 is sent in bit 47.
   logic [47:0] read_value;
+  logic rdata_loaded;
   logic rdata_gclk;
+
+  always_ff @(posedge clk) begin
+    if (!mgmt_req_sync) begin
+      rdata_loaded <= 1'b0;
+    end else if (start) begin
+      rdata_loaded <= 1'b1;
+    end
+  end
 
   always_comb begin
     read_value = '0;
@@ -196,7 +217,7 @@ module reg_port_core
 
   clock_gate u_rdata_gate (
     .clk(clk),
-    .enable(start),
+    .enable(start && !rdata_loaded),
     .scan_en(scan_en),
     .gclk(rdata_gclk)
   );

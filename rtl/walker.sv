@@ -61,6 +61,8 @@ module walker
   input  logic [3:0] walker_rsp_tag,
   input  logic [1:0] walker_rsp_status,
   input  logic [FAB_RSP_W-1:0] walker_rsp_data,
+  input  logic walker_read_sent,
+  input  logic [3:0] walker_sent_tag,
 
   // G-stage requests
   output logic gst_beat_valid,
@@ -567,6 +569,26 @@ module walker
     gst_response_ppn <= xlt_gst_rsp_data[39:4];
   end
 
+  // Reads sent on fab_req, registered in step with the response register. A
+  // read accepts its answer only from the cycle after this register, so a
+  // response that came in or before the read's own cycle on fab_req is dropped.
+  logic sent_valid;
+  logic [WALK_W-1:0] sent_walk;
+  logic sent_half;
+
+  always_ff @(posedge clk) begin
+    if (!control_rst_n) begin
+      sent_valid <= 1'b0;
+    end else begin
+      sent_valid <= walker_read_sent;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sent_walk <= walker_sent_tag[3:1];
+    sent_half <= walker_sent_tag[0];
+  end
+
   // Read issue
   logic [WALKS-1:0] want_read;
   logic issue;
@@ -766,6 +788,7 @@ module walker
     logic response_here;
     logic gst_here;
     logic issue_here;
+    logic sent_here;
     logic beat_here;
     logic install_here;
     logic free_here;
@@ -780,6 +803,7 @@ module walker
     logic [1:0] level;
     logic [1:0] pend;
     logic [1:0] outst;
+    logic [1:0] sent;
     logic [2:0] rank;
     logic [CAUSE_W-1:0] cause;
     logic [1:0] kind;
@@ -797,9 +821,10 @@ module walker
     logic fill_high_write;
 
     assign allocate_here = allocate && free_walk == WALK_W'(w);
-    assign response_here = response_valid && response_walk == WALK_W'(w) && outst[response_half];
+    assign response_here = response_valid && response_walk == WALK_W'(w) && sent[response_half];
     assign gst_here = gst_response_valid && gst_response_walk == WALK_W'(w) && gst_wait;
     assign issue_here = issue && issue_walk == WALK_W'(w);
+    assign sent_here = sent_valid && sent_walk == WALK_W'(w);
     assign beat_here = gst_choose && gst_walk == WALK_W'(w);
     assign install_here = complete && complete_walk == WALK_W'(w) && complete_install;
     assign free_here = (complete && complete_walk == WALK_W'(w) && !complete_install)
@@ -885,17 +910,21 @@ module walker
     assign walk_is_dc[w] = kind == KIND_DC;
     assign walk_upper_half[w] = kind == KIND_PC ? key[24] : key[0];
 
-    // Control. Only busy and the two flags that accept answers are reset: the
-    // others are loaded when the walk is allocated and read only while it is busy.
+    // Control. Only busy and the flags that wait for or accept answers are reset:
+    // the others are loaded when the walk is allocated and read only while it is
+    // busy. A read is in outst from its issue and in sent from its edge on fab_req,
+    // both until its answer.
     always_ff @(posedge clk) begin
       if (!walk_pair_rst_n[w / 2]) begin
         busy <= 1'b0;
         gst_wait <= 1'b0;
         outst <= 2'b00;
+        sent <= 2'b00;
       end else if (allocate_here) begin
         busy <= 1'b1;
         gst_wait <= 1'b0;
         outst <= 2'b00;
+        sent <= 2'b00;
       end else begin
         if (free_here) begin
           busy <= 1'b0;
@@ -903,8 +932,12 @@ module walker
         if (issue_here) begin
           outst[issue_half] <= 1'b1;
         end
+        if (sent_here) begin
+          sent[sent_half] <= 1'b1;
+        end
         if (response_here) begin
           outst[response_half] <= 1'b0;
+          sent[response_half] <= 1'b0;
         end
         if (beat_here) begin
           gst_wait <= 1'b1;

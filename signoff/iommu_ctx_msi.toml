@@ -64,7 +64,7 @@ reason = "address, write data and direction are held from the rise of the reques
 scheme = "qualified"
 from = ["u_reg_port.u_core.core_rdata[*]_reg"]
 to = ["u_reg_port.u_mgmt.mgmt_wdata[*]_reg"]
-reason = "the core loads its read data once, when it takes a request, and holds it until the next request; the management side takes it only on the synchronized acknowledge"
+reason = "the core loads its read data when it first takes a request and, through a core reset too, holds it until the synchronized request has fallen; the management side takes it only on the synchronized acknowledge, in the edge at which it lowers the request"
 
 # Structure
 [[allow]]
