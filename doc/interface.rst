@@ -464,7 +464,7 @@ A header faults, and goes north with ``fault`` set, when:
    * - 258
      - A device-directory entry, or the device context, has V = 0
    * - 259
-     - The device context is misconfigured: a reserved mode, or a PPN with bits set above bit 35
+     - A device-directory entry or the device context is misconfigured: a reserved mode, a PPN with bits set above bit 35, DC.tc.DPE = 1 with DC.tc.PDTV = 0, or a reserved bit set (non-leaf entry bits 9:1 and 63:54, tc bits 23:12 and 63:32, ta bits 11:0 and 63:32, fsc and msiptp bits 59:44, msi_addr_mask and msi_addr_pattern bits 63:52, any bit of the eighth doubleword)
    * - 260
      - The device ID is wider than the directory mode allows, the process ID is wider than DC.fsc.MODE (PD8 or PD17) allows, or ``pid_valid`` is set while DC.tc.PDTV is 0
    * - 265, 269
@@ -472,7 +472,7 @@ A header faults, and goes north with ``fault`` set, when:
    * - 266
      - A process-directory entry, or the process context, has V = 0
    * - 267
-     - The process context is misconfigured
+     - A process-directory entry or the process context is misconfigured: a reserved fsc mode, a PPN with bits set above bit 35, or a reserved bit set (non-leaf entry bits 9:1 and 63:54, ta bits 11:3 and 63:32, fsc bits 59:44)
    * - 21
      - G-stage translation of a process-directory address failed
 
@@ -512,7 +512,7 @@ The MSI PTE decides the outcome:
      - MRIF update: atomic OR of ``1 << (wdata % 64)`` at ``MRIF address + (wdata / 64) * 16``, then, after its acknowledge with ok status, the notice: a posted write of ``NID`` (32 bits) to ``NPPN * 4096``
    * - M = 1, other data or offset
      - Discarded without a fault
-   * - any other M, or address bits above 47 set
+   * - any other M, address bits above 47 set, or C = 0 with a reserved bit set (flat: bits 9:3 and 62:54; MRIF: bits 6:3 and 62:54, and bits 59:54 and 63:61 of the second doubleword)
      - Discarded, fault 263 recorded
    * - read error
      - Discarded, fault 261 (access fault) or 270 (corruption) recorded

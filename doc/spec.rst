@@ -670,13 +670,13 @@ A walk faults on:
      - 260
    * - non-leaf entry with V = 0
      - 258 or 266
-   * - non-leaf entry with bits 53:46 set, which is a PPN above bit 35 (the other reserved bits are not checked)
+   * - non-leaf entry with bits 53:46 set, which is a PPN above bit 35, or with a reserved bit set (9:1, 63:54)
      - 259 or 267
    * - device context with V = 0 (first half)
      - 258
-   * - device context with a reserved iohgatp, fsc or pdtp mode or msiptp mode above 1, or any of the three PPNs above bit 35, whatever the mode
+   * - device context with a reserved iohgatp, fsc or pdtp mode or msiptp mode above 1, any of the three PPNs above bit 35 whatever the mode, tc.DPE = 1 with tc.PDTV = 0, or a reserved bit set (listed with cause 259 in the Interface specification)
      - 259
-   * - process context with V = 0, a reserved fsc mode, or its PPN above bit 35
+   * - process context with V = 0, a reserved fsc mode, its PPN above bit 35, or a reserved bit set (ta 11:3 and 63:32, fsc 59:44)
      - 266 or 267
    * - read answered with status 1 or 3 (access fault), for the device directory, process directory or MSI page table
      - 257, 265, 261
@@ -688,10 +688,13 @@ A walk faults on:
 The first three are found as the walk starts, and the walk then reads nothing.
 A PTE walk checks only the read status. It installs the PTE as read, V = 0
 included, and the MSI PTE cache decodes it on every hit, so a queued word that
-finds it leaves as a fault. A pdtp mode of 0 is walked as PD8, which cannot
+finds it leaves as a fault. The one change is made as the PTE is written into
+the data macro: bit 54, a reserved bit, takes the OR of the PTE's reserved bits
+(none when C = 1), so the decode after the data read tests one more bit rather
+than a wide OR. A pdtp mode of 0 is walked as PD8, which cannot
 happen because a process context applies only when DC.fsc.MODE is not Bare.
-Bits of tc above bit 11 and of the mask and pattern above bit 37 are not
-checked. When both halves of a device
+The custom bits 31:24 of tc are not checked, nor bits 51:38 of the mask and
+pattern, which lie above the widest guest address. When both halves of a device
 context fault, the walk keeps the highest-ranked fault: a read error of the
 first half, then a read error of the second half, then V = 0, then a
 misconfiguration.

@@ -397,15 +397,33 @@ module msi_pte_cache
     end
   end
 
-  // Edge 8: data macro, word {set, way}
+  // Edge 8: data macro, word {set, way}. A fill writes the reserved-bit check of
+  // a PTE with C = 0 into its bit 54, which is itself reserved, so the decode
+  // after the 218 ps read tests one more bit instead of a wide OR.
   logic [127:0] pte_rdata;
+  logic [1:0] fill_mode;
+  logic fill_reserved;
+
+  assign fill_mode = fill_station[2:1];
+
+  always_comb begin
+    fill_reserved = 1'b0;
+    if (!fill_station[63]) begin
+      case (fill_mode)
+        MSIPTE_FLAT: fill_reserved = |fill_station[62:54] || |fill_station[9:3];
+        MSIPTE_MRIF: fill_reserved = |fill_station[62:54] || |fill_station[6:3]
+                                     || |fill_station[127:125] || |fill_station[123:118];
+        default: fill_reserved = 1'b0;
+      endcase
+    end
+  end
 
   sram_sp_256x128 u_data (
     .clk(clk),
     .ce(s7_hit || s7_fill),
     .we(s7_fill),
     .addr({s7_index, s7_way[1]}),
-    .wdata(fill_station),
+    .wdata({fill_station[127:55], fill_reserved, fill_station[53:0]}),
     .rdata(pte_rdata)
   );
 
@@ -467,7 +485,8 @@ module msi_pte_cache
   assign pte_high = pte_rdata[127:64];
   assign pte_v = pte_low[0];
   assign pte_mode = pte_low[2:1];
-  assign pte_wide = pte_low[53:46] != '0 || (pte_mode == MSIPTE_MRIF && pte_high[53:46] != '0);
+  // Bit 54 is the fill's reserved-bit check
+  assign pte_wide = pte_low[54:46] != '0 || (pte_mode == MSIPTE_MRIF && pte_high[53:46] != '0);
 
   // The MRIF bit index comes from the data, and a re-lookup carries only the identity
   assign mrif_data_ok = s8_wdata[31:11] == '0 && s8_offset == '0;

@@ -469,7 +469,7 @@ module walker
 
   for (genvar d = 0; d < 4; d++) begin : g_entry
     assign entry_valid[d] = walker_rsp_data[64 * d];
-    assign entry_reserved[d] = |walker_rsp_data[64 * d + 46 +: 8];
+    assign entry_reserved[d] = |walker_rsp_data[64 * d + 1 +: 9] || |walker_rsp_data[64 * d + 46 +: 18];
     assign entry_ppn[d] = walker_rsp_data[64 * d + 10 +: PPN_W];
   end
 
@@ -483,13 +483,29 @@ module walker
   assign dc_high = {walker_rsp_data[165:128], walker_rsp_data[101:64], walker_rsp_data[35:0],
                     walker_rsp_data[63:60]};
 
+  // Misconfiguration checks
+  // verilator lint_off UNUSEDSIGNAL
+  function automatic logic pc_misconfigured(input logic [127:0] pc);
+    return !atp_mode_ok(pc[127:124]) || |pc[123:100] || |pc[63:32] || |pc[11:3];
+  endfunction
+  // verilator lint_on UNUSEDSIGNAL
+
   assign dc_low_misconfig = !atp_mode_ok(walker_rsp_data[127:124])
                             || (walker_rsp_data[TC_PDTV] ? walker_rsp_data[255:254] != 2'b00
                                                          : !atp_mode_ok(walker_rsp_data[255:252]))
+                            || (walker_rsp_data[TC_DPE] && !walker_rsp_data[TC_PDTV])
+                            || |walker_rsp_data[63:32] || |walker_rsp_data[23:12]
                             || |walker_rsp_data[107:100]
-                            || |walker_rsp_data[235:228];
-  assign dc_high_misconfig = walker_rsp_data[63:61] != 3'b000 || |walker_rsp_data[43:36];
-  assign pc_misconfig = !atp_mode_ok(half_data[127:124]) || |half_data[107:100];
+                            || |walker_rsp_data[191:160] || |walker_rsp_data[139:128]
+                            || |walker_rsp_data[251:228];
+  assign dc_high_misconfig = walker_rsp_data[63:61] != 3'b000 || |walker_rsp_data[59:36]
+                             || |walker_rsp_data[127:116] || |walker_rsp_data[191:180]
+                             || |walker_rsp_data[255:192];
+
+  // Both halves are checked ahead of the half select, so the wide OR runs
+  // beside the tag's walk mux instead of after it.
+  assign pc_misconfig = select_upper ? pc_misconfigured(walker_rsp_data[255:128])
+                                     : pc_misconfigured(walker_rsp_data[127:0]);
 
   logic response_valid;
   logic [WALK_W-1:0] response_walk;
@@ -502,7 +518,8 @@ module walker
   logic response_entry_reserved;
   logic [PPN_W-1:0] response_entry_ppn;
   logic response_context_valid;
-  logic response_misconfig;
+  logic response_dc_misconfig;
+  logic response_pc_misconfig;
   logic [127:0] response_fill;
   logic response_gclk;
 
@@ -531,7 +548,8 @@ module walker
     response_entry_reserved <= entry_reserved[entry_select];
     response_entry_ppn_all <= entry_ppn;
     response_context_valid <= select_dc ? walker_rsp_data[TC_V] : half_data[0];
-    response_misconfig <= select_dc ? (rsp_tag_half ? dc_high_misconfig : dc_low_misconfig) : pc_misconfig;
+    response_dc_misconfig <= rsp_tag_half ? dc_high_misconfig : dc_low_misconfig;
+    response_pc_misconfig <= pc_misconfig;
     response_fill <= select_dc ? (rsp_tag_half ? {12'd0, dc_high} : dc_low) : half_data;
   end
 
@@ -857,7 +875,7 @@ module walker
         if (!response_half && !response_context_valid) begin
           response_rank = RANK_INVALID;
           response_cause = CAUSE_DDT_INVALID;
-        end else if (response_misconfig) begin
+        end else if (response_dc_misconfig) begin
           response_rank = RANK_MISCONFIG;
           response_cause = CAUSE_DDT_MISCONFIG;
         end
@@ -865,7 +883,7 @@ module walker
         if (!response_context_valid) begin
           response_rank = RANK_INVALID;
           response_cause = CAUSE_PDT_INVALID;
-        end else if (response_misconfig) begin
+        end else if (response_pc_misconfig) begin
           response_rank = RANK_MISCONFIG;
           response_cause = CAUSE_PDT_MISCONFIG;
         end
