@@ -190,17 +190,19 @@ module iommu_ctx_msi_tb;
     int group = 0;
   endclass
 
-  class AtomicRecord;
-    bit [47:0] base = '0;
-    Expect members [$];
-    bit [35:0] nppn = '0;
-    bit [10:0] nid = '0;
-    bit flushed = '0;
-  endclass
-
   class Notice;
     bit [47:0] addr = '0;
     bit [10:0] nid = '0;
+    Expect owner;
+    int atomic = 0;
+  endclass
+
+  class AtomicRecord;
+    bit [47:0] base = '0;
+    Expect members [$];
+    Notice notices [$];
+    int serial = 0;
+    bit flushed = '0;
   endclass
 
   class FaultCandidate;
@@ -289,6 +291,15 @@ module iommu_ctx_msi_tb;
   bit read_busy [16];
   bit atomic_busy [24];
   int dut_credits = 16;
+
+  // Stray responses carry a read or atomic tag that is not outstanding. Most
+  // repeat the tag of a response a few cycles later, when its walk or tracker
+  // entry is about to send the next request with it.
+  int stray_read_percent = 0;
+  int stray_atomic_percent = 0;
+  fab_rsp_t stray_pending [$];
+  longint stray_edge [bit [7:0]];
+  int strays_sent = 0;
 
   // Reset tracking
   // The pin is low from time 0, so the first edge that samples it low is
@@ -803,20 +814,55 @@ module iommu_ctx_msi_tb;
     end
     foreach (owed_notices[i]) begin
       if (owed_notices[i].addr[47:3] == dw_addr && byte_enable == 8'h0f && data[31:0] == {21'd0, owed_notices[i].nid}) begin
+        Notice sent;
+        sent = owed_notices[i];
         owed_notices.delete(i);
         notices_seen++;
+        check_merged_notices(sent);
         return;
       end
     end
     foreach (atomic_by_tag[tag]) begin
-      if (!atomic_by_tag[tag].flushed && atomic_by_tag[tag].nppn == dw_addr[44:9] && data[31:0] == {21'd0, atomic_by_tag[tag].nid}) begin
-        fail($sformatf("notice %012h nid %0d issued before its atomic's acknowledge", {dw_addr, 3'b000},
-                       data[10:0]));
-        return;
+      AtomicRecord record;
+      record = atomic_by_tag[tag];
+      foreach (record.notices[i]) begin
+        if (!record.flushed && record.notices[i].addr[47:12] == dw_addr[44:9]
+            && data[31:0] == {21'd0, record.notices[i].nid}) begin
+          fail($sformatf("notice %012h nid %0d issued before its atomic's acknowledge", {dw_addr, 3'b000},
+                         data[10:0]));
+          return;
+        end
       end
     end
     fail($sformatf("unexpected posted write addr %012h be %02h data %016h", {dw_addr, 3'b000}, byte_enable,
                    data));
+  endfunction
+
+  // One atomic sends one notice, so every MSI merged into it must owe that same notice
+  function automatic void check_merged_notices(Notice sent);
+    for (int i = owed_notices.size() - 1; i >= 0; i--) begin
+      if (owed_notices[i].atomic == sent.atomic) begin
+        fail($sformatf("notice NID %0h to %012h follows an atomic that also set the bit of header %s, whose MSI PTE asks for NID %0h to %012h",
+                       sent.nid, sent.addr, hdr_text(owed_notices[i].owner.header), owed_notices[i].nid,
+                       owed_notices[i].addr));
+        owed_notices.delete(i);
+      end
+    end
+  endfunction
+
+  function automatic void add_notice(AtomicRecord record, Expect e, Outcome o);
+    Notice n;
+    foreach (record.notices[i]) begin
+      if (record.notices[i].addr == {o.nppn, 12'd0} && record.notices[i].nid == o.nid) begin
+        return;
+      end
+    end
+    n = new();
+    n.addr = {o.nppn, 12'd0};
+    n.nid = o.nid;
+    n.owner = e;
+    n.atomic = record.serial;
+    record.notices.push_back(n);
   endfunction
 
   function automatic void on_atomic(bit [44:0] dw_addr, bit [63:0] operand, int tag);
@@ -873,14 +919,13 @@ module iommu_ctx_msi_tb;
     end
     record = new();
     record.base = base;
-    void'(mrif_alt(group[0], base, alt));
-    record.nppn = alt.nppn;
-    record.nid = alt.nid;
+    record.serial = atomics_seen;
     foreach (group[i]) begin
       Outcome chosen;
       void'(mrif_alt(group[i], base, chosen));
       count_choice(group[i], chosen);
       record.members.push_back(group[i]);
+      add_notice(record, group[i], chosen);
       if (group[i].msi_hit) begin
         int latency;
         latency = int'(cycle - group[i].accepted);
@@ -896,7 +941,6 @@ module iommu_ctx_msi_tb;
 
   function automatic void on_atomic_ack(int tag, bit [1:0] status);
     AtomicRecord record;
-    Notice n;
     FaultCandidate f;
     if (!atomic_by_tag.exists(tag)) begin
       return;
@@ -908,10 +952,9 @@ module iommu_ctx_msi_tb;
     end
     mrif_busy.delete(record.base);
     if (status == 0) begin
-      n = new();
-      n.addr = {record.nppn, 12'd0};
-      n.nid = record.nid;
-      owed_notices.push_back(n);
+      foreach (record.notices[i]) begin
+        owed_notices.push_back(record.notices[i]);
+      end
     end else begin
       fault_min++;
       fault_max += record.members.size();
@@ -957,7 +1000,7 @@ module iommu_ctx_msi_tb;
           return;
         end
         if (read_busy[tag[3:0]]) begin
-          fail($sformatf("read tag %0d reused before its response", tag));
+          fail($sformatf("read tag %0d reused before its response%s", tag, stray_note(tag)));
         end
         read_busy[tag[3:0]] = 1;
         fabric_reads++;
@@ -983,7 +1026,7 @@ module iommu_ctx_msi_tb;
           return;
         end
         if (atomic_busy[tag - 8'h40]) begin
-          fail($sformatf("atomic tag %02h reused before its acknowledge", tag));
+          fail($sformatf("atomic tag %02h reused before its acknowledge%s", tag, stray_note(tag)));
         end
         atomic_busy[tag - 8'h40] = 1;
         status = model.mem.atomic_error.exists(dw_addr) ? model.mem.atomic_error[dw_addr] : 2'd0;
@@ -1008,6 +1051,35 @@ module iommu_ctx_msi_tb;
   endfunction
 
   int fabric_reads = 0;
+
+  function automatic string stray_note(bit [7:0] tag);
+    if (!stray_edge.exists(tag)) begin
+      return "";
+    end
+    return $sformatf(" (the last stray response with this tag came at edge %0d)", stray_edge[tag]);
+  endfunction
+
+  function automatic bit tag_busy(bit [7:0] tag);
+    return (tag < 8'h10) ? read_busy[tag[3:0]] : atomic_busy[tag - 8'h40];
+  endfunction
+
+  function automatic void add_stray(bit [7:0] tag, longint due);
+    fab_rsp_t response;
+    response.tag = tag;
+    response.status = 2'(rand_range(0, 2));
+    response.data = {4{rand64()}};
+    response.block = '0;
+    response.due = due;
+    stray_pending.push_back(response);
+  endfunction
+
+  function automatic void echo_stray(bit [7:0] tag);
+    int percent;
+    percent = (tag < 8'h10) ? stray_read_percent : stray_atomic_percent;
+    if (percent > 0 && chance(percent)) begin
+      add_stray(tag, cycle + rand_range(1, 8) - 1);
+    end
+  endfunction
 
   // Directed cases that time or fail particular reads of one 32-byte block
   localparam longint HELD_DUE = 64'h7fff_ffff_ffff;
@@ -1063,6 +1135,7 @@ module iommu_ctx_msi_tb;
   bit fab_rsp_valid_q = 0;
   bit [7:0] fab_rsp_tag_q;
   bit [1:0] fab_rsp_status_q;
+  bit fab_rsp_stray_q = 0;
   bit hold_old_credits = 0;
 
   always @(posedge clk) begin
@@ -1161,7 +1234,8 @@ module iommu_ctx_msi_tb;
       if (fab_req_valid) $display("%0d fab_req op=%0d tag=%02h addr=%012h be=%02h data=%016h", cycle,
                                   fab_req_data[1:0], fab_req_data[9:2], {fab_req_data[54:10], 3'b000},
                                   fab_req_data[62:55], fab_req_data[127:64]);
-      if (fab_rsp_valid_q) $display("%0d fab_rsp tag=%02h status=%0d", cycle, fab_rsp_tag_q, fab_rsp_status_q);
+      if (fab_rsp_valid_q) $display("%0d fab_rsp tag=%02h status=%0d%s", cycle, fab_rsp_tag_q, fab_rsp_status_q,
+                                    fab_rsp_stray_q ? " stray" : "");
     end
     if (agg_valid_q && agg_hdr_ready) begin
       last_activity = cycle;
@@ -1191,7 +1265,10 @@ module iommu_ctx_msi_tb;
     if (fab_req_valid && !power_on_unsettled()) begin
       on_fab_request(fab_req_data);
     end
-    if (fab_rsp_valid_q) begin
+    if (fab_rsp_valid_q && fab_rsp_stray_q) begin
+      stray_edge[fab_rsp_tag_q] = cycle;
+      strays_sent++;
+    end else if (fab_rsp_valid_q) begin
       if (fab_rsp_tag_q < 8'h10) begin
         read_busy[fab_rsp_tag_q[3:0]] = 0;
       end else begin
@@ -1200,6 +1277,7 @@ module iommu_ctx_msi_tb;
           on_atomic_ack(int'(fab_rsp_tag_q), fab_rsp_status_q);
         end
       end
+      echo_stray(fab_rsp_tag_q);
     end
     if (fab_req_credit) begin
       if (!core_quiet() && pin) begin
@@ -1268,8 +1346,9 @@ module iommu_ctx_msi_tb;
     xlt_gst_rsp_valid <= gst_rsp_valid_q;
     xlt_gst_rsp_data <= gst_rsp_valid_q ? gst_cur_data : rand64();
 
-    // Fabric responses, one per cycle, earliest due first
+    // Fabric responses, one per cycle, earliest due first, strays in idle cycles
     fab_rsp_valid_q = 0;
+    fab_rsp_stray_q = 0;
     begin
       int best;
       best = -1;
@@ -1278,13 +1357,34 @@ module iommu_ctx_msi_tb;
           best = i;
         end
       end
+      if (best < 0 && pin && !core_quiet()) begin
+        if (stray_read_percent > 0 && chance(stray_read_percent / 10)) begin
+          add_stray(8'(rand_range(0, 15)), cycle);
+        end
+        if (stray_atomic_percent > 0 && chance(stray_atomic_percent / 10)) begin
+          add_stray(8'(rand_range(8'h40, 8'h57)), cycle);
+        end
+        for (int i = 0; i < stray_pending.size(); i++) begin
+          if (stray_pending[i].due <= cycle) begin
+            if (!tag_busy(stray_pending[i].tag)) begin
+              fab_rsp_valid_q = 1;
+              fab_rsp_stray_q = 1;
+              fab_rsp_tag_q = stray_pending[i].tag;
+              fab_rsp_status_q = stray_pending[i].status;
+              fab_rsp_data <= stray_pending[i].data;
+            end
+            stray_pending.delete(i);
+            break;
+          end
+        end
+      end
       if (best >= 0) begin
         fab_rsp_valid_q = 1;
         fab_rsp_tag_q = rsp_pending[best].tag;
         fab_rsp_status_q = rsp_pending[best].status;
         fab_rsp_data <= rsp_pending[best].data;
         rsp_pending.delete(best);
-      end else begin
+      end else if (!fab_rsp_valid_q) begin
         fab_rsp_data <= {4{rand64()}};
       end
     end
@@ -2821,6 +2921,94 @@ module iommu_ctx_msi_tb;
       change_finish(4, 0, 0, a, base);
       drain($sformatf("queued word whose PTE read fails, position %0d", position));
     end
+
+    test_shared_mrif();
+    test_stray_reads();
+    test_stray_atomics();
+  endtask
+
+  // Two MSI PTEs name one MRIF with different notices. The second and third
+  // MSIs wait behind the first one's atomic on one doubleword, so the block
+  // could merge them, and the notice after each atomic must serve every MSI it
+  // carries.
+  task automatic test_shared_mrif();
+    msi_dev_t first;
+    msi_dev_t second;
+    msi_dev_t order [3];
+    bit [47:0] base;
+    first = new_msi_device(24'h610001, 38'h3ff, 38'h3_0000);
+    second = new_msi_device(24'h610002, 38'h3ff, 38'h3_0000);
+    atomic_latency_min = 20;
+    atomic_latency_max = 40;
+    for (int round = 0; round < 2; round++) begin
+      base = next_mrif;
+      next_mrif += 512;
+      install_mrif_pte(first.table_ppn, 38'(round), base, 36'ha0_0000 + 36'(2 * round), 11'h11);
+      install_mrif_pte(second.table_ppn, 38'(round), base, 36'ha0_0001 + 36'(2 * round), 11'h22);
+      send_msi(first, round, 32'd64);
+      send_msi(second, round, 32'd65);
+    end
+    drain("shared MRIF warm-up");
+
+    for (int round = 0; round < 2; round++) begin
+      order[0] = (round == 0) ? first : second;
+      order[1] = (round == 0) ? second : first;
+      order[2] = order[0];
+      atomic_latency_min = 120;
+      atomic_latency_max = 120;
+      send_msi(order[0], round, 32'd1);
+      wait_sent();
+      wait_cycles(40);
+      send_msi(order[1], round, 32'd2);
+      wait_sent();
+      wait_cycles(20);
+      send_msi(order[2], round, 32'd3);
+      drain($sformatf("one MRIF behind two PTEs with different notices, round %0d", round));
+    end
+  endtask
+
+  // Device-context walks while stray read responses come, some just before or
+  // in the cycle of the next read with the same tag
+  task automatic test_stray_reads();
+    bit [23:0] devices [$];
+    read_latency_min = 10;
+    read_latency_max = 40;
+    for (int i = 0; i < 24; i++) begin
+      devices.push_back({9'h0c3, 9'(i), 6'(i)});
+      install_dc(devices[i], dc_plain(0));
+    end
+    stray_read_percent = 50;
+    foreach (devices[i]) begin
+      send(header(devices[i], 0, 0, 0, random_addr(), 0));
+    end
+    drain("device-context walks with stray read responses");
+    $display("stray read responses: %0d", strays_sent);
+    stray_read_percent = 0;
+    stray_pending.delete();
+  endtask
+
+  // MRIF updates while stray atomic responses come, some with an error status.
+  // The block must drop them: no atomic, notice or fault of its own changes.
+  task automatic test_stray_atomics();
+    msi_dev_t m;
+    m = new_msi_device(24'h620001, 38'h3ff, 38'h3_4000);
+    for (int i = 0; i < 8; i++) begin
+      void'(add_mrif(m, i));
+    end
+    warm_msis(m, 0, 8);
+    atomic_latency_min = 50;
+    atomic_latency_max = 200;
+    stray_atomic_percent = 50;
+    strays_sent = 0;
+    offer_percent = 50;
+    for (int i = 0; i < 48; i++) begin
+      send_msi(m, rand_range(0, 7), 32'(rand_range(0, 255)));
+    end
+    drain("MRIF updates with stray atomic responses");
+    offer_percent = 100;
+    stray_atomic_percent = 0;
+    stray_pending.delete();
+    $display("stray atomic responses: %0d", strays_sent);
   endtask
 
   // Replacement and set conflicts
