@@ -3675,6 +3675,286 @@ module iommu_ctx_msi_tb;
     if (verdicts_seen < 300 || verdicts_taken < 150) begin
       fail("too few first-stage verdicts");
     end
+
+    fsr_miss_burst();
+    pte_order_across_inval();
+    fsr_after_bare_order();
+  endtask
+
+  // Fabric requests in the order they leave, for the order checks below
+  bit log_requests = 0;
+  bit [127:0] request_log [$];
+  bit forked_inval_done = 0;
+
+  always @(posedge clk) begin
+    if (log_requests && fab_req_valid) begin
+      request_log.push_back(fab_req_data);
+    end
+  end
+
+  function automatic int posted_writes_logged();
+    int n;
+    n = 0;
+    foreach (request_log[i]) begin
+      if (request_log[i][1:0] == 2'd2) begin
+        n++;
+      end
+    end
+    return n;
+  endfunction
+
+  task automatic wait_forked_inval(string label);
+    longint start;
+    start = cycle;
+    while (!forked_inval_done) begin
+      @(posedge clk);
+      if (cycle - start > 4000) begin
+        fail($sformatf("%s: INVAL not acknowledged after %0d cycles", label, cycle - start));
+        return;
+      end
+    end
+  endtask
+
+  // Forty first-stage MSIs to four devices whose device contexts and MSI PTEs
+  // all miss, offered back to back with the result one cycle after each context
+  task automatic fsr_miss_burst();
+    msi_dev_t devices [4];
+    msi_dev_t m;
+    bit [63:0] addr;
+    int accepted_before;
+    int writes;
+    for (int i = 0; i < 4; i++) begin
+      devices[i] = new_msi_device(24'h200000 + 24'h000101 * 24'(i), 38'h1, 38'h3_4000 + 38'(i * 4), 1);
+      add_flat(devices[i], 0);
+      add_flat(devices[i], 1);
+    end
+    inval(1, 0, 0, 0);
+    inval(5, 0, 0, 0);
+
+    read_latency_min = 20;
+    read_latency_max = 20;
+    credit_delay_min = 1;
+    credit_delay_max = 1;
+    fsr_latency_min = 1;
+    fsr_latency_max = 1;
+    fsr_offer_percent = 100;
+    gst_req_ready_percent = 100;
+    ctx_ready_percent = 100;
+    offer_percent = 100;
+    request_log.delete();
+    log_requests = 1;
+    accepted_before = headers_accepted;
+    // The first twelve start the walks of devices 1, 2, 3 and 0 in that order,
+    // so the thirteenth, for device 0, misses while its walk is in progress,
+    // and the four after it hit and take the last candidate entries
+    for (int i = 0; i < 40; i++) begin
+      m = devices[(i < 12) ? (i + 1) % 4 : (i == 12) ? 0 : (i < 17) ? (i % 3) + 1 : i % 4];
+      addr = msi_addr(m, rand_range(0, 1), 12'(rand_range(0, 1023) * 4));
+      fs_map[{m.dc.fsc[35:0], addr[49:12]}] = {1'b0, addr[49:12]};
+      send(header(m.device, 0, 0, 1, addr, 32'(rand64())));
+    end
+
+    // Every result is in its window, so every header ends in an interrupt-file write
+    last_activity = cycle;
+    while (hdr_q.size() > 0 || agg_valid_q || north_waiting() > 0 || msi_output_waiting() > 0
+           || candidates_live() > 0 || verdict_q.size() > 0) begin
+      @(posedge clk);
+      if (cycle - last_activity > 1000) begin
+        fail($sformatf("first-stage miss burst stopped: nothing moved for 1000 cycles with %0d of 40 headers accepted, %0d of 40 interrupt-file writes sent, agg_hdr_ready %0b, xlt_fsr_valid %0b, xlt_fsr_ready %0b (%s)",
+                       headers_accepted - accepted_before, posted_writes_logged(), agg_hdr_ready, xlt_fsr_valid,
+                       xlt_fsr_ready, work_text()));
+        log_requests = 0;
+        return;
+      end
+    end
+    writes = posted_writes_logged();
+    log_requests = 0;
+    if (writes != 40) begin
+      fail($sformatf("first-stage miss burst: %0d interrupt-file writes for 40 taken results", writes));
+    end
+    drain("first-stage miss burst");
+    $display("first-stage miss burst: 40 MSIs delivered by cycle %0d", cycle);
+  endtask
+
+  // MSIs of one device to four flat MSI PTEs, none cached, one every 5 cycles,
+  // while an INVAL of all device contexts lands in the stream. MSIs that hit
+  // the device context before it wait for their PTEs and then miss the context
+  // on their replay, and those after it miss the context at once. The writes
+  // through each PTE must leave in arrival order. Which pairs meet depends on
+  // the read delays, so the stream is tried a few times with the INVAL at
+  // different places.
+  task automatic pte_order_across_inval();
+    msi_dev_t m;
+    bit [31:0] base;
+    int files [14];
+    int order [4][$];
+    int value;
+    longint start;
+    string text;
+    m = new_msi_device(24'h640000, 38'h3, 38'h3_5000);
+    for (int i = 0; i < 4; i++) begin
+      add_flat(m, i);
+    end
+    send(header(m.device, 0, 0, 0, random_addr(), 0));
+    drain("PTE order warm-up");
+    read_latency_min = 20;
+    read_latency_max = 120;
+    credit_delay_min = 1;
+    credit_delay_max = 6;
+
+    for (int attempt = 0; attempt < 6; attempt++) begin
+      base = 32'h1000_0000 + 32'(attempt * 256);
+      inval(5, 0, 0, 0);
+      request_log.delete();
+      log_requests = 1;
+      forked_inval_done = 0;
+      for (int i = 0; i < 14; i++) begin
+        files[i] = (i == 0) ? 3 : rand_range(0, 3);
+        send_msi(m, files[i], base + 32'(i));
+        if (i == attempt % 4) begin
+          fork
+            begin
+              inval(1, 0, 0, 0);
+              forked_inval_done = 1;
+            end
+          join_none
+        end
+        wait_cycles(5);
+      end
+      wait_forked_inval("PTE order");
+      start = cycle;
+      while (posted_writes_logged() < 14 && !stop_request && cycle - start < 2000) begin
+        @(posedge clk);
+      end
+      log_requests = 0;
+
+      for (int f = 0; f < 4; f++) begin
+        order[f].delete();
+      end
+      foreach (request_log[i]) begin
+        value = int'(request_log[i][95:64] - base);
+        if (request_log[i][1:0] == 2'd2 && value >= 0 && value < 14) begin
+          order[files[value]].push_back(value);
+        end
+      end
+      for (int f = 0; f < 4; f++) begin
+        text = "";
+        foreach (order[f][i]) begin
+          text = {text, $sformatf(" %0d", order[f][i])};
+        end
+        if (order[f].size() != files.sum() with (int'(item == f))) begin
+          fail($sformatf("PTE order, try %0d: PTE %0d has writes of MSIs%s only", attempt, f, text));
+          return;
+        end
+        for (int i = 1; i < order[f].size(); i++) begin
+          if (order[f][i] < order[f][i - 1]) begin
+            fail($sformatf("MSIs through one MSI PTE left out of arrival order around an INVAL of the device context (try %0d, INVAL after MSI %0d): writes through PTE %0d by MSI number%s",
+                           attempt, attempt % 4, f, text));
+            return;
+          end
+        end
+      end
+    end
+    drain("PTE order across an INVAL");
+  endtask
+
+  // A Bare MSI and a first-stage MSI of one device to one MRIF PTE. The
+  // first-stage write is accepted first, but its MSI arrives only when its
+  // result is accepted, 10 cycles after the Bare write, which waits for its
+  // device context after an INVAL of it. The Bare write's atomic leaves first.
+  task automatic fsr_after_bare_order();
+    bit [23:0] device;
+    dc_t dc;
+    bit [35:0] table_ppn;
+    bit [47:0] mrif;
+    bit [63:0] pc_fsc;
+    bit [63:0] addr;
+    int accepted_before;
+    int atomic_at;
+    longint start;
+    device = 24'h650000;
+    dc = dc_pdt(16'd0, PD8, 0);
+    table_ppn = alloc_page();
+    dc.msiptp = {4'd1, 24'd0, table_ppn};
+    dc.mask = 64'h1;
+    dc.pattern = 64'h3_6000;
+    install_dc(device, dc);
+    install_pc(dc, 20'd5, SV39);
+    pc_fsc = model.mem.read(pc_address(dc, 20'd5) + 8, 0);
+    mrif = next_mrif;
+    next_mrif += 512;
+    install_mrif_pte(table_ppn, 38'd0, mrif, 36'h7_0020, 11'd33);
+    addr = page_addr(file_page(38'h1, 38'h3_6000, 38'd0), 0);
+    fs_map[{pc_fsc[35:0], addr[49:12]}] = {1'b0, addr[49:12]};
+
+    // Device context, process context and MSI PTE cached
+    read_latency_min = 20;
+    read_latency_max = 40;
+    send(header(device, 1, 20'd5, 0, random_addr(), 0));
+    send(header(device, 0, 0, 1, addr, 32'd0));
+    drain("first-stage order warm-up");
+
+    read_latency_min = 300;
+    read_latency_max = 300;
+    fsr_latency_min = 1;
+    fsr_latency_max = 1;
+    fsr_offer_percent = 100;
+    fsr_hold = 1;
+    request_log.delete();
+    log_requests = 1;
+    send(header(device, 1, 20'd5, 1, addr, 32'd2));
+    start = cycle;
+    while (fsr_pending.size() == 0) begin
+      @(posedge clk);
+      if (cycle - start > 300) begin
+        fail("first-stage order: the first-stage write's context did not leave");
+        fsr_hold = 0;
+        return;
+      end
+    end
+
+    forked_inval_done = 0;
+    fork
+      begin
+        inval(0, device, 0, 0);
+        forked_inval_done = 1;
+      end
+    join_none
+    wait_cycles(40);
+    accepted_before = headers_accepted;
+    send(header(device, 0, 0, 1, addr, 32'd1));
+    start = cycle;
+    while (headers_accepted == accepted_before && cycle - start < 300) begin
+      @(posedge clk);
+    end
+    wait_cycles(8);
+    fsr_hold = 0;
+
+    // The first atomic to the MRIF carries the Bare write's bit 1
+    atomic_at = -1;
+    start = cycle;
+    while (atomic_at < 0 && !stop_request && cycle - start < 3000) begin
+      @(posedge clk);
+      foreach (request_log[i]) begin
+        if (request_log[i][1:0] == 2'd1 && {request_log[i][54:16], 9'd0} == mrif) begin
+          atomic_at = i;
+          break;
+        end
+      end
+    end
+    log_requests = 0;
+    if (atomic_at < 0) begin
+      fail("first-stage order: no atomic to the MRIF after 3000 cycles");
+      return;
+    end
+    if (!request_log[atomic_at][65]) begin
+      fail($sformatf("first-stage MSI's MRIF update left before the older Bare MSI of its device: first atomic operand %016h, expected bit 1 set",
+                     request_log[atomic_at][127:64]));
+      return;
+    end
+    wait_forked_inval("first-stage order");
+    drain("first-stage MSI after a Bare MSI");
+    $display("first-stage MSI after a Bare MSI: first atomic operand %016h", request_log[atomic_at][127:64]);
   endtask
 
   // First-stage MSI latency with the translation block answering at its
