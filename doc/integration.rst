@@ -456,9 +456,10 @@ Fabric figures the block relies on
      - 150 cycles
      - The rate of one MRIF update per (150 + 20) / ``MRIF_TRACKER_ENTRIES`` cycles.
 
-Responses have no ready, and a response with a tag that the block did not send
-is dropped. Posted writes (interrupt-file writes and notices) have tag 0 and
-are never answered.
+Responses have no ready. A response is taken only for a read or atomic sent
+on ``fab_req`` at an earlier edge and not yet answered. Any other response is
+dropped and changes no state. Posted writes (interrupt-file writes and
+notices) have tag 0 and are never answered.
 
 Bus plan
 --------

@@ -414,10 +414,16 @@ the matching entries are invalid, every walk in progress that it matches is
 marked stale (its result is not installed, and its requests look up again), and
 every first-stage candidate, MSI-path request, MRIF queue word and MRIF update
 in the tracker that was older than the write has completed. An interrupt-file
-write or a notice has completed when it is sent on ``fab_req``. Requests that
-arrive after the write cannot delay the acknowledge. After the acknowledge, no
-request uses an invalidated entry or a table entry that was read before the
-write.
+write or a notice has completed when it is sent on ``fab_req``. A header or MSI
+that waits for a walk of its device context, process context or MSI PTE when
+the write takes effect is not waited for. It looks its tables up again after
+the walk, so it uses them as they are after the write. A first-stage candidate
+whose context left before the write is waited for until its verdict is
+accepted and, if it was taken, until its MSI has looked up its MSI PTE. An MSI
+made from a result accepted after the write is newer than the write. Requests
+that arrive after the write cannot delay the acknowledge. After the
+acknowledge, no request uses an entry of the kind and key that the operation
+names as it was read before the write.
 
 A merged MRIF update that is answered with an error status counts as one fault
 in ``FAULT_COUNT``, and its ``FAULT_RECORD`` device ID is that of its first
@@ -480,6 +486,15 @@ A header faults, and goes north with ``fault`` set, when:
    * - 21
      - G-stage translation of a process-directory address failed
 
+The supported modes are:
+
+- iohgatp: Bare, Sv39x4 and Sv48x4
+- DC.fsc with DC.tc.PDTV 0, and PC.fsc: Bare, Sv39 and Sv48
+- pdtp (DC.fsc with DC.tc.PDTV 1): Bare, PD8, PD17 and PD20
+- msiptp: Off and Flat
+
+Any other mode is misconfigured.
+
 A faulted context is never cached: the next header of that device walks again.
 
 MSI path
@@ -540,7 +555,7 @@ Ordering and outcomes where requests meet
    * - A header north against an MSI of the same device east
      - Order free
    * - Interrupt-file writes of one device
-     - Leave in arrival order while their MSI PTEs hit. A write whose MSI PTE misses may be passed by later writes that use other MSI PTEs; later writes that use the same MSI PTE wait behind it.
+     - Leave in arrival order while their MSI PTEs hit. A write whose MSI PTE misses may be passed by later writes that use other MSI PTEs; later writes that use the same MSI PTE wait behind it. A write that waits behind an older write through the same MSI PTE counts as missing.
    * - MRIF updates to one MRIF
      - Atomic ORs leave in the arrival order of their MSIs, each after the previous one's acknowledge, misses included: an MSI waits behind an older one that is still fetching the same MSI PTE. Two different MSI PTEs that name one MRIF are not ordered against each other. An MSI that finds the youngest update to its MRIF not yet sent, to the same doubleword and with the same notice address and NID, is merged into it (one atomic, one notice).
    * - A notice against its atomic
@@ -549,8 +564,8 @@ Ordering and outcomes where requests meet
      - Each walks once per distinct key; a header that misses while a walk for its key is in progress joins that walk
    * - An invalidation against a walk in progress on its key
      - The walk is stale: its result is not installed and its headers look up again
-   * - An invalidation against a first-stage candidate, a queued MSI or an MSI in the pipeline
-     - The acknowledge waits until they complete with the tables as they were
+   * - An invalidation against an MSI in the pipeline that waits for no walk
+     - The acknowledge waits until it completes with the tables as they were
    * - A fill and a lookup of the same set in one cycle
      - The lookup sees either the old or the new entry, whole
    * - Verdicts
