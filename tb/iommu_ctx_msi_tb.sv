@@ -3152,7 +3152,113 @@ module iommu_ctx_msi_tb;
       send_msi(c2, i, 32'(i), 12'h010);
     end
     drain("invalidation with old MSI page table in use");
+
+    test_inval_credits();
   endtask
+
+  // Invalidations behind writes and notices that wait for fabric credits
+  task automatic test_inval_credits();
+    msi_dev_t m;
+    m = new_msi_device({9'd25, 9'd1, 6'd58}, 38'h3, 38'h4_8000);
+    add_flat(m, 0);
+    add_flat(m, 1);
+    add_flat(m, 2);
+    void'(add_mrif(m, 3));
+    for (int f = 0; f < 4; f++) begin
+      send_msi(m, f, 32'(f));
+    end
+    drain("credit wait warm-up");
+
+    // Interrupt-file writes held in the block
+    credit_hold = 1;
+    for (int i = 0; i < 24; i++) begin
+      send_msi(m, i % 3, 32'(i + 100), 12'(i * 4));
+    end
+    wait_sent();
+    wait_for_credits_spent();
+    wait_cycles(10);
+    inval_behind_credits(4, pte_address(m.table_ppn, 38'd1), "interrupt-file writes");
+    drain("invalidation behind interrupt-file writes");
+
+    // A notice held in the tracker, with every credit spent and no write left
+    credit_hold = 1;
+    for (int i = 0; i < 15; i++) begin
+      send_msi(m, 2 * (i % 2), 32'(i + 200), 12'(i * 4));
+    end
+    wait_sent();
+    while (dut_credits > 1 && !stop_request) begin
+      wait_cycles(1);
+    end
+    send_msi(m, 3, 32'd7);
+    wait_sent();
+    wait_for_credits_spent();
+    while (owed_notices.size() == 0 && !stop_request) begin
+      wait_cycles(1);
+    end
+    wait_cycles(10);
+    inval_behind_credits(4, pte_address(m.table_ppn, 38'd3), "a notice");
+    drain("invalidation behind a notice");
+  endtask
+
+  task automatic wait_for_credits_spent();
+    for (int i = 0; dut_credits > 0 && !stop_request; i++) begin
+      if (i == 2000) begin
+        fail($sformatf("bench: %0d credits still unspent with credits withheld", dut_credits));
+      end
+      wait_cycles(1);
+    end
+  endtask
+
+  // Writes the invalidation with credits withheld, then returns the credits.
+  // Every write and notice of the block that is older than the invalidation
+  // must be on fab_req before the acknowledge.
+  task automatic inval_behind_credits(bit [3:0] op, bit [47:0] pte_addr, string label);
+    Expect older [$];
+    Notice notices [$];
+    older = msi_pending;
+    notices = owed_notices;
+    if (older.size() + notices.size() == 0) begin
+      fail($sformatf("bench: nothing waits for credits before the invalidation behind %s", label));
+    end
+    reg_go_write = 1;
+    reg_go_addr = REG_INVAL;
+    reg_go_wdata = {16'd0, pte_addr[47:4], op};
+    reg_done = 0;
+    reg_go = 1;
+    for (int i = 0; i < 150 && reg_state != 2 && !reg_done; i++) begin
+      wait_cycles(1);
+    end
+    credit_hold = 0;
+    wait (reg_state == 2 || reg_done || reg_state == 3);
+    check_behind_credits(older, notices, label);
+    wait (reg_done || reg_state == 3);
+  endtask
+
+  function automatic void check_behind_credits(Expect older [$], Notice notices [$], string label);
+    int writes;
+    int notices_left;
+    if (!(reg_state == 2 || reg_done)) begin
+      return;
+    end
+    writes = 0;
+    foreach (older[i]) begin
+      if (!older[i].resolved) begin
+        writes++;
+      end
+    end
+    notices_left = 0;
+    foreach (notices[i]) begin
+      foreach (owed_notices[j]) begin
+        if (owed_notices[j] == notices[i]) begin
+          notices_left++;
+        end
+      end
+    end
+    if (writes + notices_left > 0) begin
+      fail($sformatf("INVAL acknowledged while %0d interrupt-file writes and %0d notices older than it wait for fabric credits (behind %s)",
+                     writes, notices_left, label));
+    end
+  endfunction
 
   // Core reset alone, in mid-traffic
 
@@ -3322,6 +3428,79 @@ module iommu_ctx_msi_tb;
       send(header(keys[i].device, 0, 0, 0, random_addr(), 0));
     end
     drain("after a second core reset");
+
+    test_core_reset_read();
+  endtask
+
+  // DDTP reads cut by a core reset, at several points of the access
+  task automatic test_core_reset_read();
+    bit [63:0] value;
+    bit [63:0] v;
+    int starts [9] = '{12, 8, 14, 16, 18, 20, 13, 16, 19};
+    int lows [9] = '{40, 40, 40, 40, 40, 40, 4, 4, 4};
+    value = 64'h0000_19da_560e_7c04;
+    foreach (starts[i]) begin
+      reg_write_task(REG_DDTP, value);
+      reg_read_task(REG_DDTP, v);
+      if (v != value) begin
+        fail($sformatf("DDTP reads %016h after writing %016h", v, value));
+      end
+      read_across_reset(starts[i], lows[i], value);
+    end
+  endtask
+
+  // Reads DDTP and pulls rst_n low from about start cycles after reg_req rises,
+  // for low cycles. The acknowledge may carry the value from before the reset,
+  // or the reset value from the read repeated once the core runs again. That
+  // read cannot be acknowledged before the core is out of reset (edge R+2) and
+  // its acknowledge has passed the two management synchronizer edges.
+  task automatic read_across_reset(int start, int low, bit [63:0] held);
+    longint pin_fall;
+    longint pin_rise;
+    longint ack_cycle;
+    bit acked;
+    bit [63:0] data;
+    string where;
+    where = $sformatf("a DDTP read cut by a core reset (pin low %0d cycles from %0d cycles after reg_req rose)", low,
+                      start);
+    reg_go_write = 0;
+    reg_go_addr = REG_DDTP;
+    reg_go_wdata = 0;
+    reg_done = 0;
+    reg_go = 1;
+    wait (reg_req);
+    acked = 0;
+    for (int c = 0; (c <= start + low || !reg_done) && reg_state != 3; c++) begin
+      @(posedge clk);
+      #(period_ns * 0.1);
+      if (reg_ack && !acked) begin
+        acked = 1;
+        ack_cycle = cycle;
+        data = reg_rdata;
+      end else if (reg_ack && reg_rdata != data) begin
+        fail($sformatf("%s: reg_rdata changed from %016h to %016h while reg_ack was high", where, data, reg_rdata));
+      end
+      if (c == start) begin
+        #(period_ns * 0.2);
+        rst_n = 0;
+        pin_fall = cycle + 1;
+      end
+      if (c == start + low) begin
+        #(period_ns * 0.3);
+        rst_n = 1;
+        pin_rise = cycle + 1;
+      end
+    end
+    if (!acked) begin
+      return;
+    end
+    if (data != held && data != 0) begin
+      fail($sformatf("%s: reg_ack carries %016h, neither DDTP's %016h before the reset nor its reset value", where,
+                     data, held));
+    end else if (data != held && (ack_cycle < pin_fall || ack_cycle < pin_rise + 2 + longint'(2.0 * 5.0 / period_ns))) begin
+      fail($sformatf("%s: reg_ack with the reset value %016h at cycle %0d (pin low at %0d, high at %0d), before a repeated read could end",
+                     where, data, ack_cycle, pin_fall, pin_rise));
+    end
   endtask
 
   // Management reset alone, in mid-access
