@@ -319,7 +319,7 @@ The table gives that edge.
      - at edge 6 when it leaves the MSI path, else at edge 10, where an MRIF update written into the queue is counted by ``mrif_queue_count`` instead
    * - first-stage candidate entry
      - 16
-     - every write header or replay
+     - every write header, and the replay of a write that went back for one
      - at edge 6, where a write that became a candidate is counted by ``candidate_count`` instead until its entry is freed
    * - miss-buffer entry
      - 16
@@ -366,9 +366,15 @@ that waits for that key becomes ready, including one whose decision is being
 recorded in the same cycle as the ``walk_done``.
 
 A replay is picked from the ready entries whose class (read header, write
-header, first-stage result) has room downstream, oldest first, so an entry whose
-class is full never holds back younger entries whose replays may free that
-room. The ingress computes the room a cycle ahead and registers it, to keep the
+header, write header that needs a candidate entry, first-stage result) has room
+downstream, oldest first, so an entry whose class is full never holds back
+younger entries whose replays may free that room. A write replay reserves no
+candidate entry, because most writes that missed do not need one (a direct-path
+MSI, a write outside every window). When its lookup finds that it is a candidate,
+it goes back to the buffer, ready at once, in the class that needs a candidate
+entry, and replays again with one reserved. Without this, a direct-path MSI
+whose replay waited for a candidate entry deadlocked with the first-stage MSIs
+of its device that waited behind it and held all 16 entries. The ingress computes the room a cycle ahead and registers it, to keep the
 counters off the pick. From this cycle's totals less the releases it already
 knows, it keeps one flag per buffer for each number of grants that the next
 edge can add (a slot grant and a result grant at most), and the grant flops
@@ -410,6 +416,10 @@ Headers of one device leave in arrival order. The rules as built are these:
   device ID, so at edge 7 the device ID read from its candidate entry is
   compared with every entry, and the MSI joins behind each older entry of its
   device that waits on the context path.
+* A write that went back for a candidate entry is not an MSI until its result
+  is accepted, so it holds back later headers of its device but no MSI. MSIs
+  past their context decision that wait behind it drop it as a blocker when it
+  goes back, and none joins behind it at edge 7.
 
 With ``DDTP`` Off or Bare the decision sends every header north at once without
 the ordering check, since software changes ``DDTP`` only with no header in flight.

@@ -98,6 +98,7 @@ module ingress
   input  logic [1:0] ctx_event_key,
   input  logic [3:0] ctx_event_index,
   input  logic [MISS_BUFFER_DEPTH-1:0] ctx_event_blockers,
+  input  logic ctx_event_candidate,
   input  logic pte_event_valid,
   input  logic pte_event_wait,
   input  logic [3:0] pte_event_index,
@@ -144,6 +145,7 @@ module ingress
   logic grant_relookup;
   logic [3:0] grant_replay_index;
   logic grant_replay_write;
+  logic grant_replay_candidate;
   logic grant_replay_fsr;
 
   // Arriving headers
@@ -189,11 +191,13 @@ module ingress
   logic [4:0] miss_used;
   logic replay_room_read;
   logic replay_room_write;
+  logic replay_room_candidate;
   logic replay_room_fsr;
   logic replay_request;
   logic replay_stalled;
   logic [3:0] replay_pick;
   logic replay_pick_write;
+  logic replay_pick_candidate;
   logic replay_pick_fsr;
   logic [HDR_W-1:0] replay_data;
   logic replay_fsr;
@@ -213,11 +217,13 @@ module ingress
     .used(miss_used),
     .replay_room_read(replay_room_read),
     .replay_room_write(replay_room_write),
+    .replay_room_candidate(replay_room_candidate),
     .replay_room_fsr(replay_room_fsr),
     .replay_request(replay_request),
     .replay_stalled(replay_stalled),
     .replay_pick(replay_pick),
     .replay_pick_write(replay_pick_write),
+    .replay_pick_candidate(replay_pick_candidate),
     .replay_pick_fsr(replay_pick_fsr),
     .replay_grant(grant_replay),
     .replay_grant_index(grant_replay_index),
@@ -244,6 +250,7 @@ module ingress
     .ctx_event_key(ctx_event_key),
     .ctx_event_index(ctx_event_index),
     .ctx_event_blockers(ctx_event_blockers),
+    .ctx_event_candidate(ctx_event_candidate),
     .pte_event_valid(pte_event_valid),
     .pte_event_wait(pte_event_wait),
     .pte_event_index(pte_event_index),
@@ -276,7 +283,7 @@ module ingress
                          || (grant_replay && (grant_replay_write || grant_replay_fsr));
   assign entering_queue = header_ready || fsr_port_valid
                           || (grant_replay && (grant_replay_write || grant_replay_fsr));
-  assign entering_candidate = header_ready || (grant_replay && grant_replay_write);
+  assign entering_candidate = header_ready || (grant_replay && grant_replay_candidate);
   assign entering_miss = header_ready || fsr_port_valid;
 
   logic [3:0] ctx_total;
@@ -369,7 +376,8 @@ module ingress
   assign queue_room_now = queue_room_ahead[2'(slot_queue) + 2'(result_ready)];
 
   assign replay_room_read = ctx_room_now;
-  assign replay_room_write = ctx_room_now && fifo_room_now && queue_room_now && candidate_room_now;
+  assign replay_room_write = ctx_room_now && fifo_room_now && queue_room_now;
+  assign replay_room_candidate = replay_room_write && candidate_room_now;
   assign replay_room_fsr = fifo_room_now && queue_room_now;
 
   // A header that waits unaccepted shows whether it is a write; otherwise assume one
@@ -450,6 +458,7 @@ module ingress
   always_ff @(posedge clk) begin
     grant_replay_index <= replay_pick;
     grant_replay_write <= replay_pick_write;
+    grant_replay_candidate <= replay_pick_candidate;
     grant_replay_fsr <= replay_pick_fsr;
   end
 
@@ -473,7 +482,7 @@ module ingress
       if (grant_replay ? replay_data[53] : header_write) begin
         hold[HOLD_FIFO] = 1'b1;
         hold[HOLD_QUEUE] = 1'b1;
-        hold[HOLD_CANDIDATE] = 1'b1;
+        hold[HOLD_CANDIDATE] = !grant_replay || grant_replay_candidate;
       end
     end
     if (take_fsr) begin
@@ -582,6 +591,8 @@ module ingress
   // The room one cycle ahead never exceeds the room counted now
   a_replay_room: assert property (@(posedge clk) disable iff (!iommu_ctx_msi.rst_n || !unit_rst_n)
     !want_replay || (replay_pick_fsr ? room_fifo && room_queue
-                     : (replay_pick_write ? room_ctx && room_fifo && room_queue && room_candidate : room_ctx)));
+                     : (replay_pick_write ? room_ctx && room_fifo && room_queue
+                                            && (room_candidate || !replay_pick_candidate)
+                                          : room_ctx)));
 
 endmodule

@@ -215,6 +215,7 @@ module iommu_ctx_msi
   logic [1:0] ctx_event_key;
   logic [3:0] ctx_event_index;
   logic [MISS_BUFFER_DEPTH-1:0] ctx_event_blockers;
+  logic ctx_event_candidate;
   logic pte_event_valid;
   logic pte_event_wait;
   logic [3:0] pte_event_index;
@@ -337,6 +338,7 @@ module iommu_ctx_msi
     .ctx_event_key(ctx_event_key),
     .ctx_event_index(ctx_event_index),
     .ctx_event_blockers(ctx_event_blockers),
+    .ctx_event_candidate(ctx_event_candidate),
     .pte_event_valid(pte_event_valid),
     .pte_event_wait(pte_event_wait),
     .pte_event_index(pte_event_index),
@@ -414,6 +416,7 @@ module iommu_ctx_msi
     .ctx_event_key(ctx_event_key),
     .ctx_event_index(ctx_event_index),
     .ctx_event_blockers(ctx_event_blockers),
+    .ctx_event_candidate(ctx_event_candidate),
     .ctx_walk_valid(ctx_walk_valid),
     .ctx_walk_kind(ctx_walk_kind),
     .ctx_walk_device_id(ctx_walk_device_id),

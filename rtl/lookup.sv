@@ -47,6 +47,7 @@ module lookup
   output logic [1:0] ctx_event_key,
   output logic [3:0] ctx_event_index,
   output logic [MISS_BUFFER_DEPTH-1:0] ctx_event_blockers,
+  output logic ctx_event_candidate,
 
   // Walk requests
   output logic ctx_walk_valid,
@@ -93,6 +94,7 @@ module lookup
   );
 
   localparam int HOLD_CTX = 0;
+  localparam int HOLD_CANDIDATE = 3;
   localparam int HOLD_MISS = 4;
   localparam logic [1:0] KEY_DC = 2'd0;
   localparam logic [1:0] KEY_PC = 2'd1;
@@ -220,19 +222,25 @@ module lookup
   logic zero_context;
   logic is_direct;
   logic is_candidate;
+  logic no_candidate;
 
   assign ttyp_fault = header.pid_valid && !dc_pdtv;
   assign pc_wait = pc_applies && !pc_hit;
   assign msi_write = !early_done && !ttyp_fault && !pc_wait && header.write && dc_msi_flat;
 
-  assign go_north = early_done ? early_north : !pc_wait;
-  assign go_wait = early_done ? early_wait : pc_wait;
+  // A write replay reserves no candidate entry unless it has found that it needs
+  // one, so one that turns out a candidate goes back to the miss buffer, ready at
+  // once, and replays again with a candidate entry reserved.
+  assign no_candidate = !s3_hold[HOLD_CANDIDATE] && !first_stage_bare;
+
+  assign go_north = early_done ? early_north : !pc_wait && !(msi_write && no_candidate);
+  assign go_wait = early_done ? early_wait : pc_wait || (msi_write && no_candidate);
   assign wait_key = early_done ? early_key : (pc_wait ? KEY_PC : KEY_NONE);
   assign out_fault = early_done ? early_fault : ttyp_fault;
   assign out_cause = early_done ? early_cause : (ttyp_fault ? CAUSE_TTYP_DISALLOWED : '0);
   assign zero_context = early_zero;
   assign is_direct = msi_write && first_stage_bare;
-  assign is_candidate = msi_write && !first_stage_bare;
+  assign is_candidate = msi_write && !first_stage_bare && s3_hold[HOLD_CANDIDATE];
 
   // Edge 4: station register
   logic [255:0] s4_dc;
@@ -301,6 +309,7 @@ module lookup
     ctx_event_wait <= go_wait;
     ctx_event_key <= wait_key;
     ctx_event_index <= s3_miss_index;
+    ctx_event_candidate <= msi_write && no_candidate;
     ctx_event_blockers <= order_match
                           | (order_bypass ? MISS_BUFFER_DEPTH'(1) << s4_miss_index : '0);
     ctx_walk_kind <= wait_key == KEY_PC;

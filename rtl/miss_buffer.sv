@@ -24,11 +24,13 @@ module miss_buffer
   // Replay selection, with room for each class in this cycle
   input  logic replay_room_read,
   input  logic replay_room_write,
+  input  logic replay_room_candidate,
   input  logic replay_room_fsr,
   output logic replay_request,
   output logic replay_stalled,
   output logic [3:0] replay_pick,
   output logic replay_pick_write,
+  output logic replay_pick_candidate,
   output logic replay_pick_fsr,
   input  logic replay_grant,
   input  logic [3:0] replay_grant_index,
@@ -61,6 +63,7 @@ module miss_buffer
   input  logic [1:0] ctx_event_key,
   input  logic [3:0] ctx_event_index,
   input  logic [MISS_BUFFER_DEPTH-1:0] ctx_event_blockers,
+  input  logic ctx_event_candidate,
   input  logic pte_event_valid,
   input  logic pte_event_wait,
   input  logic [3:0] pte_event_index,
@@ -84,6 +87,7 @@ module miss_buffer
   logic [DEPTH-1:0] waiting;
   logic [DEPTH-1:0] ordered;
   logic [DEPTH-1:0] pte_ordered;
+  logic [DEPTH-1:0] candidate;
   logic [DEPTH-1:0] is_fsr;
   logic [DEPTH-1:0] older [DEPTH];
   logic [DEPTH-1:0] blockers [DEPTH];
@@ -210,7 +214,7 @@ module miss_buffer
   assign pte_older = older[pte_event_index];
 
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_pte_order
-    assign pte_behind[entry] = valid[entry] && pte_older[entry]
+    assign pte_behind[entry] = valid[entry] && pte_older[entry] && !candidate[entry]
                                && ((pte_ordered[entry] && key_addr[entry] == pte_event_addr)
                                    || (fsr_device_check && ordered[entry] && fsr_same_device[entry]));
   end
@@ -228,7 +232,8 @@ module miss_buffer
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_eligible
     assign entry_write[entry] = data[entry][53];
     assign entry_room[entry] = is_fsr[entry] ? replay_room_fsr
-                               : (entry_write[entry] ? replay_room_write : replay_room_read);
+                               : (!entry_write[entry] ? replay_room_read
+                                  : (candidate[entry] ? replay_room_candidate : replay_room_write));
     assign ready[entry] = valid[entry] && pending[entry] && !waiting[entry]
                           && !(replay_grant && replay_grant_index == 4'(entry))
                           && (blockers[entry] & valid & pending) == '0;
@@ -248,6 +253,7 @@ module miss_buffer
   assign replay_request = |eligible;
   assign replay_stalled = |(ready & ~entry_room);
   assign replay_pick_write = |(oldest & entry_write & ~is_fsr);
+  assign replay_pick_candidate = |(oldest & candidate);
   assign replay_pick_fsr = |(oldest & is_fsr);
 
   // Entry read for the slot register
@@ -275,6 +281,7 @@ module miss_buffer
       waiting <= '0;
       ordered <= '0;
       pte_ordered <= '0;
+      candidate <= '0;
     end else begin
       for (int entry = 0; entry < DEPTH; entry++) begin
         if (alloc_hit[entry]) begin
@@ -283,11 +290,13 @@ module miss_buffer
           waiting[entry] <= 1'b0;
           ordered[entry] <= 1'b0;
           pte_ordered[entry] <= 1'b0;
+          candidate[entry] <= 1'b0;
         end else if (ctx_hit[entry]) begin
           valid[entry] <= ctx_event_wait;
           pending[entry] <= 1'b1;
           waiting[entry] <= ctx_event_key != 2'd3 && !ctx_event_done;
           ordered[entry] <= 1'b1;
+          candidate[entry] <= candidate[entry] || ctx_event_candidate;
         end else if (pte_hit[entry]) begin
           valid[entry] <= pte_event_wait || pte_event_join;
           pending[entry] <= 1'b1;
@@ -319,7 +328,9 @@ module miss_buffer
   // Age and blocker matrices. A reused entry is younger than every other, so its
   // column is cleared. An entry that now waits only for its MSI PTE no longer
   // holds back later headers of its device, only the MSIs that joined behind it
-  // at its PTE address, until it goes back to the context path.
+  // at its PTE address, until it goes back to the context path. A write that went
+  // back for a candidate entry is no MSI, so it holds back headers only: MSIs
+  // behind it drop it, or they could hold every candidate entry while it waits.
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < DEPTH; entry++) begin
       for (int other = 0; other < DEPTH; other++) begin
@@ -333,11 +344,13 @@ module miss_buffer
                                     && !alloc_hit[other] && !pte_hit[other];
         end else if (pte_hit[entry]) begin
           older[entry][other] <= older[entry][other] && !alloc_hit[other];
-          blockers[entry][other] <= (blockers[entry][other] || pte_behind[other]) && !alloc_hit[other];
+          blockers[entry][other] <= ((blockers[entry][other] && !candidate[other]) || pte_behind[other])
+                                    && !alloc_hit[other] && !(ctx_hit[other] && ctx_event_candidate);
         end else begin
           older[entry][other] <= older[entry][other] && !alloc_hit[other];
           blockers[entry][other] <= (blockers[entry][other] || (ctx_hit[other] && regroup[entry]))
-                                    && !alloc_hit[other] && !pte_hit[other];
+                                    && !alloc_hit[other] && !pte_hit[other]
+                                    && !(ctx_hit[other] && ctx_event_candidate && !ordered[entry]);
         end
       end
     end
@@ -420,6 +433,10 @@ module miss_buffer
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_check
     a_blockers_older: assert property (@(posedge clk) disable iff (!iommu_ctx_msi.rst_n || !rst_n)
       !valid[entry] || (blockers[entry] & valid & ~older[entry]) == '0);
+
+    // An MSI past its context decision never waits for a write that needs a candidate entry
+    a_msi_not_behind_candidate: assert property (@(posedge clk) disable iff (!iommu_ctx_msi.rst_n || !rst_n)
+      !(valid[entry] && pending[entry] && !ordered[entry]) || (blockers[entry] & valid & candidate) == '0);
 
     for (genvar other = 0; other < DEPTH; other++) begin : g_pair
       if (other != entry) begin : g_distinct
