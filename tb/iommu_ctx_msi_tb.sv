@@ -463,6 +463,10 @@ module iommu_ctx_msi_tb;
     end
   endfunction
 
+  // MSIs in the order they arrive, for the order checks of directed cases
+  bit log_arrivals = 0;
+  Expect msi_arrivals [$];
+
   function automatic void register_expect(Expect e);
     bit any_north;
     bit any_east;
@@ -486,6 +490,9 @@ module iommu_ctx_msi_tb;
       north_q[e.device].items.push_back(e);
     end else begin
       msi_pending.push_back(e);
+      if (log_arrivals) begin
+        msi_arrivals.push_back(e);
+      end
       enter_mrif_fifos(e);
       if (e.msi_hit) begin
         if (!msi_order_q.exists(e.device)) begin
@@ -4046,6 +4053,9 @@ module iommu_ctx_msi_tb;
     fsr_miss_burst();
     pte_order_across_inval();
     fsr_after_bare_order();
+    for (int mode = 0; mode < 3; mode++) begin
+      held_results_meet_miss(mode);
+    end
   endtask
 
   // Fabric requests in the order they leave, for the order checks below
@@ -4322,6 +4332,213 @@ module iommu_ctx_msi_tb;
     wait_forked_inval("first-stage order");
     drain("first-stage MSI after a Bare MSI");
     $display("first-stage MSI after a Bare MSI: first atomic operand %016h", request_log[atomic_at][127:64]);
+  endtask
+
+  // Fifteen first-stage MSIs of one device whose results the translation block
+  // holds. An INVAL of the device's context makes a later write of the device
+  // miss on a slow walk, and a candidate of another device takes the last
+  // candidate entry before the results are released.
+  //   mode 0: the missing write has no process ID and is checked here at once
+  //   mode 1: the missing write carries process ID 5, so it is a candidate too
+  //   mode 2: a candidate with process ID 5 misses, then a write without one
+  // Every MSI of the device uses one flat MSI PTE, so its interrupt-file writes
+  // must leave in arrival order, a result's MSI arriving when it is accepted.
+  task automatic held_results_meet_miss(int mode);
+    string label;
+    bit [23:0] device;
+    dc_t dc;
+    bit [35:0] table_ppn;
+    bit [37:0] pattern;
+    bit [63:0] pc_fsc;
+    bit [63:0] addr;
+    msi_dev_t other;
+    bit [63:0] other_addr;
+    bit [31:0] base;
+    longint begin_cycle;
+    longint start;
+    longint moved_at;
+    longint progress;
+    longint last_progress;
+    int accepted_before;
+    int sent;
+    bit [108:0] expected [bit [35:0]][$];
+    bit [108:0] seen [bit [35:0]][$];
+    label = $sformatf("held first-stage results against a context miss, mode %0d", mode);
+
+    // Device with a process context for process ID 5 and one flat MSI PTE
+    device = 24'h660000 + 24'(mode);
+    pattern = 38'h3_7000 + 38'(mode * 16);
+    dc = dc_pdt(16'd0, PD8, 0);
+    table_ppn = alloc_page();
+    dc.msiptp = {4'd1, 24'd0, table_ppn};
+    dc.mask = 64'h1;
+    dc.pattern = {26'd0, pattern};
+    install_dc(device, dc);
+    install_pc(dc, 20'd5, SV39);
+    pc_fsc = model.mem.read(pc_address(dc, 20'd5) + 8, 0);
+    install_flat_pte(table_ppn, 38'd0, next_target);
+    next_target++;
+    addr = page_addr(file_page(38'h1, pattern, 38'd0), 0);
+    fs_map[{pc_fsc[35:0], addr[49:12]}] = {1'b0, addr[49:12]};
+
+    // Second first-stage device, whose candidate takes the sixteenth entry
+    other = new_msi_device(24'h670000 + 24'(mode), 38'h1, 38'h3_7800 + 38'(mode * 16), 1);
+    add_flat(other, 0);
+    other_addr = msi_addr(other, 0);
+    fs_map[{other.dc.fsc[35:0], other_addr[49:12]}] = {1'b0, other_addr[49:12]};
+
+    // Contexts and MSI PTEs of both devices cached
+    read_latency_min = 20;
+    read_latency_max = 40;
+    fsr_latency_min = 1;
+    fsr_latency_max = 1;
+    fsr_offer_percent = 100;
+    credit_delay_min = 1;
+    credit_delay_max = 6;
+    gst_req_ready_percent = 100;
+    ctx_ready_percent = 100;
+    offer_percent = 100;
+    send(header(device, 1, 20'd5, 0, random_addr(), 0));
+    send(header(device, 0, 0, 1, addr, 32'd0));
+    send(header(other.device, 0, 0, 1, other_addr, 32'd0));
+    drain({label, ", warm-up"});
+
+    begin_cycle = cycle;
+    base = 32'h7000_0000 + 32'(mode << 8);
+    fsr_hold = 1;
+    request_log.delete();
+    msi_arrivals.delete();
+    log_requests = 1;
+    log_arrivals = 1;
+    for (int i = 0; i < 15; i++) begin
+      send(header(device, 1, 20'd5, 1, addr, base + 32'(i)));
+    end
+    start = cycle;
+    while (candidates_live() < 15) begin
+      @(posedge clk);
+      if (cycle - start > 300) begin
+        fail($sformatf("%s: %0d of 15 candidate contexts left in 300 cycles", label, candidates_live()));
+        fsr_hold = 0;
+        return;
+      end
+    end
+
+    forked_inval_done = 0;
+    fork
+      begin
+        inval(0, device, 0, 0);
+        forked_inval_done = 1;
+      end
+    join_none
+    wait_cycles(40);
+    read_latency_min = 300;
+    read_latency_max = 300;
+
+    // Writes that miss the device context
+    for (int i = 0; i < ((mode == 2) ? 2 : 1); i++) begin
+      accepted_before = headers_accepted;
+      if (mode == 0 || i == 1) begin
+        send(header(device, 0, 0, 1, addr, base + 32'(15 + i)));
+      end else begin
+        send(header(device, 1, 20'd5, 1, addr, base + 32'(15 + i)));
+      end
+      start = cycle;
+      while (headers_accepted == accepted_before) begin
+        @(posedge clk);
+        if (cycle - start > 300) begin
+          fail($sformatf("%s: write %0d after the INVAL not accepted in 300 cycles", label, 15 + i));
+          fsr_hold = 0;
+          return;
+        end
+      end
+    end
+
+    send(header(other.device, 0, 0, 1, other_addr, base + 32'h80));
+    start = cycle;
+    while (candidates_live() < 16) begin
+      @(posedge clk);
+      if (cycle - start > 100) begin
+        fail($sformatf("%s: the second device's candidate did not go north (%0d candidate entries in use)", label,
+                       candidates_live()));
+        fsr_hold = 0;
+        return;
+      end
+    end
+    fsr_hold = 0;
+
+    // Everything must complete, with something moving at least every 2000 cycles
+    last_progress = -1;
+    moved_at = cycle;
+    while (hdr_q.size() > 0 || agg_valid_q || north_waiting() > 0 || msi_output_waiting() > 0
+           || candidates_live() > 0 || verdict_q.size() > 0 || fsr_pending.size() > 0 || !forked_inval_done) begin
+      @(posedge clk);
+      progress = headers_accepted + contexts_seen + verdicts_seen + request_log.size() + fsr_result_cycle
+                 + forked_inval_done;
+      if (progress != last_progress) begin
+        last_progress = progress;
+        moved_at = cycle;
+      end
+      if (cycle - moved_at > 2000) begin
+        fail($sformatf("%s stopped: nothing moved for 2000 cycles with %0d of %0d MSIs delivered, INVAL %s, agg_hdr_ready %0b, xlt_fsr_valid %0b, xlt_fsr_ready %0b (%s)",
+                       label, msi_arrivals.size() - msi_pending.size(), msi_arrivals.size(),
+                       forked_inval_done ? "acknowledged" : "not acknowledged", agg_hdr_ready, xlt_fsr_valid,
+                       xlt_fsr_ready, work_text()));
+        log_requests = 0;
+        log_arrivals = 0;
+        return;
+      end
+    end
+    log_requests = 0;
+    log_arrivals = 0;
+
+    // Interrupt-file writes through each MSI PTE against MSI arrival order
+    foreach (msi_arrivals[i]) begin
+      foreach (msi_arrivals[i].alts[j]) begin
+        if (msi_arrivals[i].alts[j].kind == K_FLAT) begin
+          expected[msi_arrivals[i].alts[j].addr[47:12]].push_back({msi_arrivals[i].alts[j].addr[47:3],
+                                                                  msi_arrivals[i].alts[j].data});
+          break;
+        end
+      end
+    end
+    sent = 0;
+    foreach (request_log[i]) begin
+      if (request_log[i][1:0] == 2'd2) begin
+        seen[request_log[i][54:19]].push_back({request_log[i][54:10],
+                                               request_log[i][127:64] & lane_mask(request_log[i][62:55])});
+        sent++;
+      end
+    end
+    if (sent != 17 + (mode == 2)) begin
+      fail($sformatf("%s: %0d interrupt-file writes, expected %0d", label, sent, 17 + (mode == 2)));
+    end
+    foreach (expected[page]) begin
+      string want;
+      string got;
+      bit same;
+      want = "";
+      got = "";
+      same = seen.exists(page) && seen[page].size() == expected[page].size();
+      foreach (expected[page][i]) begin
+        want = {want, $sformatf(" %0h", expected[page][i][31:0] - base)};
+        if (same && seen[page][i] != expected[page][i]) begin
+          same = 0;
+        end
+      end
+      if (seen.exists(page)) begin
+        foreach (seen[page][i]) begin
+          got = {got, $sformatf(" %0h", seen[page][i][31:0] - base)};
+        end
+      end
+      if (!same) begin
+        fail($sformatf("%s: interrupt-file writes through the MSI PTE of page %09h left out of arrival order: data offsets%s, arrival order%s",
+                       label, page, got, want));
+        return;
+      end
+    end
+
+    drain(label);
+    $display("%s: %0d interrupt-file writes in arrival order, %0d cycles", label, sent, cycle - begin_cycle);
   endtask
 
   // First-stage MSI latency with the translation block answering at its
