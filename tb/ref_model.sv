@@ -333,7 +333,22 @@ package ref_model_pkg;
       if (dc.iohgatp[43:36] != 0 || dc.fsc[43:36] != 0 || dc.msiptp[43:36] != 0) begin
         return 1;
       end
+      if (!dc.tc[5] && dc.tc[9]) begin
+        return 1;
+      end
+
+      // Reserved bits, with mask and pattern bits 51:38 left unchecked
+      if (dc.tc[23:12] != 0 || dc.tc[63:32] != 0 || dc.ta[11:0] != 0 || dc.ta[63:32] != 0) begin
+        return 1;
+      end
+      if (dc.fsc[59:44] != 0 || dc.msiptp[59:44] != 0 || dc.mask[63:52] != 0 || dc.pattern[63:52] != 0) begin
+        return 1;
+      end
       return 0;
+    endfunction
+
+    function bit directory_entry_reserved(bit [63:0] entry);
+      return entry[9:1] != 0 || entry[63:46] != 0;
     endfunction
 
     // Fetches the device context of a device; returns 0 with a cause on a fault
@@ -363,7 +378,7 @@ package ref_model_pkg;
           cause = CAUSE_DDT_INVALID;
           return 0;
         end
-        if (entry[53:46] != 0) begin
+        if (directory_entry_reserved(entry)) begin
           cause = CAUSE_DDT_MISCONFIG;
           return 0;
         end
@@ -387,7 +402,7 @@ package ref_model_pkg;
         cause = CAUSE_DDT_INVALID;
         return 0;
       end
-      if (dc_misconfigured(dc)) begin
+      if (dc_misconfigured(dc) || mem.read(a + 56, old) != 0) begin
         cause = CAUSE_DDT_MISCONFIG;
         return 0;
       end
@@ -428,7 +443,7 @@ package ref_model_pkg;
           cause = CAUSE_PDT_INVALID;
           return 0;
         end
-        if (entry[53:46] != 0) begin
+        if (directory_entry_reserved(entry)) begin
           cause = CAUSE_PDT_MISCONFIG;
           return 0;
         end
@@ -443,7 +458,7 @@ package ref_model_pkg;
         cause = CAUSE_PDT_INVALID;
         return 0;
       end
-      if (!(fsc[63:60] inside {4'd0, SV39, SV48}) || fsc[43:36] != 0) begin
+      if (!(fsc[63:60] inside {4'd0, SV39, SV48}) || fsc[59:36] != 0 || ta[11:3] != 0 || ta[63:32] != 0) begin
         cause = CAUSE_PDT_MISCONFIG;
         return 0;
       end
@@ -477,8 +492,9 @@ package ref_model_pkg;
         o.cause = CAUSE_PTE_INVALID;
         return o;
       end
+      // Reserved bits count only in a standard PTE (C = 0)
       if (dw0[2:1] == 2'd3) begin
-        if (dw0[53:46] != 0) begin
+        if (dw0[53:46] != 0 || (!dw0[63] && (dw0[9:3] != 0 || dw0[62:54] != 0))) begin
           o.kind = K_FAULT;
           o.cause = CAUSE_PTE_MISCONFIG;
           return o;
@@ -491,7 +507,8 @@ package ref_model_pkg;
         return o;
       end
       if (dw0[2:1] == 2'd1) begin
-        if (dw0[53:46] != 0 || dw1[53:46] != 0) begin
+        if (dw0[53:46] != 0 || dw1[53:46] != 0
+            || (!dw0[63] && (dw0[6:3] != 0 || dw0[62:54] != 0 || dw1[59:54] != 0 || dw1[63:61] != 0))) begin
           o.kind = K_FAULT;
           o.cause = CAUSE_PTE_MISCONFIG;
           return o;
