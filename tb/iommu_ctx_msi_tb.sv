@@ -2531,6 +2531,188 @@ module iommu_ctx_msi_tb;
       send_msi(m, 1, 32'(i));
     end
     drain("21 MSIs to an invalid PTE");
+
+    test_reserved_bits();
+  endtask
+
+  // Reserved-bit cases in flight, so that a miss names its case
+  bit [11:0] reserved_cause [bit [23:0]];
+  string reserved_case [bit [23:0]];
+  string reserved_msi_case = "";
+
+  always @(posedge clk) begin
+    bit [23:0] device;
+    device = xlt_ctx_data[29:6];
+    if (xlt_ctx_valid && xlt_ctx_ready && reserved_case.exists(device)) begin
+      if (xlt_ctx_data[148] != (reserved_cause[device] != 0) || xlt_ctx_data[160:149] != reserved_cause[device]) begin
+        fail($sformatf("reserved bits, %s: context of device %06h left with fault %0d cause %0d, expected cause %0d",
+                       reserved_case[device], device, xlt_ctx_data[148], xlt_ctx_data[160:149],
+                       reserved_cause[device]));
+      end
+    end
+    if (fab_req_valid && fab_req_data[1:0] != 0 && reserved_msi_case != "") begin
+      fail($sformatf("reserved bits, %s: request of opcode %0d left, expected a discard with fault 263",
+                     reserved_msi_case, fab_req_data[1:0]));
+    end
+  end
+
+  function automatic void reserved_send(bit [23:0] device, bit pid_valid, bit [19:0] pid, bit [11:0] cause,
+                                        string text);
+    reserved_cause[device] = cause;
+    reserved_case[device] = text;
+    send(header(device, pid_valid, pid, 0, random_addr(), 0));
+  endfunction
+
+  // Reserved bits of the tables: each entry below is otherwise valid
+  task automatic test_reserved_bits();
+    int entry_bits [4] = '{1, 9, 54, 63};
+    int dc_words [16] = '{0, 0, 2, 2, 2, 2, 3, 3, 4, 4, 5, 5, 6, 6, 7, 7};
+    int dc_bits [16] = '{32, 63, 0, 11, 32, 63, 44, 59, 44, 59, 52, 63, 52, 63, 0, 63};
+    int pc_bits [6] = '{3, 11, 32, 63, 44, 59};
+    int flat_bits [4] = '{3, 9, 54, 62};
+    int mrif_bits [8] = '{3, 6, 54, 62, 64 + 54, 64 + 59, 64 + 61, 64 + 63};
+    dc_t dc;
+    bit [23:0] d;
+    bit [47:0] a;
+    bit [63:0] entry;
+    bit [19:0] pid;
+    msi_dev_t m;
+    bit [63:0] count;
+    bit [63:0] record;
+    bit [63:0] expected_count;
+    longint start;
+    int quiet;
+    int b;
+    string text;
+
+    // Directory entries, root and second level
+    foreach (entry_bits[i]) begin
+      for (int level = 2; level > 0; level--) begin
+        d = {9'(9'h150 + 9'(i * 2 + level - 1)), 9'd1, 6'd1};
+        install_dc(d, dc_plain(0));
+        a = {root_ppn, 12'd0} + 48'(d[23:15]) * 8;
+        if (level == 1) begin
+          entry = model.mem.read(a, 0);
+          a = {entry[45:10], 12'd0} + 48'(d[14:6]) * 8;
+        end
+        model.mem.write(a, model.mem.read(a, 0) | (64'h1 << entry_bits[i]));
+        text = (level == 2) ? string'("root") : string'("second-level");
+        reserved_send(d, 0, 0, CAUSE_DDT_MISCONFIG,
+                      $sformatf("%s device-directory entry bit %0d", text, entry_bits[i]));
+      end
+    end
+
+    // Device context: DPE without PDTV, then one reserved bit each
+    for (int i = 0; i < 29; i++) begin
+      d = {9'h158, 9'(i), 6'(i)};
+      dc = dc_plain(0);
+      if (i == 0) begin
+        dc.tc[9] = 1;
+      end
+      install_dc(d, dc);
+      if (i == 0) begin
+        reserved_send(d, 0, 0, CAUSE_DDT_MISCONFIG, "tc.DPE 1 with tc.PDTV 0");
+      end else begin
+        if (i <= 12) begin
+          a = dc_address(d);
+          b = 11 + i;
+        end else begin
+          a = dc_address(d) + 48'(dc_words[i - 13] * 8);
+          b = dc_bits[i - 13];
+        end
+        model.mem.write(a, model.mem.read(a, 0) | (64'h1 << b));
+        reserved_send(d, 0, 0, CAUSE_DDT_MISCONFIG, $sformatf("device-context doubleword %0d bit %0d",
+                                                              a[5:3], b));
+      end
+    end
+
+    // Custom tc bits and mask and pattern bits 51:38 are not checked
+    for (int i = 0; i < 3; i++) begin
+      d = {9'h159, 9'(i), 6'(i)};
+      dc = dc_plain(0);
+      case (i)
+        0: dc.tc[24] = 1;
+        1: dc.mask[45] = 1;
+        default: dc.pattern[51] = 1;
+      endcase
+      install_dc(d, dc);
+      text = (i == 0) ? string'("tc bit 24") : (i == 1) ? string'("mask bit 45") : string'("pattern bit 51");
+      reserved_send(d, 0, 0, 0, text);
+    end
+
+    // Root process-directory entry and process context
+    foreach (entry_bits[i]) begin
+      d = {9'h15a, 9'(i), 6'(i)};
+      dc = dc_pdt(0, PD17, 0);
+      install_dc(d, dc);
+      pid = 20'h0_0105;
+      install_pc(dc, pid, SV39);
+      a = {dc.fsc[35:0], 12'd0} + 48'(pid[16:8]) * 8;
+      model.mem.write(a, model.mem.read(a, 0) | (64'h1 << entry_bits[i]));
+      reserved_send(d, 1, pid, CAUSE_PDT_MISCONFIG, $sformatf("root process-directory entry bit %0d", entry_bits[i]));
+    end
+    foreach (pc_bits[i]) begin
+      d = {9'h15b, 9'(i), 6'(i)};
+      dc = dc_pdt(0, PD8, 0);
+      install_dc(d, dc);
+      pid = 20'h0_0017;
+      install_pc(dc, pid, SV39);
+      a = pc_address(dc, pid) + ((i < 4) ? 48'd0 : 48'd8);
+      model.mem.write(a, model.mem.read(a, 0) | (64'h1 << pc_bits[i]));
+      text = (i < 4) ? string'("ta") : string'("fsc");
+      reserved_send(d, 1, pid, CAUSE_PDT_MISCONFIG, $sformatf("PC.%s bit %0d", text, pc_bits[i]));
+    end
+    drain("reserved bits in directory entries and contexts");
+    reserved_cause.delete();
+    reserved_case.delete();
+
+    // MSI PTEs, one at a time so that each fault is counted and recorded alone
+    m = new_msi_device({9'h15c, 9'd1, 6'd1}, 38'h1f, 38'h3_4000);
+    reg_read_task(REG_FAULT_COUNT, expected_count);
+    for (int i = 0; i < 13; i++) begin
+      a = pte_address(m.table_ppn, 38'(i + 1));
+      if (i < 4) begin
+        b = flat_bits[i];
+        add_flat(m, i + 1);
+        reserved_msi_case = $sformatf("flat MSI PTE bit %0d", b);
+      end else if (i < 12) begin
+        b = mrif_bits[i - 4];
+        void'(add_mrif(m, i + 1));
+        reserved_msi_case = $sformatf("MRIF MSI PTE doubleword %0d bit %0d", b / 64, b % 64);
+      end else begin
+        add_flat(m, i + 1);
+        reserved_msi_case = "";
+      end
+      if (i == 12) begin
+        model.mem.write(a + 8, '1);
+      end else begin
+        a = a + 48'(b / 64 * 8);
+        model.mem.write(a, model.mem.read(a, 0) | (64'h1 << (b % 64)));
+        expected_count++;
+      end
+      send_msi(m, i + 1, 32'(rand_range(0, 2047)));
+      wait_sent();
+
+      // The fault is recorded a few cycles after the PTE read is answered
+      start = cycle;
+      quiet = 0;
+      while (quiet < 60 && cycle - start < 3000) begin
+        wait_cycles(1);
+        quiet = (rsp_pending.size() > 0 || last_activity >= cycle - 1) ? 0 : quiet + 1;
+      end
+      reg_read_task(REG_FAULT_COUNT, count);
+      reg_read_task(REG_FAULT_RECORD, record);
+      if (i < 12 && (count != expected_count || record != {1'b1, 27'd0, m.device, CAUSE_PTE_MISCONFIG})) begin
+        fail($sformatf("reserved bits, %s: FAULT_COUNT %0d, FAULT_RECORD %016h, expected %0d and 263 of %06h",
+                       reserved_msi_case, count, record, expected_count, m.device));
+      end
+      if (i == 12 && count != expected_count) begin
+        fail($sformatf("flat MSI PTE with its second doubleword set: FAULT_COUNT %0d, expected %0d", count,
+                       expected_count));
+      end
+    end
+    reserved_msi_case = "";
+    drain("reserved bits in MSI PTEs");
   endtask
 
   // MRIF path
