@@ -394,8 +394,9 @@ Headers of one device leave in arrival order. The rules as built are these:
   at once, but it is not replayed while any of those older entries is still in
   the buffer waiting for its own replay.
 * A replay is held back only by older entries of its device that are still in
-  the buffer. At its own decision it checks again and waits again if an older
-  one went back in, so entries of one device can replay back to back.
+  the buffer or held there (see below). At its own decision it checks again and
+  waits again if an older one went back in, so entries of one device can replay
+  back to back.
 * An entry that waits for its MSI PTE holds back the later MSIs that use the
   same PTE address: at edge 7 an MSI whose PTE address matches an older entry
   that waited for that PTE and is still in the buffer, or an older replay of
@@ -416,10 +417,22 @@ Headers of one device leave in arrival order. The rules as built are these:
   device ID, so at edge 7 the device ID read from its candidate entry is
   compared with every entry, and the MSI joins behind each older entry of its
   device that waits on the context path.
-* A write that went back for a candidate entry is not an MSI until its result
-  is accepted, so it holds back later headers of its device but no MSI. MSIs
-  past their context decision that wait behind it drop it as a blocker when it
-  goes back, and none joins behind it at edge 7.
+* Some entries are marked as known not to be MSIs. A write that went back for
+  a candidate entry is one, since it is not an MSI until its result is
+  accepted. A marked entry holds back later headers that go north but no MSI.
+  Every entry that is not marked drops it as a blocker, and no MSI joins behind
+  it at edge 7.
+* A header whose only older entries of its device are marked goes on with its
+  decision. A direct-path MSI continues. A header that would go north goes back
+  to its entry, marked, and keeps those entries as blockers, so it is replayed
+  once they have left. A direct-path write learns whether it is in its window
+  only at edge 5, so it keeps its entry in flight (held) until edge 7 and comes
+  back marked if it is outside the window. Later headers of its device wait
+  behind a held write. Without this, a direct-path write that waited behind a
+  marked candidate of its device kept the first-stage MSIs of that device
+  waiting behind it, and those held every candidate entry that the candidate
+  needed. A header that goes back marked keeps a faulted context walk, and its
+  replay goes north with that fault.
 
 With ``DDTP`` Off or Bare the decision sends every header north at once without
 the ordering check, since software changes ``DDTP`` only with no header in flight.

@@ -209,6 +209,7 @@ module iommu_ctx_msi
   logic order_replay;
   logic [3:0] order_index;
   logic [MISS_BUFFER_DEPTH-1:0] order_match;
+  logic [MISS_BUFFER_DEPTH-1:0] order_unmarked;
   logic [MISS_BUFFER_DEPTH-1:0] order_older;
   logic ctx_event_valid;
   logic ctx_event_wait;
@@ -216,12 +217,15 @@ module iommu_ctx_msi
   logic [3:0] ctx_event_index;
   logic [MISS_BUFFER_DEPTH-1:0] ctx_event_blockers;
   logic ctx_event_candidate;
+  logic ctx_event_north;
+  logic ctx_event_held;
   logic pte_event_valid;
   logic pte_event_wait;
   logic [3:0] pte_event_index;
   logic [PTE_ADDR_W-1:0] pte_event_addr;
   logic pte_event_behind;
   logic pte_event_join;
+  logic pte_event_msi;
   logic [1:0] release_ctx;
   logic release_fifo_early;
   logic release_queue_early;
@@ -332,6 +336,7 @@ module iommu_ctx_msi
     .order_replay(order_replay),
     .order_index(order_index),
     .order_match(order_match),
+    .order_unmarked(order_unmarked),
     .order_older(order_older),
     .ctx_event_valid(ctx_event_valid),
     .ctx_event_wait(ctx_event_wait),
@@ -339,12 +344,15 @@ module iommu_ctx_msi
     .ctx_event_index(ctx_event_index),
     .ctx_event_blockers(ctx_event_blockers),
     .ctx_event_candidate(ctx_event_candidate),
+    .ctx_event_north(ctx_event_north),
+    .ctx_event_held(ctx_event_held),
     .pte_event_valid(pte_event_valid),
     .pte_event_wait(pte_event_wait),
     .pte_event_index(pte_event_index),
     .pte_event_addr(pte_event_addr),
     .pte_event_behind(pte_event_behind),
     .pte_event_join(pte_event_join),
+    .pte_event_msi(pte_event_msi),
     .msi_fsr(p5_fsr),
     .msi_device_id(p5_device_id)
   );
@@ -410,6 +418,7 @@ module iommu_ctx_msi
     .order_replay(order_replay),
     .order_index(order_index),
     .order_match(order_match),
+    .order_unmarked(order_unmarked),
     .order_older(order_older),
     .ctx_event_valid(ctx_event_valid),
     .ctx_event_wait(ctx_event_wait),
@@ -417,6 +426,8 @@ module iommu_ctx_msi
     .ctx_event_index(ctx_event_index),
     .ctx_event_blockers(ctx_event_blockers),
     .ctx_event_candidate(ctx_event_candidate),
+    .ctx_event_north(ctx_event_north),
+    .ctx_event_held(ctx_event_held),
     .ctx_walk_valid(ctx_walk_valid),
     .ctx_walk_kind(ctx_walk_kind),
     .ctx_walk_device_id(ctx_walk_device_id),
@@ -535,6 +546,7 @@ module iommu_ctx_msi
     .pte_event_addr(pte_event_addr),
     .pte_event_behind(pte_event_behind),
     .pte_event_join(pte_event_join),
+    .pte_event_msi(pte_event_msi),
     .msi_write_valid(msi_write_valid),
     .msi_write_req(msi_write_req),
     .mrif_msi_valid(mrif_msi_valid),

@@ -41,6 +41,7 @@ module lookup
   output logic order_replay,
   output logic [3:0] order_index,
   input  logic [MISS_BUFFER_DEPTH-1:0] order_match,
+  input  logic [MISS_BUFFER_DEPTH-1:0] order_unmarked,
   input  logic [MISS_BUFFER_DEPTH-1:0] order_older,
   output logic ctx_event_valid,
   output logic ctx_event_wait,
@@ -48,6 +49,8 @@ module lookup
   output logic [3:0] ctx_event_index,
   output logic [MISS_BUFFER_DEPTH-1:0] ctx_event_blockers,
   output logic ctx_event_candidate,
+  output logic ctx_event_north,
+  output logic ctx_event_held,
 
   // Walk requests
   output logic ctx_walk_valid,
@@ -153,8 +156,10 @@ module lookup
   logic first_stage_bare;
   logic order_bypass;
   logic order_join;
+  logic order_hard;
   logic s4_header;
   logic s4_wait;
+  logic s4_held;
 
   assign header = s3_data;
   assign process_id = header.pid_valid ? header.process_id : '0;
@@ -163,19 +168,23 @@ module lookup
 
   // A header joins the miss buffer behind older headers of its device, including
   // the one whose update is still on its way there from the station register.
-  // A replay joins again only behind older entries.
+  // A replay joins again only behind older entries. Entries marked as going
+  // north hold back only a header that goes north too, so behind those alone
+  // the lookup goes on, and a header that would go north waits after all.
   assign order_device_id = header.device_id;
   assign order_replay = s3_replay;
   assign order_index = s3_miss_index;
-  assign order_bypass = s4_header && s4_wait && s4_data[29:6] == header.device_id
+  assign order_bypass = s4_header && (s4_wait || s4_held) && s4_data[29:6] == header.device_id
                         && (!s3_replay || order_older[s4_miss_index]);
   assign order_join = |order_match || order_bypass;
+  assign order_hard = |order_unmarked || (order_bypass && !ctx_event_candidate && !ctx_event_north);
 
   // Outcome decided without the DC fields: DDTP, ordering, a carried fault or a
   // DC miss. Only the short late part below waits for the decoded fields.
   logic early_done;
   logic early_north;
   logic early_wait;
+  logic early_back;
   logic [1:0] early_key;
   logic early_fault;
   logic [CAUSE_W-1:0] early_cause;
@@ -185,6 +194,7 @@ module lookup
     early_done = 1'b1;
     early_north = 1'b0;
     early_wait = 1'b0;
+    early_back = 1'b0;
     early_key = KEY_NONE;
     early_fault = 1'b0;
     early_cause = '0;
@@ -196,10 +206,12 @@ module lookup
     end else if (ddtp_mode == DDTP_BARE) begin
       early_north = 1'b1;
       early_zero = 1'b1;
-    end else if (order_join) begin
+    end else if (order_hard) begin
       early_wait = 1'b1;
     end else if (s3_fault) begin
-      early_north = 1'b1;
+      early_north = !order_join;
+      early_wait = order_join;
+      early_back = order_join;
       early_fault = 1'b1;
       early_cause = s3_cause;
     end else if (!dc_hit) begin
@@ -223,6 +235,9 @@ module lookup
   logic is_direct;
   logic is_candidate;
   logic no_candidate;
+  logic late_north;
+  logic late_back;
+  logic held;
 
   assign ttyp_fault = header.pid_valid && !dc_pdtv;
   assign pc_wait = pc_applies && !pc_hit;
@@ -233,8 +248,15 @@ module lookup
   // once, and replays again with a candidate entry reserved.
   assign no_candidate = !s3_hold[HOLD_CANDIDATE] && !first_stage_bare;
 
-  assign go_north = early_done ? early_north : !pc_wait && !(msi_write && no_candidate);
-  assign go_wait = early_done ? early_wait : pc_wait || (msi_write && no_candidate);
+  // Behind marked entries only, a header that would go north goes back marked,
+  // and a direct-path write is held in its entry until edge 7, since only the
+  // window check at edge 5 tells whether it goes north.
+  assign late_north = !pc_wait && !(msi_write && no_candidate);
+  assign late_back = order_join && late_north && !is_direct;
+  assign held = order_join && is_direct;
+
+  assign go_north = early_done ? early_north : late_north && !late_back;
+  assign go_wait = early_done ? early_wait : !late_north || late_back;
   assign wait_key = early_done ? early_key : (pc_wait ? KEY_PC : KEY_NONE);
   assign out_fault = early_done ? early_fault : ttyp_fault;
   assign out_cause = early_done ? early_cause : (ttyp_fault ? CAUSE_TTYP_DISALLOWED : '0);
@@ -262,14 +284,16 @@ module lookup
       s4_replay <= 1'b0;
       s4_north <= 1'b0;
       s4_wait <= 1'b0;
+      s4_held <= 1'b0;
       s4_direct <= 1'b0;
       s4_candidate <= 1'b0;
     end else begin
       {s4_header, s4_fsr, s4_relookup, s4_fill, s4_inval, s4_replay} <= kind[3];
-      s4_north <= s3_header && go_north;
+      s4_north <= s3_header && go_north && !held;
       s4_wait <= s3_header && go_wait;
+      s4_held <= s3_header && held;
       s4_direct <= s3_header && is_direct;
-      s4_candidate <= s3_header && is_candidate;
+      s4_candidate <= s3_header && is_candidate && !late_back;
     end
   end
 
@@ -300,16 +324,18 @@ module lookup
       ctx_event_valid <= 1'b0;
       ctx_walk_valid <= 1'b0;
     end else begin
-      ctx_event_valid <= s3_header && (go_wait || (go_north && !is_direct));
+      ctx_event_valid <= s3_header && (go_wait || (go_north && !is_direct) || held);
       ctx_walk_valid <= s3_header && go_wait && wait_key != KEY_NONE;
     end
   end
 
   always_ff @(posedge clk) begin
-    ctx_event_wait <= go_wait;
+    ctx_event_wait <= go_wait || held;
     ctx_event_key <= wait_key;
     ctx_event_index <= s3_miss_index;
     ctx_event_candidate <= msi_write && no_candidate;
+    ctx_event_north <= early_done ? early_back : late_back;
+    ctx_event_held <= held;
     ctx_event_blockers <= order_match
                           | (order_bypass ? MISS_BUFFER_DEPTH'(1) << s4_miss_index : '0);
     ctx_walk_kind <= wait_key == KEY_PC;
@@ -389,5 +415,12 @@ module lookup
   );
 
   assign release_ctx = {leave, skip};
+
+  // Checks are off while the reset pin is low too, since a reset stage can power up high
+  // A candidate entry is taken only by a context that goes north, and a held write never goes north here
+  a_candidate_north: assert property (@(posedge clk) disable iff (!iommu_ctx_msi.rst_n || !unit_rst_n)
+    !s4_candidate || s4_north);
+  a_held_not_pushed: assert property (@(posedge clk) disable iff (!iommu_ctx_msi.rst_n || !unit_rst_n)
+    !(s4_held && push));
 
 endmodule

@@ -2,7 +2,8 @@
 // is given an entry in its slot register and writes it at edge 1, and gives it back
 // at edge 4 or edge 7 unless it missed. A waiting entry becomes ready on a walk_done for its key, and the
 // oldest ready entry whose class has room downstream is replayed, never ahead of an older entry of the same
-// device that waits on the context path. An MSI also waits behind every older
+// device that waits on the context path, unless that one is marked as going north and this one is not.
+// An MSI also waits behind every older
 // entry that holds its PTE address, so updates through one PTE keep their order.
 // Entries may replay back to back, because each replay checks again at its
 // decision that no older one went back.
@@ -57,6 +58,7 @@ module miss_buffer
   input  logic order_replay,
   input  logic [3:0] order_index,
   output logic [MISS_BUFFER_DEPTH-1:0] order_match,
+  output logic [MISS_BUFFER_DEPTH-1:0] order_unmarked,
   output logic [MISS_BUFFER_DEPTH-1:0] order_older,
   input  logic ctx_event_valid,
   input  logic ctx_event_wait,
@@ -64,12 +66,15 @@ module miss_buffer
   input  logic [3:0] ctx_event_index,
   input  logic [MISS_BUFFER_DEPTH-1:0] ctx_event_blockers,
   input  logic ctx_event_candidate,
+  input  logic ctx_event_north,
+  input  logic ctx_event_held,
   input  logic pte_event_valid,
   input  logic pte_event_wait,
   input  logic [3:0] pte_event_index,
   input  logic [PTE_ADDR_W-1:0] pte_event_addr,
   output logic pte_event_behind,
   input  logic pte_event_join,
+  input  logic pte_event_msi,
 
   // Device of a first-stage result at edge 5, from its candidate entry
   input  logic msi_fsr,
@@ -88,6 +93,9 @@ module miss_buffer
   logic [DEPTH-1:0] ordered;
   logic [DEPTH-1:0] pte_ordered;
   logic [DEPTH-1:0] candidate;
+  logic [DEPTH-1:0] north;
+  logic [DEPTH-1:0] marked;
+  logic [DEPTH-1:0] held;
   logic [DEPTH-1:0] is_fsr;
   logic [DEPTH-1:0] older [DEPTH];
   logic [DEPTH-1:0] blockers [DEPTH];
@@ -147,9 +155,16 @@ module miss_buffer
                           && key_match(KEY_PTE, '0, pte_event_addr, walk_done_kind,
                                        walk_done_device_id, walk_done_process_id, walk_done_pte_addr);
 
+  // Entries known not to be MSIs: writes that went back for a candidate entry,
+  // and headers that found they go north while older marked entries of their
+  // device were still there. They hold back later headers that go north, but
+  // no MSI.
+  assign marked = candidate | north;
+
   // Ordering check for the header at edge 3. A new header looks at every entry
   // of its device, including replays in flight. A replay looks only at older
-  // entries back in the buffer, because those in flight ahead of it leave first.
+  // entries back in the buffer, because those in flight ahead of it leave first,
+  // and at older direct-path writes held until edge 7, which may come back.
   assign order_older = older[order_index];
 
   logic [DEPTH-1:0] order_same_device;
@@ -157,9 +172,11 @@ module miss_buffer
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_order
     assign order_same_device[entry] = data[entry][29:6] == order_device_id;
     assign order_match[entry] = valid[entry] && ordered[entry]
-                                && (!order_replay || (pending[entry] && order_older[entry]))
+                                && (!order_replay || ((pending[entry] || held[entry]) && order_older[entry]))
                                 && order_same_device[entry];
   end
+
+  assign order_unmarked = order_match & ~marked;
 
   // An entry that goes back to wait on the context path after it waited for its
   // PTE may have younger entries of its device waiting there that did not take
@@ -214,7 +231,7 @@ module miss_buffer
   assign pte_older = older[pte_event_index];
 
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_pte_order
-    assign pte_behind[entry] = valid[entry] && pte_older[entry] && !candidate[entry]
+    assign pte_behind[entry] = valid[entry] && pte_older[entry] && !marked[entry]
                                && ((pte_ordered[entry] && key_addr[entry] == pte_event_addr)
                                    || (fsr_device_check && ordered[entry] && fsr_same_device[entry]));
   end
@@ -263,14 +280,17 @@ module miss_buffer
   assign read_pte_fault = fault[read_index] && key_kind[read_index] == KEY_PTE;
   assign read_cause = cause[read_index];
 
-  // Per-entry strobes
+  // Per-entry strobes. A held write outside its window comes back at edge 7
+  // marked as going north.
   logic [DEPTH-1:0] ctx_hit;
   logic [DEPTH-1:0] pte_hit;
+  logic [DEPTH-1:0] pte_back;
 
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_strobe
     assign alloc_hit[entry] = alloc_valid && alloc_entry == 4'(entry);
     assign ctx_hit[entry] = ctx_event_valid && ctx_event_index == 4'(entry);
     assign pte_hit[entry] = pte_event_valid && pte_event_index == 4'(entry);
+    assign pte_back[entry] = pte_hit[entry] && held[entry] && !pte_event_msi;
   end
 
   // State
@@ -282,6 +302,8 @@ module miss_buffer
       ordered <= '0;
       pte_ordered <= '0;
       candidate <= '0;
+      north <= '0;
+      held <= '0;
     end else begin
       for (int entry = 0; entry < DEPTH; entry++) begin
         if (alloc_hit[entry]) begin
@@ -291,18 +313,28 @@ module miss_buffer
           ordered[entry] <= 1'b0;
           pte_ordered[entry] <= 1'b0;
           candidate[entry] <= 1'b0;
+          north[entry] <= 1'b0;
+          held[entry] <= 1'b0;
         end else if (ctx_hit[entry]) begin
           valid[entry] <= ctx_event_wait;
-          pending[entry] <= 1'b1;
+          pending[entry] <= !ctx_event_held;
           waiting[entry] <= ctx_event_key != 2'd3 && !ctx_event_done;
           ordered[entry] <= 1'b1;
           candidate[entry] <= candidate[entry] || ctx_event_candidate;
+          north[entry] <= ctx_event_north;
+          held[entry] <= ctx_event_held;
+        end else if (pte_back[entry]) begin
+          pending[entry] <= 1'b1;
+          north[entry] <= 1'b1;
+          held[entry] <= 1'b0;
         end else if (pte_hit[entry]) begin
           valid[entry] <= pte_event_wait || pte_event_join;
           pending[entry] <= 1'b1;
           waiting[entry] <= pte_event_wait && !pte_event_done;
           ordered[entry] <= 1'b0;
           pte_ordered[entry] <= 1'b1;
+          north[entry] <= 1'b0;
+          held[entry] <= 1'b0;
         end else begin
           if (replay_grant && replay_grant_index == 4'(entry)) begin
             pending[entry] <= 1'b0;
@@ -321,36 +353,41 @@ module miss_buffer
     end else begin
       used <= used + 5'(alloc_valid)
             - 5'(ctx_event_valid && !ctx_event_wait)
-            - 5'(pte_event_valid && !pte_event_wait && !pte_event_join);
+            - 5'(pte_event_valid && !pte_event_wait && !pte_event_join && !(|pte_back));
     end
   end
 
   // Age and blocker matrices. A reused entry is younger than every other, so its
   // column is cleared. An entry that now waits only for its MSI PTE no longer
   // holds back later headers of its device, only the MSIs that joined behind it
-  // at its PTE address, until it goes back to the context path. A write that went
-  // back for a candidate entry is no MSI, so it holds back headers only: MSIs
-  // behind it drop it, or they could hold every candidate entry while it waits.
+  // at its PTE address, until it goes back to the context path. An entry that is
+  // not marked drops every marked blocker, or MSIs waiting behind it could hold
+  // every candidate entry that a marked write waits for. It checks again at its
+  // own decision and goes back marked if it goes north. A held write keeps its
+  // marked blockers, which it needs if it comes back.
+  logic [DEPTH-1:0] marked_next;
+  logic [DEPTH-1:0] keeps_marked;
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_marked
+    assign marked_next[entry] = ctx_hit[entry] ? candidate[entry] || ctx_event_candidate || ctx_event_north
+                                               : marked[entry] || pte_back[entry];
+    assign keeps_marked[entry] = ctx_hit[entry] ? marked_next[entry] || ctx_event_held
+                                 : (pte_hit[entry] ? pte_back[entry] : marked[entry] || held[entry]);
+  end
+
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < DEPTH; entry++) begin
       for (int other = 0; other < DEPTH; other++) begin
+        older[entry][other] <= alloc_hit[entry] ? valid[other] : older[entry][other] && !alloc_hit[other];
         if (alloc_hit[entry]) begin
-          older[entry][other] <= valid[other];
           blockers[entry][other] <= 1'b0;
-        end else if (ctx_hit[entry]) begin
-          older[entry][other] <= older[entry][other] && !alloc_hit[other];
-          blockers[entry][other] <= ((ordered[entry] && blockers[entry][other])
-                                     || ctx_event_blockers[other])
-                                    && !alloc_hit[other] && !pte_hit[other];
-        end else if (pte_hit[entry]) begin
-          older[entry][other] <= older[entry][other] && !alloc_hit[other];
-          blockers[entry][other] <= ((blockers[entry][other] && !candidate[other]) || pte_behind[other])
-                                    && !alloc_hit[other] && !(ctx_hit[other] && ctx_event_candidate);
         end else begin
-          older[entry][other] <= older[entry][other] && !alloc_hit[other];
-          blockers[entry][other] <= (blockers[entry][other] || (ctx_hit[other] && regroup[entry]))
-                                    && !alloc_hit[other] && !pte_hit[other]
-                                    && !(ctx_hit[other] && ctx_event_candidate && !ordered[entry]);
+          blockers[entry][other] <= (ctx_hit[entry] ? (ordered[entry] && blockers[entry][other])
+                                                      || ctx_event_blockers[other]
+                                     : (pte_hit[entry] ? blockers[entry][other] || (pte_behind[other] && !pte_back[entry])
+                                        : blockers[entry][other] || (ctx_hit[other] && regroup[entry])))
+                                    && !alloc_hit[other] && !(pte_hit[other] && !pte_back[other])
+                                    && (keeps_marked[entry] || !marked_next[other]);
         end
       end
     end
@@ -383,7 +420,7 @@ module miss_buffer
 
     clock_gate u_address_gate (
       .clk(clk),
-      .enable(pte_hit[entry]),
+      .enable(pte_hit[entry] && !pte_back[entry]),
       .scan_en(scan_en),
       .gclk(address_clk)
     );
@@ -392,7 +429,8 @@ module miss_buffer
       entry_key_addr <= pte_event_addr;
     end
 
-    assign state_enable = alloc_hit[entry] || ctx_hit[entry] || pte_hit[entry] || done_match[entry];
+    assign state_enable = alloc_hit[entry] || ctx_hit[entry] || (pte_hit[entry] && !pte_back[entry])
+                          || done_match[entry];
 
     clock_gate u_state_gate (
       .clk(clk),
@@ -404,6 +442,9 @@ module miss_buffer
     always_ff @(posedge state_clk) begin
       if (alloc_hit[entry]) begin
         entry_fault <= 1'b0;
+      end else if (ctx_hit[entry] && ctx_event_north) begin
+        // Back marked: a faulted context walk is kept, so the replay goes north with it
+        entry_fault <= entry_fault && entry_key_kind != KEY_PTE;
       end else if (ctx_hit[entry]) begin
         entry_key_kind <= ctx_event_key;
         entry_fault <= ctx_event_done && walk_done_fault;
@@ -429,21 +470,27 @@ module miss_buffer
   // Checks are off while the reset pin is low too, since a reset stage can power up high
   // An entry is held back only by older entries, so blockers never form a loop.
   // An entry back in the buffer on the context path is held back by every older
-  // entry of its device that is there too, however that one came back.
+  // entry of its device that is there too, however that one came back, unless
+  // that one is marked and this one is not.
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_check
     a_blockers_older: assert property (@(posedge clk) disable iff (!iommu_ctx_msi.rst_n || !rst_n)
       !valid[entry] || (blockers[entry] & valid & ~older[entry]) == '0);
 
-    // An MSI past its context decision never waits for a write that needs a candidate entry
-    a_msi_not_behind_candidate: assert property (@(posedge clk) disable iff (!iommu_ctx_msi.rst_n || !rst_n)
-      !(valid[entry] && pending[entry] && !ordered[entry]) || (blockers[entry] & valid & candidate) == '0);
+    // An entry that may be an MSI never waits for a marked one, so no MSI waits
+    // for a candidate entry through it
+    a_unmarked_not_behind_marked: assert property (@(posedge clk) disable iff (!iommu_ctx_msi.rst_n || !rst_n)
+      !(valid[entry] && !marked[entry] && !held[entry]) || (blockers[entry] & valid & marked) == '0);
+
+    // A held write is in flight
+    a_held_in_flight: assert property (@(posedge clk) disable iff (!iommu_ctx_msi.rst_n || !rst_n)
+      !held[entry] || (valid[entry] && !pending[entry] && ordered[entry]));
 
     for (genvar other = 0; other < DEPTH; other++) begin : g_pair
       if (other != entry) begin : g_distinct
         a_device_order: assert property (@(posedge clk) disable iff (!iommu_ctx_msi.rst_n || !rst_n)
           !(valid[entry] && pending[entry] && ordered[entry] && valid[other] && pending[other]
             && ordered[other] && older[entry][other] && data[entry][29:6] == data[other][29:6])
-          || blockers[entry][other]);
+          || blockers[entry][other] || (marked[other] && !marked[entry]));
       end
     end
   end

@@ -40,6 +40,7 @@ module msi_pte_cache
   output logic [PTE_ADDR_W-1:0] pte_event_addr,
   input  logic pte_event_behind,
   output logic pte_event_join,
+  output logic pte_event_msi,
 
   // Interrupt-file writes
   output logic msi_write_valid,
@@ -376,6 +377,7 @@ module msi_pte_cache
 
   assign pte_walk_addr = s7_addr;
   assign pte_event_addr = s7_addr;
+  assign pte_event_msi = s7_msi;
 
   // An MSI that hits while an older one still waits in the miss buffer for the
   // same PTE goes back into its entry as if it had missed, but starts no walk.
