@@ -2343,6 +2343,7 @@ module iommu_ctx_msi_tb;
     bit [47:0] a;
     msi_dev_t m;
     msi_dev_t wide;
+    msi_dev_t narrow;
     bit [63:0] v;
     bit [19:0] pid;
     max_cycles = 80000;
@@ -2632,6 +2633,14 @@ module iommu_ctx_msi_tb;
     install_flat_pte(wide.table_ppn, 38'h1_2345_6789, next_target);
     send(header(wide.device, 0, 0, 1, page_addr(38'h1_2345_6789, 12'h010), 32'hcafe));
     drain("MSI PTE outcomes");
+
+    // Window mask bit 10 alone
+    // The walker is idle here, so the context fill comes from walk 0 and every
+    // walk's term of the fill mux carries the mask bit.
+    narrow = new_msi_device({9'h180, 9'd3, 6'd3}, 38'h400, 38'h0, 0);
+    add_flat(narrow, 1);
+    send_msi(narrow, 1, 32'h5a5a);
+    drain("MSI window mask bit 10");
 
     // More than 16 faults between two reads of FAULT_COUNT
     for (int i = 0; i < 21; i++) begin
