@@ -249,3 +249,23 @@ SRAMs' typical-only timing are estimates.
      - 0 violations from the router and the ECO's route
      - 119,792 logic cells, 128,183 with taps, final
      - 46.98% (30,947 um2)
+   * - 24, global route of the first mended RTL, clone trial (record "Runs 24 and 25: the flow on the mended RTL")
+     - 8747c15 (four of the six RTL changes)
+     - synthesis to global route
+     - -11.2 slow, global route after repair
+     - -0.101
+     - +10.0 fast, global route after repair
+     - 0
+     - not routed
+     - 106,913 at synthesis / 130,196 with taps at global route
+     - 47.42% at global route (31,234 um2)
+   * - 25, make signoff from a fresh clone at c80267e, clone rel14 (same record)
+     - c80267e (the mended RTL)
+     - synthesis to global route; detailed route in progress at landing (67,559 violations after its first pass)
+     - -13.6 slow, global route after repair
+     - -0.299
+     - +6.6 fast, global route after repair
+     - 0
+     - not finished
+     - 107,956 at synthesis / 131,888 with taps at global route
+     - 47.66% at global route (31,393 um2)

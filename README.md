@@ -11,29 +11,40 @@ SRAM macros.
 
 ![Run 18's final database: the macro row along the south edge (outlined and named), standard cells shaded above it, no grid](runs/img/run18_final.png)
 
-**Status: signed off (SIGNOFF PASS), with one miss against the
-Requirements.** The RTL is frozen at 52979dc (its assertions were changed at
-d4ff975, with the same netlist) with the outline in the specification
-(section Floorplan, RTL freeze). Run 19 is `make signoff` from a fresh clone
-beside the project with an empty build, every stage at one commit, 222919e
-(run 19 record). Its verdict is SIGNOFF PASS (29 passed; not applicable:
-frozen, antenna, rebuilt, levels, record), and the project's scripts passed.
-Release 1.3 is not made yet (Releases). Run 23, `make signoff` from a fresh clone at 421fd00, reached the final database and views; four checks of the sign-off command's timing group passed on it (slack, electrical, parasitics, corners: setup +5.1 ps at SS, hold +10.0 ps at FF, equal to the flow's figures; clocks, sdc, constrained and exceptions had not ended when this was written), and `make targets` passed, but the whole sign-off run was not made (run 23 record). The pending list keeps one row of the project's own, the first-stage MSI
-latency, which misses the Requirements' 12 cycles (Open items); the
-sign-off command does not judge it. The picture is run 18's final database
-(no picture of run 19 was drawn); the routed picture is in
-[runs/img/run18_routed.png](runs/img/run18_routed.png), and runs are recorded
-in [runs/runs.rst](runs/runs.rst).
+**Status: not signed off at the present RTL.** The RTL changed at c80267e
+(from 52979dc) to mend seven defects: a replay choice that could stop the
+block, a merged MRIF update that lost a notice, MSIs of one device and one
+MSI PTE out of arrival order, an INVAL acknowledged before older
+interrupt-file writes were sent, fabric responses taken for tags that were
+not outstanding, a register read cut by a core reset, and reserved table
+bits that were not checked. Each has a regression case in the testbench
+(Testbench checks, section Regressions of the mended defects). On the
+mended RTL the bench's twelve runs, coverage and mutants pass in the sign-off
+command's front-end checks, with the same latency and throughput figures, and
+the four-state reset simulation passes. Run 25, `make signoff` from a fresh
+clone at c80267e, was in detailed routing when this was written: global
+route read setup -13.6 ps at SS, hold +6.6 ps at FF and 47.66% utilization,
+over the 47% bar (run 25 record). The rest of that run (ECO, final database,
+views, the whole sign-off) and release 1.3 are still to be made.
+The last sign-off, run 19 (SIGNOFF PASS, release 1.2), is of the old RTL and
+no longer describes the block. The pending list keeps one row of the
+project's own, the first-stage MSI latency, which misses the Requirements'
+12 cycles (Open items). The picture is run 18's final database; the routed
+picture is in [runs/img/run18_routed.png](runs/img/run18_routed.png), and
+runs are recorded in [runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
+
+The figures are those of run 19, at the RTL before the mends, unless a row
+names a later run.
 
 | Target (the specification's) | Result | Run |
 | --- | --- | --- |
 | Clock 1.0 ns at SS, 0.63 V, 100 C; setup and hold uncertainty 30 and 8 ps | Met: setup +5.6 ps at SS in func mode (from the miss buffer's valid bits into the ingress's relookup grant), +56.5 ps in shift mode; hold +7.4 ps at FF | run 19, sign-off slack check |
 | Slew at most 0.32 ns and capacitance within the cells' limits, at every corner | Met: no pin over, worst slew 0.318 ns at SS; no capacitance violation (run 18 had 4 pins over, fixed by the ECO's slew swaps) | run 19, sign-off electrical check |
-| Header to context on a hit, at most 7 cycles | 6 cycles | run 19, sign-off bench and goals checks (`+test=workload`) |
+| Header to context on a hit, at most 7 cycles | 6 cycles, the same on the mended RTL | run 19, sign-off bench and goals checks (`+test=workload`); mended RTL: the sign-off command's bench check at c80267e |
 | Header to interrupt-file write, at most 12 cycles | 11 cycles for devices whose first stage is Bare; 21 cycles for first-stage devices, 20 of the block's own and 1 of the translation block's model at its shortest (open item) | same; `+test=fsr_latency` by hand |
-| Feedthrough exactly 3 cycles | 3 cycles | run 19, sign-off bench and goals checks |
+| Feedthrough exactly 3 cycles | 3 cycles | run 19, sign-off bench and goals checks; the same in the bench check at c80267e |
 | One header per cycle on context hits (goal 0.99) | 1.000 | same |
 | One interrupt-file write per cycle on MSI PTE hits (goal 0.99) | 1.000 | same |
 | MRIF updates: entries x cycles per update at most 170 | 8 x 20.84 = 166.7 | same (atomics acknowledged after 150 cycles, traffic spread over 18 MRIFs) |
@@ -90,7 +101,8 @@ at global-route repair (total -46.8 ps against -47.7), because the flow did
 not repeat from the same inputs. Release 1.2 is therefore signed off by run 19
 alone, until release 1.3 replaces it.
 
-Release 1.3 is not made. Run 23 is `make signoff NUM_THREADS=8` from a
+Release 1.3 is not made, and it will be made from the mended RTL. Run 23, at
+the RTL before the mends, is `make signoff NUM_THREADS=8` from a
 fresh clone, at 421fd00 for every stage's inputs (the clone started at
 e7bb9ba and was moved to 421fd00 during detailed routing, before any stage
 that 421fd00 changes; run 23 record). Synthesis to global route gave the
@@ -143,7 +155,7 @@ is needed for `make model` only.
 
 | Command | What it does |
 | --- | --- |
-| `make test` | The test command, run by CI, its parts side by side (`make -j6`; 22 min for `.ci/run` on a clean clone with an empty HOME, with two global-route runs beside it): `signoff run --only lock,design,bench,coverage,mutants` (the goals need the layout and are judged by `make signoff`), the flow through placement, `signoff run --early` on the placed database, the floorplan and scan check and the IR feed-point comparison, each also on a damaged input where it must fail, and the four-state reset simulation with its fault |
+| `make test` | The test command, run by CI, its parts side by side (`make -j6`; 22 min for `.ci/run` on a clean clone with an empty HOME before the regression cases of the mended defects were added; the front-end sign-off alone then took 63 min at c80267e, 56 of them in the C++ compile of the bench): `signoff run --only lock,design,bench,coverage,mutants` (the goals need the layout and are judged by `make signoff`), the flow through placement, `signoff run --early` on the placed database, the floorplan and scan check and the IR feed-point comparison, each also on a damaged input where it must fail, and the four-state reset simulation with its fault |
 | `make place` | Synthesis, floorplan, power grid, pins, scan and placement into `build/flow` |
 | `make cts`, `make grt`, `make route` | Clock tree with leaf buffers moved to their registers, leaf balancing, scan chains in the tree's order and repair at both corners; global route with repair on M2 to M7 at 1.10 times the platform's capacitance (slew and capacitance with a 20% margin and the scan enable free, setup to 10 ps and then to 30 ps by size and threshold alone, hold to 10 ps, and delay cells on hold paths from input ports short of 20 ps), which stops below -60 ps; detailed route. Placement and clock tree mirror their cells in a session of their own, so that a run repeats |
 | `make eco`, `make final` | Extraction and timing of the routed database, with the port budgets moved to those of a session of one corner (as the sign-off command times them); where hold or slew and capacitance miss, repair with buffers and a detailed route of only the nets whose pins changed; then threshold swaps on the extraction: faster for setup (a round that takes hold below 3 ps is given back), one step slower for hold, the driver one step faster for slew (`ECO_REPAIR=0` reports only); fill, DEF, netlist, SPEF and GDS |
@@ -162,6 +174,34 @@ project's scripts cover only what it does not measure.
 
 ## Open items
 
+- The mended RTL has not been laid out to the end or signed off (Status).
+  Its utilization at global route was 47.42% in run 24 (RTL before the two
+  hang mends), over the bar of 47%: synthesis gives 3% more cells than
+  before the mends (107,956 against 104,802) in the frozen outline.
+- Freedom from deadlock in the miss buffer is argued, not proved. The order
+  mend first opened two hangs (a first-stage MSI waiting behind an older
+  write of its device that needed a candidate entry held by such MSIs),
+  which the later changes closed and the fsr run now drives in three
+  shapes. The argument for the rest is in the specification (the miss
+  buffer's marked entries): MSIs never wait behind a marked entry, and
+  entries that are not marked never need a candidate entry.
+- A write that went back to the miss buffer marked as known to go north is
+  decided again on replay with the tables as they are then. If an
+  invalidation and a table change turn it into a direct MSI, younger MSIs
+  of its device may have passed it.
+- Headers are held back in every cycle after a ready replay found no room
+  for its class, reads included, which costs some header throughput only
+  under congestion.
+- After a core reset too short for the management side to see, the core
+  performs a pending register write a second time. A read returns the value
+  the register held when the core first took it (Interface specification,
+  section Reset of one domain).
+- The RISC-V IOMMU specification lists further misconfigured device-context
+  settings that the block does not check (EN_ATS, PRI and T2GPA
+  combinations, SADE or GADE without hardware A/D updates, an unaligned
+  iohgatp root), and the handling of MSI PTEs with C = 1 is not written in
+  the Interface specification (they are decoded as with C = 0, without the
+  reserved-bit check).
 - The Requirements bound the MSI path at 12 cycles for a header without a
   process ID whose device context and MSI PTE are cached. The design meets it
   only for such headers whose first stage is Bare (11 cycles). A device with
