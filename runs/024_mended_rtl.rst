@@ -64,3 +64,15 @@ final database, views and the whole sign-off were not reached in this
 session; they are to be continued from this build. Not run on the mended RTL
 yet: the sign-off command's layout, timing and gate-level checks, the scan
 shift simulation, ``make targets`` and ``make release``.
+
+Front-end checks
+----------------
+
+``make function`` (the sign-off command's lock, design, bench, coverage and
+mutants checks) passed in a clone at c80267e and again at f64f038, which adds
+one walks case for mutant 31. At f64f038: coverage 99.3% of lines and 99.2% of
+branches, mutants 27 of 30 and 19 of 20 (survivors 24, 25, 28 and 90), and
+the bench figures unchanged (6 and 11 cycles, 1.000 and 1.000 per cycle,
+20.84 cycles per MRIF update with 8 entries, 3 cycles of feedthrough). The
+twelve runs take 17 s, but the bench's C++ compile at -O1 took 56 minutes,
+so the check took 68 minutes in all.

@@ -57,8 +57,8 @@ names a later run.
 | Static IR drop 2% per rail, feed points on the M9 straps at a 50 um pitch | 1.87% at worst (13.1 mV) from 24 feed points per rail; an estimate, since the SRAMs' power comes from the limits | run 19, sign-off ir check |
 | Design rules | No marker from the rule deck's judged rules; no open, short or router marker; every pin on its net | run 19, sign-off drc, routing and lvs checks |
 | Power on the workload | 95.3 mW, of which 74.0 mW the SRAMs (an estimate from the limits), 6.7 mW the clock and 2.6 mW leakage | run 19, sign-off power check |
-| Coverage 90% of lines and branches | 99.6% of lines, 99.4% of branches, with no exclusion | run 19, sign-off coverage check |
-| Mutants caught: 85% of 30 over all modules, 70% of 20 in control logic | 26 of 30 (86.7%) and 19 of 20 (95%); the survivors are argued in Testbench checks, section Coverage and mutants | run 19, sign-off mutants check |
+| Coverage 90% of lines and branches | 99.3% of lines, 99.2% of branches, with no exclusion, on the mended RTL (run 19: 99.6% and 99.4%) | the sign-off command's coverage check at f64f038 |
+| Mutants caught: 85% of 30 over all modules, 70% of 20 in control logic | 27 of 30 (90%) and 19 of 20 (95%) on the mended RTL; the survivors are argued in Testbench checks, section Coverage and mutants | the sign-off command's mutants check at f64f038 |
 | Bench on the netlists from random starts | 24 of 24 | run 19, sign-off gatesim check |
 | Scan: 12 chains, shift at 100 MHz | all 12 chains, in the clock tree's order, shift in simulation of the final netlist, and the three planted chain faults are caught | run 19, `make scan-shift` |
 | No control output unknown after reset | none, on the RTL (7,373 checks) and the synthesized netlist | run 19, `make x-reset` |
