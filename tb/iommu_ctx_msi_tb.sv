@@ -4889,6 +4889,79 @@ module iommu_ctx_msi_tb;
     offer_percent = 100;
   endtask
 
+  // Test processes
+  // Each test runs in a process of its own. Verilator compiles a process with every
+  // task that it calls into one C++ function, and one function for all tests took
+  // the compiler most of an hour at -O1.
+  int test_selected = -1;
+  bit test_finished = 0;
+
+  initial begin
+    wait (test_selected == 0);
+    test_workload();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (test_selected == 1);
+    test_walks();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (test_selected == 2);
+    test_mrif();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (test_selected == 3);
+    test_inval();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (test_selected == 4);
+    test_core_reset();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (test_selected == 5);
+    test_mgmt_reset();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (test_selected == 6);
+    test_backpressure();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (test_selected == 7);
+    test_fsr();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (test_selected == 8);
+    test_fsr_latency();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (test_selected == 9);
+    test_caches();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (test_selected == 10);
+    test_random();
+    test_finished = 1;
+  end
+
   // Test selection
   initial begin
     bit [63:0] seed;
@@ -4918,19 +4991,22 @@ module iommu_ctx_msi_tb;
     $display("test %s seed %0d", test_name, seed);
     startup();
     case (test_name)
-      "workload": test_workload();
-      "walks": test_walks();
-      "mrif": test_mrif();
-      "inval": test_inval();
-      "core_reset": test_core_reset();
-      "mgmt_reset": test_mgmt_reset();
-      "backpressure": test_backpressure();
-      "fsr": test_fsr();
-      "fsr_latency": test_fsr_latency();
-      "caches": test_caches();
-      "random": test_random();
+      "workload": test_selected = 0;
+      "walks": test_selected = 1;
+      "mrif": test_selected = 2;
+      "inval": test_selected = 3;
+      "core_reset": test_selected = 4;
+      "mgmt_reset": test_selected = 5;
+      "backpressure": test_selected = 6;
+      "fsr": test_selected = 7;
+      "fsr_latency": test_selected = 8;
+      "caches": test_selected = 9;
+      "random": test_selected = 10;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    if (test_selected >= 0) begin
+      wait (test_finished);
+    end
     wait_cycles(10);
     if (errors == 0 && !stop_request) begin
       $display("test %s: %0d cycles, %0d contexts, %0d verdicts (%0d taken), %0d atomics, %0d notices", test_name,
