@@ -39,9 +39,8 @@ Run 25: make signoff at c80267e
 
 Run 25 is ``make signoff NUM_THREADS=8`` in a fresh clone (``rel14``) at
 c80267e, the whole mended RTL, with an empty build folder and an empty HOME,
-started at 06:32. Synthesis gave 107,956 cells (26,269 um2 with the macros).
-Synthesis gave 107,956 cells (26,269 um2 with the macros) and 26,737 scan
-flops. The clock tree and global route read::
+started at 06:32. Synthesis gave 107,956 cells (26,269 um2 with the macros)
+and 26,737 scan flops. The clock tree and global route read::
 
    Corner slow after repair: setup wns -4.0 tns -12.0, hold wns 19.1 tns 0.0      (clock tree)
    Corner fast after repair: setup wns 109.2 tns 0.0, hold wns 6.4 tns 0.0

@@ -155,7 +155,7 @@ is needed for `make model` only.
 
 | Command | What it does |
 | --- | --- |
-| `make test` | The test command, run by CI, its parts side by side (`make -j6`; 22 min for `.ci/run` on a clean clone with an empty HOME before the regression cases of the mended defects were added; the front-end sign-off alone then took 63 min at c80267e, 56 of them in the C++ compile of the bench): `signoff run --only lock,design,bench,coverage,mutants` (the goals need the layout and are judged by `make signoff`), the flow through placement, `signoff run --early` on the placed database, the floorplan and scan check and the IR feed-point comparison, each also on a damaged input where it must fail, and the four-state reset simulation with its fault |
+| `make test` | The test command, run by CI, its parts side by side (`make -j6`; 22 min for `.ci/run` on a clean clone with an empty HOME before the regression cases of the mended defects were added; with them, CI took 67 min at 0fe3c9c, 56 of them in the C++ compile of the bench, until c1d72f4 gave each test its own process: the front-end sign-off then took 9 min 50 s in a clean clone, and CI's time at that commit is not yet measured): `signoff run --only lock,design,bench,coverage,mutants` (the goals need the layout and are judged by `make signoff`), the flow through placement, `signoff run --early` on the placed database, the floorplan and scan check and the IR feed-point comparison, each also on a damaged input where it must fail, and the four-state reset simulation with its fault |
 | `make place` | Synthesis, floorplan, power grid, pins, scan and placement into `build/flow` |
 | `make cts`, `make grt`, `make route` | Clock tree with leaf buffers moved to their registers, leaf balancing, scan chains in the tree's order and repair at both corners; global route with repair on M2 to M7 at 1.10 times the platform's capacitance (slew and capacitance with a 20% margin and the scan enable free, setup to 10 ps and then to 30 ps by size and threshold alone, hold to 10 ps, and delay cells on hold paths from input ports short of 20 ps), which stops below -60 ps; detailed route. Placement and clock tree mirror their cells in a session of their own, so that a run repeats |
 | `make eco`, `make final` | Extraction and timing of the routed database, with the port budgets moved to those of a session of one corner (as the sign-off command times them); where hold or slew and capacitance miss, repair with buffers and a detailed route of only the nets whose pins changed; then threshold swaps on the extraction: faster for setup (a round that takes hold below 3 ps is given back), one step slower for hold, the driver one step faster for slew (`ECO_REPAIR=0` reports only); fill, DEF, netlist, SPEF and GDS |
