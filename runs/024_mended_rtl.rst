@@ -57,12 +57,9 @@ taps in 131,888 instances, 10,999 um2 of macros), 0.66 points over the bar,
 against 47.42% in run 24; the ECO will add its repair cells.
 
 Detailed routing started at 07:55. Its first pass ended with 67,559
-violations after 63 minutes, and the run was in the second pass when this
-record was written, with 38,795 at 60% of it (peak 27.5 GB so far). The ECO,
-final database, views and the whole sign-off were not reached in this
-session; they are to be continued from this build. Not run on the mended RTL
-yet: the sign-off command's layout, timing and gate-level checks, the scan
-shift simulation, ``make targets`` and ``make release``.
+violations after 63 minutes, and the run was stopped in the second pass.
+Record "Run 25: make signoff on the mended RTL" continues it from this
+build, from detailed routing on.
 
 Front-end checks
 ----------------

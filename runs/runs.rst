@@ -259,13 +259,13 @@ SRAMs' typical-only timing are estimates.
      - not routed
      - 106,913 at synthesis / 130,196 with taps at global route
      - 47.42% at global route (31,234 um2)
-   * - 25, make signoff from a fresh clone at c80267e, clone rel14 (same record)
-     - c80267e (the mended RTL)
-     - synthesis to global route; detailed route in progress at landing (67,559 violations after its first pass)
-     - -13.6 slow, global route after repair
-     - -0.299
-     - +6.6 fast, global route after repair
+   * - 25, make signoff from a fresh clone at c80267e, clone rel14 (records "Runs 24 and 25: the flow on the mended RTL" and "Run 25: make signoff on the mended RTL")
+     - c80267e (the mended RTL); testbench of c1d72f4
+     - every stage from synthesis in the clone, the ECO's repair with an incremental route of 161 nets in three attempts, 234 threshold swaps, GDS, views, the whole sign-off command, the project's scripts and make release
+     - +5.1 slow, flow final (-18.2 first routed)
      - 0
-     - not finished
-     - 107,956 at synthesis / 131,888 with taps at global route
-     - 47.66% at global route (31,393 um2)
+     - +8.6 fast and +4.9 slow, flow final (-8.5 fast and -10.1 slow first routed)
+     - 0
+     - 0 violations from the router (67,559 after its first pass) and from the ECO's route
+     - 123,654 logic cells, 132,045 with taps, final
+     - 47.68% (31,404 um2), over the bar
