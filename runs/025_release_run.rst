@@ -127,3 +127,114 @@ and neither went into the flow:
   was stopped at the clock tree.
 
 Utilization is listed in the pending list with these figures.
+
+Sign-off command
+----------------
+
+The sign-off command started at 15:49. When this record was written
+(about 18:10) it had passed 21 checks, among them::
+
+   PASS  bench        16 of 16 items passed, 268 s
+   PASS  gatesim      24 of 24 items passed, 771 s
+   PASS  lvs          7 of 7 items passed, 1410 s
+   PASS  drc          3 of 3 items passed, 2017 s
+   PASS  electrical   13 of 13 items passed, 5205 s
+   PASS  slack        36 of 36 items passed, 5218 s
+   PASS  power        4 of 4 items passed, 5507 s
+
+and lock, size, structure, design, coverage, equiv, grid, mutants,
+placement, crossings, rtl, macros, parasitics and corners (frozen, rebuilt
+and antenna N/A). Its slack reports read setup +5.1 ps at SS in func mode
+(+96.7 ps in shift mode), and hold +4.9 ps at SS and +8.6 ps at FF in both
+modes, the flow's final figures. The worst slew is 0.306 ns at SS. The ir,
+routing, clocks, sdc, constrained, exceptions, goals, faults and levels
+checks had not ended, so this run has no verdict in this record, and
+``runs/signoff.csv`` was not rewritten.
+
+Project scripts
+---------------
+
+The scripts of ``make signoff`` were also started by hand in the clone at
+17:02, beside the sign-off command, with the same make line::
+
+   X-RESET PASS: no control output unknown after reset                      (RTL and synthesized netlist, 7,414 checks each)
+   SCAN-PASS chain 11: 2229 flops, 2229 cycles measured, 2245 bits read back, inverted, flop order as listed
+   scan-shift-fault: swap caught / tie caught / lockup caught
+   TARGET-FAIL utilization: 47.68% of the core, bar 45% to 47%
+   TARGET-PASS slvt: 9.54% of the cells (11801 of 123654) and 5.44% of their area (1097 of 20161 um2), bar 32% for each
+   bus_plan: every bus has its planned stations
+
+All twelve chains shift, in the clock tree's order. ``make targets`` fails
+on utilization alone.
+
+Release
+-------
+
+``make release RUN=25`` ran in the clone from 15:52, beside the sign-off
+command::
+
+   PASS  handoff RUN=25
+   PASS  handoff-check
+   PASS  handoff-check-fault
+   PASS  handoff-netlist-fault
+   PASS  north-pins-check
+   PASS  north-pins-check-fault
+   FAIL  release-bus-plan into doc/bus_plan.rst
+   PASS  release-final-picture into runs/img/run25_final.png
+   PASS  release-routed-picture into runs/img/run25_routed.png
+
+The hand-off netlist holds 123,672 logic instances and none of the 1,126,062
+physical-only ones. The Bus plan step wrote its document and then failed::
+
+   bus_plan_table: least stage slack 5.1 ps (first-stage result (xlt_fsr_data)), -30.2 ps with coupling counted twice (DC read)
+   BUS-FAIL crosstalk: header (agg_hdr_data) at -7.0 ps with coupling counted twice
+   BUS-FAIL crosstalk: DC read at -30.2 ps with coupling counted twice
+
+In run 23 the same estimate read +3.9 ps on the DC read, against 181.3 ps
+with coupling counted once (run 23 record). In run 25 the stage has 119.6 ps
+with coupling counted once, and doubling every signal net's coupling costs
+it about 150 ps, with the same coupling share (0.596). Why the stage lost 62
+ps of slack with coupling counted once, and which nets of its paths take
+the loss, was not studied. The remedy that the release
+calls for (wider spacing on those buses by a non-default rule, or another
+layer) changes routing and was not tried in this run.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 23 (RTL before the mends)
+     - Run 25 (mended RTL)
+   * - Cells at synthesis
+     - 104,802
+     - 107,956
+   * - Global route after repair, setup at SS / hold at FF
+     - -13.1 / +10.0 ps
+     - -13.6 / +6.6 ps
+   * - Detailed route
+     - 1 h 17 min
+     - 2 h 35 min
+   * - First routed database, setup at SS
+     - -27.8 ps
+     - -18.2 ps
+   * - First routed database, hold
+     - +6.9 ps SS, -4.5 ps FF
+     - -10.1 ps SS, -8.5 ps FF
+   * - Slew and capacitance misses, first routed database
+     - 5
+     - 12
+   * - Cells added by the ECO, nets routed again
+     - 143, 144
+     - 157, 161
+   * - Threshold swaps
+     - 143
+     - 234
+   * - Flow final: setup SS, hold SS / FF
+     - +5.1, +21.4 / +10.0 ps
+     - +5.1, +4.9 / +8.6 ps
+   * - Utilization
+     - 46.98%
+     - 47.68%

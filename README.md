@@ -9,59 +9,62 @@ memory-resident interrupt file followed by a notice MSI. Misses are walked over
 the coherent fabric port. The block is one flat ASAP7 layout at 1.0 GHz with 18
 SRAM macros.
 
-![Run 18's final database: the macro row along the south edge (outlined and named), standard cells shaded above it, no grid](runs/img/run18_final.png)
+![Run 25's final database: the macro row along the south edge (outlined and named), standard cells shaded above it, no grid](runs/img/run25_final.png)
 
-**Status: not signed off at the present RTL.** The RTL changed at c80267e
-(from 52979dc) to mend seven defects: a replay choice that could stop the
-block, a merged MRIF update that lost a notice, MSIs of one device and one
-MSI PTE out of arrival order, an INVAL acknowledged before older
-interrupt-file writes were sent, fabric responses taken for tags that were
-not outstanding, a register read cut by a core reset, and reserved table
-bits that were not checked. Each has a regression case in the testbench
-(Testbench checks, section Regressions of the mended defects). On the
-mended RTL the bench's twelve runs, coverage and mutants pass in the sign-off
-command's front-end checks, with the same latency and throughput figures, and
-the four-state reset simulation passes. Run 25, `make signoff` from a fresh
-clone at c80267e, was in detailed routing when this was written: global
-route read setup -13.6 ps at SS, hold +6.6 ps at FF and 47.66% utilization,
-over the 47% bar (run 25 record). The rest of that run (ECO, final database,
-views, the whole sign-off) and release 1.3 are still to be made.
-The last sign-off, run 19 (SIGNOFF PASS, release 1.2), is of the old RTL and
-no longer describes the block. The pending list keeps one row of the
-project's own, the first-stage MSI latency, which misses the Requirements'
-12 cycles (Open items). The picture is run 18's final database; the routed
-picture is in [runs/img/run18_routed.png](runs/img/run18_routed.png), and
-runs are recorded in [runs/runs.rst](runs/runs.rst).
+**Status: not signed off.**** The RTL changed at c80267e (from 52979dc) to mend
+seven defects: a replay choice that could stop the block, a merged MRIF
+update that lost a notice, MSIs of one device and one MSI PTE out of arrival
+order, an INVAL acknowledged before older interrupt-file writes were sent,
+fabric responses taken for tags that were not outstanding, a register read
+cut by a core reset, and reserved table bits that were not checked. Each has
+a regression case in the testbench (Testbench checks, section Regressions of
+the mended defects). Run 25 is `make signoff NUM_THREADS=8` from a fresh
+clone with an empty build, on the mended RTL, and `make release RUN=25` in
+the same clone (run 25 record). The flow ended with setup +5.1 ps at SS and hold +4.9 ps at SS
+and +8.6 ps at FF, and its sign-off command had passed 21 checks (lock, size,
+structure, design, bench, coverage, equiv, grid, mutants, gatesim, placement,
+crossings, lvs, drc, rtl, macros, electrical, parasitics, slack, corners and
+power; frozen, rebuilt and antenna are N/A) when this was written. Its ir,
+routing, clocks, sdc, constrained, exceptions, goals, faults and levels
+checks had not ended, so the run has no verdict here. Of the project's
+scripts, the reset and scan simulations and their faults passed, and `make
+targets` missed utilization alone. The last sign-off, run 19 (SIGNOFF PASS,
+release 1.2), is of the RTL before the mends. The pending list keeps two rows
+of the project's own: utilization, at 47.68% over the bar of 47%, and the
+first-stage MSI latency, which misses the Requirements' 12 cycles (Open
+items). The picture is run 25's final database; the routed picture is in
+[runs/img/run25_routed.png](runs/img/run25_routed.png), and runs are
+recorded in [runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
 
-The figures are those of run 19, at the RTL before the mends, unless a row
-names a later run.
+The figures are those of run 25 (mended RTL, `make signoff` and `make
+release RUN=25`) unless a row names another run.
 
 | Target (the specification's) | Result | Run |
 | --- | --- | --- |
-| Clock 1.0 ns at SS, 0.63 V, 100 C; setup and hold uncertainty 30 and 8 ps | Met: setup +5.6 ps at SS in func mode (from the miss buffer's valid bits into the ingress's relookup grant), +56.5 ps in shift mode; hold +7.4 ps at FF | run 19, sign-off slack check |
-| Slew at most 0.32 ns and capacitance within the cells' limits, at every corner | Met: no pin over, worst slew 0.318 ns at SS; no capacitance violation (run 18 had 4 pins over, fixed by the ECO's slew swaps) | run 19, sign-off electrical check |
-| Header to context on a hit, at most 7 cycles | 6 cycles, the same on the mended RTL | run 19, sign-off bench and goals checks (`+test=workload`); mended RTL: the sign-off command's bench check at c80267e |
+| Clock 1.0 ns at SS, 0.63 V, 100 C; setup and hold uncertainty 30 and 8 ps | Met: setup +5.1 ps at SS in func mode, +96.7 ps in shift mode; hold +4.9 ps at SS and +8.6 ps at FF | sign-off slack check |
+| Slew at most 0.32 ns and capacitance within the cells' limits, at every corner | Met: no pin over, worst slew 0.306 ns at SS; no capacitance violation | sign-off electrical check |
+| Header to context on a hit, at most 7 cycles | 6 cycles | sign-off bench and goals checks (`+test=workload`) |
 | Header to interrupt-file write, at most 12 cycles | 11 cycles for devices whose first stage is Bare; 21 cycles for first-stage devices, 20 of the block's own and 1 of the translation block's model at its shortest (open item) | same; `+test=fsr_latency` by hand |
-| Feedthrough exactly 3 cycles | 3 cycles | run 19, sign-off bench and goals checks; the same in the bench check at c80267e |
+| Feedthrough exactly 3 cycles | 3 cycles | sign-off bench and goals checks |
 | One header per cycle on context hits (goal 0.99) | 1.000 | same |
 | One interrupt-file write per cycle on MSI PTE hits (goal 0.99) | 1.000 | same |
 | MRIF updates: entries x cycles per update at most 170 | 8 x 20.84 = 166.7 | same (atomics acknowledged after 150 cycles, traffic spread over 18 MRIFs) |
-| About 50,000 standard cells | 104,802 cells after synthesis (every flop kept until mapped), 127,493 with the tree, repair and 8,391 taps in the final database | run 19 synthesis and `make targets` |
-| Utilization 46%, outline about 5:2 | Met: 46.86% on the final database (bar 45% to 47%); core 405.918 x 162.270 um (2.501:1), die 410.238 x 166.590 um (68,342 um2) | run 19, `make targets` |
-| SLVT at most 32% of cells | 8.09% of the cells, 4.51% of their area | run 19, `make targets` |
-| Port registers near the mean clock arrival; clock-pin slew at TT at most 60 ps | Met: port registers within 28.9 ps of the mean at SS (limit 50); clock-pin slew at TT 49.2 ps at worst | run 19, sign-off clocks check |
-| Buses over 64 bits at their planned latencies | every bus at its planned stations; least stage slack 14.4 ps (first-stage results), 4.9 ps with coupling counted twice (the device-context read, an estimate). The Bus plan document is still run 18's (12.6 and 7.7 ps) | run 19, `make targets` |
-| Signals on M1 to M7, M8 and M9 for power | signals routed on M2 to M7; grid on M1, M2, M5 to M9 | run 19, sign-off routing check |
-| Static IR drop 2% per rail, feed points on the M9 straps at a 50 um pitch | 1.87% at worst (13.1 mV) from 24 feed points per rail; an estimate, since the SRAMs' power comes from the limits | run 19, sign-off ir check |
-| Design rules | No marker from the rule deck's judged rules; no open, short or router marker; every pin on its net | run 19, sign-off drc, routing and lvs checks |
-| Power on the workload | 95.3 mW, of which 74.0 mW the SRAMs (an estimate from the limits), 6.7 mW the clock and 2.6 mW leakage | run 19, sign-off power check |
-| Coverage 90% of lines and branches | 99.3% of lines, 99.2% of branches, with no exclusion, on the mended RTL (run 19: 99.6% and 99.4%) | the sign-off command's coverage check at f64f038 |
-| Mutants caught: 85% of 30 over all modules, 70% of 20 in control logic | 27 of 30 (90%) and 19 of 20 (95%) on the mended RTL; the survivors are argued in Testbench checks, section Coverage and mutants | the sign-off command's mutants check at f64f038 |
-| Bench on the netlists from random starts | 24 of 24 | run 19, sign-off gatesim check |
-| Scan: 12 chains, shift at 100 MHz | all 12 chains, in the clock tree's order, shift in simulation of the final netlist, and the three planted chain faults are caught | run 19, `make scan-shift` |
-| No control output unknown after reset | none, on the RTL (7,373 checks) and the synthesized netlist | run 19, `make x-reset` |
+| About 50,000 standard cells | 107,956 cells after synthesis (every flop kept until mapped), 132,045 with the tree, repair and 8,391 taps in the final database | synthesis and `make targets` |
+| Utilization 46%, outline about 5:2 | **Missed:** 47.68% on the final database (bar 45% to 47%; pending list); core 405.918 x 162.270 um (2.501:1), die 410.238 x 166.590 um (68,342 um2) | `make targets` |
+| SLVT at most 32% of cells | 9.54% of the cells, 5.44% of their area | `make targets` |
+| Port registers near the mean clock arrival; clock-pin slew at TT at most 60 ps | not judged: the sign-off clocks check had not ended (run 19, old RTL: within 28.9 ps of the mean, clock-pin slew 49.2 ps) | sign-off clocks check |
+| Buses over 64 bits at their planned latencies | every bus at its planned stations; least stage slack 5.1 ps (first-stage results). With coupling counted twice (an estimate) the device-context read reads -30.2 ps and the header bus -7.0 ps, so the release's Bus plan step failed (open item) | `make release RUN=25`, Bus plan document |
+| Signals on M1 to M7, M8 and M9 for power | not judged: the sign-off routing check had not ended (run 19, old RTL: signals on M2 to M7, grid on M1, M2, M5 to M9) | sign-off routing check |
+| Static IR drop 2% per rail, feed points on the M9 straps at a 50 um pitch | not judged: the sign-off ir check had not ended (run 19, old RTL: 1.87% at worst) | sign-off ir check |
+| Design rules | No marker from the rule deck's judged rules; every pin on its net; the routing check (opens, shorts, router markers) had not ended | sign-off drc and lvs checks |
+| Power on the workload | passed the sign-off power check; its figure was not read before this was written (run 19, old RTL: 95.3 mW) | sign-off power check |
+| Coverage 90% of lines and branches | 99.3% of lines, 99.2% of branches, with no exclusion | sign-off coverage check |
+| Mutants caught: 85% of 30 over all modules, 70% of 20 in control logic | 27 of 30 (90%) and 19 of 20 (95%); the survivors are argued in Testbench checks, section Coverage and mutants | sign-off mutants check |
+| Bench on the netlists from random starts | 24 of 24 | sign-off gatesim check |
+| Scan: 12 chains, shift at 100 MHz | all 12 chains (26,737 flops), in the clock tree's order, shift in simulation of the final netlist, and the three planted chain faults are caught | `make scan-shift` |
+| No control output unknown after reset | none, on the RTL and the synthesized netlist (7,414 checks each) | `make x-reset` |
 
 ## Releases
 
@@ -101,26 +104,22 @@ at global-route repair (total -46.8 ps against -47.7), because the flow did
 not repeat from the same inputs. Release 1.2 is therefore signed off by run 19
 alone, until release 1.3 replaces it.
 
-Release 1.3 is not made, and it will be made from the mended RTL. Run 23, at
-the RTL before the mends, is `make signoff NUM_THREADS=8` from a
-fresh clone, at 421fd00 for every stage's inputs (the clone started at
-e7bb9ba and was moved to 421fd00 during detailed routing, before any stage
-that 421fd00 changes; run 23 record). Synthesis to global route gave the
-same databases byte for byte as two other clones (runs 20 and 22). The ECO
-repaired hold at FF (-4.5 ps on 140 endpoints) and 5 slew misses with 143
-cells, routed 144 nets again (no full reroute), and 143 threshold swaps
-gave setup +5.1 ps. On its final database `signoff run --only timing`
-passed slack, electrical, parasitics and corners (setup +5.1 ps at SS, from the miss buffer's pending bits
-into the ingress's result-ready flop; hold +10.0 ps at FF; its clocks, sdc, constrained and exceptions
-checks had not ended when this was written), and `make targets` passed: utilization 46.98%, SLVT 8.08% of the cells, every bus at
-its planned stations, least stage slack 5.3 ps, and no bus below zero with
-coupling counted twice (`dc_read` 3.9 ps, the feedthrough 1.6 ps). The
-whole sign-off run (2 h 20 min in run 19) and `make release RUN=23` were not
-run, since they would have ended after this work had to land; the run was
-stopped before them. `make release` itself was run once on run 21's final
-database in another clone: the hand-off, its checks and faults, the north
-pin checks and the pictures passed, and the Bus plan step failed as it must
-on that database's feedthrough stage (-0.4 ps with one corner).
+Release 1.3 is not made. Run 25 is its release run on the mended RTL:
+`make signoff NUM_THREADS=8` from a fresh clone beside the project with an
+empty build, at c80267e for every flow stage's inputs and at bfe83ed for
+the testbench, the sign-off configuration and the pending list (the clone
+moved only over commits that change no flow input; run 25 record), and
+`make release RUN=25` in the same clone. Its sign-off command had passed 21 checks and had not ended when this was written (Status). The hand-off was
+built from run 25's final database and passed its checks and faults, as
+did the north-edge pin checks, and the pictures were drawn. Two items
+stand before a release: utilization (47.68%, pending list) and the Bus plan
+document's crosstalk estimate, negative on the device-context read and the
+header bus, on which `make release` failed (Open items).
+
+Run 23 (421fd00, the RTL before the mends) was the first release attempt
+of 1.3. Its flow repeated byte for byte through global route in three
+clones, and its ECO no longer rerouted every net, but its whole sign-off
+run and `make release` were not run (run 23 record).
 
 Run 18 (5472087) is not a release: its verdict is SIGNOFF FAIL on slew. `make
 handoff RUN=18` and `make handoff-check` passed on its build.
@@ -174,10 +173,20 @@ project's scripts cover only what it does not measure.
 
 ## Open items
 
-- The mended RTL has not been laid out to the end or signed off (Status).
-  Its utilization at global route was 47.42% in run 24 (RTL before the two
-  hang mends), over the bar of 47%: synthesis gives 3% more cells than
-  before the mends (107,956 against 104,802) in the frozen outline.
+- Utilization is 47.68% on run 25's final database, over the project's bar
+  of 47% around the specification's 46% (pending list). The outline is the
+  limits' die area, fixed at RTL freeze, and the mended RTL adds 414 um2 of
+  standard cells at synthesis (2.7%), which scan, the tree and repair carry
+  to 457 um2 over run 23's final database. Two attempts to give area back
+  (power recovery at global route, and placement without synthesis's
+  buffers) missed, and their figures are in the run 25 record.
+- The Bus plan document's crosstalk estimate, which times the block again
+  with every signal net's coupling counted twice, reads -30.2 ps on the
+  device-context read (coupling 0.596 of its net capacitance; run 23: +3.9
+  ps) and -7.0 ps on the header bus (0.470) in run 25, so `make release`
+  failed on its Bus plan step. Wider spacing on those buses by a non-default
+  rule, or a layer with room, has not been tried: it changes routing, and so
+  needs another whole run.
 - Freedom from deadlock in the miss buffer is argued, not proved. The order
   mend first opened two hangs (a first-stage MSI waiting behind an older
   write of its device that needed a candidate entry held by such MSIs),
@@ -217,18 +226,19 @@ project's scripts cover only what it does not measure.
   above that floor (2 at the result handshake, 1 into the reserved slot, 3 in
   slot stages that a result does not use). The floor is derived by reading the
   RTL, and no RTL was changed.
-- Margins are thin, and closure before the ECO is not reached. Run 19
-  signed off at setup +5.6 ps (SS), hold +7.4 ps (FF) and the worst slew
-  0.318 ns against 0.32, after 205 threshold swaps. Since 99fe2a4 the
-  global route repairs slew and capacitance with a 20% margin, setup to
-  30 ps by size and threshold and hold to 10 ps, and puts delay cells on
-  port hold paths; the ECO no longer reroutes every net. In run 23 the
-  first routed database still read setup -27.8 ps at SS, hold -4.5 ps at FF
-  on 140 endpoints (west-edge header bits into the ingress slot registers,
-  whose capture clock is 39 ps after the mean arrival) and 5 slew and
-  capacitance misses, so the ECO added 143 cells and routed 144 nets again
-  (run 23 record). Hold at FF loses 10 to 15 ps from global route to the
-  routed database (runs 21 and 23), more than the 10 ps margin.
+- Margins are thin, and closure before the ECO is not reached. In run 25
+  the first routed database read setup -18.2 ps at SS, hold -8.5 ps at FF
+  and -10.1 ps at SS (the worst at the scan input of an ingress slot
+  register, which the flow times with the scan enable free) and 12 slew and
+  capacitance misses.
+  The ECO added 157 cells and routed 161 nets again, and 234 threshold
+  swaps gave setup +5.1 ps. Hold at FF loses 10 to 15 ps from global route
+  to the routed database (runs 21, 23 and 25), more than the 10 ps margin.
+- Routing is slow on the mended RTL. Detailed routing took 2 h 35 min in
+  run 25 (1 h 12 min in run 21), and the ECO's incremental route stopped
+  twice on a pin without access point beside its new cells (DRT-1231). Each
+  stop clears that one net and starts the route again, and the three
+  attempts took 1 h 41 min.
 - Until 421fd00, sessions with both corners loaded gave the ports their
   delays against another register clock pin than the sign-off command,
   which loads one corner at a time: on run 21's final database the flow read
@@ -237,9 +247,6 @@ project's scripts cover only what it does not measure.
   single-corner pins (run 23 record, section Port budgets with one corner
   and with two). The clock-tree and global-route stages do not yet, so their
   port repairs are judged up to 5.5 ps (setup) off on that database.
-- Utilization holds at 46.86% in run 19 (bar 47%) since the scan chains follow the
-  clock tree's order: hold buffers after the tree fell from 5,371 to 2,633.
-  The margin to the bar is 0.14% (about 90 um2).
 - The cell count is about twice the planned 50,000. The reserved buffers that
   the pipeline needs (context store, MSI write FIFO, candidate table, miss
   buffer, fill buffers, walk-request queue, tracker entries) hold about 25,600
