@@ -1,9 +1,13 @@
 # iommu_ctx_msi clock-tree and repair settings
 
 # Tree cells, in the flops' threshold
+# The tree builder also puts the root buffer at the last level of each H-tree
+# of a gated clock with fewer than 200 registers, where a BUFx12 drives its
+# ten or so registers as well. A BUFx12 root saved 144 um2 in a trial on run
+# 25's placement, and setup after the tree's repair read +4.7 against -4.0 ps.
 set clock_vt [vt_tag [lindex $vt_list 0]]
 set clock_buffer BUFx12_ASAP7_75t_$clock_vt
-set clock_root_buffer BUFx16f_ASAP7_75t_$clock_vt
+set clock_root_buffer BUFx12_ASAP7_75t_$clock_vt
 
 # Sink clusters
 set clock_cluster_size 20

@@ -5,7 +5,11 @@ set design iommu_ctx_msi
 # Libraries
 set vt_list {LVT RVT SLVT}
 set slvt_max_pct 32
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*}
+# The three largest buffers are left out of repair, which chose BUFx16f for
+# long wires where a BUFx12 meets the slew limit too (run 25's final database
+# held 1,820 of them from repair, 584 um2). In a trial on run 25's RTL the
+# placed block lost 158 um2 without them, and its slack got no worse.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* BUFx16f_* BUFx24_* BUFx12f_*}
 set macro_masters {fakeram7_64x21 fakeram7_64x256 fakeram7_128x64 fakeram_256x128 fakeregfile_64x64}
 set clock_period_ps 1000
 

@@ -112,7 +112,59 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $touched nets to route again"
+
+# Neighbours of changed cells
+# In run 25 each of two route attempts stopped on one scan-enable pin of an
+# untouched flop beside a new cell (DRT-1231), 15 minutes in, after the pin
+# access pass of the whole block. The signal nets of every cell within 1 um
+# along the row, or in the next row, of a new, resized or moved cell therefore
+# lose their wires too.
+set dbu [$block getDbUnitsPerMicron]
+set neighbour_reach_x [expr {round(1.0 * $dbu)}]
+set neighbour_reach_y [expr {round(0.3 * $dbu)}]
+set bin_size [expr {round(10.0 * $dbu)}]
+set changed_bins [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+  set box [$inst getBBox]
+  set reach [list [expr {[$box xMin] - $neighbour_reach_x}] [expr {[$box yMin] - $neighbour_reach_y}] \
+    [expr {[$box xMax] + $neighbour_reach_x}] [expr {[$box yMax] + $neighbour_reach_y}]]
+  lassign $reach x0 y0 x1 y1
+  # A cell is looked up by its lower-left corner, which can lie up to a cell
+  # width below or left of the box it overlaps.
+  for {set bx [expr {($x0 - $bin_size) / $bin_size}]} {$bx <= $x1 / $bin_size} {incr bx} {
+    for {set by [expr {($y0 - $bin_size) / $bin_size}]} {$by <= $y1 / $bin_size} {incr by} {
+      dict lappend changed_bins "$bx,$by" $reach
+    }
+  }
+}
+set neighbour_nets 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set key "[expr {[$box xMin] / $bin_size}],[expr {[$box yMin] / $bin_size}]"
+  if {![dict exists $changed_bins $key]} continue
+  set near 0
+  foreach changed [dict get $changed_bins $key] {
+    lassign $changed x0 y0 x1 y1
+    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+      set near 1
+      break
+    }
+  }
+  if {!$near} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr neighbour_nets
+    }
+  }
+}
+puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $touched nets to route again, $neighbour_nets more of their neighbours"
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 global_connect
 
