@@ -397,6 +397,18 @@ Headers of one device leave in arrival order. The rules as built are these:
   the buffer or held there (see below). At its own decision it checks again and
   waits again if an older one went back in, so entries of one device can replay
   back to back.
+* An older entry can go back at its own decision and be granted again while a
+  younger replay of its device is in flight, for example a write replay that
+  goes back for a candidate entry, or a header sent back by a held write that
+  then turns out an MSI. That entry is now behind the younger replay, in one of
+  the three slots between the slot register and the decision (edges 0 to 2).
+  The lookup therefore passes the miss indexes of the replays in those slots to
+  the buffer (``order_behind``), and a replay at its decision counts those
+  entries as if they were back in the buffer. It joins behind them by the same
+  rules as above, marked entries included, and is replayed again, now behind
+  them. Older replays in later slots are ahead of it and leave first. The
+  entry it joins behind is older and in flight, so it holds nothing back until
+  it comes back, and blockers still never form a loop.
 * An entry that waits for its MSI PTE holds back the later MSIs that use the
   same PTE address: at edge 7 an MSI whose PTE address matches an older entry
   that waited for that PTE and is still in the buffer, or an older replay of
@@ -731,7 +743,7 @@ A walk faults on:
      - 259 or 267
    * - device context with V = 0 (first half)
      - 258
-   * - device context with a reserved iohgatp, fsc or pdtp mode or msiptp mode above 1, any of the three PPNs above bit 35 whatever the mode, tc.DPE = 1 with tc.PDTV = 0, or a reserved bit set (listed with cause 259 in the Interface specification)
+   * - device context with a reserved iohgatp, fsc or pdtp mode or msiptp mode above 1, any of the three PPNs above bit 35 whatever the mode, a tc or iohgatp combination that the Interface specification lists with cause 259, or a reserved bit set (listed there too)
      - 259
    * - process context with V = 0, a reserved fsc mode, its PPN above bit 35, or a reserved bit set (ta 11:3 and 63:32, fsc 59:44)
      - 266 or 267

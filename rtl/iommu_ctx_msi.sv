@@ -208,6 +208,7 @@ module iommu_ctx_msi
   logic [DID_W-1:0] order_device_id;
   logic order_replay;
   logic [3:0] order_index;
+  logic [MISS_BUFFER_DEPTH-1:0] order_behind;
   logic [MISS_BUFFER_DEPTH-1:0] order_match;
   logic [MISS_BUFFER_DEPTH-1:0] order_unmarked;
   logic [MISS_BUFFER_DEPTH-1:0] order_older;
@@ -335,6 +336,7 @@ module iommu_ctx_msi
     .order_device_id(order_device_id),
     .order_replay(order_replay),
     .order_index(order_index),
+    .order_behind(order_behind),
     .order_match(order_match),
     .order_unmarked(order_unmarked),
     .order_older(order_older),
@@ -417,6 +419,7 @@ module iommu_ctx_msi
     .order_device_id(order_device_id),
     .order_replay(order_replay),
     .order_index(order_index),
+    .order_behind(order_behind),
     .order_match(order_match),
     .order_unmarked(order_unmarked),
     .order_older(order_older),

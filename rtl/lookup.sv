@@ -40,6 +40,7 @@ module lookup
   output logic [DID_W-1:0] order_device_id,
   output logic order_replay,
   output logic [3:0] order_index,
+  output logic [MISS_BUFFER_DEPTH-1:0] order_behind,
   input  logic [MISS_BUFFER_DEPTH-1:0] order_match,
   input  logic [MISS_BUFFER_DEPTH-1:0] order_unmarked,
   input  logic [MISS_BUFFER_DEPTH-1:0] order_older,
@@ -105,6 +106,7 @@ module lookup
 
   // Slot descriptor, edges 1 to 3
   localparam int DESCRIPTOR_W = 6 + HDR_W + 4 + 2 + CAUSE_W + 5;
+  localparam int INDEX_LSB = 13 + CAUSE_W;
 
   logic [DESCRIPTOR_W-1:0] slot_descriptor;
   logic [DESCRIPTOR_W-1:0] descriptor [1:3];
@@ -174,6 +176,23 @@ module lookup
   assign order_device_id = header.device_id;
   assign order_replay = s3_replay;
   assign order_index = s3_miss_index;
+
+  // Replays in the slots of edges 0 to 2 were granted after this one. An older
+  // entry of its device among them went back and came out again behind it, so
+  // the miss buffer counts it as if it were still waiting there.
+  always_comb begin
+    order_behind = '0;
+    if (slot_replay) begin
+      order_behind[slot_miss_index] = 1'b1;
+    end
+    if (kind[1][0]) begin
+      order_behind[descriptor[1][INDEX_LSB +: 4]] = 1'b1;
+    end
+    if (kind[2][0]) begin
+      order_behind[descriptor[2][INDEX_LSB +: 4]] = 1'b1;
+    end
+  end
+
   assign order_bypass = s4_header && (s4_wait || s4_held) && s4_data[29:6] == header.device_id
                         && (!s3_replay || order_older[s4_miss_index]);
   assign order_join = |order_match || order_bypass;

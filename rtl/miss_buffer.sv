@@ -57,6 +57,7 @@ module miss_buffer
   input  logic [DID_W-1:0] order_device_id,
   input  logic order_replay,
   input  logic [3:0] order_index,
+  input  logic [MISS_BUFFER_DEPTH-1:0] order_behind,
   output logic [MISS_BUFFER_DEPTH-1:0] order_match,
   output logic [MISS_BUFFER_DEPTH-1:0] order_unmarked,
   output logic [MISS_BUFFER_DEPTH-1:0] order_older,
@@ -162,9 +163,11 @@ module miss_buffer
   assign marked = candidate | north;
 
   // Ordering check for the header at edge 3. A new header looks at every entry
-  // of its device, including replays in flight. A replay looks only at older
-  // entries back in the buffer, because those in flight ahead of it leave first,
-  // and at older direct-path writes held until edge 7, which may come back.
+  // of its device, including replays in flight. A replay looks at older entries
+  // back in the buffer, at older direct-path writes held until edge 7, which may
+  // come back, and at older replays granted after its own (order_behind), which
+  // went back and came out again behind it. Older replays in flight ahead of it
+  // leave first.
   assign order_older = older[order_index];
 
   logic [DEPTH-1:0] order_same_device;
@@ -172,7 +175,8 @@ module miss_buffer
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_order
     assign order_same_device[entry] = data[entry][29:6] == order_device_id;
     assign order_match[entry] = valid[entry] && ordered[entry]
-                                && (!order_replay || ((pending[entry] || held[entry]) && order_older[entry]))
+                                && (!order_replay || ((pending[entry] || held[entry] || order_behind[entry])
+                                                      && order_older[entry]))
                                 && order_same_device[entry];
   end
 
