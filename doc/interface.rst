@@ -474,7 +474,7 @@ A header faults, and goes north with ``fault`` set, when:
    * - 258
      - A device-directory entry, or the device context, has V = 0
    * - 259
-     - A device-directory entry or the device context is misconfigured: a reserved mode, a PPN with bits set above bit 35, DC.tc.DPE = 1 with DC.tc.PDTV = 0, or a reserved bit set (non-leaf entry bits 9:1 and 63:54, tc bits 23:12 and 63:32, ta bits 11:0 and 63:32, fsc and msiptp bits 59:44, msi_addr_mask and msi_addr_pattern bits 63:52, any bit of the eighth doubleword)
+     - A device-directory entry or the device context is misconfigured: a reserved mode, a PPN with bits set above bit 35, DC.tc.DPE = 1 with DC.tc.PDTV = 0, DC.tc.T2GPA = 1 or DC.tc.EN_PRI = 1 with DC.tc.EN_ATS = 0, DC.tc.PRPR = 1 with DC.tc.EN_PRI = 0, DC.tc.T2GPA = 1 with DC.iohgatp.MODE Bare, DC.iohgatp.MODE not Bare with DC.iohgatp.PPN bits 1:0 not 0 (a root table not aligned to 16 KiB), or a reserved bit set (non-leaf entry bits 9:1 and 63:54, tc bits 23:12 and 63:32, ta bits 11:0 and 63:32, fsc and msiptp bits 59:44, msi_addr_mask and msi_addr_pattern bits 63:52, any bit of the eighth doubleword)
    * - 260
      - The device ID is wider than the directory mode allows, the process ID is wider than DC.fsc.MODE (PD8 or PD17) allows, or ``pid_valid`` is set while DC.tc.PDTV is 0
    * - 265, 269

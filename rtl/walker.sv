@@ -496,6 +496,11 @@ module walker
                             || (walker_rsp_data[TC_PDTV] ? walker_rsp_data[255:254] != 2'b00
                                                          : !atp_mode_ok(walker_rsp_data[255:252]))
                             || (walker_rsp_data[TC_DPE] && !walker_rsp_data[TC_PDTV])
+                            || (walker_rsp_data[TC_T2GPA] && !walker_rsp_data[TC_EN_ATS])
+                            || (walker_rsp_data[TC_EN_PRI] && !walker_rsp_data[TC_EN_ATS])
+                            || (walker_rsp_data[TC_PRPR] && !walker_rsp_data[TC_EN_PRI])
+                            || (walker_rsp_data[127:124] == ATP_BARE ? walker_rsp_data[TC_T2GPA]
+                                                                     : |walker_rsp_data[65:64])
                             || |walker_rsp_data[63:32] || |walker_rsp_data[23:12]
                             || |walker_rsp_data[107:100]
                             || |walker_rsp_data[191:160] || |walker_rsp_data[139:128]

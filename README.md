@@ -34,7 +34,9 @@ of the project's own: utilization, at 47.68% over the bar of 47%, and the
 first-stage MSI latency, which misses the Requirements' 12 cycles (Open
 items). The picture is run 25's final database; the routed picture is in
 [runs/img/run25_routed.png](runs/img/run25_routed.png), and runs are
-recorded in [runs/runs.rst](runs/runs.rst).
+recorded in [runs/runs.rst](runs/runs.rst). The RTL has changed since run
+25 (replays of one device, and five more device-context settings that fault
+with cause 259), and the present RTL has no layout yet.
 
 ## Targets and results
 
@@ -205,11 +207,10 @@ project's scripts cover only what it does not measure.
   performs a pending register write a second time. A read returns the value
   the register held when the core first took it (Interface specification,
   section Reset of one domain).
-- The RISC-V IOMMU specification lists further misconfigured device-context
-  settings that the block does not check (EN_ATS, PRI and T2GPA
-  combinations, SADE or GADE without hardware A/D updates, an unaligned
-  iohgatp root), and the handling of MSI PTEs with C = 1 is not written in
-  the Interface specification (they are decoded as with C = 0, without the
+- A device context with DC.tc.SADE or DC.tc.GADE set, which the RISC-V
+  IOMMU specification makes misconfigured without hardware A/D updates, is
+  used as it is. The handling of MSI PTEs with C = 1 is not written in the
+  Interface specification (they are decoded as with C = 0, without the
   reserved-bit check).
 - The Requirements bound the MSI path at 12 cycles for a header without a
   process ID whose device context and MSI PTE are cached. The design meets it
