@@ -73,8 +73,11 @@ whose device has an older header in the miss buffer or in replay, joins the
 miss buffer and its device's walk. A walk reads memory, its answer returns
 later, and its fill is installed only if no invalidation marked the walk
 stale before the fill's tag edge. The headers of a walk are replayed after its
-fill, oldest first. A first-stage header holds the single candidate entry
-until its result has been granted. The translation block keeps
+fill, oldest first. Once in a run, a replay that hits may instead go back to
+the miss buffer ready at once, as a write replay does when it finds that it
+needs a candidate entry. It can then be granted again behind a younger replay
+of its device, which at its hit decision counts it as waiting. A first-stage
+header holds the single candidate entry until its result has been granted. The translation block keeps
 ``xlt_ctx_ready`` low while it holds a result that we have not taken.
 
 .. list-table::
@@ -95,6 +98,8 @@ until its result has been granted. The translation block keeps
    * - First-stage candidate entries
      - 1
    * - Context rewrites
+     - 1
+   * - Replays that go back at their own decision
      - 1
 
 The checks are:
@@ -128,8 +133,8 @@ planted faults:
      - 14 s
      - no error
    * - ``lookup``
-     - 2,718,531
-     - 57 s
+     - 5,662,615
+     - 194 s
      - no error
 
 .. list-table::
@@ -159,6 +164,9 @@ planted faults:
    * - first-stage result waits for a context slot
      - ``lookup``
      - deadlock
+   * - a replay does not count older replays granted after it
+     - ``lookup``
+     - header leaves ahead of an older header of its device
 
 The absorb fault reproduces the case of four MSIs to one MRIF. MSI 0
 (doubleword 1) takes entry 0, MSI 1 (doubleword 0) takes entry 1 behind it,
@@ -168,6 +176,12 @@ the bit of MSI 2 ahead of MSI 1.
 The deadlock fault shows the north edge of the review: a first-stage context
 has gone north, the translation block holds its result and keeps ready low,
 two more contexts fill the store, and the result can never be granted.
+
+The last fault lets a replay count only the older headers of its device that
+are in the miss buffer. An older header goes back at its hit decision, ready at
+once, and is granted again while a younger header of its device is in the
+pipeline, which then leaves first. Without the replay that goes back, the
+model cannot reach this case.
 
 Counterexamples
 ---------------
@@ -266,5 +280,7 @@ entries and did not finish in 280 s with 2, so 3 MSIs are kept. The lookup
 model covers only the device-context cache. It leaves out the process-context
 and MSI PTE caches, walk errors, two-read extended contexts, G-stage
 requests, the miss-buffer reservation, reset and the MRIF re-lookup class,
-which takes a grant but no device-context access. A run with 3 devices did
-not finish in 280 s.
+which takes a grant but no device-context access. The candidate class of
+replays, held direct-path writes and marked entries are left out too, and the
+one replay that goes back stands for every cause that sends a replay back
+ready at once. A run with 3 devices did not finish in 280 s.

@@ -7,6 +7,7 @@ const
   WALK_COUNT: 2;
   CONTEXT_SLOTS: 2;
   CONTEXT_CHANGES: 1;
+  BOUNCES: 1;
   LAST_AGE: 5;
 
 type
@@ -78,6 +79,7 @@ var
   command_pending: boolean;
   command_device: Device;
   changes_left: 0..CONTEXT_CHANGES;
+  bounces_left: 0..BOUNCES;
   idle_phase: boolean;
 
 -- functions
@@ -94,7 +96,9 @@ begin
 end;
 
 -- A header joins the miss buffer while an older header of its device is
--- there or is being replayed, so a hit never passes it.
+-- there or is being replayed, so a hit never passes it. An older replay still
+-- ahead of the hit register was granted after this header, so for a replay it
+-- is one that went back and came out again behind it.
 function DeviceWaiting(d: Device; h: Header): boolean;
 begin
   for k: Header do
@@ -188,12 +192,13 @@ end;
 -- One clock edge
 
 ruleset offer: DeviceOffer; offer_first_stage: boolean; north_ready: boolean;
-        walk_step: WalkRef; victim: Way; change: DeviceOffer do
+        walk_step: WalkRef; victim: Way; change: DeviceOffer; bounce: boolean do
   rule "clock edge"
     (offer = DEVICE_COUNT -> !offer_first_stage) &
     (offer != DEVICE_COUNT -> arrived < HEADER_COUNT) &
     (walk_step != WALK_COUNT -> (walks[walk_step].phase = WALK_READING | walks[walk_step].phase = WALK_RESPONDING)) &
     (change != DEVICE_COUNT -> changes_left > 0 & !command_pending) &
+    (bounce -> bounces_left > 0) &
     (result_held -> !north_ready)
   ==>
   var h: Header;
@@ -268,6 +273,14 @@ ruleset offer: DeviceOffer; offer_first_stage: boolean; north_ready: boolean;
       h := pipe[2].header;
       if pipe[2].hit = WAY_COUNT | DeviceWaiting(device[h], h) then
         Miss(h);
+        context_reserved := context_reserved - 1;
+        Vacate(2);
+      elsif bounce & replaying[h] then
+        -- A replay may go back ready at once, as a write replay does when it
+        -- finds that it needs a candidate entry.
+        bounces_left := bounces_left - 1;
+        where[h] := REPLAY_READY;
+        replaying[h] := false;
         context_reserved := context_reserved - 1;
         Vacate(2);
       else
@@ -450,6 +463,7 @@ begin
   command_pending := false;
   undefine command_device;
   changes_left := CONTEXT_CHANGES;
+  bounces_left := BOUNCES;
   idle_phase := false;
 end;
 

@@ -18,7 +18,8 @@ FAULT_early_ack := mrif|s/  software = SW_PENDING & !OlderOutstanding()/  softwa
 FAULT_hit_passes_miss := lookup|s/ | DeviceWaiting(device\[h\], h) then/ then/|header leaves ahead of an older header of its device
 FAULT_stale_fill := lookup|s/install := !walks\[pipe\[1\]\.walk\]\.stale;/install := true;/|header leaves with stale context
 FAULT_result_needs_slot := lookup|s/  if !granted & result_held then/  if !granted \& result_held \& context_reserved < CONTEXT_SLOTS then/|deadlock
-MODEL_FAULTS := notice_early absorb_older short_quiet early_ack hit_passes_miss stale_fill result_needs_slot
+FAULT_replay_passes_behind := lookup|s/(where\[k\] = IN_PIPE & replaying\[k\])/(where[k] = IN_PIPE \& replaying[k] \& !replaying[h])/|header leaves ahead of an older header of its device
+MODEL_FAULTS := notice_early absorb_older short_quiet early_ack hit_passes_miss stale_fill result_needs_slot replay_passes_behind
 
 .PHONY: model model-faults
 
