@@ -2649,21 +2649,23 @@ module iommu_ctx_msi_tb;
     drain("21 MSIs to an invalid PTE");
 
     test_reserved_bits();
+    test_dc_settings();
   endtask
 
-  // Reserved-bit cases in flight, so that a miss names its case
-  bit [11:0] reserved_cause [bit [23:0]];
-  string reserved_case [bit [23:0]];
+  // Directed fault cases in flight, so that a miss names its case
+  bit [11:0] directed_cause [bit [23:0]];
+  string directed_case [bit [23:0]];
   string reserved_msi_case = "";
 
   always @(posedge clk) begin
     bit [23:0] device;
     device = xlt_ctx_data[29:6];
-    if (xlt_ctx_valid && xlt_ctx_ready && reserved_case.exists(device)) begin
-      if (xlt_ctx_data[148] != (reserved_cause[device] != 0) || xlt_ctx_data[160:149] != reserved_cause[device]) begin
-        fail($sformatf("reserved bits, %s: context of device %06h left with fault %0d cause %0d, expected cause %0d",
-                       reserved_case[device], device, xlt_ctx_data[148], xlt_ctx_data[160:149],
-                       reserved_cause[device]));
+    if (xlt_ctx_valid && xlt_ctx_ready && directed_case.exists(device)) begin
+      if (xlt_ctx_data[148] != (directed_cause[device] != 0) || xlt_ctx_data[160:149] != directed_cause[device]
+          || (xlt_ctx_data[148] && xlt_ctx_data[319:161] != 0)) begin
+        fail($sformatf("%s: context of device %06h left with fault %0d cause %0d ctx[319:161]=%h, expected cause %0d",
+                       directed_case[device], device, xlt_ctx_data[148], xlt_ctx_data[160:149],
+                       xlt_ctx_data[319:161], directed_cause[device]));
       end
     end
     if (fab_req_valid && fab_req_data[1:0] != 0 && reserved_msi_case != "") begin
@@ -2674,8 +2676,8 @@ module iommu_ctx_msi_tb;
 
   function automatic void reserved_send(bit [23:0] device, bit pid_valid, bit [19:0] pid, bit [11:0] cause,
                                         string text);
-    reserved_cause[device] = cause;
-    reserved_case[device] = text;
+    directed_cause[device] = cause;
+    directed_case[device] = {"reserved bits, ", text};
     send(header(device, pid_valid, pid, 0, random_addr(), 0));
   endfunction
 
@@ -2779,8 +2781,8 @@ module iommu_ctx_msi_tb;
       reserved_send(d, 1, pid, CAUSE_PDT_MISCONFIG, $sformatf("PC.%s bit %0d", text, pc_bits[i]));
     end
     drain("reserved bits in directory entries and contexts");
-    reserved_cause.delete();
-    reserved_case.delete();
+    directed_cause.delete();
+    directed_case.delete();
 
     // MSI PTEs, one at a time so that each fault is counted and recorded alone
     m = new_msi_device({9'h15c, 9'd1, 6'd1}, 38'h1f, 38'h3_4000);
@@ -2829,6 +2831,49 @@ module iommu_ctx_msi_tb;
     end
     reserved_msi_case = "";
     drain("reserved bits in MSI PTEs");
+  endtask
+
+  // Device contexts that are valid but for one forbidden setting each: a
+  // translation field without the capability it rests on, or an iohgatp root
+  // that is not aligned to 16 KiB. A second header of each walks again.
+  task automatic test_dc_settings();
+    bit [11:0] tc [6] = '{12'h009, 12'h005, 12'h043, 12'h00b, 12'h001, 12'h001};
+    bit [63:0] iohgatp [6] = '{{SV39, 16'd3, 8'd0, 36'h0_1000}, 64'd0, 64'd0, 64'd0, {SV39, 16'd3, 8'd0, 36'h0_1001},
+                               {SV48, 16'd3, 8'd0, 36'h0_1002}};
+    string text [6] = '{"tc.T2GPA without tc.EN_ATS", "tc.EN_PRI without tc.EN_ATS", "tc.PRPR without tc.EN_PRI",
+                        "tc.T2GPA with iohgatp Bare", "iohgatp Sv39x4 root at PPN 0x1001",
+                        "iohgatp Sv48x4 root at PPN 0x1002"};
+    bit [23:0] devices [6];
+    bit [42:0] block;
+    int reads [6];
+    dc_t dc;
+    for (int i = 0; i < 6; i++) begin
+      devices[i] = {9'h15d, 9'(i + 1), 6'(i)};
+      dc = dc_plain(0);
+      dc.tc = {52'd0, tc[i]};
+      dc.iohgatp = iohgatp[i];
+      install_dc(devices[i], dc);
+    end
+
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i < 6; i++) begin
+        block = dc_address(devices[i])[47:5];
+        reads[i] = block_reads.exists(block) ? block_reads[block] : 0;
+        directed_cause[devices[i]] = CAUSE_DDT_MISCONFIG;
+        directed_case[devices[i]] = $sformatf("device-context check, %s, header %0d", text[i], round + 1);
+        send(header(devices[i], 0, 0, 0, random_addr(), 0));
+      end
+      drain($sformatf("forbidden device-context settings, header %0d", round + 1));
+      for (int i = 0; i < 6 && !stop_request; i++) begin
+        block = dc_address(devices[i])[47:5];
+        if (!block_reads.exists(block) || block_reads[block] != reads[i] + 1) begin
+          fail($sformatf("device-context check, %s, header %0d: %0d reads of the device context, expected 1 because a faulted context is not cached",
+                         text[i], round + 1, block_reads.exists(block) ? block_reads[block] - reads[i] : 0));
+        end
+      end
+    end
+    directed_cause.delete();
+    directed_case.delete();
   endtask
 
   // MRIF path

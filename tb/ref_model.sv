@@ -337,6 +337,20 @@ package ref_model_pkg;
         return 1;
       end
 
+      // Translation settings without their capability, and an unaligned G-stage root
+      if (!dc.tc[1] && (dc.tc[3] || dc.tc[2])) begin
+        return 1;
+      end
+      if (!dc.tc[2] && dc.tc[6]) begin
+        return 1;
+      end
+      if (dc.tc[3] && gmode == 0) begin
+        return 1;
+      end
+      if (gmode != 0 && dc.iohgatp[1:0] != 0) begin
+        return 1;
+      end
+
       // Reserved bits, with mask and pattern bits 51:38 left unchecked
       if (dc.tc[23:12] != 0 || dc.tc[63:32] != 0 || dc.ta[11:0] != 0 || dc.ta[63:32] != 0) begin
         return 1;
