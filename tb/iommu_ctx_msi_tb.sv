@@ -4292,6 +4292,7 @@ module iommu_ctx_msi_tb;
     for (int mode = 0; mode < 3; mode++) begin
       held_results_meet_miss(mode);
     end
+    replay_order_sweep();
   endtask
 
   // Fabric requests in the order they leave, for the order checks below
@@ -4775,6 +4776,87 @@ module iommu_ctx_msi_tb;
 
     drain(label);
     $display("%s: %0d interrupt-file writes in arrival order, %0d cycles", label, sent, cycle - begin_cycle);
+  endtask
+
+  // Contexts of one device against the order in which its headers were sent
+  bit [23:0] order_device = '0;
+  bit [5:0] order_tags [$];
+  string order_case = "";
+
+  always @(posedge clk) begin
+    if (order_case != "" && xlt_ctx_valid && xlt_ctx_ready && xlt_ctx_data[29:6] == order_device) begin
+      if (order_tags.size() == 0 || xlt_ctx_data[5:0] != order_tags[0]) begin
+        fail($sformatf("arrival order, %s: context of tag %0d (%s) left, expected tag %0d next", order_case,
+                       xlt_ctx_data[5:0], xlt_ctx_data[53] ? string'("write") : string'("read"), order_tags[0]));
+      end
+      foreach (order_tags[i]) begin
+        if (order_tags[i] == xlt_ctx_data[5:0]) begin
+          order_tags.delete(i);
+          break;
+        end
+      end
+    end
+  end
+
+  function automatic void order_send(bit [147:0] h);
+    order_tags.push_back(h[5:0]);
+    send(h);
+  endfunction
+
+  // A read R0 with process ID 0x27 misses its process context, and a write W
+  // of its device without process ID, a first-stage candidate through process
+  // context 0, waits behind it. A read R follows W by 0 to 47 cycles, so that
+  // it meets the replays of R0 and W, and W's return for a candidate entry, at
+  // every offset. Reads are answered after exactly 20 cycles.
+  task automatic replay_order_sweep();
+    bit [23:0] device;
+    dc_t dc;
+    int accepted_before;
+    longint start;
+    max_cycles += 30000;
+    device = 24'h680000;
+    dc = dc_pdt(16'd0, PD8, 1);
+    dc.msiptp = {4'd1, 24'd0, alloc_page()};
+    dc.mask = 64'h3;
+    dc.pattern = 64'h3_8000;
+    install_dc(device, dc);
+    install_pc(dc, 20'h00, SV39);
+    install_pc(dc, 20'h27, SV39);
+    read_latency_min = 20;
+    read_latency_max = 20;
+    fsr_latency_min = 4;
+    fsr_latency_max = 30;
+    fsr_offer_percent = 60;
+    fsr_hold = 0;
+    ctx_ready_percent = 100;
+    gst_req_ready_percent = 100;
+    send(header(device, 0, 0, 0, random_addr(), 0));
+    drain("replay order warm-up");
+
+    order_device = device;
+    for (int gap = 0; gap < 48 && !stop_request; gap++) begin
+      order_case = $sformatf("R0, W, then R sent %0d cycles after W", gap);
+      accepted_before = headers_accepted;
+      order_send(header(device, 1, 20'h27, 0, random_addr(), 0));
+      order_send(header(device, 0, 0, 1, 64'h2098, 32'(rand64())));
+      start = cycle;
+      while (headers_accepted < accepted_before + 2 && cycle - start < 200) begin
+        @(posedge clk);
+      end
+      wait_cycles(gap);
+      order_send(header(device, 0, 0, 0, 64'h3000, 0));
+      while (order_tags.size() > 0 && !stop_request) begin
+        @(posedge clk);
+        if (cycle - start > 1000) begin
+          fail($sformatf("arrival order, %s: %0d contexts did not leave", order_case, order_tags.size()));
+          break;
+        end
+      end
+      inval(2, device, 20'h27, 0);
+    end
+    drain("replay order sweep");
+    order_case = "";
+    order_tags.delete();
   endtask
 
   // First-stage MSI latency with the translation block answering at its
