@@ -4293,6 +4293,7 @@ module iommu_ctx_msi_tb;
       held_results_meet_miss(mode);
     end
     replay_order_sweep();
+    held_write_order_sweep();
   endtask
 
   // Fabric requests in the order they leave, for the order checks below
@@ -4855,6 +4856,67 @@ module iommu_ctx_msi_tb;
       inval(2, device, 20'h27, 0);
     end
     drain("replay order sweep");
+    order_case = "";
+    order_tags.delete();
+  endtask
+
+  // The same miss of R0 on a device without DPE, so that a write without
+  // process ID is on the direct path. A first-stage write F0 waits behind R0
+  // and goes back marked for a candidate entry. A direct-path MSI H, a
+  // first-stage write F1 and three reads follow F0 by 0 to 45 cycles, in
+  // steps of 3, so that H is held behind the marked F0 while F1 and the reads
+  // reach their decisions.
+  task automatic held_write_order_sweep();
+    msi_dev_t m;
+    dc_t dc;
+    int accepted_before;
+    longint start;
+    max_cycles += 10000;
+    dc = dc_pdt(16'd0, PD8, 0);
+    m.device = 24'h690000;
+    m.table_ppn = alloc_page();
+    m.mask = 38'h3;
+    m.pattern = 38'h3_9000;
+    dc.msiptp = {4'd1, 24'd0, m.table_ppn};
+    dc.mask = {26'd0, m.mask};
+    dc.pattern = {26'd0, m.pattern};
+    m.dc = dc;
+    install_dc(m.device, dc);
+    install_pc(dc, 20'h05, SV39);
+    install_pc(dc, 20'h27, SV39);
+    add_flat(m, 1);
+    read_latency_min = 20;
+    read_latency_max = 20;
+    send(header(m.device, 1, 20'h05, 0, random_addr(), 0));
+    send_msi(m, 1, 32'(rand64()));
+    drain("held write order warm-up");
+
+    order_device = m.device;
+    for (int gap = 0; gap < 48 && !stop_request; gap += 3) begin
+      order_case = $sformatf("R0, F0, then H, F1 and three reads sent %0d cycles after F0", gap);
+      accepted_before = headers_accepted;
+      order_send(header(m.device, 1, 20'h27, 0, random_addr(), 0));
+      order_send(header(m.device, 1, 20'h05, 1, 64'h4000, 32'(rand64())));
+      start = cycle;
+      while (headers_accepted < accepted_before + 2 && cycle - start < 200) begin
+        @(posedge clk);
+      end
+      wait_cycles(gap);
+      send_msi(m, 1, 32'(rand64()));
+      order_send(header(m.device, 1, 20'h05, 1, 64'h5008, 32'(rand64())));
+      for (int i = 0; i < 3; i++) begin
+        order_send(header(m.device, 1, 20'h05, 0, 64'h6000 + 64'(i * 8), 0));
+      end
+      while (order_tags.size() > 0 && !stop_request) begin
+        @(posedge clk);
+        if (cycle - start > 1000) begin
+          fail($sformatf("arrival order, %s: %0d contexts did not leave", order_case, order_tags.size()));
+          break;
+        end
+      end
+      inval(2, m.device, 20'h27, 0);
+    end
+    drain("held write order sweep");
     order_case = "";
     order_tags.delete();
   endtask
