@@ -2649,21 +2649,23 @@ module iommu_ctx_msi_tb;
     drain("21 MSIs to an invalid PTE");
 
     test_reserved_bits();
+    test_dc_settings();
   endtask
 
-  // Reserved-bit cases in flight, so that a miss names its case
-  bit [11:0] reserved_cause [bit [23:0]];
-  string reserved_case [bit [23:0]];
+  // Directed fault cases in flight, so that a miss names its case
+  bit [11:0] directed_cause [bit [23:0]];
+  string directed_case [bit [23:0]];
   string reserved_msi_case = "";
 
   always @(posedge clk) begin
     bit [23:0] device;
     device = xlt_ctx_data[29:6];
-    if (xlt_ctx_valid && xlt_ctx_ready && reserved_case.exists(device)) begin
-      if (xlt_ctx_data[148] != (reserved_cause[device] != 0) || xlt_ctx_data[160:149] != reserved_cause[device]) begin
-        fail($sformatf("reserved bits, %s: context of device %06h left with fault %0d cause %0d, expected cause %0d",
-                       reserved_case[device], device, xlt_ctx_data[148], xlt_ctx_data[160:149],
-                       reserved_cause[device]));
+    if (xlt_ctx_valid && xlt_ctx_ready && directed_case.exists(device)) begin
+      if (xlt_ctx_data[148] != (directed_cause[device] != 0) || xlt_ctx_data[160:149] != directed_cause[device]
+          || (xlt_ctx_data[148] && xlt_ctx_data[319:161] != 0)) begin
+        fail($sformatf("%s: context of device %06h left with fault %0d cause %0d ctx[319:161]=%h, expected cause %0d",
+                       directed_case[device], device, xlt_ctx_data[148], xlt_ctx_data[160:149],
+                       xlt_ctx_data[319:161], directed_cause[device]));
       end
     end
     if (fab_req_valid && fab_req_data[1:0] != 0 && reserved_msi_case != "") begin
@@ -2674,8 +2676,8 @@ module iommu_ctx_msi_tb;
 
   function automatic void reserved_send(bit [23:0] device, bit pid_valid, bit [19:0] pid, bit [11:0] cause,
                                         string text);
-    reserved_cause[device] = cause;
-    reserved_case[device] = text;
+    directed_cause[device] = cause;
+    directed_case[device] = {"reserved bits, ", text};
     send(header(device, pid_valid, pid, 0, random_addr(), 0));
   endfunction
 
@@ -2779,8 +2781,8 @@ module iommu_ctx_msi_tb;
       reserved_send(d, 1, pid, CAUSE_PDT_MISCONFIG, $sformatf("PC.%s bit %0d", text, pc_bits[i]));
     end
     drain("reserved bits in directory entries and contexts");
-    reserved_cause.delete();
-    reserved_case.delete();
+    directed_cause.delete();
+    directed_case.delete();
 
     // MSI PTEs, one at a time so that each fault is counted and recorded alone
     m = new_msi_device({9'h15c, 9'd1, 6'd1}, 38'h1f, 38'h3_4000);
@@ -2829,6 +2831,49 @@ module iommu_ctx_msi_tb;
     end
     reserved_msi_case = "";
     drain("reserved bits in MSI PTEs");
+  endtask
+
+  // Device contexts that are valid but for one forbidden setting each: a
+  // translation field without the capability it rests on, or an iohgatp root
+  // that is not aligned to 16 KiB. A second header of each walks again.
+  task automatic test_dc_settings();
+    bit [11:0] tc [6] = '{12'h009, 12'h005, 12'h043, 12'h00b, 12'h001, 12'h001};
+    bit [63:0] iohgatp [6] = '{{SV39, 16'd3, 8'd0, 36'h0_1000}, 64'd0, 64'd0, 64'd0, {SV39, 16'd3, 8'd0, 36'h0_1001},
+                               {SV48, 16'd3, 8'd0, 36'h0_1002}};
+    string text [6] = '{"tc.T2GPA without tc.EN_ATS", "tc.EN_PRI without tc.EN_ATS", "tc.PRPR without tc.EN_PRI",
+                        "tc.T2GPA with iohgatp Bare", "iohgatp Sv39x4 root at PPN 0x1001",
+                        "iohgatp Sv48x4 root at PPN 0x1002"};
+    bit [23:0] devices [6];
+    bit [42:0] block;
+    int reads [6];
+    dc_t dc;
+    for (int i = 0; i < 6; i++) begin
+      devices[i] = {9'h15d, 9'(i + 1), 6'(i)};
+      dc = dc_plain(0);
+      dc.tc = {52'd0, tc[i]};
+      dc.iohgatp = iohgatp[i];
+      install_dc(devices[i], dc);
+    end
+
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i < 6; i++) begin
+        block = dc_address(devices[i])[47:5];
+        reads[i] = block_reads.exists(block) ? block_reads[block] : 0;
+        directed_cause[devices[i]] = CAUSE_DDT_MISCONFIG;
+        directed_case[devices[i]] = $sformatf("device-context check, %s, header %0d", text[i], round + 1);
+        send(header(devices[i], 0, 0, 0, random_addr(), 0));
+      end
+      drain($sformatf("forbidden device-context settings, header %0d", round + 1));
+      for (int i = 0; i < 6 && !stop_request; i++) begin
+        block = dc_address(devices[i])[47:5];
+        if (!block_reads.exists(block) || block_reads[block] != reads[i] + 1) begin
+          fail($sformatf("device-context check, %s, header %0d: %0d reads of the device context, expected 1 because a faulted context is not cached",
+                         text[i], round + 1, block_reads.exists(block) ? block_reads[block] - reads[i] : 0));
+        end
+      end
+    end
+    directed_cause.delete();
+    directed_case.delete();
   endtask
 
   // MRIF path
@@ -4247,6 +4292,8 @@ module iommu_ctx_msi_tb;
     for (int mode = 0; mode < 3; mode++) begin
       held_results_meet_miss(mode);
     end
+    replay_order_sweep();
+    held_write_order_sweep();
   endtask
 
   // Fabric requests in the order they leave, for the order checks below
@@ -4730,6 +4777,148 @@ module iommu_ctx_msi_tb;
 
     drain(label);
     $display("%s: %0d interrupt-file writes in arrival order, %0d cycles", label, sent, cycle - begin_cycle);
+  endtask
+
+  // Contexts of one device against the order in which its headers were sent
+  bit [23:0] order_device = '0;
+  bit [5:0] order_tags [$];
+  string order_case = "";
+
+  always @(posedge clk) begin
+    if (order_case != "" && xlt_ctx_valid && xlt_ctx_ready && xlt_ctx_data[29:6] == order_device) begin
+      if (order_tags.size() == 0 || xlt_ctx_data[5:0] != order_tags[0]) begin
+        fail($sformatf("arrival order, %s: context of tag %0d (%s) left, expected tag %0d next", order_case,
+                       xlt_ctx_data[5:0], xlt_ctx_data[53] ? string'("write") : string'("read"), order_tags[0]));
+      end
+      foreach (order_tags[i]) begin
+        if (order_tags[i] == xlt_ctx_data[5:0]) begin
+          order_tags.delete(i);
+          break;
+        end
+      end
+    end
+  end
+
+  function automatic void order_send(bit [147:0] h);
+    order_tags.push_back(h[5:0]);
+    send(h);
+  endfunction
+
+  // A read R0 with process ID 0x27 misses its process context, and a write W
+  // of its device without process ID, a first-stage candidate through process
+  // context 0, waits behind it. A read R follows W by 0 to 47 cycles, so that
+  // it meets the replays of R0 and W, and W's return for a candidate entry, at
+  // every offset. Reads are answered after exactly 20 cycles.
+  task automatic replay_order_sweep();
+    bit [23:0] device;
+    dc_t dc;
+    int accepted_before;
+    longint start;
+    max_cycles += 30000;
+    device = 24'h680000;
+    dc = dc_pdt(16'd0, PD8, 1);
+    dc.msiptp = {4'd1, 24'd0, alloc_page()};
+    dc.mask = 64'h3;
+    dc.pattern = 64'h3_8000;
+    install_dc(device, dc);
+    install_pc(dc, 20'h00, SV39);
+    install_pc(dc, 20'h27, SV39);
+    read_latency_min = 20;
+    read_latency_max = 20;
+    fsr_latency_min = 4;
+    fsr_latency_max = 30;
+    fsr_offer_percent = 60;
+    fsr_hold = 0;
+    ctx_ready_percent = 100;
+    gst_req_ready_percent = 100;
+    send(header(device, 0, 0, 0, random_addr(), 0));
+    drain("replay order warm-up");
+
+    order_device = device;
+    for (int gap = 0; gap < 48 && !stop_request; gap++) begin
+      order_case = $sformatf("R0, W, then R sent %0d cycles after W", gap);
+      accepted_before = headers_accepted;
+      order_send(header(device, 1, 20'h27, 0, random_addr(), 0));
+      order_send(header(device, 0, 0, 1, 64'h2098, 32'(rand64())));
+      start = cycle;
+      while (headers_accepted < accepted_before + 2 && cycle - start < 200) begin
+        @(posedge clk);
+      end
+      wait_cycles(gap);
+      order_send(header(device, 0, 0, 0, 64'h3000, 0));
+      while (order_tags.size() > 0 && !stop_request) begin
+        @(posedge clk);
+        if (cycle - start > 1000) begin
+          fail($sformatf("arrival order, %s: %0d contexts did not leave", order_case, order_tags.size()));
+          break;
+        end
+      end
+      inval(2, device, 20'h27, 0);
+    end
+    drain("replay order sweep");
+    order_case = "";
+    order_tags.delete();
+  endtask
+
+  // The same miss of R0 on a device without DPE, so that a write without
+  // process ID is on the direct path. A first-stage write F0 waits behind R0
+  // and goes back marked for a candidate entry. A direct-path MSI H, a
+  // first-stage write F1 and three reads follow F0 by 0 to 45 cycles, in
+  // steps of 3, so that H is held behind the marked F0 while F1 and the reads
+  // reach their decisions.
+  task automatic held_write_order_sweep();
+    msi_dev_t m;
+    dc_t dc;
+    int accepted_before;
+    longint start;
+    max_cycles += 10000;
+    dc = dc_pdt(16'd0, PD8, 0);
+    m.device = 24'h690000;
+    m.table_ppn = alloc_page();
+    m.mask = 38'h3;
+    m.pattern = 38'h3_9000;
+    dc.msiptp = {4'd1, 24'd0, m.table_ppn};
+    dc.mask = {26'd0, m.mask};
+    dc.pattern = {26'd0, m.pattern};
+    m.dc = dc;
+    install_dc(m.device, dc);
+    install_pc(dc, 20'h05, SV39);
+    install_pc(dc, 20'h27, SV39);
+    add_flat(m, 1);
+    read_latency_min = 20;
+    read_latency_max = 20;
+    send(header(m.device, 1, 20'h05, 0, random_addr(), 0));
+    send_msi(m, 1, 32'(rand64()));
+    drain("held write order warm-up");
+
+    order_device = m.device;
+    for (int gap = 0; gap < 48 && !stop_request; gap += 3) begin
+      order_case = $sformatf("R0, F0, then H, F1 and three reads sent %0d cycles after F0", gap);
+      accepted_before = headers_accepted;
+      order_send(header(m.device, 1, 20'h27, 0, random_addr(), 0));
+      order_send(header(m.device, 1, 20'h05, 1, 64'h4000, 32'(rand64())));
+      start = cycle;
+      while (headers_accepted < accepted_before + 2 && cycle - start < 200) begin
+        @(posedge clk);
+      end
+      wait_cycles(gap);
+      send_msi(m, 1, 32'(rand64()));
+      order_send(header(m.device, 1, 20'h05, 1, 64'h5008, 32'(rand64())));
+      for (int i = 0; i < 3; i++) begin
+        order_send(header(m.device, 1, 20'h05, 0, 64'h6000 + 64'(i * 8), 0));
+      end
+      while (order_tags.size() > 0 && !stop_request) begin
+        @(posedge clk);
+        if (cycle - start > 1000) begin
+          fail($sformatf("arrival order, %s: %0d contexts did not leave", order_case, order_tags.size()));
+          break;
+        end
+      end
+      inval(2, m.device, 20'h27, 0);
+    end
+    drain("held write order sweep");
+    order_case = "";
+    order_tags.delete();
   endtask
 
   // First-stage MSI latency with the translation block answering at its
