@@ -1566,6 +1566,14 @@ in this order:
    inputs that come from registers, while their 218 ps read feeds logic, so the
    lead takes most of the hold padding off the SRAM inputs and gives the read
    path the time.
+#. The tree builder clusters the registers of a clock net into leaves of up
+   to 20 within 40 um only from 200 registers on. A smaller gated clock (most
+   of the 193 clock gates) gets a plain H-tree instead, whose leaves hold
+   about ten registers each (run 25: 16 leaf buffers and 13 dummy loads for a
+   walk-queue gate's 140 registers). Leaves of one parent are therefore merged
+   two at a time, nearest first, as long as a leaf stays within 20 registers
+   and 40 um, and a merged leaf loses its dummy loads. Every tree buffer,
+   root included, is a BUFx12.
 #. The leaves are balanced to the mean register arrival. Each round reads every
    register's arrival midway between early and late at the slow corner, the
    measure that the port budgets use, and puts a BUFx4 ahead of the driver of

@@ -90,6 +90,98 @@ clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_root_buffer \
   -sink_clustering_max_diameter $clock_cluster_diameter \
   -repair_clock_nets -apply_ndr none
 
+# Sibling leaves merged
+# The tree builder clusters the registers of a clock net only from 200 of
+# them, so the tree of each smaller gated clock ends in leaves of about ten
+# registers: in run 25 a walk-queue gate's 140 registers had 16 leaf buffers
+# and 13 dummy loads. Leaves of one parent are merged two at a time, nearest
+# first, while a leaf keeps within the cluster size and diameter that the
+# builder uses elsewhere. A merged leaf loses its dummy loads, and the leaf
+# balance below evens out the arrivals that change.
+proc clock_leaf_info {driver} {
+  set net [[$driver findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  set sinks {}
+  set dummies {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match clkload* [$inst getName]]} {
+      lappend dummies $inst
+    } elseif {[regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]} {
+      lappend sinks $iterm
+    } else {
+      return {}
+    }
+  }
+  if {[llength $sinks] == 0} {
+    return {}
+  }
+  set x0 1e18
+  set y0 1e18
+  set x1 -1e18
+  set y1 -1e18
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    set x0 [expr {min($x0, $x)}]
+    set y0 [expr {min($y0, $y)}]
+    set x1 [expr {max($x1, $x)}]
+    set y1 [expr {max($y1, $y)}]
+  }
+  return [list $driver $net $sinks $dummies [list $x0 $y0 $x1 $y1]]
+}
+
+set siblings [dict create]
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} continue
+  set leaf [clock_leaf_info $inst]
+  if {$leaf eq {}} continue
+  set parent [[$inst findITerm A] getNet]
+  if {$parent eq "NULL"} continue
+  dict lappend siblings $parent $leaf
+}
+set merged 0
+set dummies_removed 0
+set diameter_dbu [expr {$clock_cluster_diameter * $dbu}]
+dict for {parent leaves} $siblings {
+  while {[llength $leaves] > 1} {
+    set best ""
+    set best_span 1e18
+    for {set i 0} {$i < [llength $leaves]} {incr i} {
+      for {set j [expr {$i + 1}]} {$j < [llength $leaves]} {incr j} {
+        lassign [lindex $leaves $i] - - sinks_i - box_i
+        lassign [lindex $leaves $j] - - sinks_j - box_j
+        if {[llength $sinks_i] + [llength $sinks_j] > $clock_cluster_size} continue
+        set span [expr {max(max([lindex $box_i 2], [lindex $box_j 2]) - min([lindex $box_i 0], [lindex $box_j 0]),
+                            max([lindex $box_i 3], [lindex $box_j 3]) - min([lindex $box_i 1], [lindex $box_j 1]))}]
+        if {$span > $diameter_dbu || $span >= $best_span} continue
+        set best [list $i $j]
+        set best_span $span
+      }
+    }
+    if {$best eq ""} break
+    lassign $best i j
+    lassign [lindex $leaves $i] driver_i net_i sinks_i dummies_i
+    lassign [lindex $leaves $j] driver_j net_j sinks_j dummies_j
+    foreach iterm $sinks_j {
+      $iterm disconnect
+      $iterm connect $net_i
+    }
+    foreach dummy [concat $dummies_i $dummies_j] {
+      odb::dbInst_destroy $dummy
+      incr dummies_removed
+    }
+    odb::dbInst_destroy $driver_j
+    odb::dbNet_destroy $net_j
+    incr merged
+    set leaves [lreplace $leaves $j $j]
+    lset leaves $i [clock_leaf_info $driver_i]
+  }
+}
+puts "Clock tree: $merged leaves merged into their siblings, $dummies_removed dummy loads removed"
+
 # SRAM clock pins on the register tree
 # An SRAM clock pin loads a leaf as much as about fifty flops, which made its
 # leaf the slowest of the tree. Each SRAM pin therefore gets a tree buffer of
