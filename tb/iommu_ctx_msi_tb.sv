@@ -2462,6 +2462,7 @@ module iommu_ctx_msi_tb;
       send(header(d, i % 3 != 2, (i % 2) ? 20'h0_1234 : 20'h1_0234, 0, random_addr(), 0));
     end
     drain("joined walks");
+    fill_join_sweep();
 
     // Walk requests whose keys differ only in kind. The MSI table lies at page
     // 0x1234, so the PTE of file f has address bits 47:4 equal to device ID
@@ -4803,6 +4804,61 @@ module iommu_ctx_msi_tb;
     order_tags.push_back(h[5:0]);
     send(h);
   endfunction
+
+  // A read R0 misses its device context right after four hits of another
+  // device, so that it waits in miss-buffer entry 4, and a second read R1 of
+  // the device follows 6 to 17 cycles after the first read of that context
+  // leaves. Reads are answered after exactly 10 cycles, so some R1 miss the
+  // context just before its fill and decide after walk_done. R1 must still
+  // wait behind R0 and start no walk of its own.
+  task automatic fill_join_sweep();
+    bit [23:0] hit_device;
+    bit [23:0] device;
+    bit [47:0] address;
+    bit [42:0] block;
+    longint start;
+    hit_device = {9'h0e8, 9'd1, 6'd1};
+    install_dc(hit_device, dc_plain(16'd50));
+    read_latency_min = 10;
+    read_latency_max = 10;
+    offer_percent = 100;
+    ctx_ready_percent = 100;
+    send(header(hit_device, 0, 0, 0, random_addr(), 0));
+    drain("fill join warm-up");
+
+    for (int gap = 6; gap < 18 && !stop_request; gap++) begin
+      device = {9'h0e9, 9'(gap), 6'd9};
+      install_dc(device, dc_plain(16'd51));
+      address = dc_address(device);
+      block = address[47:5];
+      order_device = device;
+      order_case = $sformatf("R0 in entry 4, R1 sent %0d cycles after R0's context read", gap);
+      for (int i = 0; i < 4; i++) begin
+        send(header(hit_device, 0, 0, 0, random_addr(), 0));
+      end
+      order_send(header(device, 0, 0, 0, random_addr(), 0));
+      start = cycle;
+      while (!block_reads.exists(block) && cycle - start < 500) begin
+        @(posedge clk);
+      end
+      wait_cycles(gap);
+      order_send(header(device, 0, 0, 0, random_addr(), 0));
+      while (order_tags.size() > 0 && !stop_request) begin
+        @(posedge clk);
+        if (cycle - start > 1000) begin
+          fail($sformatf("arrival order, %s: %0d contexts did not leave", order_case, order_tags.size()));
+          break;
+        end
+      end
+      if (!block_reads.exists(block) || block_reads[block] != 1) begin
+        fail($sformatf("%s: R1 walked again instead of joining R0, device context read %0d times, expected once",
+                       order_case, block_reads.exists(block) ? block_reads[block] : 0));
+      end
+    end
+    drain("fill join sweep");
+    order_case = "";
+    order_tags.delete();
+  endtask
 
   // A read R0 with process ID 0x27 misses its process context, and a write W
   // of its device without process ID, a first-stage candidate through process
