@@ -26,7 +26,10 @@ set port_register_skip {clk mgmt_clk rst_n mgmt_rst_n scan_en}
 # A BUFx4 ahead of a leaf's driver adds about 25 ps at the slow corner. Five
 # rounds brought the early registers from 5,573 to 108 in the run 8 trial.
 set clock_balance_window 20.0
-set clock_balance_rounds 5
+# Merged leaves spread the arrivals more: the first tree of run 27 still had
+# 79 early leaves after five rounds, falling by 30 to 50 a round, and its
+# port paths into early registers missed setup by up to 29 ps.
+set clock_balance_rounds 10
 set clock_balance_buffer BUFx4_ASAP7_75t_$clock_vt
 
 # SRAM clock useful skew (ps)
