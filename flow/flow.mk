@@ -20,7 +20,7 @@ PLACE_SCRIPTS := $(FLOW_COMMON) $(FLOW_LIB)/place.tcl $(FLOW_LIB)/mirror.tcl $(F
 CTS_SCRIPTS := $(FLOW_COMMON) $(FLOW_LIB)/cts.tcl $(FLOW_LIB)/mirror.tcl $(FLOW_LIB)/scan.tcl $(FLOW_BLOCK)/clock.tcl
 GRT_SCRIPTS := $(FLOW_COMMON) $(FLOW_LIB)/route.tcl $(FLOW_BLOCK)/clock.tcl $(FLOW_BLOCK)/route.tcl
 ROUTE_SCRIPTS := $(FLOW_COMMON) $(FLOW_LIB)/detail_route.tcl
-ECO_SCRIPTS := $(FLOW_COMMON) $(FLOW_LIB)/budgets.tcl $(FLOW_LIB)/extract.tcl $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/eco_route.tcl $(FLOW_BLOCK)/clock.tcl
+ECO_SCRIPTS := $(FLOW_COMMON) $(FLOW_LIB)/budgets.tcl $(FLOW_LIB)/extract.tcl $(FLOW_LIB)/eco_clock.tcl $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/eco_route.tcl $(FLOW_BLOCK)/clock.tcl
 ECO_SWAP_SCRIPTS := $(FLOW_COMMON) $(FLOW_LIB)/budgets.tcl $(FLOW_LIB)/eco_swap.tcl $(FLOW_BLOCK)/clock.tcl
 FINAL_SCRIPTS := $(FLOW_COMMON) $(FLOW_LIB)/budgets.tcl $(FLOW_LIB)/final.tcl
 
@@ -104,13 +104,15 @@ $(FLOW_BUILD)/route.digest: $(FLOW_BUILD)/5_grt.odb $(ROUTE_SCRIPTS) FORCE
 $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/route.digest
 	$(call flow_stage,5_route,CORNERS="$(CORNERS)" ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD_RUN) $(FLOW_LIB)/detail_route.tcl)
 
-# ECO on the routed database: extraction in a session of its own, then
-# repair with incremental routing where timing misses
+# ECO on the routed database: extraction in a session of its own, clock-pin
+# slew at the typical corner in another, then repair with incremental routing
+# where timing or that slew misses
 $(FLOW_BUILD)/eco.digest: $(FLOW_BUILD)/5_route.odb $(ECO_SCRIPTS) FORCE
 	$(call flow_digest,$(CORNERS) $(ECO_REPAIR))
 
 $(FLOW_BUILD)/5_eco_route.odb: $(FLOW_BUILD)/eco.digest
 	$(call flow_stage,5_eco_extract,EXTRACT_DB=$(FLOW_BUILD)/5_route.odb EXTRACT_SPEF=$(FLOW_BUILD)/5_route.spef $(OPENROAD_RUN) $(FLOW_LIB)/extract.tcl)
+	$(call flow_stage,5_eco_clock,CORNERS=typical $(OPENROAD_RUN) $(FLOW_LIB)/eco_clock.tcl)
 	$(call flow_stage,5_eco,CORNERS="$(CORNERS)" ROUTE_THREADS=$(ROUTE_THREADS) ECO_REPAIR=$(ECO_REPAIR) $(OPENROAD_RUN) $(FLOW_LIB)/eco.tcl)
 
 # Threshold swaps on the extraction of the ECO's database

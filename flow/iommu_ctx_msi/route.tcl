@@ -12,6 +12,14 @@ set route_size_margin 30
 set route_electrical_margin 20
 set route_hold_margin 10
 
+# Setup kept by hold repair (ps)
+# With a margin of 5 ps the hold passes of run 27's first global route put an
+# HB2xp67 (130 ps at SS) on a path from the MSI PTE cache into the miss
+# buffer and took setup from -30.1 to -81.5 ps. The first pass times on
+# placement estimates, and routed paths lose up to 61 ps against global route,
+# so a hold cell must leave the size margin on every setup path through it.
+set route_hold_setup_margin $route_size_margin
+
 # Delay cells on hold paths from input ports (ps)
 # Hold repair pads the endpoint, which on u_msi_check's request registers also
 # slows their setup paths from the other north inputs, and it left

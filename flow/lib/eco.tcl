@@ -44,13 +44,26 @@ unset_case_analysis [get_ports scan_en]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 set_case_analysis 0 [get_ports scan_en]
 puts "ECO: $electrical slew and capacitance violations on extracted wires"
-if {$hold_floor >= 0.0 && $electrical == 0} {
+
+# Clock leaves over the slew target at TT (flow/lib/eco_clock.tcl)
+set clock_leaves {}
+set handle [open $build_dir/clock_leaves.txt]
+foreach line [split [string trim [read $handle]] "\n"] {
+  if {$line eq ""} continue
+  if {![regexp {^(\S+) [0-9.]+$} $line -> name]} {
+    fail "unreadable line in clock_leaves.txt: $line"
+  }
+  lappend clock_leaves $name
+}
+close $handle
+puts "ECO: [llength $clock_leaves] clock leaves to split"
+if {$hold_floor >= 0.0 && $electrical == 0 && [llength $clock_leaves] == 0} {
   puts [format "ECO: hold and electrical met on extracted wires (setup floor %.1f ps, left to threshold swaps), database unchanged" $floor]
   file copy -force $build_dir/5_route.odb $build_dir/5_eco_route.odb
   exit 0
 }
 if {$::env(ECO_REPAIR) == 0} {
-  puts [format "ECO: hold floor %.1f ps, $electrical electrical violations, repair not asked for (ECO_REPAIR=0), database unchanged" $hold_floor]
+  puts [format "ECO: hold floor %.1f ps, $electrical electrical violations, [llength $clock_leaves] clock leaves over the slew target, repair not asked for (ECO_REPAIR=0), database unchanged" $hold_floor]
   file copy -force $build_dir/5_route.odb $build_dir/5_eco_route.odb
   exit 0
 }
@@ -64,6 +77,60 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# Clock leaves split in two
+# The registers of a slow leaf are halved at the median along the longer side
+# of their box. The leaf buffer moves to the centroid of one half, and a twin
+# on the same parent net drives the other half from its centroid. Hold is
+# repaired afterwards, on the new arrivals.
+set split_count 0
+foreach name $clock_leaves {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    fail "clock leaf $name not found"
+  }
+  set driver "NULL"
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]] || [llength $sinks] < 2} {
+    fail "clock leaf $name has no buffer driver or fewer than two loads"
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+  set sinks [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sinks] / 2}]
+  set kept [lrange $sinks 0 [expr {$half - 1}]]
+  set moved [lrange $sinks $half end]
+  set twin [odb::dbInst_create $block [$driver getMaster] clkbuf_split_$split_count]
+  set twin_net [odb::dbNet_create $block clknet_split_$split_count]
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect [[$driver findITerm A] getNet]
+  [$twin findITerm Y] connect $twin_net
+  foreach sink $moved {
+    [lindex $sink 0] disconnect
+    [lindex $sink 0] connect $twin_net
+  }
+  foreach {inst group} [list $driver $kept $twin $moved] {
+    set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  # The leaf keeps its wires to registers that moved to the twin, so they go.
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr split_count
+}
+puts "ECO: $split_count clock leaves split"
 
 # Slew and capacitance on extracted wires
 # No repair has seen the long nets since global route. On run 9's routed
@@ -88,7 +155,7 @@ set_dont_use $hold_lib_cells
 set kept {}
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"
-      && [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
+      && [dict get $before [$inst getName]] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
     $inst setPlacementStatus LOCKED
     lappend kept $inst
   }

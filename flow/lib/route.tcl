@@ -58,7 +58,7 @@ foreach cell $hold_cells {
   lappend hold_lib_cells {*}[get_lib_cells */${cell}_ASAP7_75t_*]
 }
 unset_dont_use $hold_lib_cells
-repair_timing -hold -setup_margin $setup_margin -hold_margin $route_hold_margin -repair_tns 100
+repair_timing -hold -setup_margin $route_hold_setup_margin -hold_margin $route_hold_margin -repair_tns 100
 set_dont_use $hold_lib_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
@@ -91,7 +91,7 @@ foreach check {setup hold} {
 set_clock_uncertainty -setup $clock_uncertainty(setup) $macro_clock_pins
 set_clock_uncertainty -hold [expr {$clock_uncertainty(hold) + $macro_route_hold_extra}] $macro_clock_pins
 unset_dont_use $hold_lib_cells
-repair_timing -hold -setup_margin $setup_margin -hold_margin $route_hold_margin -repair_tns 100
+repair_timing -hold -setup_margin $route_hold_setup_margin -hold_margin $route_hold_margin -repair_tns 100
 set_dont_use $hold_lib_cells
 
 # Delay cells on port paths

@@ -74,10 +74,10 @@ setattr -unset keep
 opt
 setundef -zero
 
-# Logic mapping for area under the core period
-# ABC's area script still maps against the period given by -D. On run 25's
-# RTL it gave 538 um2 less logic than the speed script, and the placed
-# block came within 10 ps of the speed script's slack after the tree's repair.
+# Logic mapping for delay at the core period
+# ABC's area script gave 538 um2 less logic on run 25's RTL, but run 27's
+# global-route repair then reached only -30.1 ps where run 25's reached
+# +11.0, on long control paths into the miss buffer.
 set constraint_file $build_dir/abc.constr
 set handle [open $constraint_file w]
 puts $handle "set_driving_cell BUFx2_ASAP7_75t_$primary_tag"
@@ -87,7 +87,7 @@ set lib_args {}
 foreach lib $cell_libs {
   lappend lib_args -liberty $lib
 }
-abc -script $::env(FLOW_HOME)/scripts/abc_area.script {*}$lib_args {*}$dont_use_args \
+abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$lib_args {*}$dont_use_args \
   -constr $constraint_file -D $clock_period_ps
 
 splitnets
