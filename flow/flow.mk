@@ -52,13 +52,15 @@ define flow_digest
 endef
 
 # A stage fails on the tool's exit code, and on any STA object list that matched nothing.
+# A database that a failed stage wrote for inspection is renamed, so that the
+# next make does not take it as up to date.
 # STA-1111 (a timing arc of the fast Liberty that the slow one lacks) is no
 # object lookup and is let through.
 define flow_stage
 	@mkdir -p $(FLOW_LOGS)
 	@rm -f $@
 	@echo "flow: $(1)"
-	@$(FLOW_ENV) $(2) > $(FLOW_LOGS)/$(1).log 2>&1 || { tail -30 $(FLOW_LOGS)/$(1).log; echo "flow: $(1) failed, see $(FLOW_LOGS)/$(1).log"; exit 1; }
+	@$(FLOW_ENV) $(2) > $(FLOW_LOGS)/$(1).log 2>&1 || { tail -30 $(FLOW_LOGS)/$(1).log; if [ -f $@ ]; then mv -f $@ $@.failed; fi; echo "flow: $(1) failed, see $(FLOW_LOGS)/$(1).log"; exit 1; }
 	@if grep -E '\[WARNING STA-[0-9]+\].*not found' $(FLOW_LOGS)/$(1).log | grep -v 'STA-1111'; then rm -f $@; echo "flow: $(1) names objects that do not exist"; exit 1; fi
 	@grep -E '^(FLOW-ERROR|Scan:|Port registers:|Port hold:|ECO:|Clock balance:|Macro row:|Constraints:|Macros:|Supply pins:|Vt mix:|Corner |Global route:|Detailed route:|Final:|tns|wns|worst slack|Design area)' $(FLOW_LOGS)/$(1).log || true
 endef
