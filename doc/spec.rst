@@ -1583,6 +1583,14 @@ in this order:
 #. Setup, then hold repair at both corners, with HB1xp67 and HB2xp67 let in for
    hold only.
 
+The sign-off limits clock-pin slew to 60 ps at TT, a corner that the flow's
+repair does not load. The ECO stage therefore reads every register's clock
+pin at TT on the routed database in a session of its own and splits each
+leaf with a pin over 55 ps: the registers are halved at the median along the
+longer side of their box, and a twin buffer on the leaf's parent net drives
+one half. In run 25 the clustered leaves reached 67.3 ps on one leaf of 20
+registers over 40 x 27 um.
+
 Without the balance step the tree on ``clk`` spanned 396 to 577 ps at the slow
 corner and 225 to 335 ps at the fast one (run 7). The earliest registers were
 behind the walker's clock gates, because the tree builder balances gated

@@ -1,0 +1,108 @@
+Run 27: the flow on the present RTL, to global route
+====================================================
+
+Run 27 lays out the present RTL: the seven mends of c80267e and two more,
+replays of one device that left out of arrival order, and five device-context
+settings that now fault with cause 259. It also carries the area changes of
+the run 26 trials. It ran in the clone r26 with an empty build on 8 threads,
+from synthesis to global route, twice. The first pass stopped at global route
+on its slack limit, and the second pass is recorded below as far as it went
+before this record was written. No stage after global route ran.
+
+First pass: the area mapping
+----------------------------
+
+The flow of 524c485: ABC's area script, no BUFx16f, BUFx24 or BUFx12f in
+repair, a BUFx12 clock root, sibling leaves merged, and ten rounds of leaf
+balance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Area (um2, with macros)
+     - Setup (slow)
+     - Hold (slow / fast)
+   * - synthesis
+     - 25,728 (103,070 cells)
+     - not timed
+     - not timed
+   * - placement
+     - 28,888
+     - -0.2 ps
+     - +12.2 ps (ideal clocks)
+   * - clock tree and repair
+     - 30,042
+     - -15.4 ps (TNS -112 ps)
+     - +11.3 / +6.5 ps
+   * - global route, setup repair
+     - 30,042 and repair
+     - -30.1 ps
+     - not read
+   * - global route, hold repair and port delay cells
+     - not read
+     - -81.5 ps (TNS -968 ps)
+     - +23.9 / +10.0 ps
+
+The stage stopped on its limit of -60 ps::
+
+   FLOW-ERROR timing at global route is -81.5 ps setup and 0.0 ps hold, below -60.0 ps
+
+Two causes showed in its reports. Setup repair on global-route wires reached
+-30.1 ps, where run 25's reached +11.0 ps with the speed script, and the
+worst paths are long control paths into the miss buffer. The hold passes then
+put an HB2xp67 of 130 ps on one of them::
+
+   u_msi_pte_cache.s7_addr[43]_reg/QN  ->  _097248_ (BUFx2)  ->  hold10331 (HB2xp67, 130.7 ps)
+     ->  ... 20 cells ...  ->  u_ingress.u_miss_buffer.valid[2]_reg/D    slack -81.5 ps
+
+The hold repair keeps 5 ps of setup, and its first pass times on placement
+estimates, which read long paths tens of ps faster than global route does.
+The port step also put 217 delay cells on 231 input paths, against 74 in run
+25.
+
+The clock-tree stage's first form (five rounds of leaf balance) left 79
+leaves, 1,239 registers, more than 20 ps before the mean, and input-port paths
+into early registers read -29.1 ps after repair. Ten rounds left 17 leaves
+(429 registers) and -15.4 ps.
+
+The make that followed took the database that the failed stage had written
+as up to date and began detailed routing on it. That was stopped by hand.
+
+Fixes
+-----
+
+* Synthesis went back to the speed script (67db587).
+* Both hold passes at global route keep the size margin of 30 ps on every
+  setup path through a new cell (67db587).
+* A failed stage renames the database it wrote to ``NAME.odb.failed``
+  (18d6993).
+
+Second pass
+-----------
+
+The flow of 67db587, from synthesis. Its figures are added here as the stages
+end.
+
+Clock-pin slew at TT
+--------------------
+
+Run 25's sign-off clocks check, run after its landing on its final database,
+failed on clock-pin slew at TT: 67.3 ps on 17 registers of one leaf of 20
+registers over 40 x 27 um, against 60. The flow times only the slow and fast
+corners. A typical-corner session on run 25's routed database and its SPEF
+(``flow/lib/eco_clock.tcl``) read the same 67.3 ps and listed 30 pins over 55
+ps on 3 leaves. On the clock-tree databases, with placement estimates, the
+same session read 55.3 ps at worst for run 25 and 78.9 ps for run 27's first
+pass (6 pins over 60 ps on one merged walk-queue leaf, whose buffer sits at
+the edge of its 36 x 37 um box).
+
+The ECO stage now splits every leaf over 55 ps in two before its hold repair.
+On run 25's routed database it split the 3 leaves and legalized the buffers;
+the routing and the slew after it were not run there.
+
+Not checked
+-----------
+
+Nothing of run 27 is routed. The ECO's clock split has not been through a
+detailed route or sign-off.

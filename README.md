@@ -11,37 +11,32 @@ SRAM macros.
 
 ![Run 25's final database: the macro row along the south edge (outlined and named), standard cells shaded above it, no grid](runs/img/run25_final.png)
 
-**Status: not signed off.**** The RTL changed at c80267e (from 52979dc) to mend
-seven defects: a replay choice that could stop the block, a merged MRIF
-update that lost a notice, MSIs of one device and one MSI PTE out of arrival
-order, an INVAL acknowledged before older interrupt-file writes were sent,
-fabric responses taken for tags that were not outstanding, a register read
-cut by a core reset, and reserved table bits that were not checked. Each has
-a regression case in the testbench (Testbench checks, section Regressions of
-the mended defects). Run 25 is `make signoff NUM_THREADS=8` from a fresh
-clone with an empty build, on the mended RTL, and `make release RUN=25` in
-the same clone (run 25 record). The flow ended with setup +5.1 ps at SS and hold +4.9 ps at SS
-and +8.6 ps at FF, and its sign-off command had passed 21 checks (lock, size,
-structure, design, bench, coverage, equiv, grid, mutants, gatesim, placement,
-crossings, lvs, drc, rtl, macros, electrical, parasitics, slack, corners and
-power; frozen, rebuilt and antenna are N/A) when this was written. Its ir,
-routing, clocks, sdc, constrained, exceptions, goals, faults and levels
-checks had not ended, so the run has no verdict here. Of the project's
-scripts, the reset and scan simulations and their faults passed, and `make
-targets` missed utilization alone. The last sign-off, run 19 (SIGNOFF PASS,
-release 1.2), is of the RTL before the mends. The pending list keeps two rows
-of the project's own: utilization, at 47.68% over the bar of 47%, and the
+**Status: not signed off.** The present RTL carries nine mends since the
+last sign-off (run 19, release 1.2): a replay choice that could stop the
+block, a merged MRIF update that lost a notice, MSIs of one device and one
+MSI PTE out of arrival order, an INVAL acknowledged before older
+interrupt-file writes were sent, fabric responses taken for tags that were
+not outstanding, a register read cut by a core reset, reserved table bits
+that were not checked (all at c80267e), headers of one device that left out
+of arrival order when an older replay went back to the miss buffer, and five
+device-context settings that are now faulted with cause 259 (at 423cc8c).
+Each has a regression case in the testbench (Testbench checks, section
+Regressions of the mended defects), and the front-end sign-off (lock, design,
+bench, coverage, mutants) passes on the present RTL. The present RTL has no
+routed layout yet: run 27 reached global route (run 27 record, STATUS27).
+The last complete layout is run 25, of c80267e's RTL (run 25 record), whose
+sign-off command, run to its end after that record, gave STATUS25. The
+pending list keeps two rows of the project's own: utilization and the
 first-stage MSI latency, which misses the Requirements' 12 cycles (Open
 items). The picture is run 25's final database; the routed picture is in
 [runs/img/run25_routed.png](runs/img/run25_routed.png), and runs are
-recorded in [runs/runs.rst](runs/runs.rst). The RTL has changed since run
-25 (replays of one device, and five more device-context settings that fault
-with cause 259), and the present RTL has no layout yet.
+recorded in [runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
 
-The figures are those of run 25 (mended RTL, `make signoff` and `make
-release RUN=25`) unless a row names another run.
+The figures are those of run 25 (the RTL of c80267e, `make signoff` and
+`make release RUN=25`) unless a row names another run. The present RTL has
+no routed result yet.
 
 | Target (the specification's) | Result | Run |
 | --- | --- | --- |
@@ -156,10 +151,10 @@ is needed for `make model` only.
 
 | Command | What it does |
 | --- | --- |
-| `make test` | The test command, run by CI, its parts side by side (`make -j6`; 22 min for `.ci/run` on a clean clone with an empty HOME before the regression cases of the mended defects were added; with them, CI took 67 min at 0fe3c9c, 56 of them in the C++ compile of the bench, until c1d72f4 gave each test its own process: the front-end sign-off then took 9 min 50 s in a clean clone, and CI's time at that commit is not yet measured): `signoff run --only lock,design,bench,coverage,mutants` (the goals need the layout and are judged by `make signoff`), the flow through placement, `signoff run --early` on the placed database, the floorplan and scan check and the IR feed-point comparison, each also on a damaged input where it must fail, and the four-state reset simulation with its fault |
+| `make test` | The test command, run by CI, its parts side by side (`make -j6`; CI took 22 min 25 s at 6f4aa06, and the front-end sign-off alone 8 min 17 s in a clean clone at f5ec567): `signoff run --only lock,design,bench,coverage,mutants` (the goals need the layout and are judged by `make signoff`), the flow through placement, `signoff run --early` on the placed database, the floorplan and scan check and the IR feed-point comparison, each also on a damaged input where it must fail, and the four-state reset simulation with its fault |
 | `make place` | Synthesis, floorplan, power grid, pins, scan and placement into `build/flow` |
-| `make cts`, `make grt`, `make route` | Clock tree with leaf buffers moved to their registers, leaf balancing, scan chains in the tree's order and repair at both corners; global route with repair on M2 to M7 at 1.10 times the platform's capacitance (slew and capacitance with a 20% margin and the scan enable free, setup to 10 ps and then to 30 ps by size and threshold alone, hold to 10 ps, and delay cells on hold paths from input ports short of 20 ps), which stops below -60 ps; detailed route. Placement and clock tree mirror their cells in a session of their own, so that a run repeats |
-| `make eco`, `make final` | Extraction and timing of the routed database, with the port budgets moved to those of a session of one corner (as the sign-off command times them); where hold or slew and capacitance miss, repair with buffers and a detailed route of only the nets whose pins changed; then threshold swaps on the extraction: faster for setup (a round that takes hold below 3 ps is given back), one step slower for hold, the driver one step faster for slew (`ECO_REPAIR=0` reports only); fill, DEF, netlist, SPEF and GDS |
+| `make cts`, `make grt`, `make route` | Clock tree with sibling leaves of small gated clocks merged, leaf buffers moved to their registers, leaf balancing, scan chains in the tree's order and repair at both corners; global route with repair on M2 to M7 at 1.10 times the platform's capacitance (slew and capacitance with a 20% margin and the scan enable free, setup to 10 ps and then to 30 ps by size and threshold alone, hold to 10 ps keeping 30 ps of setup, and delay cells on hold paths from input ports short of 20 ps), which stops below -60 ps; detailed route. Placement and clock tree mirror their cells in a session of their own, so that a run repeats |
+| `make eco`, `make final` | Extraction and timing of the routed database, with the port budgets moved to those of a session of one corner (as the sign-off command times them), and clock-pin slew at TT in a session of its own; where hold or slew and capacitance miss, or a clock leaf is over 55 ps at TT, repair with buffers (a slow leaf is split in two) and a detailed route of only the nets whose pins changed and of their neighbours' nets; then threshold swaps on the extraction: faster for setup (a round that takes hold below 3 ps is given back), one step slower for hold, the driver one step faster for slew (`ECO_REPAIR=0` reports only); fill, DEF, netlist, SPEF and GDS |
 | `make views` | Abstract LEF, SDC and a Liberty model per corner, each corner in a session of its own |
 | `make targets`, `make bus-plan` | Utilization, outline, SLVT share and bus stations on `build/flow/6_final.odb`; the Bus plan document from it |
 | `make scan-shift`, `make x-reset` | Scan shift of all 12 chains on the final netlist; four-state reset simulation of the RTL and the synthesized netlist (`-fault` targets plant a fault in each) |
@@ -236,10 +231,12 @@ project's scripts cover only what it does not measure.
   swaps gave setup +5.1 ps. Hold at FF loses 10 to 15 ps from global route
   to the routed database (runs 21, 23 and 25), more than the 10 ps margin.
 - Routing is slow on the mended RTL. Detailed routing took 2 h 35 min in
-  run 25 (1 h 12 min in run 21), and the ECO's incremental route stopped
-  twice on a pin without access point beside its new cells (DRT-1231). Each
-  stop clears that one net and starts the route again, and the three
-  attempts took 1 h 41 min.
+  run 25 (1 h 12 min in run 21), with 67,559 violations after its first
+  pass, 41,000 of them on M2; the cause was not studied further. The ECO's
+  incremental route stopped twice on a pin without access point beside its
+  new cells (DRT-1231), and the three attempts took 1 h 41 min. The ECO now
+  clears the nets of cells beside every changed cell before its route; that
+  has not yet run on a routed database.
 - Until 421fd00, sessions with both corners loaded gave the ports their
   delays against another register clock pin than the sign-off command,
   which loads one corner at a time: on run 21's final database the flow read
