@@ -151,6 +151,33 @@ routing, clocks, sdc, constrained, exceptions, goals, faults and levels
 checks had not ended, so this run has no verdict in this record, and
 ``runs/signoff.csv`` was not rewritten.
 
+The landing stopped that run. The nine checks were run again on the same
+database in the next session, with ``--only`` and an output folder of their
+own (2 h 57 min)::
+
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   FAIL  clocks       14 of 16 items passed
+           fail slew/func/TT: 67.273 ps (at most 60), u_fabric_port.tracker_rsp_valid_reg/CLK; 17 of 26738 pins over
+   PASS  sdc          23 of 23 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  routing      5 of 5 items passed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   ERROR goals        0 of 8 items passed
+   ERROR faults       10 of 11 items passed
+   SIGNOFF FAIL iommu_ctx_msi (not signed off): 5 passed; failed: clocks, goals, faults
+
+So run 25 would not have signed off. Clock-pin slew at TT is 67.3 ps on 17
+registers of one leaf (``clknet_leaf_213_clk_regs``, 20 registers over 40 x
+27 um), against 60 ps; the flow reads only SS and FF and never saw it. Port
+skew at SS is 48.2 ps against 50 on a register of the same leaf. The faults
+check cannot confirm the planted utilization fault, because the targets
+script already fails without it (utilization). The goals check had no bench
+figures in a run of only these checks; the bench check of the first run
+had passed with them. IR drop is 1.55% on VDD and 1.87% on VSS, at the DC
+tag 0 macro, and the routing check found no open, short or rule violation.
+The ECO stage now splits slow clock leaves (run 27 record).
+
 Project scripts
 ---------------
 

@@ -81,8 +81,44 @@ Fixes
 Second pass
 -----------
 
-The flow of 67db587, from synthesis. Its figures are added here as the stages
-end.
+The flow of 67db587, from synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Area (um2, with macros)
+     - Setup (slow)
+     - Hold (slow / fast)
+   * - synthesis
+     - 26,270 (107,940 cells)
+     - not timed
+     - not timed
+   * - placement
+     - 29,449 (run 25: 29,584)
+     - 0.0 ps
+     - +12.3 ps (ideal clocks)
+   * - clock tree and repair
+     - 30,520 (run 25: 31,153)
+     - -2.5 ps (run 25: -4.0)
+     - +13.2 / -0.4 ps
+   * - global route and repair
+     - 30,728 (46.65%; run 25 at its final database: 31,404)
+     - +0.4 ps, TNS 0 (run 25: -13.6 ps)
+     - +20.5 / +10.0 ps
+
+At global route, setup repair reached +6.8 ps (-116.6 ps before it). The
+hold passes, which now keep 30 ps of setup, left some endpoints short of
+their margin (``RSZ-0064``), and the port step put 215 delay cells on 239
+input paths, 96 of them still short of its 20 ps margin, so the stage ends at
++0.4 ps of setup with hold met at both corners. Standard cells came to
+19,729 um2 (odb query), of which the tree buffers 698, repair buffers 773,
+hold cells 228 and dummy loads 42.
+
+The tree builder's H-trees of small gated clocks lost 765 leaves to their
+siblings and 1,031 dummy loads. Ten rounds of leaf balance left one leaf
+(101 registers) more than 20 ps before the mean of 464.8 ps, with 1,114
+balance buffers, and the scan chains cross leaves 3,171 times.
 
 Clock-pin slew at TT
 --------------------

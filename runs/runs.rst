@@ -261,7 +261,7 @@ SRAMs' typical-only timing are estimates.
      - 47.42% at global route (31,234 um2)
    * - 25, make signoff from a fresh clone at c80267e, clone rel14 (records "Runs 24 and 25: the flow on the mended RTL" and "Run 25: make signoff on the mended RTL")
      - c80267e (the mended RTL); testbench of c1d72f4
-     - every stage from synthesis in the clone, the ECO's repair with an incremental route of 161 nets in three attempts, 234 threshold swaps, GDS, views, the whole sign-off command, the project's scripts and make release
+     - every stage from synthesis in the clone, the ECO's repair with an incremental route of 161 nets in three attempts, 234 threshold swaps, GDS, views, the whole sign-off command (its last nine checks run again after the landing: SIGNOFF FAIL on clock-pin slew at TT, 67.3 ps against 60, and on the utilization fault), the project's scripts and make release
      - +5.1 slow, flow final (-18.2 first routed)
      - 0
      - +8.6 fast and +4.9 slow, flow final (-8.5 fast and -10.1 slow first routed)
@@ -269,3 +269,34 @@ SRAMs' typical-only timing are estimates.
      - 0 violations from the router (67,559 after its first pass) and from the ECO's route
      - 123,654 logic cells, 132,045 with taps, final
      - 47.68% (31,404 um2), over the bar
+   * - 26, area trials on run 25's databases, clones trs, trs2, trc and trc2 (record "Run 26: area trials on run 25's databases")
+     - c80267e
+     - synthesis, placement or the clock tree from run 25's databases, on 4 threads
+     - -7.6 slow after the tree's repair (merged leaves; run 25 -4.0)
+     - -0.097
+     - +24.8 slow, +7.9 fast after the tree's repair
+     - not routed
+     - not routed
+     - 19,005 um2 of standard cells after the tree (run 25 20,154)
+     - 45.6% after the tree (30,004 um2)
+   * - 27, the present RTL to global route, clone r26 (record "Run 27: the flow on the present RTL, to global route"), first pass
+     - 423cc8c (the present RTL); flow of 524c485
+     - synthesis to global route, stopped there on its slack limit
+     - -81.5 slow, global route after repair (-30.1 after its setup repair)
+     - -0.968
+     - +23.9 slow, +10.0 fast, global route after repair
+     - 0
+     - not routed
+     - 103,070 at synthesis
+     - 45.6% after the tree (30,042 um2)
+   * - 27, second pass (same record)
+     - 423cc8c; flow of 67db587
+     - synthesis to global route
+     - +0.4 slow, global route after repair
+     - 0
+     - +20.5 slow, +10.0 fast, global route after repair
+     - 0
+     - not routed
+     - 107,940 at synthesis
+     - 46.65% at global route (30,728 um2)
+

@@ -23,9 +23,16 @@ device-context settings that are now faulted with cause 259 (at 423cc8c).
 Each has a regression case in the testbench (Testbench checks, section
 Regressions of the mended defects), and the front-end sign-off (lock, design,
 bench, coverage, mutants) passes on the present RTL. The present RTL has no
-routed layout yet: run 27 reached global route (run 27 record, STATUS27).
-The last complete layout is run 25, of c80267e's RTL (run 25 record), whose
-sign-off command, run to its end after that record, gave STATUS25. The
+routed layout yet: run 27 reached global route with setup +0.4 ps at SS,
+hold met at both corners and 46.65% utilization, and has not been routed
+(run 27 record).
+The last complete layout is run 25, of c80267e's RTL (run 25 record). Its
+sign-off checks that had not ended at its landing were run to their end
+afterwards on the same database: SIGNOFF FAIL, on clock-pin slew at TT
+(67.3 ps on 17 registers of one leaf, against 60), on the planted
+utilization fault, which cannot be confirmed while utilization misses, and
+on the goals, which a run of only those checks has no bench figures for.
+The ECO stage now splits such leaves. The
 pending list keeps two rows of the project's own: utilization and the
 first-stage MSI latency, which misses the Requirements' 12 cycles (Open
 items). The picture is run 25's final database; the routed picture is in
@@ -51,11 +58,11 @@ no routed result yet.
 | About 50,000 standard cells | 107,956 cells after synthesis (every flop kept until mapped), 132,045 with the tree, repair and 8,391 taps in the final database | synthesis and `make targets` |
 | Utilization 46%, outline about 5:2 | **Missed:** 47.68% on the final database (bar 45% to 47%; pending list); core 405.918 x 162.270 um (2.501:1), die 410.238 x 166.590 um (68,342 um2) | `make targets` |
 | SLVT at most 32% of cells | 9.54% of the cells, 5.44% of their area | `make targets` |
-| Port registers near the mean clock arrival; clock-pin slew at TT at most 60 ps | not judged: the sign-off clocks check had not ended (run 19, old RTL: within 28.9 ps of the mean, clock-pin slew 49.2 ps) | sign-off clocks check |
+| Port registers near the mean clock arrival; clock-pin slew at TT at most 60 ps | **Missed:** clock-pin slew 67.3 ps at TT on 17 registers of one leaf; port registers within 48.2 ps of the mean at SS (at most 50) | sign-off clocks check, run after the landing of run 25 |
 | Buses over 64 bits at their planned latencies | every bus at its planned stations; least stage slack 5.1 ps (first-stage results). With coupling counted twice (an estimate) the device-context read reads -30.2 ps and the header bus -7.0 ps, so the release's Bus plan step failed (open item) | `make release RUN=25`, Bus plan document |
-| Signals on M1 to M7, M8 and M9 for power | not judged: the sign-off routing check had not ended (run 19, old RTL: signals on M2 to M7, grid on M1, M2, M5 to M9) | sign-off routing check |
-| Static IR drop 2% per rail, feed points on the M9 straps at a 50 um pitch | not judged: the sign-off ir check had not ended (run 19, old RTL: 1.87% at worst) | sign-off ir check |
-| Design rules | No marker from the rule deck's judged rules; every pin on its net; the routing check (opens, shorts, router markers) had not ended | sign-off drc and lvs checks |
+| Signals on M1 to M7, M8 and M9 for power | Met: no net above M7, no open, short or router violation | sign-off routing check |
+| Static IR drop 2% per rail, feed points on the M9 straps at a 50 um pitch | Met: 1.55% on VDD and 1.87% on VSS, both at the DC tag 0 macro | sign-off ir check |
+| Design rules | No marker from the rule deck's judged rules; every pin on its net; no open, short or router marker | sign-off drc, lvs and routing checks |
 | Power on the workload | passed the sign-off power check; its figure was not read before this was written (run 19, old RTL: 95.3 mW) | sign-off power check |
 | Coverage 90% of lines and branches | 99.3% of lines, 99.2% of branches, with no exclusion | sign-off coverage check |
 | Mutants caught: 85% of 30 over all modules, 70% of 20 in control logic | 27 of 30 (90%) and 19 of 20 (95%); the survivors are argued in Testbench checks, section Coverage and mutants | sign-off mutants check |
@@ -106,12 +113,14 @@ Release 1.3 is not made. Run 25 is its release run on the mended RTL:
 empty build, at c80267e for every flow stage's inputs and at bfe83ed for
 the testbench, the sign-off configuration and the pending list (the clone
 moved only over commits that change no flow input; run 25 record), and
-`make release RUN=25` in the same clone. Its sign-off command had passed 21 checks and had not ended when this was written (Status). The hand-off was
+`make release RUN=25` in the same clone. Its sign-off command, run to its end after that session, gave SIGNOFF FAIL on clock-pin slew at TT and on the utilization fault (Status). The hand-off was
 built from run 25's final database and passed its checks and faults, as
-did the north-edge pin checks, and the pictures were drawn. Two items
-stand before a release: utilization (47.68%, pending list) and the Bus plan
-document's crosstalk estimate, negative on the device-context read and the
-header bus, on which `make release` failed (Open items).
+did the north-edge pin checks, and the pictures were drawn. Three items
+stand before a release: clock-pin slew, utilization (47.68%, pending list)
+and the Bus plan document's crosstalk estimate, negative on the
+device-context read and the header bus, on which `make release` failed (Open
+items). The RTL has changed since run 25, so the release needs a run of the
+present RTL.
 
 Run 23 (421fd00, the RTL before the mends) was the first release attempt
 of 1.3. Its flow repeated byte for byte through global route in three
@@ -171,12 +180,22 @@ project's scripts cover only what it does not measure.
 ## Open items
 
 - Utilization is 47.68% on run 25's final database, over the project's bar
-  of 47% around the specification's 46% (pending list). The outline is the
-  limits' die area, fixed at RTL freeze, and the mended RTL adds 414 um2 of
-  standard cells at synthesis (2.7%), which scan, the tree and repair carry
-  to 457 um2 over run 23's final database. Two attempts to give area back
-  (power recovery at global route, and placement without synthesis's
-  buffers) missed, and their figures are in the run 25 record.
+  of 47% around the specification's 46% (pending list). The run 26 trials
+  found most of the area that the tree and repair add in the H-trees of
+  small gated clocks and in large repair buffers. With sibling leaves merged,
+  a BUFx12 clock root and no BUFx16f, BUFx24 or BUFx12f in repair, run 27
+  reads 46.33% after the clock tree (30,520 um2, run 25: 47.30%) and
+  46.65% at global route (30,728 um2), within the project's bar but 0.65
+  points over the specification's 46%. ABC's area script would have given
+  about 530 um2 more, but it cost 41 ps of setup at global route and was
+  taken back (run 27 record). The specification's 46% is therefore not
+  expected to be met by run 27.
+- Clock-pin slew at TT missed in run 25 (67.3 ps on 17 registers of one
+  leaf, against 60), which the flow did not read. The ECO stage now reads it
+  in a typical-corner session and splits every leaf over 55 ps; on run 25's
+  routed database it found 30 pins on 3 leaves and split them (run 27
+  record, section Clock-pin slew at TT). The run 27 estimate after the tree
+  has one merged leaf at 78.9 ps.
 - The Bus plan document's crosstalk estimate, which times the block again
   with every signal net's coupling counted twice, reads -30.2 ps on the
   device-context read (coupling 0.596 of its net capacitance; run 23: +3.9
