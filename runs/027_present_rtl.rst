@@ -115,6 +115,13 @@ input paths, 96 of them still short of its 20 ps margin, so the stage ends at
 19,729 um2 (odb query), of which the tree buffers 698, repair buffers 773,
 hold cells 228 and dummy loads 42.
 
+.. image:: img/run27_grt.png
+   :alt: Run 27's global-route database: the macro row along the south edge, standard cells above it
+
+The picture of the global-route database was drawn by
+``scripts/layout_boxes.tcl`` and ``scripts/layout_picture.py``, as ``make
+release`` draws a final one.
+
 The tree builder's H-trees of small gated clocks lost 765 leaves to their
 siblings and 1,031 dummy loads. Ten rounds of leaf balance left one leaf
 (101 registers) more than 20 ps before the mean of 464.8 ps, with 1,114
