@@ -141,11 +141,21 @@ pass (6 pins over 60 ps on one merged walk-queue leaf, whose buffer sits at
 the edge of its 36 x 37 um box).
 
 The ECO stage now splits every leaf over 55 ps in two before its hold repair.
-On run 25's routed database it split the 3 leaves and legalized the buffers;
-the routing and the slew after it were not run there.
+The whole ECO stage of 67db587 was run by hand on run 25's routed database
+(6 threads, beside run 27's global route, with a time-out of 2 h). It split
+the 3 leaves, added 168 cells in all, and cleared 169 nets and 3,566 nets of
+neighbouring cells. Its first route attempt still stopped after about 20
+minutes, on the same pin as run 25's second attempt::
+
+   [ERROR DRT-1231] Pin u_ingress.u_miss_buffer.g_payload\[5\].entry_key_addr\[42\]_reg/SE does not have access point
+
+and the second attempt had not ended when the time-out stopped it. So the
+routing of the split leaves, their slew and the timing after the ECO were
+not seen.
 
 Not checked
 -----------
 
 Nothing of run 27 is routed. The ECO's clock split has not been through a
-detailed route or sign-off.
+detailed route or sign-off, and clearing the neighbours' nets did not remove
+every DRT-1231 stop.

@@ -192,10 +192,10 @@ project's scripts cover only what it does not measure.
   expected to be met by run 27.
 - Clock-pin slew at TT missed in run 25 (67.3 ps on 17 registers of one
   leaf, against 60), which the flow did not read. The ECO stage now reads it
-  in a typical-corner session and splits every leaf over 55 ps; on run 25's
-  routed database it found 30 pins on 3 leaves and split them (run 27
-  record, section Clock-pin slew at TT). The run 27 estimate after the tree
-  has one merged leaf at 78.9 ps.
+  in a typical-corner session and splits every leaf over 55 ps. On run 25's
+  routed database it found 30 pins on 3 leaves and split them, but the ECO's
+  route did not end within the 2 h allowed to that trial, so the slew after
+  the split was not seen (run 27 record, section Clock-pin slew at TT).
 - The Bus plan document's crosstalk estimate, which times the block again
   with every signal net's coupling counted twice, reads -30.2 ps on the
   device-context read (coupling 0.596 of its net capacitance; run 23: +3.9
@@ -254,8 +254,9 @@ project's scripts cover only what it does not measure.
   pass, 41,000 of them on M2; the cause was not studied further. The ECO's
   incremental route stopped twice on a pin without access point beside its
   new cells (DRT-1231), and the three attempts took 1 h 41 min. The ECO now
-  clears the nets of cells beside every changed cell before its route; that
-  has not yet run on a routed database.
+  clears the nets of cells beside every changed cell before its route. On
+  run 25's routed database its first attempt still stopped once, on the
+  scan-enable pin of a miss-buffer register.
 - Until 421fd00, sessions with both corners loaded gave the ports their
   delays against another register clock pin than the sign-off command,
   which loads one corner at a time: on run 21's final database the flow read
