@@ -1,13 +1,14 @@
-Run 27: the flow on the present RTL, to global route
-====================================================
+Run 27: the flow on the present RTL
+===================================
 
 Run 27 lays out the present RTL: the seven mends of c80267e and two more,
 replays of one device that left out of arrival order, and five device-context
 settings that now fault with cause 259. It also carries the area changes of
 the run 26 trials. It ran in the clone r26 with an empty build on 8 threads,
 from synthesis to global route, twice. The first pass stopped at global route
-on its slack limit, and the second pass is recorded below as far as it went
-before this record was written. No stage after global route ran.
+on its slack limit. The second pass went on, in a later session and in the
+same build, through detailed route, the ECO and the final stage to the GDS
+and the views. The sign-off command has not been run on it.
 
 First pass: the area mapping
 ----------------------------
@@ -153,9 +154,145 @@ and the second attempt had not ended when the time-out stopped it. So the
 routing of the split leaves, their slew and the timing after the ECO were
 not seen.
 
+Detailed route
+--------------
+
+``make route`` ran on 8 threads in a new clone of 19f7ca7 on the same
+build folder. The stage inputs of 19f7ca7 up to the final stage are those
+of 67db587, so the stage digests of synthesis to global route were
+unchanged and only the detailed route ran. It took 2 h 3 min, with a peak
+resident set of 28.2 GB, and ended clean::
+
+   [INFO DRT-0199]   Number of violations = 63589.     (iteration 0)
+   [INFO DRT-0199]   Number of violations = 0.         (iteration 14)
+   Detailed route: 0 violations, 0 nets with antenna violations
+
+The routed database holds 46.65% of the core (``scripts/targets/targets.tcl``
+on ``5_route.odb``: standard cells 19,729 um2 in 129,688 cells with 8,391
+taps), and 8.79% of its cells are SLVT.
+
+ECO
+---
+
+The ECO stage timed the routed database on its own extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Routed database
+   * - Setup, slow / fast
+     - +1.3 / +141.1 ps, TNS 0
+   * - Hold, slow / fast
+     - -1.3 / +0.1 ps (one endpoint under 0)
+   * - Slew, scan enable free
+     - 12 pins over 320 ps, worst 381.6 ps at ``u_lookup.s4_dc[39]_reg/D``
+   * - Clock-pin slew at TT
+     - 48.9 ps at worst, no leaf over 55 ps
+
+So no clock leaf was split. The hold miss is a port path, ``xlt_fsr_valid``
+through its SLVT input buffer and 21 fF of wire to ``u_ingress.fsr_seen_reg/D``,
+with 132.7 ps of setup slack. Slew repair put 25 buffers on 22 nets, which
+took hold at FF to -11.4 ps, and hold repair then put in 111 buffers
+(``RSZ-0064``: the port path stayed at -1.3 ps). With 136 new cells, the
+stage cleared 137 nets and 3,072 nets of neighbouring cells and routed them
+again.
+
+The route stopped twice on ``DRT-1231``::
+
+   attempt 1, after 17 min, in iteration 0:
+   [ERROR DRT-1231] Pin u_ingress.u_miss_buffer.g_payload\[7\].entry_key_addr\[31\]_reg/SE does not have access point
+   [ERROR DRT-1231] Pin u_walker.u_queue.g_place\[3\].place_payload\[76\]_reg/SE does not have access point
+   attempt 2, after 52 min, in iteration 2 (iteration 0 left 13,261 violations, iteration 1 1,162):
+   [ERROR DRT-1231] Pin u_ingress.u_miss_buffer.g_payload\[3\].entry_data\[106\]_reg/SI does not have access point
+
+The third attempt routed clean in 1 h 5 min (pin access 11 min, iteration
+0 left 13,263 violations, iteration 7 none). The ECO stage took 2 h 35 min
+from extraction to its routed database, most of it in the three route
+attempts.
+
+The threshold swaps then ran on the extraction of the ECO's database. It
+read setup +1.8 ps and hold -1.0 ps at SS on the same port path, and no
+slew or capacitance miss. Nineteen cells took a faster threshold for setup,
+and the port path's input buffer one slower for hold::
+
+   ECO: hold input881 from BUFx2_ASAP7_75t_SL to BUFx2_ASAP7_75t_L, endpoint hold -1.0 to 6.8 ps, setup floor 5.3 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Routed
+     - After the ECO's route
+     - After the swaps
+   * - Setup, slow
+     - +1.3 ps
+     - +1.8 ps
+     - +5.3 ps
+   * - Hold, slow / fast
+     - -1.3 / +0.1 ps
+     - -1.0 / +4.3 ps
+     - +7.3 / +6.8 ps
+   * - Slew and capacitance misses
+     - 12
+     - 0
+     - 0
+   * - Clock-pin slew at TT, worst
+     - 48.9 ps
+     - not read
+     - 48.9 ps (``5_eco.odb`` with the ECO's extraction)
+
+The final stage read the same slacks after fill (setup +5.3 ps at SS, hold
++7.3 ps at SS and +6.8 ps at FF), and the GDS and the views of both
+corners were written. ``make targets`` on the final database::
+
+   TARGET-PASS utilization: 46.67% of the core, bar 45% to 47% (standard cells 19739 um2 in 129824 cells with 8391 taps, macros 10999 um2 in 18, core 65868 um2)
+   TARGET-PASS slvt: 8.81% of the cells (10694 of 121433) and 5.10% of their area (994 of 19495 um2), bar 32% for each
+
+Utilization is within the project's bar and 0.67 points over the
+specification's 46% (run 25: 47.68%).
+
+.. image:: img/run27_final.png
+   :alt: Run 27's final database: the macro row along the south edge, standard cells above it
+
+The final picture was drawn by ``make release-final-picture RUN=27`` and the
+picture of the GDS up to M7, ``img/run27_routed.png``, by ``make
+release-routed-picture RUN=27``.
+
+
+Cause of the DRT-1231 stops
+---------------------------
+
+The scan-enable pins of attempt 1, and the two of run 25's ECO, cross a
+multiple of 3.99 um in x, which is 7 global-route cells of 0.57 um from the
+die's origin. The scan-input pin of attempt 2, which stopped in iteration
+2, crosses the same grid moved by 5 cells (x = 128.712 to 128.840 um
+against a line at 128.820 um). We read these lines as the edges of the
+router's work boxes in those iterations, whose size and offset the router's
+log does not print. Each of the three pins of run 27 has one stored access
+point, on the other side of the line. The scan-enable pin of SDFHx1 is
+1.04 um long. For ``g_payload[7].entry_key_addr[31]_reg`` (flipped about x,
+at x = 202.284 um) the pin runs from 202.495 to 203.534 um and its access
+point is at 202.509 um, in the box that ends at 203.490 um, so the next box
+holds 44 nm of the pin and none of its access points. We take the router's
+error to come from that next box, when it routes the pin's net again and
+finds no access point inside the box. In the routed database, 15,438 of
+406,337 signal pins cross a line of the first iteration's grid in x, 7,002 of them scan-enable pins, on 498 of the 499
+scan-enable nets. Which of them stop a route depends on the nets that the
+router rips up, so the stops cannot be listed ahead. Clearing every net
+with a crossing pin in a box that holds a net to be routed would have
+cleared 11,806 nets in one pass and 18,377 in four (a query on
+``5_eco_grt.odb``), which is most of a full route. The 3,072 neighbours'
+nets, cleared against the stops of run 25, raised the violations of the
+first iteration to 13,261 (run 25's ECO without them: 900), and with them
+the nets that the router rips up.
+
 Not checked
 -----------
 
-Nothing of run 27 is routed. The ECO's clock split has not been through a
-detailed route or sign-off, and clearing the neighbours' nets did not remove
-every DRT-1231 stop.
+The sign-off command, ``make release`` and the project's scan-shift,
+four-state and bus-plan runs on the final netlist have not been run on run
+27, so every timing figure above is the flow's own, from its extraction,
+and none is signed off. Clock-pin slew at TT was read by a typical-corner
+session like the ECO's, not by the sign-off's clocks check. The ECO's clock
+split did not run, since no leaf was over 55 ps.

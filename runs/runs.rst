@@ -299,4 +299,14 @@ SRAMs' typical-only timing are estimates.
      - not routed
      - 107,940 at synthesis
      - 46.65% at global route (30,728 um2)
+   * - 27, detailed route, ECO and final (same record)
+     - 423cc8c; flow of 67db587 (clone at 19f7ca7)
+     - detailed route, the ECO's repair with an incremental route of 137 nets and 3,072 neighbours' nets in three attempts, 20 threshold swaps, final database, GDS and views; no sign-off run
+     - +5.3 slow, flow final (+1.3 first routed)
+     - 0
+     - +7.3 slow, +6.8 fast, flow final (-1.3 slow first routed)
+     - 0
+     - 0 violations from the router (63,589 after its first pass) and from the ECO's route
+     - 121,433 logic cells, 129,824 with taps, final
+     - 46.67% (30,738 um2), within the bar
 

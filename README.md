@@ -9,7 +9,7 @@ memory-resident interrupt file followed by a notice MSI. Misses are walked over
 the coherent fabric port. The block is one flat ASAP7 layout at 1.0 GHz with 18
 SRAM macros.
 
-![Run 25's final database: the macro row along the south edge (outlined and named), standard cells shaded above it, no grid](runs/img/run25_final.png)
+![Run 27's final database: the macro row along the south edge (outlined and named), standard cells shaded above it, no grid](runs/img/run27_final.png)
 
 **Status: not signed off.** The present RTL carries nine mends since the
 last sign-off (run 19, release 1.2): a replay choice that could stop the
@@ -22,11 +22,13 @@ of arrival order when an older replay went back to the miss buffer, and five
 device-context settings that are now faulted with cause 259 (at 423cc8c).
 Each has a regression case in the testbench (Testbench checks, section
 Regressions of the mended defects), and the front-end sign-off (lock, design,
-bench, coverage, mutants) passes on the present RTL. The present RTL has no
-routed layout yet: run 27 reached global route with setup +0.4 ps at SS,
-hold met at both corners and 46.65% utilization, and has not been routed
-(run 27 record).
-The last complete layout is run 25, of c80267e's RTL (run 25 record). Its
+bench, coverage, mutants) passes on the present RTL. Run 27 lays out the
+present RTL and has reached its final database: by the flow's own timing on
+its extraction, setup +5.3 ps at SS, hold +7.3 ps at SS and +6.8 ps at FF,
+no slew or capacitance miss, clock-pin slew at TT 48.9 ps at worst, and
+46.67% utilization (run 27 record). Its sign-off command run and `make
+release` have not been run yet, so none of these figures is signed off.
+The last layout that went through sign-off is run 25, of c80267e's RTL (run 25 record). Its
 sign-off checks that had not ended at its landing were run to their end
 afterwards on the same database: SIGNOFF FAIL, on clock-pin slew at TT
 (67.3 ps on 17 registers of one leaf, against 60), on the planted
@@ -35,7 +37,7 @@ on the goals, which a run of only those checks has no bench figures for.
 The ECO stage now splits such leaves. The
 pending list keeps two rows of the project's own: utilization and the
 first-stage MSI latency, which misses the Requirements' 12 cycles (Open
-items). The picture is run 25's final database; the routed picture is in
+items). The picture is run 27's final database; run 25's routed picture is in
 [runs/img/run25_routed.png](runs/img/run25_routed.png), and runs are
 recorded in [runs/runs.rst](runs/runs.rst).
 
@@ -56,9 +58,9 @@ no routed result yet.
 | One interrupt-file write per cycle on MSI PTE hits (goal 0.99) | 1.000 | same |
 | MRIF updates: entries x cycles per update at most 170 | 8 x 20.84 = 166.7 | same (atomics acknowledged after 150 cycles, traffic spread over 18 MRIFs) |
 | About 50,000 standard cells | 107,956 cells after synthesis (every flop kept until mapped), 132,045 with the tree, repair and 8,391 taps in the final database | synthesis and `make targets` |
-| Utilization 46%, outline about 5:2 | **Missed:** 47.68% on the final database (bar 45% to 47%; pending list); core 405.918 x 162.270 um (2.501:1), die 410.238 x 166.590 um (68,342 um2) | `make targets` |
+| Utilization 46%, outline about 5:2 | **Missed:** 46.67% on run 27's final database, within the project's bar of 45% to 47% (pending list; run 25: 47.68%); core 405.918 x 162.270 um (2.501:1), die 410.238 x 166.590 um (68,342 um2) | `make targets` on run 27, not signed off |
 | SLVT at most 32% of cells | 9.54% of the cells, 5.44% of their area | `make targets` |
-| Port registers near the mean clock arrival; clock-pin slew at TT at most 60 ps | **Missed:** clock-pin slew 67.3 ps at TT on 17 registers of one leaf; port registers within 48.2 ps of the mean at SS (at most 50) | sign-off clocks check, run after the landing of run 25 |
+| Port registers near the mean clock arrival; clock-pin slew at TT at most 60 ps | **Missed** in run 25: clock-pin slew 67.3 ps at TT on 17 registers of one leaf; port registers within 48.2 ps of the mean at SS (at most 50). Run 27's final database reads 48.9 ps at TT by the flow's typical-corner session, not yet by the sign-off | sign-off clocks check, run after the landing of run 25 |
 | Buses over 64 bits at their planned latencies | every bus at its planned stations; least stage slack 5.1 ps (first-stage results). With coupling counted twice (an estimate) the device-context read reads -30.2 ps and the header bus -7.0 ps, so the release's Bus plan step failed (open item) | `make release RUN=25`, Bus plan document |
 | Signals on M1 to M7, M8 and M9 for power | Met: no net above M7, no open, short or router violation | sign-off routing check |
 | Static IR drop 2% per rail, feed points on the M9 straps at a 50 um pitch | Met: 1.55% on VDD and 1.87% on VSS, both at the DC tag 0 macro | sign-off ir check |
@@ -120,7 +122,8 @@ stand before a release: clock-pin slew, utilization (47.68%, pending list)
 and the Bus plan document's crosstalk estimate, negative on the
 device-context read and the header bus, on which `make release` failed (Open
 items). The RTL has changed since run 25, so the release needs a run of the
-present RTL.
+present RTL. Run 27 is that run: its build holds the final database, GDS
+and views, and its sign-off command run and `make release` come next.
 
 Run 23 (421fd00, the RTL before the mends) was the first release attempt
 of 1.3. Its flow repeated byte for byte through global route in three
@@ -179,23 +182,21 @@ project's scripts cover only what it does not measure.
 
 ## Open items
 
-- Utilization is 47.68% on run 25's final database, over the project's bar
-  of 47% around the specification's 46% (pending list). The run 26 trials
-  found most of the area that the tree and repair add in the H-trees of
-  small gated clocks and in large repair buffers. With sibling leaves merged,
-  a BUFx12 clock root and no BUFx16f, BUFx24 or BUFx12f in repair, run 27
-  reads 46.33% after the clock tree (30,520 um2, run 25: 47.30%) and
-  46.65% at global route (30,728 um2), within the project's bar but 0.65
-  points over the specification's 46%. ABC's area script would have given
-  about 530 um2 more, but it cost 41 ps of setup at global route and was
-  taken back (run 27 record). The specification's 46% is therefore not
-  expected to be met by run 27.
+- Utilization is 46.67% on run 27's final database (`make targets`),
+  within the project's bar of 47% but over the specification's 46%
+  (pending list; run 25: 47.68%). The run 26 trials found most of the area
+  that the tree and repair add in the H-trees of small gated clocks and in
+  large repair buffers, and run 27 carries their changes: sibling leaves
+  merged, a BUFx12 clock root and no BUFx16f, BUFx24 or BUFx12f in repair.
+  ABC's area script would have given about 530 um2 more, but it cost 41 ps
+  of setup at global route and was taken back (run 27 record).
 - Clock-pin slew at TT missed in run 25 (67.3 ps on 17 registers of one
   leaf, against 60), which the flow did not read. The ECO stage now reads it
-  in a typical-corner session and splits every leaf over 55 ps. On run 25's
-  routed database it found 30 pins on 3 leaves and split them, but the ECO's
-  route did not end within the 2 h allowed to that trial, so the slew after
-  the split was not seen (run 27 record, section Clock-pin slew at TT).
+  in a typical-corner session and splits every leaf over 55 ps. Run 27's
+  routed database read 48.9 ps at worst, so nothing was split, and its
+  ECO'd database reads the same. The split itself has not been through a
+  detailed route to its end: on run 25's routed database it split 3 leaves,
+  but that trial's route was stopped by its 2 h time-out.
 - The Bus plan document's crosstalk estimate, which times the block again
   with every signal net's coupling counted twice, reads -30.2 ps on the
   device-context read (coupling 0.596 of its net capacitance; run 23: +3.9
@@ -241,22 +242,25 @@ project's scripts cover only what it does not measure.
   above that floor (2 at the result handshake, 1 into the reserved slot, 3 in
   slot stages that a result does not use). The floor is derived by reading the
   RTL, and no RTL was changed.
-- Margins are thin, and closure before the ECO is not reached. In run 25
-  the first routed database read setup -18.2 ps at SS, hold -8.5 ps at FF
-  and -10.1 ps at SS (the worst at the scan input of an ingress slot
-  register, which the flow times with the scan enable free) and 12 slew and
-  capacitance misses.
-  The ECO added 157 cells and routed 161 nets again, and 234 threshold
-  swaps gave setup +5.1 ps. Hold at FF loses 10 to 15 ps from global route
-  to the routed database (runs 21, 23 and 25), more than the 10 ps margin.
-- Routing is slow on the mended RTL. Detailed routing took 2 h 35 min in
-  run 25 (1 h 12 min in run 21), with 67,559 violations after its first
-  pass, 41,000 of them on M2; the cause was not studied further. The ECO's
-  incremental route stopped twice on a pin without access point beside its
-  new cells (DRT-1231), and the three attempts took 1 h 41 min. The ECO now
-  clears the nets of cells beside every changed cell before its route. On
-  run 25's routed database its first attempt still stopped once, on the
-  scan-enable pin of a miss-buffer register.
+- Margins are thin, and closure before the ECO is not reached. Run 27's
+  routed database read setup +1.3 ps at SS, hold -1.3 ps at SS on one port
+  path, and 12 slew misses up to 381.6 ps; its ECO added 136 cells and 20
+  threshold swaps gave setup +5.3 ps and hold +7.3 ps (run 25: -18.2 ps of
+  setup, -10.1 ps of hold and 157 cells before its ECO). Hold at FF lost
+  10 ps from global route to the routed database in run 27 (10 to 15 ps in
+  runs 21, 23 and 25), as much as the flow's 10 ps margin.
+- Routing is slow. Detailed routing took 2 h 3 min in run 27 (2 h 35 min in
+  run 25, 1 h 12 min in run 21), with 63,589 violations after its first
+  pass. The ECO's incremental route stops on pins without an access point
+  (DRT-1231): twice in run 27, so its three attempts took about 2 h 10 min
+  of the stage's 2 h 35 min. Every pin of these stops, in runs 25 and 27,
+  crosses a line of the router's 3.99 um work-box grid of its iteration, and
+  those of run 27 have their only stored access point on the other side
+  (five of the six are the 1.04 um scan-enable pin of SDFHx1). Which such pins stop a route cannot be listed ahead, and the ECO
+  clears only the net of each pin that stopped one. The nets of neighbouring
+  cells, which the ECO clears against such stops, raised the first
+  iteration's violations from 900 (run 25) to 13,263 (run 27 record,
+  section Cause of the DRT-1231 stops).
 - Until 421fd00, sessions with both corners loaded gave the ports their
   delays against another register clock pin than the sign-off command,
   which loads one corner at a time: on run 21's final database the flow read
