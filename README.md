@@ -61,7 +61,7 @@ no routed result yet.
 | Utilization 46%, outline about 5:2 | **Missed:** 46.67% on run 27's final database, within the project's bar of 45% to 47% (pending list; run 25: 47.68%); core 405.918 x 162.270 um (2.501:1), die 410.238 x 166.590 um (68,342 um2) | `make targets` on run 27, not signed off |
 | SLVT at most 32% of cells | 9.54% of the cells, 5.44% of their area | `make targets` |
 | Port registers near the mean clock arrival; clock-pin slew at TT at most 60 ps | **Missed** in run 25: clock-pin slew 67.3 ps at TT on 17 registers of one leaf; port registers within 48.2 ps of the mean at SS (at most 50). Run 27's final database reads 48.9 ps at TT by the flow's typical-corner session, not yet by the sign-off | sign-off clocks check, run after the landing of run 25 |
-| Buses over 64 bits at their planned latencies | every bus at its planned stations; least stage slack 5.1 ps (first-stage results). With coupling counted twice (an estimate) the device-context read reads -30.2 ps and the header bus -7.0 ps, so the release's Bus plan step failed (open item) | `make release RUN=25`, Bus plan document |
+| Buses over 64 bits at their planned latencies | every bus at its planned stations; least stage slack 5.1 ps (first-stage results). With coupling counted twice (an estimate) the device-context read reads -30.2 ps and the header bus -7.0 ps, so the release's Bus plan step failed (open item). Run 27's final database: every bus at its stations, least stage slack 6.5 ps (feedthrough), -3.2 ps on the feedthrough with coupling counted twice | `make release RUN=25`, Bus plan document; `make targets` on run 27 |
 | Signals on M1 to M7, M8 and M9 for power | Met: no net above M7, no open, short or router violation | sign-off routing check |
 | Static IR drop 2% per rail, feed points on the M9 straps at a 50 um pitch | Met: 1.55% on VDD and 1.87% on VSS, both at the DC tag 0 macro | sign-off ir check |
 | Design rules | No marker from the rule deck's judged rules; every pin on its net; no open, short or router marker | sign-off drc, lvs and routing checks |
@@ -123,7 +123,10 @@ and the Bus plan document's crosstalk estimate, negative on the
 device-context read and the header bus, on which `make release` failed (Open
 items). The RTL has changed since run 25, so the release needs a run of the
 present RTL. Run 27 is that run: its build holds the final database, GDS
-and views, and its sign-off command run and `make release` come next.
+and views, and its sign-off command run and `make release` come next. By
+the flow's own figures its clock-pin slew is within the limit and its
+utilization within the project's bar, and the crosstalk estimate misses on
+the feedthrough (-3.2 ps).
 
 Run 23 (421fd00, the RTL before the mends) was the first release attempt
 of 1.3. Its flow repeated byte for byte through global route in three
@@ -198,12 +201,14 @@ project's scripts cover only what it does not measure.
   detailed route to its end: on run 25's routed database it split 3 leaves,
   but that trial's route was stopped by its 2 h time-out.
 - The Bus plan document's crosstalk estimate, which times the block again
-  with every signal net's coupling counted twice, reads -30.2 ps on the
-  device-context read (coupling 0.596 of its net capacitance; run 23: +3.9
-  ps) and -7.0 ps on the header bus (0.470) in run 25, so `make release`
-  failed on its Bus plan step. Wider spacing on those buses by a non-default
-  rule, or a layer with room, has not been tried: it changes routing, and so
-  needs another whole run.
+  with every signal net's coupling counted twice, read -30.2 ps on the
+  device-context read and -7.0 ps on the header bus in run 25, so `make
+  release` failed on its Bus plan step. On run 27's final database (`make
+  targets`) both are positive (+5.0 and +50.0 ps), but the feedthrough's
+  stage from the north pins to its first station reads -3.2 ps (+6.5 ps
+  once, coupling 0.164 of its net capacitance), so the same step would fail
+  on it. Wider spacing by a non-default rule, or a layer with room, has not
+  been tried: it changes routing, and so needs another whole run.
 - Freedom from deadlock in the miss buffer is argued, not proved. The order
   mend first opened two hangs (a first-stage MSI waiting behind an older
   write of its device that needed a candidate entry held by such MSIs),
