@@ -322,11 +322,34 @@ nets, cleared against the stops of run 25, raised the violations of the
 first iteration to 13,261 (run 25's ECO without them: 900), and with them
 the nets that the router rips up.
 
+Seven checks of the sign-off command were run on the final database, in
+three partial runs, first ``signoff run ... -D build=build/flow --only
+placement,grid,macros`` (8.5 minutes)::
+
+   PASS  placement    4 of 4 items passed, 310 s
+   PASS  grid         7 of 7 items passed, 453 s
+   PASS  macros       23 of 23 items passed, 508 s
+   SIGNOFF PARTIAL iommu_ctx_msi (not signed off)
+
+and then ``--only size,structure,equiv`` (2 minutes)::
+
+   PASS  size         2 of 2 items passed, 63 s
+   PASS  structure    7 of 7 items passed, 69 s
+   PASS  equiv        6 of 6 items passed, 126 s
+           note: compared only with scan_en = 0
+
+and ``--only crossings`` (3 minutes)::
+
+   PASS  crossings    6 of 6 items passed, 200 s
+
+The command's function, routing, antenna, power, IR, DRC, LVS and timing
+checks were not run on run 27.
+
 Not checked
 -----------
 
-The sign-off command, ``make release`` and the scan-shift faults have not
-been run on run 27, so every timing figure above is the flow's own, from
-its extraction, and none is signed off. Clock-pin slew at TT was read by a typical-corner
+The whole sign-off command run, ``make release`` and the scan-shift faults
+have not been run on run 27, so every timing figure above is the flow's
+own, from its extraction, and none is signed off. Clock-pin slew at TT was read by a typical-corner
 session like the ECO's, not by the sign-off's clocks check. The ECO's clock
 split did not run, since no leaf was over 55 ps.

@@ -26,7 +26,9 @@ bench, coverage, mutants) passes on the present RTL. Run 27 lays out the
 present RTL and has reached its final database: by the flow's own timing on
 its extraction, setup +5.3 ps at SS, hold +7.3 ps at SS and +6.8 ps at FF,
 no slew or capacitance miss, clock-pin slew at TT 48.9 ps at worst, and
-46.67% utilization (run 27 record). Its sign-off command run and `make
+46.67% utilization (run 27 record). Of the sign-off command's checks, only
+placement, grid, macros, size, structure, equivalence and crossings were
+run on it, in partial runs, and passed. Its whole sign-off run and `make
 release` have not been run yet, so none of these figures is signed off.
 The last layout that went through sign-off is run 25, of c80267e's RTL (run 25 record). Its
 sign-off checks that had not ended at its landing were run to their end
