@@ -6,9 +6,9 @@ replays of one device that left out of arrival order, and five device-context
 settings that now fault with cause 259. It also carries the area changes of
 the run 26 trials. It ran in the clone r26 with an empty build on 8 threads,
 from synthesis to global route, twice. The first pass stopped at global route
-on its slack limit. The second pass went on, in a later session and in the
+on its slack limit. The second pass went on later, in the
 same build, through detailed route, the ECO and the final stage to the GDS
-and the views. The sign-off command has not been run on it.
+and the views. The whole sign-off run has not been made on it.
 
 First pass: the area mapping
 ----------------------------
