@@ -24,8 +24,10 @@ ECO_SCRIPTS := $(FLOW_COMMON) $(FLOW_LIB)/budgets.tcl $(FLOW_LIB)/extract.tcl $(
 ECO_SWAP_SCRIPTS := $(FLOW_COMMON) $(FLOW_LIB)/budgets.tcl $(FLOW_LIB)/eco_swap.tcl $(FLOW_BLOCK)/clock.tcl
 FINAL_SCRIPTS := $(FLOW_COMMON) $(FLOW_LIB)/budgets.tcl $(FLOW_LIB)/final.tcl
 
-# The detailed router runs on ROUTE_THREADS, 8 at most.
-ROUTE_THREADS ?= $(NUM_THREADS)
+# The detailed router (the route stage and the ECO's route) runs on
+# ROUTE_THREADS. It is pinned, so that a rebuild repeats a run: the router is
+# most of the flow's time and has the machine to itself.
+ROUTE_THREADS ?= 14
 
 # ECO_REPAIR=0 lets the ECO stage report timing on the routed database but
 # change nothing.

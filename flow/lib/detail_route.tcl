@@ -23,7 +23,7 @@ puts "Detailed route: $removed clock buffers without loads removed"
 
 # Detailed route
 # The router reads the guides that the global-route stage left in the database.
-set_thread_count [expr {min($::env(ROUTE_THREADS), 8)}]
+set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
 set handle [open $report_dir/route_drc.rpt]
 set markers [regexp -all -line {^violation type:} [read $handle]]

@@ -244,7 +244,7 @@ set route_input $build_dir/5_eco_grt.odb
 set attempts 5
 for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
   write_db $route_input
-  set failed [catch {exec openroad -exit -no_init -threads [expr {min($::env(ROUTE_THREADS), 8)}] \
+  set failed [catch {exec openroad -exit -no_init -threads $::env(ROUTE_THREADS) \
     $flow_dir/lib/eco_route.tcl 2>@1} output]
   puts $output
   if {!$failed} break
