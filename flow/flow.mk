@@ -21,7 +21,7 @@ CTS_SCRIPTS := $(FLOW_COMMON) $(FLOW_LIB)/cts.tcl $(FLOW_LIB)/mirror.tcl $(FLOW_
 GRT_SCRIPTS := $(FLOW_COMMON) $(FLOW_LIB)/route.tcl $(FLOW_BLOCK)/clock.tcl $(FLOW_BLOCK)/route.tcl
 ROUTE_SCRIPTS := $(FLOW_COMMON) $(FLOW_LIB)/detail_route.tcl
 ECO_SCRIPTS := $(FLOW_COMMON) $(FLOW_LIB)/budgets.tcl $(FLOW_LIB)/extract.tcl $(FLOW_LIB)/eco_clock.tcl $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/eco_route.tcl $(FLOW_BLOCK)/clock.tcl
-ECO_SWAP_SCRIPTS := $(FLOW_COMMON) $(FLOW_LIB)/budgets.tcl $(FLOW_LIB)/eco_swap.tcl $(FLOW_BLOCK)/clock.tcl
+ECO_SWAP_SCRIPTS := $(FLOW_COMMON) $(FLOW_LIB)/budgets.tcl $(FLOW_LIB)/eco_swap.tcl $(FLOW_BLOCK)/clock.tcl $(FLOW_LIB)/bus_stages.tcl scripts/targets/bus_plan.tcl
 FINAL_SCRIPTS := $(FLOW_COMMON) $(FLOW_LIB)/budgets.tcl $(FLOW_LIB)/final.tcl
 
 # The detailed router (the route stage and the ECO's route) runs on
@@ -64,7 +64,7 @@ define flow_stage
 	@echo "flow: $(1)"
 	@$(FLOW_ENV) $(2) > $(FLOW_LOGS)/$(1).log 2>&1 || { tail -30 $(FLOW_LOGS)/$(1).log; if [ -f $@ ]; then mv -f $@ $@.failed; fi; echo "flow: $(1) failed, see $(FLOW_LOGS)/$(1).log"; exit 1; }
 	@if grep -E '\[WARNING STA-[0-9]+\].*not found' $(FLOW_LOGS)/$(1).log | grep -v 'STA-1111'; then rm -f $@; echo "flow: $(1) names objects that do not exist"; exit 1; fi
-	@grep -E '^(FLOW-ERROR|Scan:|Port registers:|Port hold:|ECO:|Clock balance:|Macro row:|Constraints:|Macros:|Supply pins:|Vt mix:|Corner |Global route:|Detailed route:|Final:|tns|wns|worst slack|Design area)' $(FLOW_LOGS)/$(1).log || true
+	@grep -E '^(FLOW-ERROR|BUS-|bus_plan:|Scan:|Port registers:|Port hold:|ECO:|Clock balance:|Macro row:|Constraints:|Macros:|Supply pins:|Vt mix:|Corner |Global route:|Detailed route:|Final:|tns|wns|worst slack|Design area)' $(FLOW_LOGS)/$(1).log || true
 endef
 
 $(FLOW_BUILD)/synth.digest: $(RTL_FILES) $(FLOW_LIB)/synth.tcl $(FLOW_BLOCK)/setup.tcl FORCE
@@ -119,7 +119,8 @@ $(FLOW_BUILD)/5_eco_route.odb: $(FLOW_BUILD)/eco.digest
 	$(call flow_stage,5_eco_clock,CORNERS=typical $(OPENROAD_RUN) $(FLOW_LIB)/eco_clock.tcl)
 	$(call flow_stage,5_eco,CORNERS="$(CORNERS)" ROUTE_THREADS=$(ROUTE_THREADS) ECO_REPAIR=$(ECO_REPAIR) $(OPENROAD_RUN) $(FLOW_LIB)/eco.tcl)
 
-# Threshold swaps on the extraction of the ECO's database
+# Threshold swaps on the extraction of the ECO's database, with the bus stages
+# traced by the Bus plan script on it
 $(FLOW_BUILD)/eco_swap.digest: $(FLOW_BUILD)/5_eco_route.odb $(ECO_SWAP_SCRIPTS) FORCE
 	$(call flow_digest,$(CORNERS) $(ECO_REPAIR))
 
@@ -130,6 +131,8 @@ $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/eco_swap.digest
 	else \
 	  $(MAKE) --no-print-directory eco-swap-extract || exit 1; \
 	fi
+	@mkdir -p $(FLOW_BUILD)/eco_buses
+	$(call flow_stage,5_eco_buses,BUS_DB=$(FLOW_BUILD)/5_eco_route.odb BUS_SPEF=$(FLOW_BUILD)/5_eco_route.spef BUS_TABLE=$(FLOW_BUILD)/eco_buses/bus_plan.tsv BUS_STAGES=$(FLOW_BUILD)/eco_buses/stages.tcl CORNERS=slow $(OPENROAD_RUN) scripts/targets/bus_plan.tcl)
 	$(call flow_stage,5_eco_swap,CORNERS="$(CORNERS)" ECO_REPAIR=$(ECO_REPAIR) $(OPENROAD_RUN) $(FLOW_LIB)/eco_swap.tcl)
 
 # Extraction of the ECO's database, when its repair changed it

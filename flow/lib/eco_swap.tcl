@@ -43,11 +43,13 @@ unset_case_analysis [get_ports scan_en]
 set rerouted_electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 set_case_analysis 0 [get_ports scan_en]
 puts "ECO: $rerouted_electrical slew and capacitance violations before the swaps"
-if {($setup_floor >= 0.0 && $rerouted_hold_floor >= 0.0 && $rerouted_electrical == 0) || $::env(ECO_REPAIR) == 0} {
+if {$::env(ECO_REPAIR) == 0} {
   puts "ECO: no threshold swaps"
   write_db $build_dir/5_eco.odb
   exit 0
 }
+# A database that meets setup, hold and slew gets only the bus stage swaps below
+set swaps_needed [expr {$setup_floor < 0.0 || $rerouted_hold_floor < 0.0 || $rerouted_electrical > 0}]
 
 # Setup by threshold swaps alone
 # In run 16 the ECO's repair read +8.8 ps before its full reroute and the
@@ -103,7 +105,7 @@ for {set round 0} {$round < 300} {incr round} {
   set path_end [lindex [find_timing_paths -path_delay max -scene slow -group_path_count 1 -sort_by_slack] 0]
   if {$path_end eq ""} break
   set slack [get_property $path_end slack]
-  if {$slack >= $swap_margin} break
+  if {$slack >= $swap_margin || !$swaps_needed} break
   set round_swaps {}
   foreach inst [path_insts $path_end] {
     set name [[$inst getMaster] getName]
@@ -188,7 +190,7 @@ for {set round 0} {$round < 50} {incr round} {
   set path_end [lindex [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack] 0]
   if {$path_end eq ""} break
   set slack [get_property $path_end slack]
-  if {$slack >= $hold_target} break
+  if {$slack >= $hold_target || !$swaps_needed} break
   # the path end does not outlive a swap; its endpoint pin, on the capturing
   # flop that is never swapped, does
   set endpoint [get_property $path_end endpoint]
@@ -354,6 +356,110 @@ foreach inst [$block getInsts] {
   }
 }
 lassign [slack_floors "after slew swaps"] setup_floor hold_floor
+
+# Bus stages with coupling counted twice
+# The Bus plan document times every bus stage again with each signal net's
+# coupling counted twice, and the release fails on a stage below zero. Run
+# 27's feedthrough input stage read +6.5 ps with coupling once and -3.2 ps
+# twice, since the port's hold delay cells leave it little setup. The slow
+# corner reads such a copy of the extraction here, and the cells of the worst
+# path of a stage under the margin go one threshold faster. A round that takes
+# hold at FF below its guard is given back, and those cells are held. At the
+# end the slow corner reads the extraction again, and every one of these swaps
+# is given back if setup or hold then falls below its floor.
+source $flow_dir/lib/bus_stages.tcl
+source $build_dir/eco_buses/stages.tcl
+set bus_margin 2.0
+set bus_dir $build_dir/eco_buses
+write_clock_nets $bus_dir/clock_nets.txt
+set coupled_spef $bus_dir/coupling_doubled.spef
+set couplings [double_coupling $build_dir/5_eco_route.spef $coupled_spef $bus_dir/clock_nets.txt]
+if {$couplings == 0} {
+  fail "5_eco_route.spef has no coupling capacitors"
+}
+set bus_setup_before 1e9
+set bus_hold_before 1e9
+foreach corner $corners {
+  set bus_setup_before [expr {min($bus_setup_before, [sta::worst_slack -scene $corner -max])}]
+  set bus_hold_before [expr {min($bus_hold_before, [sta::worst_slack -scene $corner -min])}]
+}
+read_spef -corner slow $coupled_spef
+file delete $coupled_spef
+proc worst_bus_stage {} {
+  global bus_stage_sets
+  set worst ""
+  dict for {bus stages} $bus_stage_sets {
+    set index 0
+    foreach stage $stages {
+      set path_end [bus_stage_path {*}$stage]
+      if {$path_end ne "" && ($worst eq "" || [get_property $path_end slack] < [lindex $worst 2])} {
+        set worst [list $bus $index [get_property $path_end slack] $path_end]
+      }
+      incr index
+    }
+  }
+  return $worst
+}
+set bus_hold_limit [expr {min($hold_target, [sta::worst_slack -scene fast -min])}]
+set bus_swaps {}
+set bus_held {}
+set worst [worst_bus_stage]
+if {$worst eq ""} {
+  fail "no timed path on any bus stage"
+}
+puts [format "ECO: worst bus stage with coupling counted twice %s stage %d at %.1f ps" {*}[lrange $worst 0 2]]
+for {set round 0} {$round < 100} {incr round} {
+  lassign $worst bus index slack path_end
+  if {$slack >= $bus_margin} break
+  set round_swaps {}
+  foreach inst [path_insts $path_end] {
+    set name [[$inst getMaster] getName]
+    if {[regexp {^(SDF|DFF|DLL|DHL|ICG)} $name] || [lsearch -exact $bus_held $inst] >= 0} continue
+    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name -> stem vt] || ![dict exists $faster $vt]} continue
+    set master [[ord::get_db] findMaster $stem[dict get $faster $vt]]
+    if {$master eq "NULL"} continue
+    lappend round_swaps [list $inst [$inst getMaster]]
+    $inst swapMaster $master
+  }
+  if {$round_swaps eq {}} {
+    puts [format "ECO: bus %s stage %d at %.1f ps with coupling counted twice has no cell left to swap" $bus $index $slack]
+    break
+  }
+  if {[sta::worst_slack -scene fast -min] < $bus_hold_limit} {
+    foreach entry $round_swaps {
+      lassign $entry inst old
+      $inst swapMaster $old
+      lappend bus_held $inst
+    }
+  } else {
+    lappend bus_swaps {*}$round_swaps
+  }
+  set worst [worst_bus_stage]
+}
+puts [format "ECO: %d threshold swaps on bus stages in %d rounds, worst stage with coupling counted twice %s stage %d at %.1f ps" \
+  [llength $bus_swaps] $round {*}[lrange $worst 0 2]]
+read_spef -corner slow $build_dir/5_eco_route.spef
+set bus_setup_after 1e9
+set bus_hold_after 1e9
+foreach corner $corners {
+  set bus_setup_after [expr {min($bus_setup_after, [sta::worst_slack -scene $corner -max])}]
+  set bus_hold_after [expr {min($bus_hold_after, [sta::worst_slack -scene $corner -min])}]
+}
+if {$bus_swaps ne {} && ($bus_setup_after < min($swap_margin, $bus_setup_before) || $bus_hold_after < min($hold_target, $bus_hold_before))} {
+  puts [format "ECO: bus swaps given back, setup %.1f ps and hold %.1f ps with coupling once" $bus_setup_after $bus_hold_after]
+  foreach entry [lreverse $bus_swaps] {
+    lassign $entry inst old
+    $inst swapMaster $old
+  }
+  set bus_swaps {}
+}
+foreach entry $bus_swaps {
+  set inst [lindex $entry 0]
+  if {[lsearch -exact $swapped $inst] < 0} {
+    lappend swapped $inst
+  }
+}
+lassign [slack_floors "after bus swaps"] setup_floor hold_floor
 
 # Every signal net keeps its routed wires
 set unrouted 0

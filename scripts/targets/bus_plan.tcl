@@ -51,6 +51,7 @@ if {![file readable $::env(BUS_DB)]} {
   exit 1
 }
 source [file join [file dirname [file normalize [info script]]] .. .. flow lib setup.tcl]
+source $flow_dir/lib/bus_stages.tcl
 if {[lsearch $corners slow] < 0} {
   puts "BUS-FAIL setup: the slow corner is not loaded (CORNERS is $corners)"
   exit 1
@@ -395,32 +396,8 @@ proc net_route {net} {
 
 # Worst setup slack from one set of objects to another
 proc stage_slack {starts ends} {
-  set from {}
-  foreach start $starts {
-    lassign $start name kind
-    if {$kind eq "port"} {
-      lappend from {*}[get_ports $name]
-    } else {
-      lappend from [sta::find_instance $name]
-    }
-  }
-  set to {}
-  foreach end $ends {
-    lassign $end kind name
-    if {$kind eq "port"} {
-      lappend to {*}[get_ports $name]
-    } else {
-      lappend to [sta::find_pin $name]
-    }
-  }
-  set worst ""
-  foreach path_end [find_timing_paths -from $from -to $to -path_delay max -group_path_count 1] {
-    set slack [get_property $path_end slack]
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
-    }
-  }
-  return $worst
+  set path_end [bus_stage_path $starts $ends]
+  return [expr {$path_end eq "" ? "" : [get_property $path_end slack]}]
 }
 
 proc bit_count {count} {
@@ -597,16 +574,20 @@ foreach bus $buses {
     [format %.1f $mean_length] [format %.1f $max_length] $layer_list $slack_text $worst_stage]
 }
 
+# Stage sets for the ECO's threshold swaps
+if {[info exists ::env(BUS_STAGES)] && $::env(BUS_STAGES) ne ""} {
+  set handle [open $::env(BUS_STAGES).new w]
+  puts $handle [list set bus_stage_sets $bus_stages]
+  close $handle
+  file rename -force $::env(BUS_STAGES).new $::env(BUS_STAGES)
+}
+
 # Crosstalk estimate
 # The timer grounds every coupling capacitor of the SPEF at its own value. We
-# read a copy in which every signal net counts its coupling capacitors twice,
-# as for neighbours that switch the other way at the same time. The change in
-# net capacitance is the bus's coupling, and the stage slacks then hold the
-# worst case of that kind. Clock nets keep theirs once, because a slower
-# capture clock would hide part of the data's delay. Without timing windows
-# or noise analysis both figures are estimates. The copy is needed because
-# read_spef -coupling_reduction_factor of this OpenSTA reads any factor other
-# than 0 as 1.
+# read a copy in which every signal net counts its coupling capacitors twice
+# (double_coupling). The change in net capacitance is the bus's coupling, and
+# the stage slacks then hold the worst case of that kind. Without timing
+# windows or noise analysis both figures are estimates.
 proc net_capacitance {names} {
   set total 0.0
   foreach name $names {
@@ -620,34 +601,10 @@ proc net_capacitance {names} {
   return $total
 }
 
-# Coupling capacitors are the *CAP lines with two nodes. SPEF names escape
-# their dots and the database's do not, so both are compared without
-# backslashes.
-proc double_coupling {spef copy clock_file} {
-  set script {
-    BEGIN {while ((getline line < clocks) > 0) clock[line] = 1}
-    /^\*[A-Z]/ {mapping = ($1 == "*NAME_MAP")}
-    mapping && /^\*[0-9]+ / {name = $2; gsub(/\\/, "", name); names[$1] = name}
-    /^\*D_NET/ {net = ($2 in names) ? names[$2] : $2; gsub(/\\/, "", net); skip = (net in clock)}
-    /^\*CAP/ {inside = 1; print > copy; next}
-    /^\*/ {inside = 0}
-    inside && NF == 4 && !skip {count++; $4 = 2 * $4}
-    {print > copy}
-    END {print count + 0}
-  }
-  return [exec awk -v copy=$copy -v clocks=$clock_file $script $spef]
-}
-
 set couplings 0
 if {$spef ne ""} {
   set clock_file [file rootname $::env(BUS_TABLE)]_clock_nets.txt
-  set handle [open $clock_file w]
-  foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK"} {
-      puts $handle [string map {\\ {}} [$net getName]]
-    }
-  }
-  close $handle
+  write_clock_nets $clock_file
   set coupled_spef [file rootname $::env(BUS_TABLE)]_coupling_doubled.spef
   set couplings [double_coupling $spef $coupled_spef $clock_file]
 }
