@@ -385,15 +385,23 @@ foreach corner $corners {
 }
 read_spef -corner slow $coupled_spef
 file delete $coupled_spef
-proc worst_bus_stage {} {
+# Returns {bus index slack stage} of the worst stage. A path end lasts only
+# until the timer's next search, so the caller searches the stage again.
+proc worst_bus_stage {{print 0}} {
   global bus_stage_sets
   set worst ""
   dict for {bus stages} $bus_stage_sets {
     set index 0
     foreach stage $stages {
       set path_end [bus_stage_path {*}$stage]
-      if {$path_end ne "" && ($worst eq "" || [get_property $path_end slack] < [lindex $worst 2])} {
-        set worst [list $bus $index [get_property $path_end slack] $path_end]
+      if {$path_end ne ""} {
+        set slack [get_property $path_end slack]
+        if {$print} {
+          puts [format "ECO: bus %s stage %d with coupling counted twice %.1f ps" $bus $index $slack]
+        }
+        if {$worst eq "" || $slack < [lindex $worst 2]} {
+          set worst [list $bus $index $slack $stage]
+        }
       }
       incr index
     }
@@ -403,16 +411,16 @@ proc worst_bus_stage {} {
 set bus_hold_limit [expr {min($hold_target, [sta::worst_slack -scene fast -min])}]
 set bus_swaps {}
 set bus_held {}
-set worst [worst_bus_stage]
+set worst [worst_bus_stage 1]
 if {$worst eq ""} {
   fail "no timed path on any bus stage"
 }
 puts [format "ECO: worst bus stage with coupling counted twice %s stage %d at %.1f ps" {*}[lrange $worst 0 2]]
 for {set round 0} {$round < 100} {incr round} {
-  lassign $worst bus index slack path_end
+  lassign $worst bus index slack stage
   if {$slack >= $bus_margin} break
   set round_swaps {}
-  foreach inst [path_insts $path_end] {
+  foreach inst [path_insts [bus_stage_path {*}$stage]] {
     set name [[$inst getMaster] getName]
     if {[regexp {^(SDF|DFF|DLL|DHL|ICG)} $name] || [lsearch -exact $bus_held $inst] >= 0} continue
     if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name -> stem vt] || ![dict exists $faster $vt]} continue

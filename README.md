@@ -171,7 +171,7 @@ is needed for `make model` only.
 | `make test` | The test command, run by CI, its parts side by side (`make -j6`; CI took 22 min 25 s at 6f4aa06, and the front-end sign-off alone 8 min 17 s in a clean clone at f5ec567): `signoff run --only lock,design,bench,coverage,mutants` (the goals need the layout and are judged by `make signoff`), the flow through placement, `signoff run --early` on the placed database, the floorplan and scan check and the IR feed-point comparison, each also on a damaged input where it must fail, and the four-state reset simulation with its fault |
 | `make place` | Synthesis, floorplan, power grid, pins, scan and placement into `build/flow` |
 | `make cts`, `make grt`, `make route` | Clock tree with sibling leaves of small gated clocks merged, leaf buffers moved to their registers, leaf balancing, scan chains in the tree's order and repair at both corners; global route with repair on M2 to M7 at 1.10 times the platform's capacitance (slew and capacitance with a 20% margin and the scan enable free, setup to 10 ps and then to 30 ps by size and threshold alone, hold to 10 ps keeping 30 ps of setup, and delay cells on hold paths from input ports short of 20 ps), which stops below -60 ps; detailed route. Placement and clock tree mirror their cells in a session of their own, so that a run repeats |
-| `make eco`, `make final` | Extraction and timing of the routed database, with the port budgets moved to those of a session of one corner (as the sign-off command times them), and clock-pin slew at TT in a session of its own; where hold or slew and capacitance miss, or a clock leaf is over 55 ps at TT, repair with buffers (a slow leaf is split in two) and a detailed route of only the nets whose pins changed and of their neighbours' nets; then threshold swaps on the extraction: faster for setup (a round that takes hold below 3 ps is given back), one step slower for hold, the driver one step faster for slew (`ECO_REPAIR=0` reports only); fill, DEF, netlist, SPEF and GDS |
+| `make eco`, `make final` | Extraction and timing of the routed database, with the port budgets moved to those of a session of one corner (as the sign-off command times them), and clock-pin slew at TT in a session of its own; where hold or slew and capacitance miss, or a clock leaf is over 55 ps at TT, repair with buffers (a slow leaf is split in two) and a detailed route of only the nets whose pins changed and of their neighbours' nets; then threshold swaps on the extraction: faster for setup (a round that takes hold below 3 ps is given back), one step slower for hold, the driver one step faster for slew, and faster on bus stages that read under 2 ps with coupling counted twice, on the stages that the Bus plan script traces on the ECO's database (`ECO_REPAIR=0` reports only); fill, DEF, netlist, SPEF and GDS |
 | `make views` | Abstract LEF, SDC and a Liberty model per corner, each corner in a session of its own |
 | `make targets`, `make bus-plan` | Utilization, outline, SLVT share and bus stations on `build/flow/6_final.odb`; the Bus plan document from it |
 | `make scan-shift`, `make x-reset` | Scan shift of all 12 chains on the final netlist; four-state reset simulation of the RTL and the synthesized netlist (`-fault` targets plant a fault in each) |
@@ -181,7 +181,7 @@ is needed for `make model` only.
 | `make release RUN=N` | After `make signoff`, in the same checkout: the hand-off of run N and its checks, the north-edge pin checks, the Bus plan document from the final database (it fails on a bus with negative slack when coupling is counted twice) and the layout pictures `runs/img/runN_final.png` and `runN_routed.png`, then a summary; every step runs and the target fails if one failed |
 | `make model` | The two Murphi models; `make model-faults` plants a bug in each and expects it to be found |
 
-Make `build/` a link to a folder under `/var/cache` before the first run. The
+Make `build/` a link to a folder under `/var/cache` before the first run. The detailed router runs on `ROUTE_THREADS` (14 unless given), the rest of the flow on `NUM_THREADS`. The
 sign-off command checks the design's timing, layout and function itself; the
 project's scripts cover only what it does not measure.
 
