@@ -310,3 +310,13 @@ SRAMs' typical-only timing are estimates.
      - 121,433 logic cells, 129,824 with taps, final
      - 46.67% (30,738 um2), within the bar
 
+   * - 28, present RTL from an empty build (run 28 record)
+     - 423cc8c; flow of e637fbc
+     - synthesis to the final database, GDS and views, with the router on 14 threads and 5 bus stage swaps
+     - +5.3 slow, flow final (+1.3 first routed)
+     - 0
+     - +7.3 slow, +6.8 fast, flow final (-1.3 slow first routed)
+     - 0
+     - 0 violations from the router (63,589 after its first pass) and from the ECO's route
+     - 121,433 logic cells, 129,824 with taps, final
+     - 46.67% (30,738 um2), within the bar

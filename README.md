@@ -22,32 +22,28 @@ of arrival order when an older replay went back to the miss buffer, and five
 device-context settings that are now faulted with cause 259 (at 423cc8c).
 Each has a regression case in the testbench (Testbench checks, section
 Regressions of the mended defects), and the front-end sign-off (lock, design,
-bench, coverage, mutants) passes on the present RTL. Run 27 lays out the
-present RTL and has reached its final database: by the flow's own timing on
-its extraction, setup +5.3 ps at SS, hold +7.3 ps at SS and +6.8 ps at FF,
-no slew or capacitance miss, clock-pin slew at TT 48.9 ps at worst, and
-46.67% utilization (run 27 record). Of the sign-off command's checks, only
-placement, grid, macros, size, structure, equivalence and crossings were
-run on it, in partial runs, and passed. Its whole sign-off run and `make
-release` have not been run yet, so none of these figures is signed off.
-The last layout that went through sign-off is run 25, of c80267e's RTL (run 25 record). Its
-sign-off checks that had not ended at its landing were run to their end
-afterwards on the same database: SIGNOFF FAIL, on clock-pin slew at TT
-(67.3 ps on 17 registers of one leaf, against 60), on the planted
-utilization fault, which cannot be confirmed while utilization misses, and
-on the goals, which a run of only those checks has no bench figures for.
-The ECO stage now splits such leaves. The
-pending list keeps two rows of the project's own: utilization and the
-first-stage MSI latency, which misses the Requirements' 12 cycles (Open
-items). The picture is run 27's final database; run 25's routed picture is in
-[runs/img/run25_routed.png](runs/img/run25_routed.png), and runs are
-recorded in [runs/runs.rst](runs/runs.rst).
+bench, coverage, mutants) passes on the present RTL. Run 28 lays out the
+present RTL from an empty build and has reached its final database: by the
+flow's own timing on its extraction, setup +5.3 ps at SS, hold +7.3 ps at SS
+and +6.8 ps at FF, no slew or capacitance miss, clock-pin slew at TT 48.9 ps
+at worst (run 28 record). No result of the sign-off command's whole run or
+of `make release` on it is recorded here, so none of these figures is
+signed off.
+The last layout that went through the whole sign-off is run 25, of c80267e's
+RTL (run 25 record): SIGNOFF FAIL, on clock-pin slew at TT (67.3 ps on 17
+registers of one leaf, against 60), on the planted utilization fault, which
+cannot be confirmed while utilization misses, and on the goals, which a run
+of only those checks has no bench figures for. The pending list keeps two
+rows of the project's own: utilization and the first-stage MSI latency,
+which misses the Requirements' 12 cycles (Open items). The picture is run
+27's final database, which run 28 repeats but for five threshold swaps;
+runs are recorded in [runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
 
 The figures are those of run 25 (the RTL of c80267e, `make signoff` and
-`make release RUN=25`) unless a row names another run. The present RTL has
-no routed result yet.
+`make release RUN=25`) unless a row names another run. Run 28 is the
+present RTL's layout; its rows name it.
 
 | Target (the specification's) | Result | Run |
 | --- | --- | --- |
