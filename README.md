@@ -9,7 +9,7 @@ memory-resident interrupt file followed by a notice MSI. Misses are walked over
 the coherent fabric port. The block is one flat ASAP7 layout at 1.0 GHz with 18
 SRAM macros.
 
-![Run 27's final database: the macro row along the south edge (outlined and named), standard cells shaded above it, no grid](runs/img/run27_final.png)
+![Run 28's final database: the macro row along the south edge (outlined and named), standard cells shaded above it, no grid](runs/img/run28_final.png)
 
 **Status: not signed off.** The present RTL carries nine mends since the
 last sign-off (run 19, release 1.2): a replay choice that could stop the
@@ -36,8 +36,7 @@ cannot be confirmed while utilization misses, and on the goals, which a run
 of only those checks has no bench figures for. The pending list keeps two
 rows of the project's own: utilization and the first-stage MSI latency,
 which misses the Requirements' 12 cycles (Open items). The picture is run
-27's final database, which run 28 repeats but for five threshold swaps;
-runs are recorded in [runs/runs.rst](runs/runs.rst).
+28's final database; runs are recorded in [runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
 
