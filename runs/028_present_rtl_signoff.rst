@@ -98,3 +98,60 @@ the final database::
 Every bus is at its planned stations, and no stage is below zero with
 coupling counted twice. Utilization is that of run 27 and still 0.67
 points over the specification's 46% (pending list).
+
+Release and sign-off
+--------------------
+
+``make signoff`` ran in the same clone once the final stage had ended: the
+views of both corners (7 min), the feed-point comparison, then the sign-off
+command from 17:40. ``make release RUN=28`` ran beside it from 17:44, at
+c7f5fee, and passed every step::
+
+   PASS  handoff RUN=28
+   PASS  handoff-check
+   PASS  handoff-check-fault
+   PASS  handoff-netlist-fault
+   PASS  north-pins-check
+   PASS  north-pins-check-fault
+   PASS  release-bus-plan into doc/bus_plan.rst
+   PASS  release-final-picture into runs/img/run28_final.png
+   PASS  release-routed-picture into runs/img/run28_routed.png
+   bus_plan_table: least stage slack 11.0 ps (feedthrough (xlt_ft_data to fab_ft_data)), 5.0 ps with coupling counted twice (DC read)
+
+Its hand-off manifest named ``e637fbc-dirty``, because the record was being
+written in the clone, so ``make handoff RUN=28`` and ``make handoff-check``
+were run again at a2048c7 and passed.
+
+The sign-off command's checks that had ended when this was written::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 51 s
+   PASS  structure    7 of 7 items passed, 61 s
+   PASS  design       14 of 14 items passed, 84 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  bench        16 of 16 items passed, 174 s
+   PASS  coverage     3 of 3 items passed, 272 s
+   PASS  equiv        6 of 6 items passed, 439 s
+   PASS  placement    4 of 4 items passed, 468 s
+   PASS  crossings    6 of 6 items passed, 496 s
+   PASS  gatesim      24 of 24 items passed, 574 s
+   PASS  mutants      2 of 2 items passed, 629 s
+   PASS  grid         7 of 7 items passed, 699 s
+   PASS  drc          3 of 3 items passed, 1248 s
+   PASS  lvs          7 of 7 items passed, 1299 s
+   PASS  rtl          7 of 7 items passed, 1878 s
+   PASS  electrical   13 of 13 items passed, 3421 s
+   PASS  parasitics   3 of 3 items passed, 3425 s
+   PASS  slack        36 of 36 items passed, 3433 s
+   PASS  corners      11 of 11 items passed, 3433 s
+   PASS  power        4 of 4 items passed, 3895 s
+
+From its timing reports: setup +5.3 ps at SS in func mode
+(``xlt_gst_req_ready`` to ``u_msi_check.xlt_gst_req_data[4]_reg``) and
++25.9 ps in shift mode; hold +4.4 ps at SS and +6.8 ps at FF, both on
+``xlt_fsr_valid`` to ``u_ingress.fsr_seen_reg`` (the flow read +7.3 ps at
+SS on it); worst slew 0.302 ns at SS, on ``u_lookup.ctx_walk_device_id[20]_reg/D``.
+The bench's workload run gave the same figures as before: 6 cycles from
+header to context, 11 to the interrupt-file write, 3 on the feedthrough,
+1.000 headers and writes per cycle, and 20.84 cycles per MRIF update with 8
+tracker entries.

@@ -312,10 +312,10 @@ SRAMs' typical-only timing are estimates.
 
    * - 28, present RTL from an empty build (run 28 record)
      - 423cc8c; flow of e637fbc
-     - synthesis to the final database, GDS and views, with the router on 14 threads and 5 bus stage swaps
-     - +5.3 slow, flow final (+1.3 first routed)
+     - synthesis to the final database, GDS and views, with the router on 14 threads and 5 bus stage swaps; make release passed; sign-off command run not ended when recorded
+     - +5.3 slow, sign-off slack check (+1.3 first routed)
      - 0
-     - +7.3 slow, +6.8 fast, flow final (-1.3 slow first routed)
+     - +4.4 slow, +6.8 fast, sign-off slack check (-1.3 slow first routed)
      - 0
      - 0 violations from the router (63,589 after its first pass) and from the ECO's route
      - 121,433 logic cells, 129,824 with taps, final

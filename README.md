@@ -23,51 +23,60 @@ device-context settings that are now faulted with cause 259 (at 423cc8c).
 Each has a regression case in the testbench (Testbench checks, section
 Regressions of the mended defects), and the front-end sign-off (lock, design,
 bench, coverage, mutants) passes on the present RTL. Run 28 lays out the
-present RTL from an empty build and has reached its final database: by the
-flow's own timing on its extraction, setup +5.3 ps at SS, hold +7.3 ps at SS
-and +6.8 ps at FF, no slew or capacitance miss, clock-pin slew at TT 48.9 ps
-at worst (run 28 record). No result of the sign-off command's whole run or
-of `make release` on it is recorded here, so none of these figures is
-signed off.
-The last layout that went through the whole sign-off is run 25, of c80267e's
-RTL (run 25 record): SIGNOFF FAIL, on clock-pin slew at TT (67.3 ps on 17
-registers of one leaf, against 60), on the planted utilization fault, which
-cannot be confirmed while utilization misses, and on the goals, which a run
-of only those checks has no bench figures for. The pending list keeps two
-rows of the project's own: utilization and the first-stage MSI latency,
-which misses the Requirements' 12 cycles (Open items). The picture is run
-28's final database; runs are recorded in [runs/runs.rst](runs/runs.rst).
+present RTL from an empty build (run 28 record). Its final database meets
+timing in the sign-off command's slack check (setup +5.3 ps at SS, hold
++4.4 ps at SS and +6.8 ps at FF) and electrical check (worst slew 0.302 ns),
+and `make release RUN=28` passed every step, the Bus plan document's
+crosstalk estimate included. `make signoff` was started on it, but its
+sign-off command run had not ended when this was written: of its checks,
+lock, size, structure, design, bench, coverage, equiv, placement,
+crossings, gatesim, mutants, grid, drc, lvs, rtl, electrical, parasitics,
+slack, corners and power had passed (antenna, frozen and rebuilt N/A), and
+ir, routing, clocks, sdc, constrained, exceptions, levels, macros, goals,
+faults and the record had not ended. So the present RTL's layout has no
+verdict and is not signed off. The last layout with a verdict is run 25, of
+c80267e's RTL (run 25 record): SIGNOFF FAIL, on clock-pin slew at TT (67.3
+ps on 17 registers of one leaf, against 60, which run 28's flow reads at
+48.9 ps), on the planted utilization fault, which cannot be confirmed while
+utilization misses, and on the goals, which a run of only those checks had
+no bench figures for. The last signed-off layout is run 19 (release 1.2), of
+the RTL before the nine mends. The pending list keeps two rows of the
+project's own: utilization and the first-stage MSI latency, which misses the
+Requirements' 12 cycles (Open items). The picture is run 28's final
+database; runs are recorded in [runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
 
-The figures are those of run 25 (the RTL of c80267e, `make signoff` and
-`make release RUN=25`) unless a row names another run. Run 28 is the
-present RTL's layout; its rows name it.
+The figures are those of run 28, the present RTL's layout: from the checks
+of its sign-off command run that had ended (not a whole run, so not signed
+off), `make release RUN=28` and the project's scripts on its final database.
+Rows whose sign-off check had not ended give run 25's figures (the RTL of
+c80267e) and say so.
 
 | Target (the specification's) | Result | Run |
 | --- | --- | --- |
-| Clock 1.0 ns at SS, 0.63 V, 100 C; setup and hold uncertainty 30 and 8 ps | Met: setup +5.1 ps at SS in func mode, +96.7 ps in shift mode; hold +4.9 ps at SS and +8.6 ps at FF | sign-off slack check |
-| Slew at most 0.32 ns and capacitance within the cells' limits, at every corner | Met: no pin over, worst slew 0.306 ns at SS; no capacitance violation | sign-off electrical check |
-| Header to context on a hit, at most 7 cycles | 6 cycles | sign-off bench and goals checks (`+test=workload`) |
+| Clock 1.0 ns at SS, 0.63 V, 100 C; setup and hold uncertainty 30 and 8 ps | Met: setup +5.3 ps at SS in func mode (`xlt_gst_req_ready` to `u_msi_check.xlt_gst_req_data[4]_reg`), +25.9 ps in shift mode; hold +4.4 ps at SS and +6.8 ps at FF (`xlt_fsr_valid` to `u_ingress.fsr_seen_reg`) | run 28, sign-off slack check |
+| Slew at most 0.32 ns and capacitance within the cells' limits, at every corner | Met: no pin over, worst slew 0.302 ns at SS (`u_lookup.ctx_walk_device_id[20]_reg/D`); no capacitance violation | run 28, sign-off electrical check |
+| Header to context on a hit, at most 7 cycles | 6 cycles | run 28, sign-off bench check (`+test=workload`); its goals check had not ended |
 | Header to interrupt-file write, at most 12 cycles | 11 cycles for devices whose first stage is Bare; 21 cycles for first-stage devices, 20 of the block's own and 1 of the translation block's model at its shortest (open item) | same; `+test=fsr_latency` by hand |
-| Feedthrough exactly 3 cycles | 3 cycles | sign-off bench and goals checks |
+| Feedthrough exactly 3 cycles | 3 cycles | same |
 | One header per cycle on context hits (goal 0.99) | 1.000 | same |
 | One interrupt-file write per cycle on MSI PTE hits (goal 0.99) | 1.000 | same |
 | MRIF updates: entries x cycles per update at most 170 | 8 x 20.84 = 166.7 | same (atomics acknowledged after 150 cycles, traffic spread over 18 MRIFs) |
-| About 50,000 standard cells | 107,956 cells after synthesis (every flop kept until mapped), 132,045 with the tree, repair and 8,391 taps in the final database | synthesis and `make targets` |
-| Utilization 46%, outline about 5:2 | **Missed:** 46.67% on run 27's final database, within the project's bar of 45% to 47% (pending list; run 25: 47.68%); core 405.918 x 162.270 um (2.501:1), die 410.238 x 166.590 um (68,342 um2) | `make targets` on run 27, not signed off |
-| SLVT at most 32% of cells | 9.54% of the cells, 5.44% of their area | `make targets` |
-| Port registers near the mean clock arrival; clock-pin slew at TT at most 60 ps | **Missed** in run 25: clock-pin slew 67.3 ps at TT on 17 registers of one leaf; port registers within 48.2 ps of the mean at SS (at most 50). Run 27's final database reads 48.9 ps at TT by the flow's typical-corner session, not yet by the sign-off | sign-off clocks check, run after the landing of run 25 |
-| Buses over 64 bits at their planned latencies | every bus at its planned stations; least stage slack 5.1 ps (first-stage results). With coupling counted twice (an estimate) the device-context read reads -30.2 ps and the header bus -7.0 ps, so the release's Bus plan step failed (open item). Run 27's final database: every bus at its stations, least stage slack 6.5 ps (feedthrough), -3.2 ps on the feedthrough with coupling counted twice | `make release RUN=25`, Bus plan document; `make targets` on run 27 |
-| Signals on M1 to M7, M8 and M9 for power | Met: no net above M7, no open, short or router violation | sign-off routing check |
-| Static IR drop 2% per rail, feed points on the M9 straps at a 50 um pitch | Met: 1.55% on VDD and 1.87% on VSS, both at the DC tag 0 macro | sign-off ir check |
-| Design rules | No marker from the rule deck's judged rules; every pin on its net; no open, short or router marker | sign-off drc, lvs and routing checks |
-| Power on the workload | passed the sign-off power check; its figure was not read before this was written (run 19, old RTL: 95.3 mW) | sign-off power check |
-| Coverage 90% of lines and branches | 99.3% of lines, 99.2% of branches, with no exclusion | sign-off coverage check |
-| Mutants caught: 85% of 30 over all modules, 70% of 20 in control logic | 27 of 30 (90%) and 19 of 20 (95%); the survivors are argued in Testbench checks, section Coverage and mutants | sign-off mutants check |
-| Bench on the netlists from random starts | 24 of 24 | sign-off gatesim check |
-| Scan: 12 chains, shift at 100 MHz | all 12 chains (26,737 flops), in the clock tree's order, shift in simulation of the final netlist, and the three planted chain faults are caught | `make scan-shift` |
-| No control output unknown after reset | none, on the RTL and the synthesized netlist (7,414 checks each) | `make x-reset` |
+| About 50,000 standard cells | 107,940 cells after synthesis (every flop kept until mapped), 129,824 with the tree, repair and 8,391 taps in the final database | run 28, synthesis and `make targets` |
+| Utilization 46%, outline about 5:2 | **Missed:** 46.67%, within the project's bar of 45% to 47% (pending list); core 405.918 x 162.270 um (2.501:1), die 410.238 x 166.590 um (68,342 um2) | run 28, `make targets` |
+| SLVT at most 32% of cells | 8.81% of the cells, 5.10% of their area | run 28, `make targets` |
+| Port registers near the mean clock arrival; clock-pin slew at TT at most 60 ps | Not judged on run 28, whose clocks check had not ended; its flow reads 48.9 ps at TT. **Missed** in run 25: 67.3 ps at TT on 17 registers of one leaf; port registers within 48.2 ps of the mean at SS (at most 50) | run 25, sign-off clocks check |
+| Buses over 64 bits at their planned latencies | every bus at its planned stations; least stage slack 11.0 ps (feedthrough), and 5.0 ps with coupling counted twice (device-context read, an estimate) | run 28, `make release RUN=28`, Bus plan document |
+| Signals on M1 to M7, M8 and M9 for power | Not judged on run 28 (routing check not ended). Run 25: no net above M7, no open, short or router violation | run 25, sign-off routing check |
+| Static IR drop 2% per rail, feed points on the M9 straps at a 50 um pitch | Not judged on run 28 (ir check not ended). Run 25: 1.55% on VDD and 1.87% on VSS, both at the DC tag 0 macro | run 25, sign-off ir check |
+| Design rules | No marker from the rule deck's judged rules; every pin on its net | run 28, sign-off drc and lvs checks |
+| Power on the workload | passed the sign-off power check; its figure was not read (run 19, old RTL: 95.3 mW) | run 28, sign-off power check |
+| Coverage 90% of lines and branches | passed (3 of 3 items); run 25's figures: 99.3% of lines, 99.2% of branches, with no exclusion | run 28, sign-off coverage check |
+| Mutants caught: 85% of 30 over all modules, 70% of 20 in control logic | 27 of 30 (90%) and 19 of 20 (95%); the survivors are argued in Testbench checks, section Coverage and mutants | run 28, sign-off mutants check |
+| Bench on the netlists from random starts | 24 of 24 | run 28, sign-off gatesim check |
+| Scan: 12 chains, shift at 100 MHz | SCAN28 | run 28, `make scan-shift` |
+| No control output unknown after reset | none, on the RTL and the synthesized netlist (7,414 checks each) | run 28, `make x-reset` |
 
 ## Releases
 
@@ -107,23 +116,17 @@ at global-route repair (total -46.8 ps against -47.7), because the flow did
 not repeat from the same inputs. Release 1.2 is therefore signed off by run 19
 alone, until release 1.3 replaces it.
 
-Release 1.3 is not made. Run 25 is its release run on the mended RTL:
-`make signoff NUM_THREADS=8` from a fresh clone beside the project with an
-empty build, at c80267e for every flow stage's inputs and at bfe83ed for
-the testbench, the sign-off configuration and the pending list (the clone
-moved only over commits that change no flow input; run 25 record), and
-`make release RUN=25` in the same clone. Its sign-off command, run to its end after that session, gave SIGNOFF FAIL on clock-pin slew at TT and on the utilization fault (Status). The hand-off was
-built from run 25's final database and passed its checks and faults, as
-did the north-edge pin checks, and the pictures were drawn. Three items
-stand before a release: clock-pin slew, utilization (47.68%, pending list)
-and the Bus plan document's crosstalk estimate, negative on the
-device-context read and the header bus, on which `make release` failed (Open
-items). The RTL has changed since run 25, so the release needs a run of the
-present RTL. Run 27 is that run: its build holds the final database, GDS
-and views, and its sign-off command run and `make release` come next. By
-the flow's own figures its clock-pin slew is within the limit and its
-utilization within the project's bar, and the crosstalk estimate misses on
-the feedthrough (-3.2 ps).
+Release 1.3 is not made. Run 28 is its release run on the present RTL:
+`make signoff` from a clone with an empty build, at e637fbc for every flow
+stage's inputs, and `make release RUN=28` in the same clone at a2048c7
+(records and documents only since e637fbc). The release passed every step:
+the hand-off and its checks and faults, the north-edge pin checks, the Bus
+plan document (every bus at its stations and no stage below zero with
+coupling counted twice) and the pictures. The sign-off command's run had not
+ended when this was written (Status), so release 1.3 waits for its verdict.
+Run 25, of c80267e's RTL, gave SIGNOFF FAIL, and run 27, of the present RTL,
+was not signed off before its build was lost; run 28 repeats run 27's
+layout but for five threshold swaps on the feedthrough's input stage.
 
 Run 23 (421fd00, the RTL before the mends) was the first release attempt
 of 1.3. Its flow repeated byte for byte through global route in three
@@ -182,30 +185,32 @@ project's scripts cover only what it does not measure.
 
 ## Open items
 
-- Utilization is 46.67% on run 27's final database (`make targets`),
+- Utilization is 46.67% on run 28's final database (`make targets`),
   within the project's bar of 47% but over the specification's 46%
   (pending list; run 25: 47.68%). The run 26 trials found most of the area
   that the tree and repair add in the H-trees of small gated clocks and in
-  large repair buffers, and run 27 carries their changes: sibling leaves
+  large repair buffers, and runs 27 and 28 carry their changes: sibling leaves
   merged, a BUFx12 clock root and no BUFx16f, BUFx24 or BUFx12f in repair.
   ABC's area script would have given about 530 um2 more, but it cost 41 ps
   of setup at global route and was taken back (run 27 record).
 - Clock-pin slew at TT missed in run 25 (67.3 ps on 17 registers of one
   leaf, against 60), which the flow did not read. The ECO stage now reads it
-  in a typical-corner session and splits every leaf over 55 ps. Run 27's
-  routed database read 48.9 ps at worst, so nothing was split, and its
-  ECO'd database reads the same. The split itself has not been through a
+  in a typical-corner session and splits every leaf over 55 ps. The routed
+  databases of runs 27 and 28 read 48.9 ps at worst, so nothing was split,
+  and their ECO'd databases read the same; the sign-off's clocks check has
+  not judged either. The split itself has not been through a
   detailed route to its end: on run 25's routed database it split 3 leaves,
   but that trial's route was stopped by its 2 h time-out.
-- The Bus plan document's crosstalk estimate, which times the block again
-  with every signal net's coupling counted twice, read -30.2 ps on the
-  device-context read and -7.0 ps on the header bus in run 25, so `make
-  release` failed on its Bus plan step. On run 27's final database (`make
-  targets`) both are positive (+5.0 and +50.0 ps), but the feedthrough's
-  stage from the north pins to its first station reads -3.2 ps (+6.5 ps
-  once, coupling 0.164 of its net capacitance), so the same step would fail
-  on it. Wider spacing by a non-default rule, or a layer with room, has not
-  been tried: it changes routing, and so needs another whole run.
+- The Bus plan document's crosstalk estimate times the block again with
+  every signal net's coupling counted twice. It failed `make release` in
+  run 25 (device-context read -30.2 ps, header bus -7.0 ps) and would have
+  failed it in run 27 on the feedthrough's input stage (-3.2 ps), whose
+  hold delay cells leave little setup. The ECO's threshold swaps now time
+  the bus stages so and swap the worst stage's cells one threshold faster
+  until each holds 2 ps. In run 28 five swaps took that stage to +5.2 ps,
+  and the least stage with coupling counted twice is the device-context
+  read at +5.0 ps. The swaps cannot help a stage whose path has no cell
+  left to swap, and wider spacing or another layer has not been tried.
 - Freedom from deadlock in the miss buffer is argued, not proved. The order
   mend first opened two hangs (a first-stage MSI waiting behind an older
   write of its device that needed a candidate entry held by such MSIs),
@@ -244,18 +249,20 @@ project's scripts cover only what it does not measure.
   above that floor (2 at the result handshake, 1 into the reserved slot, 3 in
   slot stages that a result does not use). The floor is derived by reading the
   RTL, and no RTL was changed.
-- Margins are thin, and closure before the ECO is not reached. Run 27's
-  routed database read setup +1.3 ps at SS, hold -1.3 ps at SS on one port
+- Margins are thin, and closure before the ECO is not reached. Run 28's
+  routed database, like run 27's, read setup +1.3 ps at SS, hold -1.3 ps at SS on one port
   path, and 12 slew misses up to 381.6 ps; its ECO added 136 cells and 20
-  threshold swaps gave setup +5.3 ps and hold +7.3 ps (run 25: -18.2 ps of
-  setup, -10.1 ps of hold and 157 cells before its ECO). Hold at FF lost
-  10 ps from global route to the routed database in run 27 (10 to 15 ps in
+  threshold swaps gave setup +5.3 ps and hold +7.3 ps by the flow's
+  figures, and the sign-off's slack check read hold +4.4 ps at SS on the
+  same port path (run 25: -18.2 ps of setup, -10.1 ps of hold and 157
+  cells before its ECO). Hold at FF lost 10 ps from global route to the
+  routed database in runs 27 and 28 (10 to 15 ps in
   runs 21, 23 and 25), as much as the flow's 10 ps margin.
-- Routing is slow. Detailed routing took 2 h 3 min in run 27 (2 h 35 min in
-  run 25, 1 h 12 min in run 21), with 63,589 violations after its first
-  pass. The ECO's incremental route stops on pins without an access point
-  (DRT-1231): twice in run 27, so its three attempts took about 2 h 10 min
-  of the stage's 2 h 35 min. Every pin of these stops, in runs 25 and 27,
+- Routing is slow. Detailed routing took 51 minutes on 14 threads in run 28
+  (2 h 3 min on 8 in run 27, with the same result), with 63,589 violations
+  after its first pass. The ECO's incremental route stops on pins without an
+  access point (DRT-1231): twice in runs 27 and 28, on the same pins, so
+  run 28's ECO stage took 1 h 4 min (run 27: 2 h 35 min). Every pin of these stops, in runs 25 and 27,
   crosses a line of the router's 3.99 um work-box grid of its iteration, and
   those of run 27 have their only stored access point on the other side
   (five of the six are the 1.04 um scan-enable pin of SDFHx1). Which such pins stop a route cannot be listed ahead, and the ECO
