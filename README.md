@@ -75,7 +75,7 @@ c80267e) and say so.
 | Coverage 90% of lines and branches | passed (3 of 3 items); run 25's figures: 99.3% of lines, 99.2% of branches, with no exclusion | run 28, sign-off coverage check |
 | Mutants caught: 85% of 30 over all modules, 70% of 20 in control logic | 27 of 30 (90%) and 19 of 20 (95%); the survivors are argued in Testbench checks, section Coverage and mutants | run 28, sign-off mutants check |
 | Bench on the netlists from random starts | 24 of 24 | run 28, sign-off gatesim check |
-| Scan: 12 chains, shift at 100 MHz | SCAN28 | run 28, `make scan-shift` |
+| Scan: 12 chains, shift at 100 MHz | all 12 chains (26,737 flops), in the clock tree's order, shift in simulation of the final netlist, and the three planted chain faults are caught | run 28, `make scan-shift` |
 | No control output unknown after reset | none, on the RTL and the synthesized netlist (7,414 checks each) | run 28, `make x-reset` |
 
 ## Releases
