@@ -145,6 +145,10 @@ The sign-off command's checks that had ended when this was written::
    PASS  slack        36 of 36 items passed, 3433 s
    PASS  corners      11 of 11 items passed, 3433 s
    PASS  power        4 of 4 items passed, 3895 s
+   PASS  exceptions   3 of 3 items passed, 7231 s
+   PASS  constrained  19 of 19 items passed, 7232 s
+   PASS  clocks       16 of 16 items passed, 7232 s
+   PASS  sdc          23 of 23 items passed, 7234 s
 
 From its timing reports: setup +5.3 ps at SS in func mode
 (``xlt_gst_req_ready`` to ``u_msi_check.xlt_gst_req_data[4]_reg``) and
@@ -155,3 +159,27 @@ The bench's workload run gave the same figures as before: 6 cycles from
 header to context, 11 to the interrupt-file write, 3 on the feedthrough,
 1.000 headers and writes per cycle, and 20.84 cycles per MRIF update with 8
 tracker entries.
+
+The project's scripts were run beside the sign-off command on the same
+database, with the commands that ``make signoff`` runs after it (``make -k
+x-reset scan-shift scan-shift-fault targets targets-fault
+X_RESET_NETLIST=build/flow/1_synth.v``). ``x-reset`` passed on the RTL and
+the synthesized netlist (7,414 checks each), ``scan-shift`` shifted all 12
+chains (26,737 flops, 289 s) and ``scan-shift-fault`` caught its swap, tie
+and lockup faults, and ``targets`` held utilization, outline and SLVT
+share with every bus at its stations, and ``targets-fault`` caught its
+utilization, outline, SLVT and station damages. The make exited with 0.
+
+Not checked
+-----------
+
+The sign-off command's run had not ended when this record was written, and
+the landing stops it, so run 28 has no verdict. Its ir, routing, levels,
+macros, goals and faults checks did not end, and ``runs/signoff.csv`` was
+not rewritten. A run of some of those
+checks with ``--only`` and an output folder of its own, started beside it,
+did not end either. The clocks check passed, but its figures were not read
+before this was written; 48.9 ps of clock-pin slew at TT is the flow's
+reading. Run 28's build stays in the clone,
+so the next whole run needs only ``make signoff`` there (every stage is up
+to date), about 2.5 h at the pace seen here.

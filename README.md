@@ -31,9 +31,11 @@ crosstalk estimate included. `make signoff` was started on it, but its
 sign-off command run had not ended when this was written: of its checks,
 lock, size, structure, design, bench, coverage, equiv, placement,
 crossings, gatesim, mutants, grid, drc, lvs, rtl, electrical, parasitics,
-slack, corners and power had passed (antenna, frozen and rebuilt N/A), and
-ir, routing, clocks, sdc, constrained, exceptions, levels, macros, goals,
-faults and the record had not ended. So the present RTL's layout has no
+slack, corners, power, exceptions, constrained, clocks and sdc had passed
+(antenna, frozen and rebuilt N/A), and ir, routing, levels, macros, goals,
+faults and the record had not ended. The project's scripts that `make
+signoff` runs after the command (x-reset, scan-shift, targets and their
+faults) passed on the same database. So the present RTL's layout has no
 verdict and is not signed off. The last layout with a verdict is run 25, of
 c80267e's RTL (run 25 record): SIGNOFF FAIL, on clock-pin slew at TT (67.3
 ps on 17 registers of one leaf, against 60, which run 28's flow reads at
@@ -66,7 +68,7 @@ c80267e) and say so.
 | About 50,000 standard cells | 107,940 cells after synthesis (every flop kept until mapped), 129,824 with the tree, repair and 8,391 taps in the final database | run 28, synthesis and `make targets` |
 | Utilization 46%, outline about 5:2 | **Missed:** 46.67%, within the project's bar of 45% to 47% (pending list); core 405.918 x 162.270 um (2.501:1), die 410.238 x 166.590 um (68,342 um2) | run 28, `make targets` |
 | SLVT at most 32% of cells | 8.81% of the cells, 5.10% of their area | run 28, `make targets` |
-| Port registers near the mean clock arrival; clock-pin slew at TT at most 60 ps | Not judged on run 28, whose clocks check had not ended; its flow reads 48.9 ps at TT. **Missed** in run 25: 67.3 ps at TT on 17 registers of one leaf; port registers within 48.2 ps of the mean at SS (at most 50) | run 25, sign-off clocks check |
+| Port registers near the mean clock arrival; clock-pin slew at TT at most 60 ps | Met: passed (16 of 16 items); the flow reads clock-pin slew 48.9 ps at TT (run 25 missed it at 67.3 ps) | run 28, sign-off clocks check |
 | Buses over 64 bits at their planned latencies | every bus at its planned stations; least stage slack 11.0 ps (feedthrough), and 5.0 ps with coupling counted twice (device-context read, an estimate) | run 28, `make release RUN=28`, Bus plan document |
 | Signals on M1 to M7, M8 and M9 for power | Not judged on run 28 (routing check not ended). Run 25: no net above M7, no open, short or router violation | run 25, sign-off routing check |
 | Static IR drop 2% per rail, feed points on the M9 straps at a 50 um pitch | Not judged on run 28 (ir check not ended). Run 25: 1.55% on VDD and 1.87% on VSS, both at the DC tag 0 macro | run 25, sign-off ir check |
