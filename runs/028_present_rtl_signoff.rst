@@ -149,12 +149,15 @@ The sign-off command's checks that had ended when this was written::
    PASS  constrained  19 of 19 items passed, 7232 s
    PASS  clocks       16 of 16 items passed, 7232 s
    PASS  sdc          23 of 23 items passed, 7234 s
+   PASS  ir           2 of 2 items passed, 7888 s
+   PASS  macros       23 of 23 items passed, 7965 s
 
 From its timing reports: setup +5.3 ps at SS in func mode
 (``xlt_gst_req_ready`` to ``u_msi_check.xlt_gst_req_data[4]_reg``) and
 +25.9 ps in shift mode; hold +4.4 ps at SS and +6.8 ps at FF, both on
 ``xlt_fsr_valid`` to ``u_ingress.fsr_seen_reg`` (the flow read +7.3 ps at
 SS on it); worst slew 0.302 ns at SS, on ``u_lookup.ctx_walk_device_id[20]_reg/D``.
+Static IR drop read 1.54% on VDD and 1.87% on VSS.
 The bench's workload run gave the same figures as before: 6 cycles from
 header to context, 11 to the interrupt-file write, 3 on the feedthrough,
 1.000 headers and writes per cycle, and 20.84 cycles per MRIF update with 8
@@ -174,8 +177,8 @@ Not checked
 -----------
 
 The sign-off command's run had not ended when this record was written, and
-the landing stops it, so run 28 has no verdict. Its ir, routing, levels,
-macros, goals and faults checks did not end, and ``runs/signoff.csv`` was
+the landing stops it, so run 28 has no verdict. Its routing, levels, goals
+and faults checks did not end (routing was on its tiles after 2 h 15 min), and ``runs/signoff.csv`` was
 not rewritten. A run of some of those
 checks with ``--only`` and an output folder of its own, started beside it,
 did not end either. The clocks check passed, but its figures were not read

@@ -31,8 +31,8 @@ crosstalk estimate included. `make signoff` was started on it, but its
 sign-off command run had not ended when this was written: of its checks,
 lock, size, structure, design, bench, coverage, equiv, placement,
 crossings, gatesim, mutants, grid, drc, lvs, rtl, electrical, parasitics,
-slack, corners, power, exceptions, constrained, clocks and sdc had passed
-(antenna, frozen and rebuilt N/A), and ir, routing, levels, macros, goals,
+slack, corners, power, exceptions, constrained, clocks, sdc, ir and macros
+had passed (antenna, frozen and rebuilt N/A), and routing, levels, goals,
 faults and the record had not ended. The project's scripts that `make
 signoff` runs after the command (x-reset, scan-shift, targets and their
 faults) passed on the same database. So the present RTL's layout has no
@@ -71,7 +71,7 @@ c80267e) and say so.
 | Port registers near the mean clock arrival; clock-pin slew at TT at most 60 ps | Met: passed (16 of 16 items); the flow reads clock-pin slew 48.9 ps at TT (run 25 missed it at 67.3 ps) | run 28, sign-off clocks check |
 | Buses over 64 bits at their planned latencies | every bus at its planned stations; least stage slack 11.0 ps (feedthrough), and 5.0 ps with coupling counted twice (device-context read, an estimate) | run 28, `make release RUN=28`, Bus plan document |
 | Signals on M1 to M7, M8 and M9 for power | Not judged on run 28 (routing check not ended). Run 25: no net above M7, no open, short or router violation | run 25, sign-off routing check |
-| Static IR drop 2% per rail, feed points on the M9 straps at a 50 um pitch | Not judged on run 28 (ir check not ended). Run 25: 1.55% on VDD and 1.87% on VSS, both at the DC tag 0 macro | run 25, sign-off ir check |
+| Static IR drop 2% per rail, feed points on the M9 straps at a 50 um pitch | Met: 1.54% on VDD and 1.87% on VSS | run 28, sign-off ir check |
 | Design rules | No marker from the rule deck's judged rules; every pin on its net | run 28, sign-off drc and lvs checks |
 | Power on the workload | passed the sign-off power check; its figure was not read (run 19, old RTL: 95.3 mW) | run 28, sign-off power check |
 | Coverage 90% of lines and branches | passed (3 of 3 items); run 25's figures: 99.3% of lines, 99.2% of branches, with no exclusion | run 28, sign-off coverage check |
